@@ -1,0 +1,417 @@
+.. ==========================================================================
+.. interface.rst : Denmark-RTR ports, flit formats and registers
+.. ==========================================================================
+
+=========================================
+Denmark-RTR interface
+=========================================
+
+This document defines what is seen at the pins and registers of
+``denmark_rtr``. It is complete enough to build a testbench and a reference
+model from. Pipeline, routing and clocking are in the specification; the
+rules that a testbench checks are all stated here.
+
+1. Ports
+========
+
+1.1 Port groups
+---------------
+
+Every port name begins with the prefix of its interface, and no other port
+begins with one of these prefixes. The following table lists the groups.
+
+=============================  ================================  ======  ==========
+Interface                      Prefix                            Side    Clock
+=============================  ================================  ======  ==========
+Cabled links X+, X-, Y+        ``xp_`` ``xn_`` ``yp_``           north   core_clk
+Cabled links Y-, Z+, Z-        ``yn_`` ``zp_`` ``zn_``           south   core_clk
+Group links A, B+, B-, C       ``a_`` ``bp_`` ``bn_`` ``c_``     east    core_clk
+Injection, ejection            ``inj_`` ``ej_``                  west    core_clk
+AXI4-Lite slave                ``s_axi_``                        west    axi_clk
+Clocks and resets              ``core_clk`` ``axi_clk``          west
+                               ``core_rst_n`` ``axi_rst_n``
+Test                           ``scan_en`` ``test_mode``         west    core_clk
+                               ``scan_in`` ``scan_out``
+=============================  ================================  ======  ==========
+
+Port L+ of a ring axis connects to the neighbour whose coordinate on that axis
+is one higher (modulo the ring size), and port L- to the one that is one
+lower. A packet travelling in the plus direction leaves through ``xp_tx`` and
+enters the next router through ``xn_rx``. The A and C axes have two nodes
+each and one port each (``a_``, ``c_``), which connects to the partner node.
+
+1.2 Link port signals
+---------------------
+
+Each link port L has an inbound channel (``rx``) and an outbound channel
+(``tx``). The following table lists the signals of one port.
+
+==========================  ===  =====  =================================================
+Signal                      Dir  Width  Meaning
+==========================  ===  =====  =================================================
+``L_rx_valid``              in   1      flit valid
+``L_rx_head``               in   1      first flit of a packet
+``L_rx_tail``               in   1      last flit of a packet (a one-flit packet has both)
+``L_rx_flit``               in   64     flit
+``L_rx_vc``                 in   3      virtual channel of the flit
+``L_rx_credit``             out  1      one buffer slot of ``L_rx_credit_vc`` freed
+``L_rx_credit_vc``          out  3      VC of the credit, or the ready code (1.4)
+``L_tx_valid``              out  1      flit valid
+``L_tx_head``               out  1      first flit of a packet
+``L_tx_tail``               out  1      last flit of a packet
+``L_tx_flit``               out  64     flit
+``L_tx_vc``                 out  3      virtual channel of the flit
+``L_tx_credit``             in   1      credit from the downstream router
+``L_tx_credit_vc``          in   3      VC of the credit, or the ready code
+==========================  ===  =====  =================================================
+
+The injection port uses the rx signal names with prefix ``inj_`` (``inj_valid``,
+``inj_head``, ``inj_tail``, ``inj_flit``, ``inj_vc`` in, ``inj_credit``,
+``inj_credit_vc`` out). The ejection port uses the tx names with prefix
+``ej_`` (``ej_valid``, ``ej_head``, ``ej_tail``, ``ej_flit``, ``ej_vc`` out,
+``ej_credit``, ``ej_credit_vc`` in). On both, the VC field carries the
+message class, 0 or 1, and bits 2:1 are zero.
+
+All link, injection and ejection signals are sampled and driven at rising
+edges of ``core_clk``. Every output of these ports comes straight from a
+register.
+
+1.3 Other ports
+---------------
+
+The following table lists the remaining ports.
+
+==================  ===  =====  ===========================================================
+Signal              Dir  Width  Meaning
+==================  ===  =====  ===========================================================
+``core_clk``        in   1      router clock, 980 ps (base) or 943 ps (final revision)
+``axi_clk``         in   1      AXI4-Lite clock, twice the core period, rising edges aligned
+``core_rst_n``      in   1      core domain reset, asserted low, asynchronous assertion
+``axi_rst_n``       in   1      AXI domain reset, asserted low, asynchronous assertion
+``scan_en``         in   1      scan shift enable
+``test_mode``       in   1      test mode, held at 1 in every test mode
+``scan_in``         in   16     scan chain inputs
+``scan_out``        out  16     scan chain outputs, low in functional mode
+``s_axi_*``         --   --     AXI4-Lite slave, 16-bit byte address, 32-bit data (section 4)
+==================  ===  =====  ===========================================================
+
+Each reset must be held asserted for at least 8 cycles of ``axi_clk``.
+
+1.4 Credits and link start
+--------------------------
+
+Flow control is credit based, per virtual channel. A sender holds one credit
+counter per VC of the receiver and sends a flit on a VC only while that
+counter is above zero. The receiver returns one credit, on its credit
+signals, for every slot it frees, at most one per cycle.
+
+The credit signals also carry a ready code. The following table gives the
+encoding seen in one cycle.
+
+===========  ==============  ======================================================
+``credit``   ``credit_vc``   Meaning
+===========  ==============  ======================================================
+1            v               one credit for VC v, and the receiver is ready
+0            1 to 7          no credit, and the receiver is ready
+0            0               receiver not ready (in reset or not yet started)
+===========  ==============  ======================================================
+
+A ready receiver drives ``credit_vc`` = 7 in cycles without a credit. A
+receiver drives the not-ready code from the first ``core_clk`` edge after its
+reset is asserted until the cycle after its internal reset is released.
+
+A sender keeps every credit counter of a port at zero while it sees the
+not-ready code. In the first cycle in which it sees the receiver ready after
+not-ready, it loads each counter with the initial credits of that port
+(section 1.5), and from the next cycle on counts returned credits. A sender
+that sees the not-ready code again clears the counters and waits. Flits that
+a sender has already sent into a receiver that then resets are lost.
+
+Denmark-RTR is the sender on its tx ports and on ejection, and the receiver
+on its rx ports and on injection.
+
+1.5 Initial credits
+-------------------
+
+The following table gives the credits per VC.
+
+==========================  ========  ===================  =========================
+Channel                     VCs       Credits per VC       Receiver's buffer
+==========================  ========  ===================  =========================
+link rx (into this router)  0 to 7    8                    64 x 64 buffer, 8 per VC
+injection                   0, 1      8                    one 8-flit FIFO per class
+ejection (network inter-    0, 1      8 (the network       the interface's own
+face receives)                        interface's buffer)
+link tx (neighbour)         0 to 7    8                    the neighbour's buffer
+==========================  ========  ===================  =========================
+
+2. Flit formats
+===============
+
+2.1 Link head
+-------------
+
+A flit is 64 bits. The head flit of a packet on a link, and on ejection,
+has the following fields.
+
+========  =====  =====================================================================
+Bits      Name   Meaning
+========  =====  =====================================================================
+4:0       dx     destination X
+9:5       dy     destination Y
+14:10     dz     destination Z
+15        da     destination A
+17:16     db     destination B
+18        dc     destination C
+19        hx     direction hint on X: 0 plus, 1 minus
+20        hy     direction hint on Y
+21        hz     direction hint on Z
+22        hb     direction hint on B
+23        cls    message class
+24        dl     dateline crossed on the current axis
+25        dt     on the detour channels
+26        st     mesh step taken
+63:27     --     payload, carried unchanged
+========  =====  =====================================================================
+
+Body and tail flits are payload and are carried unchanged. The router
+rewrites only bits 26:24 of a head (section 3.4 of the specification) and the
+VC field.
+
+2.2 Injected head
+-----------------
+
+An injected head carries logical coordinates. The following table gives its
+fields.
+
+========  =====  =====================================================================
+Bits      Name   Meaning
+========  =====  =====================================================================
+5:0       lx     logical x, index into the X map
+11:6      ly     logical y, index into the Y map
+17:12     lz     logical z, index into the Z map
+26:18     --     ignored
+63:27     --     payload, carried unchanged
+========  =====  =====================================================================
+
+The message class is ``inj_vc[0]``. The injection unit replaces bits 26:0
+with a link head: the destination is the bitwise OR of bits 18:0 of the three
+map words ``MAP_X[lx]``, ``MAP_Y[ly]`` and ``MAP_Z[lz]``, the hints are
+computed as in section 2.3, ``cls`` is ``inj_vc[0]``, and ``dl``, ``dt`` and
+``st`` are 0.
+
+2.3 Direction hints
+-------------------
+
+For each ring axis (X, Y, Z and B) with ring size k, own coordinate o and
+destination coordinate t, the distance in the plus direction is
+d = (t - o) mod k. The hint is plus (0) when 2d <= k and minus (1)
+otherwise, so that a tie goes plus. When d = 0 the hint is 0.
+
+2.4 Crossbar word
+-----------------
+
+Inside the router a flit travels with its marks as a 72-bit word: flit (64),
+head, tail, output VC (3) and route state (3: dl, dt, st). The output unit
+writes the route state into bits 26:24 of a head.
+
+3. Routing and virtual channels
+===============================
+
+3.1 Route
+---------
+
+Routing is deterministic in the axis order X, Y, Z, B, A, C. A head's
+next hop is on the first axis in that order where its destination differs
+from the node's own coordinate (``NODE_COORD``). On a ring axis the hop goes
+in the direction of the head's hint. On A or C it goes through the ``a_`` or
+``c_`` port. A head whose destination equals the node's own coordinates on
+every axis is ejected on VC = ``cls``.
+
+3.2 Virtual channels
+--------------------
+
+The output VC of a link hop is ``4 * cls + 2 * detour + dateline``. The
+following table gives the map.
+
+=====  =====  =======================================================================
+VC     Class  Use
+=====  =====  =======================================================================
+0, 4   0, 1   ordinary ring hop before the wraparound link of the current ring, and
+              every ordinary hop on A or C
+1, 5   0, 1   ordinary ring hop over or after the wraparound link of the current ring
+2, 6   0, 1   detour channel before the dateline, and the mesh step itself
+3, 7   0, 1   detour channel over or after the wraparound link of the current ring
+=====  =====  =======================================================================
+
+The wraparound link of a ring of size k is the one between coordinate k-1
+and coordinate 0. A hop through port L+ from coordinate k-1, or through L-
+from coordinate 0, is a wraparound hop. The dateline bit of a hop is 1 if
+the hop is a wraparound hop, or if the head arrived on a port of the same
+axis with ``dl`` = 1. Otherwise it is 0. The head leaves with ``dl`` set to
+the hop's dateline bit.
+
+3.3 Failed nodes
+----------------
+
+The fault registers mark nodes as failed along each axis through this node
+(section 4.3). A head whose next hop would enter a failed node does not take
+that hop. If the failed node is the head's destination (the hop is the last
+one), the packet is dropped. Otherwise, if ``st`` = 0, the head takes one mesh
+step, chosen in this order:
+
+1. on A, if the destination's A differs from the own A and the A partner is not failed;
+2. on C, if the destination's C differs from the own C and the C partner is not failed;
+3. on A, if the A partner is not failed;
+4. on C, if the C partner is not failed.
+
+If no step is possible, or if ``st`` = 1, the packet is dropped. The step
+hop uses VC ``4 * cls + 2`` and leaves with ``dt`` = 1, ``st`` = 1 and
+``dl`` = 0. From then on ring hops use the detour channels (``dt`` = 1),
+and hops in the A and C stages use the ordinary channel ``4 * cls`` and
+leave with ``dt`` = 0. Plain dimension order undoes a step taken on an axis
+in which the destination did not differ, in that axis's own stage. ``st``
+stays 1 until the packet is ejected.
+
+A dropped packet is consumed at the input unit: each of its flits frees its
+slot and returns its credit, and nothing is sent. ``DROPPED_PACKETS``
+counts dropped heads.
+
+3.4 Orphan flits
+----------------
+
+A body or tail flit that arrives on a VC of an input port with no open packet
+on that VC (the last flit accepted on the VC was a tail, or none was accepted
+since reset) is an orphan. It is consumed like a dropped flit and counted in
+``ORPHAN_FLITS``. A head that arrives on a VC with an open packet starts a
+new packet and the earlier one stays open until its tail comes. Orphans occur
+only after a reset of one router, because a sender always sends whole
+packets.
+
+4. AXI4-Lite registers
+======================
+
+4.1 Protocol
+------------
+
+The slave follows AXI4-Lite with a 16-bit byte address and a 32-bit data bus.
+It performs one access at a time. A write starts when ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both high; ``s_axi_awready`` and ``s_axi_wready`` are
+then asserted together for one cycle. A read starts on ``s_axi_arvalid``.
+When a write and a read are both presented while the slave is idle, the write
+is performed first. Address bits 1:0 are ignored. ``s_axi_awprot`` and
+``s_axi_arprot`` are ignored. Registers honour ``s_axi_wstrb`` per byte; map
+entries are written whole and ignore it.
+
+An access to an address that the map below does not list returns SLVERR (2)
+and read data 0, and changes nothing. A write to a read-only register is
+ignored and returns OKAY.
+
+4.2 Register map
+----------------
+
+The following table lists the registers. Reset values apply after a reset of
+the core domain; the maps are RAM and keep their contents across resets but
+are undefined after power-up.
+
+=========  =================  ====  ============  ==================================================
+Offset     Name               Type  Reset         Fields
+=========  =================  ====  ============  ==================================================
+0x000      ID                 RO    0x4452_0001   identification
+0x004      NODE_COORD         RW    0             4:0 x, 9:5 y, 14:10 z, 15 a, 17:16 b, 18 c
+0x008      RING_SIZE          RW    0x0320_2020   5:0 kx, 13:8 ky, 21:16 kz, 26:24 kb (each 1 to 32, kb 1 to 4)
+0x00C      CONTROL            W1    0             0: write 1 to clear every counter; reads 0
+0x010      FAULT_X            RW    0             bit i: the node at X = i on this node's X ring is failed
+0x014      FAULT_Y            RW    0             as FAULT_X for Y
+0x018      FAULT_Z            RW    0             as FAULT_X for Z
+0x01C      FAULT_MESH         RW    0             3:0 B positions, 9:8 A positions, 17:16 C positions
+0x040+4p   FLITS_OUT[p]       RO    0             flits sent on output port p (p = 0 to 10), wraps
+0x070      DROPPED_PACKETS    RO    0             heads dropped by section 3.3, wraps
+0x074      ORPHAN_FLITS       RO    0             orphan flits consumed, wraps
+0x400+4i   MAP_X[i]           RW    --            27:0 map word, i = 0 to 63; 31:28 read 0
+0x500+4i   MAP_Y[i]           RW    --            as MAP_X
+0x600+4i   MAP_Z[i]           RW    --            as MAP_X
+=========  =================  ====  ============  ==================================================
+
+Unused bits of the RW registers read 0 and ignore writes. Output ports are
+numbered 0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``, 6 ``a``,
+7 ``bp``, 8 ``bn``, 9 ``c``, 10 ejection. Input ports use the same numbers,
+with 10 for injection. A ring size outside its range gives undefined routes.
+
+4.3 Fault maps
+--------------
+
+A node N is failed for this router when its bit is set in the map of an axis
+along which N lies from this node: for the X+ neighbour (X = x+1 mod kx),
+``FAULT_X`` bit x+1 mod kx; for the A partner, ``FAULT_MESH`` bit 8 + (1 - a);
+for the C partner, bit 16 + (1 - c); for B, bit (b +- 1 mod kb). Only the
+neighbour of each port is ever looked up, so only those bits matter. A write
+to a fault register, to ``NODE_COORD`` or to ``RING_SIZE`` takes effect for
+heads that reach route computation from the fourth core cycle after the
+write is performed. Software changes them only while the router is idle.
+
+5. Where requests meet
+======================
+
+The following table states the outcome wherever two requests can meet on one
+address or resource in one cycle.
+
+===============================================  ======================================================
+Requests                                         Outcome
+===============================================  ======================================================
+AXI map access and an injected head's map read   The head reads first. The AXI access waits for a
+in one cycle                                     cycle without a head read. If it has waited 16 core
+                                                 cycles, injection credits are withheld (both classes)
+                                                 until a cycle without a head read comes, the access
+                                                 is made then, and the withheld credits are returned
+                                                 one per cycle afterwards. An AXI write to a map entry
+                                                 is seen by heads whose map read comes after the write.
+AXI write and read presented together            The write is performed first.
+Two AXI accesses to one register                 In the order accepted; one access at a time.
+Counter increment and CONTROL clear in one cycle The clear wins; that cycle's increment is lost.
+Credit returned and a grant on one VC counter    Both apply: the counter is unchanged.
+in one cycle
+Several heads request one output VC              One is granted, round-robin over input ports.
+Several inputs request one output port           One is granted per cycle, round-robin over inputs.
+Several VCs of one input want the switch         One is chosen per cycle, round-robin over VCs.
+A tail leaves and the next head of the same      The output VC passes to that head without a free
+input VC wants the same output VC                cycle, unless another input requests that output
+                                                 VC in the same cycle; then it is freed and
+                                                 arbitrated in the next cycle.
+Flit on a VC whose credit was never given        Undefined; a sender never does this.
+AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
+                                                 is answered with SLVERR.
+AXI access in the first cycle after a reset      Accepted and performed normally.
+ends
+===============================================  ======================================================
+
+6. Resets
+=========
+
+6.1 Core domain
+---------------
+
+``core_rst_n`` resets the core domain: every buffer, queue, allocation,
+credit counter, register and counter. From the first ``core_clk`` edge after
+``core_rst_n`` falls until the internal reset is released, every link and
+injection receiver drives the not-ready code, every tx and the ejection port
+drive valid low, and inputs are ignored. The internal reset is released at
+the second ``core_clk`` edge after ``core_rst_n`` rises. From then on, rx
+and injection drive the ready code, and each tx and ejection port waits for
+its receiver's ready code and loads its initial credits (section 1.4).
+
+During a core reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` low, and answers an access that was accepted before
+with SLVERR (read data 0). The access may or may not have been performed.
+Accesses are accepted again from the third ``axi_clk`` edge after
+``core_rst_n`` rises.
+
+6.2 AXI domain
+--------------
+
+``axi_rst_n`` resets the AXI slave only. Traffic continues. While it is
+asserted and until it is released at the second ``axi_clk`` edge after
+``axi_rst_n`` rises, the slave holds every ready and valid output low. An
+access that was accepted before is abandoned without a response; it may or
+may not have been performed. No access is performed that the master did not
+issue, and none is performed twice.

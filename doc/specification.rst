@@ -1,0 +1,268 @@
+.. ==========================================================================
+.. specification.rst : Denmark-RTR block specification
+.. ==========================================================================
+
+=========================================
+Denmark-RTR specification
+=========================================
+
+Denmark-RTR is the network router of one node of a six-dimensional torus. It
+has ten link ports, one injection port and one ejection port to the node's
+network interfaces, and an AXI4-Lite slave for configuration. It is built in
+ASAP7 as one flat block, ``denmark_rtr``. The base revision is signed off at
+1.02 GHz (980 ps, SS, 0.63 V, 100 C, all corners held). The final revision
+reaches 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
+
+Ports, flit formats, routing rules, registers and reset behaviour as seen
+from outside are defined in the interface document (Denmark-RTR interface).
+This document gives the structure that produces them.
+
+1. Block
+========
+
+The block has one level. It is not partitioned, because about 55,000 cells
+route flat in a few hours on eight threads and the timing ECO then works on
+one database.
+
+The sizing parameter ``NUM_VC`` (virtual channels per link port) is 8:
+two message classes, each with a dateline pair of ordinary channels and a
+dateline pair of detour channels. Fewer channels would need the detour and
+ordinary channels to share a dateline pair, which the message model shows
+to deadlock (section 9).
+
+2. Units
+========
+
+The following table lists the units.
+
+======================  =====  ====================================================================
+Module                  Count  Contents
+======================  =====  ====================================================================
+``rtr_input_unit``      10     input register, route computation, 64 x 64 buffer with bypass
+                               register, marks and route of every entry in flops, per-VC queue
+                               state, current and next allocation per VC, launch register, credit
+                               return
+``rtr_inj_unit``        1      input register, three map reads, merge and hints, route
+                               computation, one 8-flit FIFO per class, launch register, credit
+                               return and withholding
+``rtr_route``           11     next port, output VC and route state from a registered head
+``rtr_vc_alloc``        1      88 output-VC arbiters, owner table, early allocation and handoff
+``rtr_sw_alloc``        1      input-first separable switch allocator, round-robin
+``rtr_crossbar``        1      11 x 11, 72 bits, one-hot selects from the launch stage
+``rtr_output_unit``     11     output register at the pins, credit counters, link start
+``rtr_axi_slave``       1      AXI4-Lite protocol in ``axi_clk``, request and response handshake
+``rtr_config``          1      registers, fault maps, counters, map access in ``core_clk``
+``rtr_buffer_ram``      10     wrapper of ``fakeregfile_64x64``
+``rtr_map_ram``         3      wrapper of ``fakeram7_64x28``
+``rtr_clock_gate``      --     wrapper of the ICG cell
+``rtr_reset_sync``      2      reset synchronizer, asynchronous assertion
+``rtr_sync``            --     two-stage synchronizer of a level
+======================  =====  ====================================================================
+
+3. Pipeline
+===========
+
+3.1 Link input to output
+------------------------
+
+The stages are counted in ``core_clk`` edges. At edge 0 the upstream router's
+output register drives a flit onto this router's rx pins. Each stage below
+does its work in the cycle before its edge and registers the result at that
+edge.
+
+====  =====  ==============  ==========================================================
+Edge  Stage  Place           Work
+====  =====  ==============  ==========================================================
+1     IR     input unit      input register at the pins
+2     RC     input unit      route computation on a head; the flit is written to its
+                             VC's region of the buffer, or to the bypass register
+3     VA     centre          output VC allocation of a head
+4     SA     centre          switch allocation; the buffer captures the read address,
+                             the credit is registered at the rx credit pins and the
+                             output VC's credit counter is decremented
+5     RD     input unit      buffer data, or the bypass register, into the launch register
+6     XB     centre, output  crossbar into the output register at the tx pins
+====  =====  ==============  ==========================================================
+
+A head therefore needs 6 cycles pin to pin. Body and tail flits skip VA and
+keep their VC's output VC; they can win SA in the cycle after RC.
+
+3.2 Input unit
+--------------
+
+Each VC owns a fixed region of 8 entries of the buffer (entries 8v to 8v+7)
+and a write pointer, read pointer and count. Every flit takes the next entry
+of its VC's region. Its head and tail marks and, for a head, its route (output
+port, output VC, route state and a drop mark) are written to flops beside the
+entry, so that any queued head has its route without a buffer read. A flit
+whose VC has no queued flit, arriving while the bypass register is free, is
+held in the bypass register instead of being written to the buffer. It still
+takes its entry number, and it is read from the bypass register when that
+entry reaches the front. The buffer is read only by SA grants, once per flit.
+A buffer entry is written again only a whole credit loop after it was read,
+and a flit written at one edge can be read from the next, so read and write
+never meet on one entry.
+
+Each VC holds a current allocation (valid, output port, output VC, drop) for
+the packet at its front, and a next allocation for the head behind a front
+tail. A VC requests VA for its front head when that head has no current
+allocation, or for the head right behind its front when the front flit is a
+tail that holds an output VC and that output VC has a credit (early
+allocation). The early request waits while the tail lacks a credit, because a
+head that held an output VC behind a tail blocked on credit can close a cycle
+of waits between two routers even when the routes are acyclic. Each input
+unit makes at most one VA request per cycle, choosing among its VCs
+round-robin.
+
+A VC is eligible for SA when its front flit has a current allocation and the
+output VC has a credit. A front flit of a dropped packet, or an orphan, is
+eligible without a credit and consumes the input's grant for that cycle
+without using the crossbar. The input unit chooses one eligible VC per cycle
+round-robin and sends its request to the output port's arbiter. On a grant
+the entry is popped and its credit is returned at the same edge. When a tail
+is granted, the next allocation (if any) becomes current.
+
+3.3 VC allocation and handoff
+-----------------------------
+
+There is one arbiter for each output VC (11 ports x 8 VCs, of which ejection
+uses 2). Each holds the owner of its VC (input port and input VC). An
+arbiter grants one requesting input port, round-robin, when its VC is free.
+It also grants an early request from the input VC that owns it, with no free
+cycle between the packets, when no other input port requests it in that
+cycle (self-handoff). The VC is freed at the edge at which its owner's tail
+is granted, unless the owner's next head has taken it over.
+
+Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
+move one per cycle: P2 is written at the edge at which P1 is allocated, P2
+is allocated by handoff in the cycle in which P1 wins SA, and P2 wins SA in
+the next cycle.
+
+3.4 Route computation
+---------------------
+
+``rtr_route`` reads only registered head fields (section 2.1 of the
+interface), the input port number and static configuration: own coordinates,
+ring sizes and one failed flag per output port, derived in ``rtr_config``
+from the fault registers. It applies sections 3.1 to 3.3 of the interface and
+returns the output port, the output VC, the route state (dl, dt, st) and a
+drop mark.
+
+3.5 Injection
+-------------
+
+An injected head adds two stages ahead of RC.
+
+====  =====  ==========================================================================
+Edge  Stage  Work
+====  =====  ==========================================================================
+1     IR     input register at the ``inj_`` pins
+2     MR     the three maps are read at the logical coordinates of a head in IR
+3     MX     map words merged, hints computed, translated head registered
+4     RC     route computation; flit and route written to its class FIFO
+5     VA     output VC allocation
+6     SA     switch allocation, credit at the ``inj_credit`` pins
+7     RD     FIFO entry into the launch register
+8     XB     crossbar into the output register
+====  =====  ==========================================================================
+
+Body and tail flits pass MR and MX unchanged, so order is kept. An injected
+head needs 8 cycles pin to pin. Each class FIFO holds 8 flits, as deep as the
+injection credit loop.
+
+An AXI map access uses a cycle in which IR holds no head. The wait for such
+a cycle is bounded as the interface states: after 16 cycles the unit
+withholds injection credits until the network interface runs out of credits
+and a free cycle comes.
+
+3.6 Credit loop
+---------------
+
+The credit loop of a link VC, counted edge by edge from an upstream grant at
+edge -2: RD at -1, XB at 0, IR at 1, RC at 2, VA at 3, SA at 4 with the
+credit registered at the rx credit pins, the upstream counter incremented at
+5, and the next upstream grant on that credit at 6. The loop is 8 edges for a
+head and 7 for a body flit, so a region of 8 entries carries one flit per
+cycle on a single VC. No stage may be added to this loop. The injection loop
+is the same length.
+
+The loop assumes that a link joins two routers' pins within one cycle each
+way. A link with its own register stages adds two edges per stage pair, and a
+single VC then carries 8/(8+n) flits per cycle; a port with traffic on two or
+more VCs still carries one flit per cycle.
+
+4. Allocators and crossbar
+==========================
+
+The switch allocator is input-first separable: each input port offers one VC
+(section 3.2), and each output port grants one of the inputs that request it,
+round-robin. The grant is registered at SA, and the launch register of the
+input unit holds the flit, its marks and a one-hot select of its output port.
+Each output's crossbar mux reads the launch registers with those selects and
+writes the output register.
+
+Each output unit counts credits for each VC of its receiver (4 bits, 0 to 8).
+A counter is decremented at the SA grant and incremented at the edge after a
+credit reaches the tx credit pins, so a grant is never made past credit. The
+counters are cleared while the receiver shows the not-ready code and loaded
+with 8 when it shows ready.
+
+5. Configuration
+================
+
+``rtr_axi_slave`` runs on ``axi_clk``. It accepts one access, holds its
+address, data and strobes in registers, and raises a request level. The
+core side samples the level at ``core_clk``, performs the access and raises
+an acknowledge level with the read data and response. The slave then
+completes the AXI response and drops the request, and the core side drops the
+acknowledge. Because the clocks are synchronous with aligned edges, these
+paths are timed by STA with one core period, and no synchronizer is needed.
+
+A four-phase handshake of levels is used, not toggles, so that a reset of
+either side cannot create or repeat an access: a reset only lowers a level.
+The slave learns of a core reset from ``core_rst_n`` synchronized into
+``axi_clk`` by a two-stage ``rtr_sync`` (both edges synchronized, plain
+flops), answers a pending access with SLVERR and holds its ready outputs low
+until that signal falls.
+
+``rtr_config`` holds the registers of the interface's section 4. Map accesses
+go to ``rtr_inj_unit``. The counters count flits sent on each output port,
+dropped heads and orphan flits.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+``core_clk`` runs at 980 ps in the base revision and 943 ps in the final
+one. ``axi_clk`` is an input at exactly twice the period with its rising
+edges on ``core_clk`` rising edges. Both trees are balanced to one insertion
+delay, because their edges are aligned at the pins.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through an
+``rtr_reset_sync`` of two flops with asynchronous reset, in its own domain.
+All other flops have a synchronous reset, because ASAP7's scan flops have
+none. Every clock gate's enable includes its domain's synchronized reset, so
+that gated registers see the reset. The behaviour of each reset alone is
+given in section 6 of the interface.
+
+6.3 Modes, scan and clock gating
+--------------------------------
+
+There are two modes: ``func``, and ``shift`` at 10 ns with ``scan_en`` and
+``test_mode`` held at 1. Scan is full: every flop except those of the
+reset synchronizers and of ``rtr_sync`` is a scan flop. The chains are
+stitched after placement, one clock domain per chain, 16 chains of about
+1,000 flops. Clock gates are ICG cells behind ``rtr_clock_gate``, with
+``scan_en`` on their test input.
+
+Every register group whose contents change only with traffic or
+configuration sits behind a clock gate: each input unit's queue, marks and
+routes, each output unit's output register, each VC's allocation state,
+the allocators' priority state, the counters, the configuration registers
+and the AXI slave. At idle only the clock trunks to the gates, the valid and
+credit input flops and the synchronizers are clocked.
