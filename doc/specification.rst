@@ -266,3 +266,63 @@ routes, each output unit's output register, each VC's allocation state,
 the allocators' priority state, the counters, the configuration registers
 and the AXI slave. At idle only the clock trunks to the gates, the valid and
 credit input flops and the synchronizers are clocked.
+
+7. Timing
+=========
+
+7.1 Budgets
+-----------
+
+The SDC is in ps, one file per mode, arranged by clock and interface. The
+following table derives the port budgets from the shares that the limits
+give, at both periods.
+
+==========================  =======  ==============  ==============
+Ports                       Share    At 980 ps       At 943 ps
+==========================  =======  ==============  ==============
+cabled links                40.3%    395 ps          380 ps
+group links, inj, ej        45.1%    442 ps          425 ps
+AXI4-Lite (``axi_clk``)     50.1%    982 ps          945 ps
+scan, test, resets          40.0%    392 ps          377 ps
+every port in shift         40.0%    4000 ps         4000 ps
+==========================  =======  ==============  ==============
+
+Input and output delays count from the mean clock arrival at the registers,
+so a port register has the rest of the cycle less its own clock-to-output or
+setup. Setup uncertainty is 3% of the base period (29.4 ps, 58.8 ps on
+``axi_clk``) and hold uncertainty 8 ps, at both periods. Cells and nets are
+derated by 5% early and late. The macros have only a typical view, so their
+delays and checks are derated by 1.5 late at the slow corner and by 10% early
+and late elsewhere, and every figure through a macro is an estimate.
+
+7.2 Critical stages
+-------------------
+
+The stages that set the clock are SA (eligibility from a registered credit
+flag, the input's VC choice, the output port's arbiter, the grant back and
+the buffer's read address setup, across up to 95 um from a corner input to
+the centre), XB (launch register to the output register on the far side,
+up to about 230 um of Manhattan wire and an 11:1 AND-OR), MR to MX on an
+injected head (the map's read derated to about 330 ps, then the merge and
+the hint subtraction) and RC. XB must fit one cycle, because the credit loop
+has no spare stage.
+
+8. Verification
+===============
+
+The two protocol models under ``model/`` (``make model``, outside CI) come
+before the RTL of the affected units. The message model is a ring of four
+nodes with their A partners, both directions and both classes' channels,
+credits and up to four failed nodes. It checks order, loss, credit overflow,
+that no packet enters a failed node, and deadlock, and includes the cases of
+DR-06, DR-07 and R2-1. The pipeline model is one input unit with its
+allocators, cycle by cycle, with the bypass, the VC handoff and the credit
+loop of section 3.
+
+The top-level testbench is self-checking and written from the interface and
+this document, with a reference model (``tb/rtr_reference_model.sv``) for
+routes, translation and register contents. Its runs are listed in the
+README with their results. The three figures that the limits bound are
+printed by the bench: the fewest flits delivered by any output port in
+1,000 cycles of the workload, and the worst uncontended head latency from a
+link and from injection.
