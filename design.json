@@ -7,7 +7,9 @@
     "rtl/rtr_sync.sv",
     "rtl/rtr_buffer_ram.sv",
     "rtl/rtr_map_ram.sv",
+    "rtl/rtr_rr_arbiter.sv",
     "rtl/rtr_route.sv",
+    "rtl/rtr_vc_queue.sv",
     "rtl/rtr_input_unit.sv",
     "rtl/rtr_inj_unit.sv",
     "rtl/rtr_vc_alloc.sv",
@@ -20,24 +22,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.98, "target_ns": 0.98},
-    {"port": "axi_clk", "period_ns": 1.96, "target_ns": 1.96}
+    {
+      "port": "core_clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.96,
+      "target_ns": 1.96
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_denmark_rtr",
-    "files": ["rtl/macros/fakeregfile_64x64.sv", "rtl/macros/fakeram7_64x28.sv", "tb/tb_denmark_rtr.sv"],
+    "files": [
+      "rtl/macros/fakeregfile_64x64.sv",
+      "rtl/macros/fakeram7_64x28.sv",
+      "tb/tb_denmark_rtr.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rtr_reference_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_min_port_flits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Testing a K-ary N-cube Interconnection Network (Kumarasamy, Gupta, Breuer)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_port_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Testing a K-ary N-cube Interconnection Network (Kumarasamy, Gupta, Breuer)"
+    ]
+  }
 }

@@ -1,0 +1,453 @@
+// ============================================================================
+// rtr_inj_unit.sv : injection port with map translation
+// ============================================================================
+
+module rtr_inj_unit
+  import rtr_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic                        scan_en,
+
+  input  logic                        inj_valid,
+  input  logic                        inj_head,
+  input  logic                        inj_tail,
+  input  logic [FLIT_W-1:0]           inj_flit,
+  // Bits 2:1 of the VC field are zero on this port, so only the class is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [VC_W-1:0]             inj_vc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                        inj_credit,
+  output logic [VC_W-1:0]             inj_credit_vc,
+
+  input  route_config_t               route_config,
+
+  output logic                        va_request,
+  output logic [VC_W-1:0]             va_input_vc,
+  output logic [PORT_W-1:0]           va_port,
+  output logic [VC_W-1:0]             va_vc,
+  output logic                        va_early,
+  input  logic                        va_grant,
+
+  output logic                        sa_request,
+  output logic [VC_W-1:0]             sa_input_vc,
+  output logic [PORT_W-1:0]           sa_port,
+  output logic [VC_W-1:0]             sa_vc,
+  output logic                        sa_tail,
+  input  logic                        sa_grant,
+
+  input  logic [NUM_PORTS*NUM_VC-1:0] credit_available,
+
+  output logic                        launch_valid,
+  output xbar_word_t                  launch_word,
+  output logic [NUM_PORTS-1:0]        launch_select,
+
+  output logic                        drop_event,
+  output logic                        orphan_event,
+
+  input  logic                        map_request,
+  input  logic                        map_write,
+  input  logic [1:0]                  map_select,
+  input  logic [5:0]                  map_index,
+  input  logic [27:0]                 map_write_data,
+  output logic                        map_done,
+  output logic [27:0]                 map_read_data
+);
+
+  localparam int SLOT_W    = $clog2(VC_DEPTH);
+  localparam int ENTRIES   = NUM_CLASS * VC_DEPTH;
+  localparam int ENTRY_W   = $clog2(ENTRIES);
+  localparam int OWED_W    = $clog2(VC_DEPTH + 1);
+  localparam int MAP_WAIT  = 16;
+  localparam int WAIT_W    = $clog2(MAP_WAIT + 1);
+
+  // ==========================================================================
+  // IR stage
+  // ==========================================================================
+
+  logic              ir_valid;
+  logic              ir_head;
+  logic              ir_tail;
+  logic              ir_class;
+  logic [FLIT_W-1:0] ir_flit;
+  logic              ir_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ir_valid <= 1'b0;
+    end else begin
+      ir_valid <= inj_valid;
+    end
+  end
+
+  rtr_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (inj_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (ir_clk)
+  );
+
+  always_ff @(posedge ir_clk) begin
+    if (!reset_n) begin
+      ir_head  <= 1'b0;
+      ir_tail  <= 1'b0;
+      ir_class <= 1'b0;
+      ir_flit  <= '0;
+    end else begin
+      ir_head  <= inj_head;
+      ir_tail  <= inj_tail;
+      ir_class <= inj_vc[0];
+      ir_flit  <= inj_flit;
+    end
+  end
+
+  // ==========================================================================
+  // MR stage
+  // ==========================================================================
+
+  // An AXI map access takes a cycle in which IR holds no head
+  logic       head_read;
+  logic       map_go;
+  logic [2:0] map_enable;
+  logic [2:0] map_write_enable;
+  logic [5:0] map_address [3];
+  logic [27:0] map_data [3];
+
+  assign head_read = ir_valid & ir_head;
+  assign map_go    = map_request & !map_done & !head_read;
+
+  for (genvar m = 0; m < 3; m++) begin : g_map
+    assign map_enable[m]       = head_read | (map_go & (map_select == 2'(m)));
+    assign map_write_enable[m] = map_go & map_write & (map_select == 2'(m));
+    assign map_address[m]      = head_read ? ir_flit[6*m +: 6] : map_index;
+  end
+
+  rtr_map_ram u_map_x (
+    .clk          (clk),
+    .enable       (map_enable[0]),
+    .write_enable (map_write_enable[0]),
+    .address      (map_address[0]),
+    .write_data   (map_write_data),
+    .read_data    (map_data[0])
+  );
+
+  rtr_map_ram u_map_y (
+    .clk          (clk),
+    .enable       (map_enable[1]),
+    .write_enable (map_write_enable[1]),
+    .address      (map_address[1]),
+    .write_data   (map_write_data),
+    .read_data    (map_data[1])
+  );
+
+  rtr_map_ram u_map_z (
+    .clk          (clk),
+    .enable       (map_enable[2]),
+    .write_enable (map_write_enable[2]),
+    .address      (map_address[2]),
+    .write_data   (map_write_data),
+    .read_data    (map_data[2])
+  );
+
+  // MR register beside the map reads
+  logic              mr_valid;
+  logic              mr_head;
+  logic              mr_tail;
+  logic              mr_class;
+  logic [FLIT_W-1:0] mr_flit;
+  logic              mr_clk;
+
+  rtr_clock_gate u_map_stage_gate (
+    .clk         (clk),
+    .enable      (ir_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (mr_clk)
+  );
+
+  always_ff @(posedge mr_clk) begin
+    if (!reset_n) begin
+      mr_head  <= 1'b0;
+      mr_tail  <= 1'b0;
+      mr_class <= 1'b0;
+      mr_flit  <= '0;
+    end else begin
+      mr_head  <= ir_head;
+      mr_tail  <= ir_tail;
+      mr_class <= ir_class;
+      mr_flit  <= ir_flit;
+    end
+  end
+
+  // ==========================================================================
+  // MX stage
+  // ==========================================================================
+
+  // Hint is minus when twice the plus distance exceeds the ring size. Both
+  // thresholds depend only on configuration, so the destination meets just
+  // three comparators.
+  function automatic logic minus_hint(
+    input logic [4:0] target,
+    input logic [4:0] own,
+    input logic [5:0] size
+  );
+    logic [5:0] half_down;
+    logic [5:0] half_up;
+    logic [6:0] high;
+    logic [5:0] low;
+    logic       low_negative;
+    half_down    = size >> 1;
+    half_up      = (size >> 1) + 6'(size[0]);
+    high         = 7'(own) + 7'(half_down);
+    low          = 6'(own) - half_up;
+    low_negative = half_up > 6'(own);
+    return (7'(target) > high) | ((target < own) & (low_negative | (6'(target) > low)));
+  endfunction
+
+  logic [18:0]       destination;
+  logic [3:0]        hints;
+  logic [FLIT_W-1:0] translated;
+
+  assign destination = map_data[0][18:0] | map_data[1][18:0] | map_data[2][18:0];
+
+  assign hints[0] = minus_hint(destination[4:0], route_config.node_x, route_config.ring_x);
+  assign hints[1] = minus_hint(destination[9:5], route_config.node_y, route_config.ring_y);
+  assign hints[2] = minus_hint(destination[14:10], route_config.node_z, route_config.ring_z);
+  assign hints[3] = minus_hint(5'(destination[17:16]), 5'(route_config.node_b), 6'(route_config.ring_b));
+
+  assign translated = {mr_flit[FLIT_W-1:27], 3'b000, mr_class, hints, destination};
+
+  logic              mx_valid;
+  logic              mx_head;
+  logic              mx_tail;
+  logic              mx_class;
+  logic [FLIT_W-1:0] mx_flit;
+  logic              mx_clk;
+
+  rtr_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (mr_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (mx_clk)
+  );
+
+  always_ff @(posedge mx_clk) begin
+    if (!reset_n) begin
+      mx_head  <= 1'b0;
+      mx_tail  <= 1'b0;
+      mx_class <= 1'b0;
+      mx_flit  <= '0;
+    end else begin
+      mx_head  <= mr_head;
+      mx_tail  <= mr_tail;
+      mx_class <= mr_class;
+      mx_flit  <= mr_head ? translated : mr_flit;
+    end
+  end
+
+  // ==========================================================================
+  // RC stage
+  // ==========================================================================
+
+  route_t route;
+
+  rtr_route #(
+    .PORT (PORT_LOCAL)
+  ) u_route (
+    .header       (mx_flit[26:0]),
+    .route_config (route_config),
+    .route        (route)
+  );
+
+  logic [SLOT_W-1:0] write_slot;
+  logic              busy;
+  logic [SLOT_W-1:0] sa_slot;
+  logic              pop;
+  logic              rd_valid;
+  logic              rd_head;
+  logic              rd_tail;
+  logic [VC_W-1:0]   rd_vc;
+  logic [2:0]        rd_state;
+  logic [PORT_W-1:0] rd_port;
+
+  // The class FIFOs keep their data in flops and need no emptiness flags
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtr_vc_queue #(
+    .QUEUES (NUM_CLASS)
+  ) u_queue (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .write_valid      (mx_valid),
+    .write_queue      (mx_class),
+    .write_head       (mx_head),
+    .write_tail       (mx_tail),
+    .write_route      (route),
+    .write_slot       (write_slot),
+    .queue_empty      (),
+    .busy             (busy),
+    .credit_available (credit_available),
+    .va_request       (va_request),
+    .va_input_vc      (va_input_vc),
+    .va_port          (va_port),
+    .va_vc            (va_vc),
+    .va_early         (va_early),
+    .va_grant         (va_grant),
+    .sa_request       (sa_request),
+    .sa_input_vc      (sa_input_vc),
+    .sa_port          (sa_port),
+    .sa_vc            (sa_vc),
+    .sa_tail          (sa_tail),
+    .sa_grant         (sa_grant),
+    .sa_slot          (sa_slot),
+    .pop              (pop),
+    .rd_valid         (rd_valid),
+    .rd_head          (rd_head),
+    .rd_tail          (rd_tail),
+    .rd_vc            (rd_vc),
+    .rd_state         (rd_state),
+    .rd_port          (rd_port),
+    .drop_event       (drop_event),
+    .orphan_event     (orphan_event)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Class FIFO data
+  logic [ENTRIES-1:0][FLIT_W-1:0] fifo;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+
+    logic              entry_clk;
+    logic [FLIT_W-1:0] stored;
+
+    rtr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((mx_valid & ({mx_class, write_slot} == ENTRY_W'(e))) | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!reset_n) begin
+        stored <= '0;
+      end else begin
+        stored <= mx_flit;
+      end
+    end
+
+    assign fifo[e] = stored;
+
+  end
+
+  // ==========================================================================
+  // Map access and credit withholding
+  // ==========================================================================
+
+  logic                             control_clk;
+  logic [ENTRY_W-1:0]               rd_entry;
+  logic [1:0]                       map_read_select;
+  logic [WAIT_W-1:0]                map_wait;
+  logic                             withhold;
+  logic [NUM_CLASS-1:0][OWED_W-1:0] owed;
+  logic                             owed_any;
+  logic                             return_last;
+  logic                             return_class;
+  logic                             credit_out;
+  logic                             credit_class;
+  logic [NUM_CLASS-1:0][OWED_W-1:0] owed_next;
+
+  assign withhold = map_wait == WAIT_W'(MAP_WAIT);
+  assign owed_any = |owed;
+
+  always_comb begin
+    map_read_data = map_data[2];
+    if (map_read_select == 2'd0) begin
+      map_read_data = map_data[0];
+    end else if (map_read_select == 2'd1) begin
+      map_read_data = map_data[1];
+    end
+  end
+
+  // Credits owed to the network interface are returned one per cycle,
+  // alternating classes, and a new credit joins them while any are owed.
+  always_comb begin
+    return_class = (owed[!return_last] != '0) ? !return_last : return_last;
+    credit_out   = !withhold & (owed_any | pop);
+    credit_class = owed_any ? return_class : sa_input_vc[0];
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      owed_next[c] = owed[c];
+      if (pop & (sa_input_vc[0] == 1'(c)) & (withhold | owed_any)) begin
+        owed_next[c] = owed_next[c] + OWED_W'(1);
+      end
+      if (!withhold & owed_any & (return_class == 1'(c))) begin
+        owed_next[c] = owed_next[c] - OWED_W'(1);
+      end
+    end
+  end
+
+  rtr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (ir_valid | mr_valid | mx_valid | busy | rd_valid | launch_valid | inj_credit | !(|inj_credit_vc) | owed_any | map_request | map_done | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!reset_n) begin
+      mr_valid        <= 1'b0;
+      mx_valid        <= 1'b0;
+      rd_entry        <= '0;
+      launch_valid    <= 1'b0;
+      map_done        <= 1'b0;
+      map_read_select <= '0;
+      map_wait        <= '0;
+      owed            <= '0;
+      return_last     <= 1'b0;
+      inj_credit      <= 1'b0;
+      inj_credit_vc   <= '0;
+    end else begin
+      mr_valid        <= ir_valid;
+      mx_valid        <= mr_valid;
+      rd_entry        <= {sa_input_vc[0], sa_slot};
+      launch_valid    <= rd_valid;
+      map_done        <= map_go;
+      map_read_select <= map_go ? map_select : map_read_select;
+      if (map_go) begin
+        map_wait <= '0;
+      end else if (map_request & !map_done & !withhold) begin
+        map_wait <= map_wait + WAIT_W'(1);
+      end
+      owed            <= owed_next;
+      return_last     <= (!withhold & owed_any) ? return_class : return_last;
+      inj_credit      <= credit_out;
+      inj_credit_vc   <= credit_out ? VC_W'(credit_class) : '1;
+    end
+  end
+
+  // ==========================================================================
+  // RD stage
+  // ==========================================================================
+
+  logic launch_clk;
+
+  rtr_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (rd_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    if (!reset_n) begin
+      launch_word   <= '0;
+      launch_select <= '0;
+    end else begin
+      launch_word.flit  <= fifo[rd_entry];
+      launch_word.head  <= rd_head;
+      launch_word.tail  <= rd_tail;
+      launch_word.vc    <= rd_vc;
+      launch_word.state <= rd_state;
+      launch_select     <= NUM_PORTS'(1) << rd_port;
+    end
+  end
+
+endmodule

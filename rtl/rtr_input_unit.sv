@@ -1,0 +1,257 @@
+// ============================================================================
+// rtr_input_unit.sv : link input port with buffer and bypass
+// ============================================================================
+
+module rtr_input_unit
+  import rtr_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic                        scan_en,
+
+  input  logic                        rx_valid,
+  input  logic                        rx_head,
+  input  logic                        rx_tail,
+  input  logic [FLIT_W-1:0]           rx_flit,
+  input  logic [VC_W-1:0]             rx_vc,
+  output logic                        rx_credit,
+  output logic [VC_W-1:0]             rx_credit_vc,
+
+  input  route_config_t               route_config,
+
+  output logic                        va_request,
+  output logic [VC_W-1:0]             va_input_vc,
+  output logic [PORT_W-1:0]           va_port,
+  output logic [VC_W-1:0]             va_vc,
+  output logic                        va_early,
+  input  logic                        va_grant,
+
+  output logic                        sa_request,
+  output logic [VC_W-1:0]             sa_input_vc,
+  output logic [PORT_W-1:0]           sa_port,
+  output logic [VC_W-1:0]             sa_vc,
+  output logic                        sa_tail,
+  input  logic                        sa_grant,
+
+  input  logic [NUM_PORTS*NUM_VC-1:0] credit_available,
+
+  output logic                        launch_valid,
+  output xbar_word_t                  launch_word,
+  output logic [NUM_PORTS-1:0]        launch_select,
+
+  output logic                        drop_event,
+  output logic                        orphan_event
+);
+
+  localparam int SLOT_W = $clog2(VC_DEPTH);
+
+  // ==========================================================================
+  // IR stage
+  // ==========================================================================
+
+  logic              ir_valid;
+  logic              ir_head;
+  logic              ir_tail;
+  logic [VC_W-1:0]   ir_vc;
+  logic [FLIT_W-1:0] ir_flit;
+  logic              ir_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ir_valid <= 1'b0;
+    end else begin
+      ir_valid <= rx_valid;
+    end
+  end
+
+  rtr_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (rx_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (ir_clk)
+  );
+
+  always_ff @(posedge ir_clk) begin
+    if (!reset_n) begin
+      ir_head <= 1'b0;
+      ir_tail <= 1'b0;
+      ir_vc   <= '0;
+      ir_flit <= '0;
+    end else begin
+      ir_head <= rx_head;
+      ir_tail <= rx_tail;
+      ir_vc   <= rx_vc;
+      ir_flit <= rx_flit;
+    end
+  end
+
+  // ==========================================================================
+  // RC stage
+  // ==========================================================================
+
+  route_t route;
+
+  rtr_route #(
+    .PORT (PORT)
+  ) u_route (
+    .header       (ir_flit[26:0]),
+    .route_config (route_config),
+    .route        (route)
+  );
+
+  // VC queues and allocation
+  logic [SLOT_W-1:0] write_slot;
+  logic [NUM_VC-1:0] queue_empty;
+  logic              busy;
+  logic [SLOT_W-1:0] sa_slot;
+  logic              pop;
+  logic              rd_valid;
+  logic              rd_head;
+  logic              rd_tail;
+  logic [VC_W-1:0]   rd_vc;
+  logic [2:0]        rd_state;
+  logic [PORT_W-1:0] rd_port;
+
+  rtr_vc_queue #(
+    .QUEUES (NUM_VC)
+  ) u_queue (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .write_valid      (ir_valid),
+    .write_queue      (ir_vc),
+    .write_head       (ir_head),
+    .write_tail       (ir_tail),
+    .write_route      (route),
+    .write_slot       (write_slot),
+    .queue_empty      (queue_empty),
+    .busy             (busy),
+    .credit_available (credit_available),
+    .va_request       (va_request),
+    .va_input_vc      (va_input_vc),
+    .va_port          (va_port),
+    .va_vc            (va_vc),
+    .va_early         (va_early),
+    .va_grant         (va_grant),
+    .sa_request       (sa_request),
+    .sa_input_vc      (sa_input_vc),
+    .sa_port          (sa_port),
+    .sa_vc            (sa_vc),
+    .sa_tail          (sa_tail),
+    .sa_grant         (sa_grant),
+    .sa_slot          (sa_slot),
+    .pop              (pop),
+    .rd_valid         (rd_valid),
+    .rd_head          (rd_head),
+    .rd_tail          (rd_tail),
+    .rd_vc            (rd_vc),
+    .rd_state         (rd_state),
+    .rd_port          (rd_port),
+    .drop_event       (drop_event),
+    .orphan_event     (orphan_event)
+  );
+
+  // Buffer or bypass register
+  logic              bypass_valid;
+  logic [VC_W-1:0]   bypass_vc;
+  logic [FLIT_W-1:0] bypass_flit;
+  logic              bypass_clk;
+  logic              to_bypass;
+  logic              from_bypass;
+  logic              read_enable;
+  logic [FLIT_W-1:0] buffer_data;
+
+  assign to_bypass   = ir_valid & !bypass_valid & queue_empty[ir_vc];
+  assign from_bypass = bypass_valid & (sa_input_vc == bypass_vc);
+  assign read_enable = sa_request & sa_grant & !from_bypass;
+
+  rtr_buffer_ram u_buffer (
+    .clk           (clk),
+    .write_enable  (ir_valid & !to_bypass),
+    .write_address ({ir_vc, write_slot}),
+    .write_data    (ir_flit),
+    .read_enable   (read_enable),
+    .read_address  ({sa_input_vc, sa_slot}),
+    .read_data     (buffer_data)
+  );
+
+  rtr_clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (to_bypass | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    if (!reset_n) begin
+      bypass_flit <= '0;
+    end else begin
+      bypass_flit <= ir_flit;
+    end
+  end
+
+  // ==========================================================================
+  // Bypass state, credit return and launch valid
+  // ==========================================================================
+
+  // A bypassed flit is always the front of its VC, so the VC alone tells
+  // whether a grant reads the bypass register. The register is refilled no
+  // earlier than the RD edge of the flit it holds.
+  logic control_clk;
+  logic rd_bypass;
+
+  rtr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (ir_valid | busy | rd_valid | launch_valid | rx_credit | !(|rx_credit_vc) | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!reset_n) begin
+      bypass_valid <= 1'b0;
+      bypass_vc    <= '0;
+      rd_bypass    <= 1'b0;
+      launch_valid <= 1'b0;
+      rx_credit    <= 1'b0;
+      rx_credit_vc <= '0;
+    end else begin
+      bypass_valid <= to_bypass | (bypass_valid & !(pop & from_bypass));
+      bypass_vc    <= to_bypass ? ir_vc : bypass_vc;
+      rd_bypass    <= from_bypass;
+      launch_valid <= rd_valid;
+      rx_credit    <= pop;
+      rx_credit_vc <= pop ? sa_input_vc : '1;
+    end
+  end
+
+  // ==========================================================================
+  // RD stage
+  // ==========================================================================
+
+  logic launch_clk;
+
+  rtr_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (rd_valid | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    if (!reset_n) begin
+      launch_word   <= '0;
+      launch_select <= '0;
+    end else begin
+      launch_word.flit  <= rd_bypass ? bypass_flit : buffer_data;
+      launch_word.head  <= rd_head;
+      launch_word.tail  <= rd_tail;
+      launch_word.vc    <= rd_vc;
+      launch_word.state <= rd_state;
+      launch_select     <= NUM_PORTS'(1) << rd_port;
+    end
+  end
+
+endmodule
