@@ -1,0 +1,110 @@
+// ============================================================================
+// rtr_sw_alloc.sv : switch allocator, one arbiter per output
+// ============================================================================
+
+module rtr_sw_alloc
+  import rtr_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic                               scan_en,
+
+  input  logic [NUM_PORTS-1:0]               sa_request,
+  input  logic [NUM_PORTS-1:0][PORT_W-1:0]   sa_port,
+  input  logic [NUM_PORTS-1:0][VC_W-1:0]     sa_vc,
+  input  logic [NUM_PORTS-1:0]               sa_tail,
+  output logic [NUM_PORTS-1:0]               sa_grant,
+
+  output logic [NUM_PORTS-1:0]               grant_valid,
+  output logic [NUM_PORTS-1:0][NUM_VC-1:0]   grant_vc_onehot,
+  output logic [NUM_PORTS-1:0]               grant_tail
+);
+
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_grant;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]    vc_onehot;
+
+  // Output VC of each request, decoded beside the arbiters
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      vc_onehot[i] = NUM_VC'(1) << sa_vc[i];
+    end
+  end
+
+  // Grant back to inputs
+  always_comb begin
+    sa_grant = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sa_grant = sa_grant | port_grant[p];
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+
+    logic [NUM_PORTS-1:0]                request;
+    logic [NUM_PORTS-1:0]                above;
+    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] beaten_by;
+    logic [PORT_W-1:0]                   grant_index;
+    logic                                pointer_clk;
+    logic [PORT_W-1:0]                   last;
+
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        request[i] = sa_request[i] & (sa_port[i] == PORT_W'(p));
+      end
+    end
+
+    // The priority matrix depends on the pointer only, so a request meets
+    // one gate and a wide NOR on its way to the grant, with no chain.
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        above[i] = (PORT_W'(i) > last);
+      end
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          if (j < i) begin
+            beaten_by[i][j] = above[j] | !above[i];
+          end else if (j > i) begin
+            beaten_by[i][j] = above[j] & !above[i];
+          end else begin
+            beaten_by[i][j] = 1'b0;
+          end
+        end
+        port_grant[p][i] = request[i] & ~|(request & beaten_by[i]);
+      end
+    end
+
+    // Every request is granted, so the output sees a grant whenever any
+    // input asks for it. This keeps the valid off the arbiter path.
+    assign grant_valid[p] = |request;
+
+    // Granted flit to the output unit
+    always_comb begin
+      grant_vc_onehot[p] = '0;
+      grant_tail[p]      = 1'b0;
+      grant_index        = '0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        grant_vc_onehot[p] = grant_vc_onehot[p] | ({NUM_VC{port_grant[p][i]}} & vc_onehot[i]);
+        grant_tail[p]      = grant_tail[p] | (port_grant[p][i] & sa_tail[i]);
+        grant_index        = grant_index | ({PORT_W{port_grant[p][i]}} & PORT_W'(i));
+      end
+    end
+
+    // Priority pointer
+    rtr_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (grant_valid[p] | !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (!reset_n) begin
+        last <= PORT_W'(NUM_PORTS - 1);
+      end else begin
+        last <= grant_index;
+      end
+    end
+
+  end
+
+endmodule
