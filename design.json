@@ -50,15 +50,29 @@
     "files": [
       "rtl/macros/fakeregfile_64x64.sv",
       "rtl/macros/fakeram7_64x28.sv",
+      "tb/rtr_reference_model.sv",
+      "tb/rtr_tb_pkg.sv",
+      "tb/rtr_tb_scoreboard.sv",
+      "tb/rtr_link_sender.sv",
+      "tb/rtr_link_receiver.sv",
+      "tb/rtr_axi_master.sv",
       "tb/tb_denmark_rtr.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 7,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=nonblocking",
+      "+test=blocking",
+      "+test=arbitration",
+      "+test=detour",
+      "+test=stress",
+      "+test=early_alloc",
+      "+test=axi_maps",
+      "+test=reset_core",
+      "+test=reset_axi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,566 @@
+// ============================================================================
+// rtr_tb_scoreboard.sv : packet expectations and output checks
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package rtr_tb_scoreboard;
+
+  import rtr_reference_model::*;
+  import rtr_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Packets
+  // --------------------------------------------------------------------------
+  class packet_c;
+    int          id;
+    int          in_port;
+    int          in_vc;
+    logic [63:0] flit [$];
+    route_t      expected;
+    bit          either;
+    route_t      other;
+    int          race;
+    int          queued;
+    bit          head_sent;
+    bit          tail_sent;
+    longint      sent_cycle;
+    int          out_port;
+    int          out_vc;
+    int          delivered;
+    longint      out_cycle;
+    longint      done_cycle;
+    bit          done;
+    bit          lost;
+    bit          took_other;
+  endclass
+
+  // Packet ids of one input VC in the order they were sent
+  class id_queue_c;
+    int items [$];
+    function void push(int id);
+      items.push_back(id);
+    endfunction
+    function void pop();
+      void'(items.pop_front());
+    endfunction
+  endclass
+
+  packet_c   packets [int];
+  int        next_id;
+  id_queue_c stream [NUM_PORTS][NUM_VC];
+  int        last_of_stream [NUM_PORTS][NUM_VC];
+  int        open_out [NUM_PORTS][NUM_VC];
+  int        outstanding;
+  int        arrivals [$];
+  int        race_state [int];
+  bit        track_latency;
+  int        worst_latency [2];
+
+  // Flit log of one output port, as input ports and cycles
+  int        log_port;
+  int        log_in_port [$];
+  longint    log_cycle [$];
+
+  function automatic void clear_scoreboard();
+    packets.delete();
+    race_state.delete();
+    arrivals.delete();
+    log_in_port.delete();
+    log_cycle.delete();
+    next_id          = 1;
+    outstanding      = 0;
+    track_latency    = 0;
+    worst_latency[0] = 0;
+    worst_latency[1] = 0;
+    log_port         = -1;
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        stream[port][vc]         = new;
+        last_of_stream[port][vc] = 0;
+        open_out[port][vc]       = 0;
+      end
+  endfunction
+
+  function automatic string route_text(route_t result);
+    if (result.drop)
+      return "drop";
+    return $sformatf("%s VC %0d head %h", port_name(int'(result.port)), result.vc, result.head);
+  endfunction
+
+  function automatic string packet_text(packet_c packet);
+    return $sformatf("packet %0d from %s VC %0d", packet.id, port_name(packet.in_port),
+                     packet.in_vc);
+  endfunction
+
+  function automatic void set_body(int id, int index, logic [63:0] data);
+    packets[id].flit[index] = data;
+  endfunction
+
+  // A head that may see either of two map words
+  function automatic void allow_other(int id, route_t other, int race);
+    packets[id].either = 1;
+    packets[id].other  = other;
+    packets[id].race   = race;
+    if (!race_state.exists(race))
+      race_state[race] = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // Static methods of a class are compiled once, where package functions
+  // would be expanded at every call.
+  class scoreboard;
+
+    // Expected route of a head, through the maps for injection
+    static function route_t expect_route(int in_port, int in_vc, logic [63:0] head);
+      logic [27:0] words [3];
+      if (in_port != LOCAL)
+        return route(config_regs, in_port, head);
+      for (int map = 0; map < 3; map++) begin
+        int entry = int'(head[6 * map +: 6]);
+        if (!map_known[map][entry])
+          fail($sformatf("bench injects through map %0d entry %0d before writing it", map, entry));
+        words[map] = map_word[map][entry];
+      end
+      return reference(config_regs, LOCAL, head, 3'(in_vc), words[0], words[1], words[2]);
+    endfunction
+
+    // Body flits carry the packet id, their index and random bits
+    static function int create(int in_port, int in_vc, logic [63:0] head, int length);
+      packet_c packet = new;
+      packet.id       = next_id++;
+      packet.in_port  = in_port;
+      packet.in_vc    = in_vc;
+      head[63:40]     = 24'(packet.id);
+      packet.flit.push_back(head);
+      for (int index = 1; index < length; index++)
+        packet.flit.push_back({24'(packet.id), 8'(index), 32'($urandom)});
+      packet.expected = expect_route(in_port, in_vc, head);
+      packets[packet.id] = packet;
+      stream[in_port][in_vc].push(packet.id);
+      if (!packet.expected.drop)
+        outstanding++;
+      return packet.id;
+    endfunction
+
+    // Hand flits to the sender, all of them or up to a count
+    static function void send(int id, int count = -1);
+      packet_c packet = packets[id];
+      int      last   = (count < 0) ? packet.flit.size() : count;
+      for (int index = packet.queued; index < last; index++) begin
+        send_flit_t entry;
+        entry.id   = id;
+        entry.head = (index == 0);
+        entry.tail = (index == packet.flit.size() - 1);
+        entry.data = packet.flit[index];
+        send_queue[packet.in_port][packet.in_vc].push(entry);
+      end
+      if (last > packet.queued)
+        packet.queued = last;
+    endfunction
+
+    static function int send_new(int in_port, int in_vc, logic [63:0] head, int length);
+      int id = create(in_port, in_vc, head, length);
+      send(id);
+      return id;
+    endfunction
+
+    // Sender side
+    static function void flit_sent(int port, int vc, send_flit_t entry);
+      packet_c packet;
+      if (entry.id == 0) begin
+        orphan_flits++;
+        return;
+      end
+      packet = packets[entry.id];
+      if (entry.head) begin
+        packet.head_sent  = 1;
+        packet.sent_cycle = cycle;
+        if (packet.expected.drop)
+          dropped_heads++;
+      end
+      if (entry.tail) begin
+        packet.tail_sent = 1;
+        if (packet.expected.drop) begin
+          packet.done       = 1;
+          packet.done_cycle = cycle;
+        end
+      end
+    endfunction
+
+    // Receiver side. Packets of one input VC leave in order, and the next
+    // head follows the tail of the packet ahead. Dropped packets are skipped.
+    static function void check_order(packet_c packet);
+      int port = packet.in_port;
+      int vc   = packet.in_vc;
+      int ahead;
+      while (stream[port][vc].items.size() > 0 && packets[stream[port][vc].items[0]].expected.drop)
+        stream[port][vc].pop();
+      if (stream[port][vc].items.size() == 0 || stream[port][vc].items[0] != packet.id) begin
+        fail($sformatf("%s left out of order; packet %0d was due", packet_text(packet),
+                       (stream[port][vc].items.size() > 0) ? stream[port][vc].items[0] : 0));
+        return;
+      end
+      stream[port][vc].pop();
+      ahead = last_of_stream[port][vc];
+      if (ahead != 0 && !packets[ahead].done && !packets[ahead].lost)
+        fail($sformatf("%s overtook the tail of packet %0d", packet_text(packet), ahead));
+      last_of_stream[port][vc] = packet.id;
+    endfunction
+
+    static function void check_head(packet_c packet, int port, int vc, logic [63:0] data);
+      bit first  = !packet.expected.drop && int'(packet.expected.port) == port &&
+                   int'(packet.expected.vc) == vc && data === packet.expected.head;
+      bit second = packet.either && !packet.other.drop && int'(packet.other.port) == port &&
+                   int'(packet.other.vc) == vc && data === packet.other.head;
+      if (!first && !second) begin
+        fail($sformatf("%s: head %h on %s VC %0d, expected %s%s", packet_text(packet), data,
+                       port_name(port), vc, route_text(packet.expected),
+                       packet.either ? {" or ", route_text(packet.other)} : ""));
+        return;
+      end
+      if (!packet.either)
+        return;
+      packet.took_other = second && !first;
+      if (packet.took_other)
+        race_state[packet.race] = 2;
+      else if (race_state[packet.race] == 2)
+        fail($sformatf("%s saw the old map word after a head that saw the new one",
+                       packet_text(packet)));
+      else
+        race_state[packet.race] = 1;
+    endfunction
+
+    static function void received(int port, int vc, logic head, logic tail, logic [63:0] data);
+      packet_c packet;
+      int      id;
+      if (head) begin
+        if (open_out[port][vc] != 0)
+          fail($sformatf("head %h on %s VC %0d while packet %0d is open there", data,
+                         port_name(port), vc, open_out[port][vc]));
+        id = int'(data[63:40]);
+        open_out[port][vc] = 0;
+        if (!packets.exists(id)) begin
+          fail($sformatf("head %h on %s VC %0d belongs to no packet", data, port_name(port), vc));
+          return;
+        end
+        packet = packets[id];
+        if (packet.lost || packet.delivered != 0) begin
+          fail($sformatf("%s appeared again on %s VC %0d", packet_text(packet), port_name(port),
+                         vc));
+          return;
+        end
+        check_order(packet);
+        check_head(packet, port, vc, data);
+        open_out[port][vc] = id;
+        packet.out_port    = port;
+        packet.out_vc      = vc;
+        packet.out_cycle   = cycle;
+        packet.delivered   = 1;
+        arrivals.push_back(id);
+        if (track_latency) begin
+          int kind = (packet.in_port == LOCAL) ? 1 : 0;
+          if (int'(cycle - packet.sent_cycle) > worst_latency[kind])
+            worst_latency[kind] = int'(cycle - packet.sent_cycle);
+        end
+      end else begin
+        id = open_out[port][vc];
+        if (id == 0) begin
+          fail($sformatf("flit %h on %s VC %0d with no open packet", data, port_name(port), vc));
+          return;
+        end
+        packet = packets[id];
+        if (packet.delivered >= packet.flit.size()) begin
+          fail($sformatf("%s: extra flit %h on %s VC %0d", packet_text(packet), data,
+                         port_name(port), vc));
+          return;
+        end
+        if (data !== packet.flit[packet.delivered])
+          fail($sformatf("%s: flit %0d is %h on %s VC %0d, expected %h", packet_text(packet),
+                         packet.delivered, data, port_name(port), vc,
+                         packet.flit[packet.delivered]));
+        packet.delivered++;
+      end
+      if (port == log_port) begin
+        log_in_port.push_back(packet.in_port);
+        log_cycle.push_back(cycle);
+      end
+      if (tail !== (packet.delivered == packet.flit.size()))
+        fail($sformatf("%s: flit %0d on %s VC %0d has tail mark %b", packet_text(packet),
+                       packet.delivered - 1, port_name(port), vc, tail));
+      if (tail || packet.delivered == packet.flit.size()) begin
+        open_out[port][vc] = 0;
+        if (!packet.done) begin
+          packet.done       = 1;
+          packet.done_cycle = cycle;
+          outstanding--;
+        end
+      end
+    endfunction
+
+    // Core reset. Every packet in flight is lost. The rest of a link packet
+    // whose head was sent is still sent and must be counted as orphans, and
+    // packets not yet started are withdrawn, because their routes assumed
+    // the old settings.
+    static function void core_reset();
+      foreach (packets[id]) begin
+        packet_c packet = packets[id];
+        if (!packet.done && !packet.lost) begin
+          packet.lost = 1;
+          if (!packet.expected.drop)
+            outstanding--;
+        end
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int vc = 0; vc < NUM_VC; vc++) begin
+          send_flit_t kept [$];
+          if (send_open[port][vc] && port != LOCAL)
+            foreach (send_queue[port][vc].items[index]) begin
+              send_flit_t entry = send_queue[port][vc].items[index];
+              entry.id = 0;
+              kept.push_back(entry);
+              if (entry.tail)
+                break;
+            end
+          send_queue[port][vc]        = new;
+          foreach (kept[index])
+            send_queue[port][vc].push(kept[index]);
+          send_open[port][vc]         = 0;
+          stream[port][vc]            = new;
+          last_of_stream[port][vc]    = 0;
+          open_out[port][vc]          = 0;
+          receive_occupancy[port][vc] = 0;
+        end
+        credit_pending[port].clear();
+        counted_flits[port] = 0;
+      end
+      config_regs   = reset_registers();
+      dropped_heads = 0;
+      orphan_flits  = 0;
+    endfunction
+
+    // Status
+    static function bit queues_empty();
+      for (int port = 0; port < NUM_PORTS; port++)
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (send_queue[port][vc].items.size() != 0)
+            return 0;
+      return 1;
+    endfunction
+
+    static function void report_missing();
+      int shown = 0;
+      foreach (packets[id]) begin
+        packet_c packet = packets[id];
+        if (!packet.done && !packet.lost && !packet.expected.drop && shown < 5) begin
+          fail($sformatf("%s not delivered (%0d of %0d flits seen, head %s), expected %s",
+                         packet_text(packet), packet.delivered, packet.flit.size(),
+                         packet.head_sent ? "sent" : "not sent", route_text(packet.expected)));
+          shown++;
+        end
+      end
+    endfunction
+
+  endclass
+
+  function automatic route_t expect_route(int in_port, int in_vc, logic [63:0] head);
+    return scoreboard::expect_route(in_port, in_vc, head);
+  endfunction
+
+  function automatic int create(int in_port, int in_vc, logic [63:0] head, int length);
+    return scoreboard::create(in_port, in_vc, head, length);
+  endfunction
+
+  function automatic void send(int id, int count = -1);
+    scoreboard::send(id, count);
+  endfunction
+
+  function automatic int send_new(int in_port, int in_vc, logic [63:0] head, int length);
+    return scoreboard::send_new(in_port, in_vc, head, length);
+  endfunction
+
+  function automatic void flit_sent(int port, int vc, send_flit_t entry);
+    scoreboard::flit_sent(port, vc, entry);
+  endfunction
+
+  function automatic void received(int port, int vc, logic head, logic tail, logic [63:0] data);
+    scoreboard::received(port, vc, head, tail, data);
+  endfunction
+
+  function automatic void core_reset();
+    scoreboard::core_reset();
+  endfunction
+
+  function automatic bit queues_empty();
+    return scoreboard::queues_empty();
+  endfunction
+
+  function automatic void report_missing();
+    scoreboard::report_missing();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run support
+  // --------------------------------------------------------------------------
+  class run_support;
+
+    // Nothing queued or in flight, and every credit back
+    static function bit is_idle();
+      if (outstanding != 0 || !queues_empty())
+        return 0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (credit_pending[port].items.size() != 0)
+          return 0;
+        for (int vc = 0; vc < port_vcs(port); vc++)
+          if (send_ready[port] && send_credit[port][vc] != CREDITS)
+            return 0;
+      end
+      return 1;
+    endfunction
+
+    // Register shadow
+    static function void clear_counts();
+      for (int port = 0; port < NUM_PORTS; port++)
+        counted_flits[port] = 0;
+      dropped_heads = 0;
+      orphan_flits  = 0;
+    endfunction
+
+    static function void note_write(logic [15:0] address, logic [31:0] data,
+                                    logic [3:0] strobe);
+      case (reg_kind(address))
+        REG_CONFIG:
+          config_regs = config_write(config_regs, address, data, strobe);
+        REG_CONTROL:
+          if (strobe[0] && data[0])
+            clear_counts();
+        REG_MAP: begin
+          map_word[map_number(address)][map_entry(address)]  = data[27:0];
+          map_known[map_number(address)][map_entry(address)] = 1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    static function logic [31:0] expected_read(logic [15:0] address, output bit known);
+      logic [15:0] word = {address[15:2], 2'b00};
+      known = 1;
+      case (reg_kind(address))
+        REG_ID, REG_CONFIG:
+          return config_read(config_regs, address);
+        REG_COUNTER:
+          if (word == ADDR_DROPPED)
+            return 32'(dropped_heads);
+          else if (word == ADDR_ORPHANS)
+            return 32'(orphan_flits);
+          else
+            return 32'(counted_flits[int'(word - ADDR_FLITS_OUT) / 4]);
+        REG_MAP: begin
+          known = map_known[map_number(address)][map_entry(address)];
+          return {4'd0, map_word[map_number(address)][map_entry(address)]};
+        end
+        default:
+          return '0;
+      endcase
+    endfunction
+
+    // Inputs in round-robin order after the last one granted
+    static function void cyclic_order(int last, int inputs [$], output int order [$]);
+      order.delete();
+      for (int step = 1; step <= NUM_PORTS; step++)
+        foreach (inputs[index])
+          if (inputs[index] == (last + step) % NUM_PORTS)
+            order.push_back(inputs[index]);
+    endfunction
+
+    // Inputs that won one output VC, in the order their heads left
+    static function void winners(int out, int out_vc, int first_id, output int order [$]);
+      order.delete();
+      foreach (arrivals[index]) begin
+        packet_c packet = packets[arrivals[index]];
+        if (packet.id >= first_id && packet.out_port == out && packet.out_vc == out_vc)
+          order.push_back(packet.in_port);
+      end
+    endfunction
+
+    static function string list_text(int items [$]);
+      string text = "";
+      foreach (items[index])
+        text = {text, (index == 0) ? "" : " ", port_name(items[index])};
+      return text;
+    endfunction
+
+    static function void report_stall(string run);
+      report_missing();
+      for (int port = 0; port < NUM_PORTS; port++)
+        for (int vc = 0; vc < port_vcs(port); vc++)
+          if (send_queue[port][vc].items.size() != 0 ||
+              (send_ready[port] && send_credit[port][vc] != CREDITS))
+            $display("  %s VC %0d: %0d flits queued, %0d credits", port_name(port), vc,
+                     send_queue[port][vc].items.size(), send_credit[port][vc]);
+      fail($sformatf("run %s stalled with %0d packets outstanding", run, outstanding));
+    endfunction
+
+    // Random packets to random outputs on every link input VC whose queue
+    // is shorter than a depth, and on injection unless it is left out. Long
+    // packets take a share of the draws, and never come from injection when
+    // single is set. One output can be kept free.
+    static function void top_up(int depth, int long_percent, int longest, bit single,
+                                int avoid, bit links_only);
+      for (int port = 0; port < NUM_PORTS; port++)
+        for (int vc = 0; vc < port_vcs(port); vc++)
+          if (send_queue[port][vc].items.size() < depth && !(links_only && port == LOCAL)) begin
+            logic [63:0] head;
+            int          length = 1;
+            int          out    = random_range(0, NUM_PORTS - 1);
+            if (out == avoid || !find_any(config_regs, port, vc, out, -1, head))
+              continue;
+            if ($urandom_range(0, 99) < long_percent && !(single && port == LOCAL))
+              length = random_range(2, longest);
+            void'(send_new(port, vc, head, length));
+          end
+    endfunction
+
+  endclass
+
+  function automatic bit is_idle();
+    return run_support::is_idle();
+  endfunction
+
+  function automatic void clear_counts();
+    run_support::clear_counts();
+  endfunction
+
+  function automatic void note_write(logic [15:0] address, logic [31:0] data,
+                                     logic [3:0] strobe);
+    run_support::note_write(address, data, strobe);
+  endfunction
+
+  function automatic logic [31:0] expected_read(logic [15:0] address, output bit known);
+    return run_support::expected_read(address, known);
+  endfunction
+
+  function automatic void cyclic_order(int last, int inputs [$], output int order [$]);
+    run_support::cyclic_order(last, inputs, order);
+  endfunction
+
+  function automatic void winners(int out, int out_vc, int first_id, output int order [$]);
+    run_support::winners(out, out_vc, first_id, order);
+  endfunction
+
+  function automatic string list_text(int items [$]);
+    return run_support::list_text(items);
+  endfunction
+
+  function automatic void report_stall(string run);
+    run_support::report_stall(run);
+  endfunction
+
+  function automatic void top_up(int depth, int long_percent, int longest, bit single = 0,
+                                 int avoid = -1, bit links_only = 0);
+    run_support::top_up(depth, long_percent, longest, single, avoid, links_only);
+  endfunction
+
+endpackage

@@ -1,0 +1,1656 @@
+// ============================================================================
+// tb_denmark_rtr.sv : self-checking top-level testbench and runs
+// ============================================================================
+
+`timescale 1ns/1ps
+
+`define RTR_LINK_PINS(name, index) \
+    .name``_rx_valid     (rx_valid[index]), \
+    .name``_rx_head      (rx_head[index]), \
+    .name``_rx_tail      (rx_tail[index]), \
+    .name``_rx_flit      (rx_flit[index]), \
+    .name``_rx_vc        (rx_vc[index]), \
+    .name``_rx_credit    (rx_credit[index]), \
+    .name``_rx_credit_vc (rx_credit_vc[index]), \
+    .name``_tx_valid     (tx_valid[index]), \
+    .name``_tx_head      (tx_head[index]), \
+    .name``_tx_tail      (tx_tail[index]), \
+    .name``_tx_flit      (tx_flit[index]), \
+    .name``_tx_vc        (tx_vc[index]), \
+    .name``_tx_credit    (tx_credit[index]), \
+    .name``_tx_credit_vc (tx_credit_vc[index]),
+
+module tb_denmark_rtr;
+
+  import rtr_reference_model::*;
+  import rtr_tb_pkg::*;
+  import rtr_tb_scoreboard::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  real    period_ns;
+  logic   core_clk;
+  logic   axi_clk;
+  logic   core_rst_n;
+  logic   axi_rst_n;
+  string  test_name;
+  longint cycle_limit;
+
+  initial begin
+    period_ns = 0.98;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    axi_clk  = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk  = ~axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Router pins, index 10 for injection and ejection
+  // --------------------------------------------------------------------------
+  logic        rx_valid     [NUM_PORTS];
+  logic        rx_head      [NUM_PORTS];
+  logic        rx_tail      [NUM_PORTS];
+  logic [63:0] rx_flit      [NUM_PORTS];
+  logic [2:0]  rx_vc        [NUM_PORTS];
+  logic        rx_credit    [NUM_PORTS];
+  logic [2:0]  rx_credit_vc [NUM_PORTS];
+  logic        tx_valid     [NUM_PORTS];
+  logic        tx_head      [NUM_PORTS];
+  logic        tx_tail      [NUM_PORTS];
+  logic [63:0] tx_flit      [NUM_PORTS];
+  logic [2:0]  tx_vc        [NUM_PORTS];
+  logic        tx_credit    [NUM_PORTS];
+  logic [2:0]  tx_credit_vc [NUM_PORTS];
+
+  logic [15:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [15:0] scan_out;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  denmark_rtr dut (
+    `RTR_LINK_PINS(xp, 0)
+    `RTR_LINK_PINS(xn, 1)
+    `RTR_LINK_PINS(yp, 2)
+    `RTR_LINK_PINS(yn, 3)
+    `RTR_LINK_PINS(zp, 4)
+    `RTR_LINK_PINS(zn, 5)
+    `RTR_LINK_PINS(a, 6)
+    `RTR_LINK_PINS(bp, 7)
+    `RTR_LINK_PINS(bn, 8)
+    `RTR_LINK_PINS(c, 9)
+    .inj_valid       (rx_valid[LOCAL]),
+    .inj_head        (rx_head[LOCAL]),
+    .inj_tail        (rx_tail[LOCAL]),
+    .inj_flit        (rx_flit[LOCAL]),
+    .inj_vc          (rx_vc[LOCAL]),
+    .inj_credit      (rx_credit[LOCAL]),
+    .inj_credit_vc   (rx_credit_vc[LOCAL]),
+    .ej_valid        (tx_valid[LOCAL]),
+    .ej_head         (tx_head[LOCAL]),
+    .ej_tail         (tx_tail[LOCAL]),
+    .ej_flit         (tx_flit[LOCAL]),
+    .ej_vc           (tx_vc[LOCAL]),
+    .ej_credit       (tx_credit[LOCAL]),
+    .ej_credit_vc    (tx_credit_vc[LOCAL]),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awprot    (s_axi_awprot),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arprot    (s_axi_arprot),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .core_clk        (core_clk),
+    .axi_clk         (axi_clk),
+    .core_rst_n      (core_rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Neighbours, network interface and AXI master
+  // --------------------------------------------------------------------------
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    rtr_link_sender #(.PORT(port)) u_sender (
+      .core_clk  (core_clk),
+      .valid     (rx_valid[port]),
+      .head      (rx_head[port]),
+      .tail      (rx_tail[port]),
+      .flit      (rx_flit[port]),
+      .vc        (rx_vc[port]),
+      .credit    (rx_credit[port]),
+      .credit_vc (rx_credit_vc[port])
+    );
+
+    rtr_link_receiver #(.PORT(port)) u_receiver (
+      .core_clk  (core_clk),
+      .valid     (tx_valid[port]),
+      .head      (tx_head[port]),
+      .tail      (tx_tail[port]),
+      .flit      (tx_flit[port]),
+      .vc        (tx_vc[port]),
+      .credit    (tx_credit[port]),
+      .credit_vc (tx_credit_vc[port])
+    );
+  end
+
+  rtr_axi_master u_axi (
+    .core_clk  (core_clk),
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awaddr    (s_axi_awaddr),
+    .awprot    (s_axi_awprot),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .bresp     (s_axi_bresp),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .araddr    (s_axi_araddr),
+    .arprot    (s_axi_arprot),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready)
+  );
+
+  always @(negedge core_clk)
+    if (judging && scan_out !== 16'h0000)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Resets change a quarter period after a falling edge
+  task automatic power_up();
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    for (int port = 0; port < NUM_PORTS; port++)
+      receive_ready[port] = 0;
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    wait_cycles(24);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    wait_cycles(3);
+    for (int port = 0; port < NUM_PORTS; port++)
+      receive_ready[port] = 1;
+    wait_cycles(4);
+    judging          = 1;
+    u_axi.monitor_on = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_idle(int timeout = 3000);
+    int waited = 0;
+    while (!is_idle()) begin
+      @(negedge core_clk);
+      if (++waited > timeout) begin
+        report_stall(test_name);
+        $finish;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_delivered(int id, int flits, int timeout, string what);
+    int waited = 0;
+    while (packets[id].delivered < flits) begin
+      @(negedge core_clk);
+      if (++waited > timeout) begin
+        fail($sformatf("%s: %s delivered %0d of %0d flits", what, packet_text(packets[id]),
+                       packets[id].delivered, flits));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_all();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      receive_ready[port]     = 1;
+      receive_delay_min[port] = LOOP_DELAY;
+      receive_delay_max[port] = LOOP_DELAY;
+      send_gap_percent[port]  = 0;
+      send_enable[port]       = 1;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        receive_hold[port][vc] = 0;
+    end
+  endfunction
+
+  // Cleared to stop traffic that a run keeps up in a thread of its own
+  bit background;
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  task automatic csr_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit         done;
+    u_axi.start_write(address, data, strobe);
+    u_axi.finish_write(response, done);
+    if (!done) begin
+      fail($sformatf("write of %h to %h did not complete", data, address));
+      return;
+    end
+    if (response !== reg_response(address))
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, response,
+                     reg_response(address)));
+    note_write(address, data, strobe);
+  endtask
+
+  task automatic csr_read(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit         done;
+    u_axi.start_read(address);
+    u_axi.finish_read(data, response, done);
+    if (!done) begin
+      fail($sformatf("read of %h did not complete", address));
+      return;
+    end
+    if (response !== reg_response(address))
+      fail($sformatf("read of %h answered %b, expected %b", address, response,
+                     reg_response(address)));
+  endtask
+
+  task automatic csr_check(logic [15:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          known;
+    csr_read(address, data);
+    expected = expected_read(address, known);
+    if (known && data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic check_counters();
+    for (int port = 0; port < NUM_PORTS; port++)
+      csr_check(ADDR_FLITS_OUT + 16'(4 * port));
+    csr_check(ADDR_DROPPED);
+    csr_check(ADDR_ORPHANS);
+  endtask
+
+  // Writes only what differs from the shadow, then waits for routes to see it
+  task automatic configure(logic [31:0] node, logic [31:0] rings, logic [31:0] fault_x = '0,
+                           logic [31:0] fault_y = '0, logic [31:0] fault_z = '0,
+                           logic [31:0] fault_mesh = '0);
+    logic [31:0] value [6];
+    logic [15:0] address [6];
+    value   = '{node, rings, fault_x, fault_y, fault_z, fault_mesh};
+    address = '{ADDR_NODE_COORD, ADDR_RING_SIZE, ADDR_FAULT_X, ADDR_FAULT_Y, ADDR_FAULT_Z,
+                ADDR_FAULT_MESH};
+    for (int index = 0; index < 6; index++)
+      if (config_read(config_regs, address[index]) !== (value[index] & config_mask(address[index])))
+        csr_write(address[index], value[index]);
+    wait_cycles(8);
+  endtask
+
+  task automatic load_maps(int entries);
+    for (int map = 0; map < 3; map++)
+      for (int entry = 0; entry < entries; entry++)
+        csr_write(map_address(map, entry), {4'($urandom), layout_word(config_regs, map, entry)});
+  endtask
+
+  // Node (3,1,1) a0 b1 c0 on rings of 8, 4, 3 and B of 4
+  localparam logic [31:0] STANDARD_NODE  = 32'h0001_0423;
+  localparam logic [31:0] STANDARD_RINGS = 32'h0403_0408;
+
+  task automatic standard_setup();
+    configure(STANDARD_NODE, STANDARD_RINGS);
+    load_maps(16);
+  endtask
+
+  task automatic end_run();
+    release_all();
+    wait_idle();
+    wait_cycles(4);
+    check_counters();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    clear_state();
+    clear_scoreboard();
+    cycle_limit = 60000;
+    test_name   = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    power_up();
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "nonblocking": run_nonblocking();
+      "blocking":    run_blocking();
+      "arbitration": run_arbitration();
+      "early_alloc": run_early_alloc();
+      "detour":      run_detour();
+      "stress":      run_stress();
+      "axi_maps":    run_axi_maps();
+      "reset_core":  run_reset_core();
+      "reset_axi":   run_reset_axi();
+      default:       fail($sformatf("unknown run %s", test_name));
+    endcase
+    end_run();
+  end
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  // Every input feeds one output on one VC. X, Y, Z and B streams go straight
+  // through, A turns to C, C ejects and injection leaves on A.
+  localparam int WORKLOAD_OUT [NUM_PORTS] = '{PORT_XN, PORT_XP, PORT_YN, PORT_YP, PORT_ZN,
+                                              PORT_ZP, PORT_C, PORT_BN, PORT_BP, LOCAL, PORT_A};
+  localparam int WORKLOAD_VC  [NUM_PORTS] = '{5, 0, 2, 4, 1, 6, 0, 3, 7, 4, 0};
+  localparam int WORKLOAD_LENGTH [16]     = '{1, 1, 1, 1, 1, 8, 1, 1, 1, 1, 12, 1, 1, 3, 1, 16};
+
+  task automatic run_workload();
+    int     phase [NUM_PORTS];
+    longint window_start;
+    longint start_count [NUM_PORTS];
+    int     fewest;
+    int     worst_port;
+
+    standard_setup();
+    for (int port = 0; port < NUM_PORTS; port++)
+      phase[port] = 3 * port;
+    window_start = cycle + 300;
+
+    while (cycle < window_start + 1000) begin
+      for (int port = 0; port < NUM_PORTS; port++)
+        while (send_queue[port][WORKLOAD_VC[port]].items.size() < 24) begin
+          logic [63:0] head;
+          int          length = WORKLOAD_LENGTH[phase[port] % 16];
+          phase[port]++;
+          if (!find_any(config_regs, port, WORKLOAD_VC[port], WORKLOAD_OUT[port], -1, head)) begin
+            fail($sformatf("no workload head from %s", port_name(port)));
+            break;
+          end
+          void'(send_new(port, WORKLOAD_VC[port], head, length));
+        end
+      if (cycle == window_start)
+        for (int port = 0; port < NUM_PORTS; port++)
+          start_count[port] = receive_count[port];
+      @(negedge core_clk);
+    end
+
+    fewest     = 1000000;
+    worst_port = 0;
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (int'(receive_count[port] - start_count[port]) < fewest) begin
+        fewest     = int'(receive_count[port] - start_count[port]);
+        worst_port = port;
+      end
+    $display("FIGURE port_flits_per_kcycle %0d", fewest);
+    if (fewest < 1000)
+      fail($sformatf("%s delivered %0d flits in 1000 cycles of workload", port_name(worst_port),
+                     fewest));
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+  // One-flit packets, one per input and output per round, so nothing
+  // competes. Each pair is timed pin to pin, and so is the head's credit.
+  task automatic run_latency();
+    int id [NUM_PORTS];
+
+    standard_setup();
+    track_latency = 1;
+    for (int round = 0; round < NUM_PORTS; round++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        int          out = (port + round) % NUM_PORTS;
+        int          vc  = random_range(0, port_vcs(port) - 1);
+        logic [63:0] head;
+        id[port] = 0;
+        if (port != LOCAL && out == port)
+          continue;
+        if (!find_any(config_regs, port, vc, out, -1, head)) begin
+          fail($sformatf("no head from %s to %s", port_name(port), port_name(out)));
+          continue;
+        end
+        id[port] = send_new(port, vc, head, 1);
+      end
+      wait_idle(200);
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        packet_c packet;
+        int      latency;
+        int      credit_latency;
+        if (id[port] == 0)
+          continue;
+        packet         = packets[id[port]];
+        latency        = int'(packet.out_cycle - packet.sent_cycle);
+        credit_latency = int'(credit_seen[port][packet.in_vc] - packet.sent_cycle);
+        if (latency != ((port == LOCAL) ? 8 : 6))
+          fail($sformatf("%s to %s: head latency %0d cycles", port_name(port),
+                         port_name(packet.out_port), latency));
+        if (credit_latency != ((port == LOCAL) ? 6 : 4))
+          fail($sformatf("%s VC %0d: head credit returned after %0d cycles", port_name(port),
+                         packet.in_vc, credit_latency));
+      end
+    end
+    track_latency = 0;
+    $display("FIGURE link_head_latency_cycles %0d", worst_latency[0]);
+    $display("FIGURE inj_head_latency_cycles %0d", worst_latency[1]);
+  endtask
+
+  // ==========================================================================
+  // Run: nonblocking
+  // ==========================================================================
+  // Every round sends, from every input VC, a one-flit packet and a packet of
+  // head, all ones, all zeros and tail, each input to a different output, so
+  // the output is free. The second pass puts the node at ring ends, where
+  // hops wrap.
+  task automatic run_nonblocking();
+    standard_setup();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        configure(coord_word(7, 0, 2, 1, 0, 1), STANDARD_RINGS);
+      for (int vc = 0; vc < NUM_VC; vc++)
+        for (int round = 0; round < NUM_PORTS; round++) begin
+          for (int port = 0; port < NUM_PORTS; port++) begin
+            int          out = (port + round) % NUM_PORTS;
+            int          id;
+            logic [63:0] head;
+            if (vc >= port_vcs(port))
+              continue;
+            if (!find_any(config_regs, port, vc, out, -1, head)) begin
+              fail($sformatf("no head from %s VC %0d to %s", port_name(port), vc,
+                             port_name(out)));
+              continue;
+            end
+            void'(send_new(port, vc, head, 1));
+            void'(find_any(config_regs, port, vc, out, -1, head));
+            id = create(port, vc, head, 4);
+            set_body(id, 1, '1);
+            set_body(id, 2, '0);
+            send(id);
+          end
+          wait_idle(400);
+        end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: blocking
+  // ==========================================================================
+  // Even and odd inputs take turns. A blocker packet from an input of the
+  // other half takes the output VC of each test packet and stops before its
+  // tail, and the receiver keeps the credits of that VC. A test packet of
+  // twelve flits must not pass the busy VC. Once the blocker's tail goes, it
+  // must stop after the seven credits left, and finish when the credits come
+  // back.
+  localparam int BLOCK_ROUNDS [4] = '{1, 4, 7, 10};
+
+  task automatic run_blocking();
+    standard_setup();
+    for (int vc = 0; vc < NUM_VC; vc++)
+      foreach (BLOCK_ROUNDS[index])
+        for (int half = 0; half < 2; half++)
+          blocking_round(vc, BLOCK_ROUNDS[index], half);
+  endtask
+
+  task automatic blocking_round(int vc, int round, int half);
+    int          test_id [NUM_PORTS];
+    int          blocker_id [NUM_PORTS];
+    bit          busy [NUM_PORTS][NUM_VC];
+    logic [63:0] head;
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      test_id[port]    = 0;
+      blocker_id[port] = 0;
+      for (int lane = 0; lane < NUM_VC; lane++)
+        busy[port][lane] = 0;
+    end
+
+    // Test packets
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (vc >= port_vcs(port) || port % 2 != half)
+        continue;
+      if (!find_any(config_regs, port, vc, (port + round) % NUM_PORTS, -1, head)) begin
+        fail($sformatf("no head from %s VC %0d", port_name(port), vc));
+        continue;
+      end
+      test_id[port]  = create(port, vc, head, 12);
+      busy[port][vc] = 1;
+    end
+
+    // Blockers, from the same half only when the other cannot reach the VC.
+    // Odd output VCs come first, because few inputs can reach them.
+    for (int step = 0; step < 2 * NUM_PORTS; step++) begin
+      int port = step % NUM_PORTS;
+      int out;
+      int out_vc;
+      if (test_id[port] == 0)
+        continue;
+      out    = int'(packets[test_id[port]].expected.port);
+      out_vc = int'(packets[test_id[port]].expected.vc);
+      if ((step < NUM_PORTS) != (out_vc % 2 == 1))
+        continue;
+      for (int attempt = 0; attempt < 2 * NUM_PORTS * NUM_VC && blocker_id[port] == 0;
+           attempt++) begin
+        int pair   = (attempt * 37 + test_id[port]) % (NUM_PORTS * NUM_VC);
+        int source = pair / NUM_VC;
+        int lane   = pair % NUM_VC;
+        if ((source % 2 == half) == (attempt < NUM_PORTS * NUM_VC) || source == port ||
+            lane >= port_vcs(source) || busy[source][lane])
+          continue;
+        if (find_any(config_regs, source, lane, out, out_vc, head)) begin
+          blocker_id[port]   = create(source, lane, head, 3);
+          busy[source][lane] = 1;
+          send(blocker_id[port], 2);
+        end
+      end
+      if (blocker_id[port] == 0)
+        fail($sformatf("no blocker found for %s VC %0d", port_name(out), out_vc));
+    end
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (blocker_id[port] != 0)
+        wait_delivered(blocker_id[port], 2, 100, "blocker");
+    wait_cycles(2 * LOOP_DELAY);
+
+    // Blocked on the busy VC
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (test_id[port] != 0) begin
+        receive_hold[packets[test_id[port]].expected.port][packets[test_id[port]].expected.vc] = 1;
+        send(test_id[port]);
+      end
+    wait_cycles(24);
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (test_id[port] != 0 && packets[test_id[port]].delivered != 0)
+        fail($sformatf("%s passed a busy output VC", packet_text(packets[test_id[port]])));
+
+    // Blocked on credit
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (blocker_id[port] != 0)
+        send(blocker_id[port]);
+    wait_cycles(30);
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (test_id[port] != 0 && blocker_id[port] != 0 &&
+          packets[test_id[port]].delivered != CREDITS - 1)
+        fail($sformatf("%s delivered %0d flits on the %0d credits left",
+                       packet_text(packets[test_id[port]]), packets[test_id[port]].delivered,
+                       CREDITS - 1));
+
+    release_all();
+    wait_idle(600);
+  endtask
+
+  // ==========================================================================
+  // Allocation helpers
+  // ==========================================================================
+  // A packet from an input lane to one output VC
+  function automatic int packet_on(int port, int lane, int out, int out_vc, int length);
+    logic [63:0] head;
+    if (find_any(config_regs, port, lane, out, out_vc, head))
+      return create(port, lane, head, length);
+    return 0;
+  endfunction
+
+  // The same on any lane that reaches the output VC
+  function automatic int packet_to(int port, int out, int out_vc, int length);
+    for (int step = 0; step < port_vcs(port); step++) begin
+      int id = packet_on(port, (step + port) % port_vcs(port), out, out_vc, length);
+      if (id != 0)
+        return id;
+    end
+    fail($sformatf("no packet from %s to %s VC %0d", port_name(port), port_name(out), out_vc));
+    return 0;
+  endfunction
+
+  // A blocker takes the output VC with its head and one flit and holds it
+  task automatic take_vc(int port, int out, int out_vc, output int id);
+    id = packet_to(port, out, out_vc, 3);
+    if (id == 0)
+      return;
+    send(id, 2);
+    wait_delivered(id, 2, 100, "blocker");
+  endtask
+
+  // ==========================================================================
+  // Run: arbitration
+  // ==========================================================================
+  // Output VC allocation: inputs wait for a VC that a blocker holds, each
+  // with two packets, and must win it in round-robin order once it is free.
+  task automatic vc_arbitration(int out, int out_vc, int blocker, int inputs [$]);
+    int first_id = next_id;
+    int blocker_id;
+    int expected [$];
+    int order [$];
+
+    take_vc(blocker, out, out_vc, blocker_id);
+    foreach (inputs[index]) begin
+      int first  = packet_to(inputs[index], out, out_vc, 2);
+      int second = create(packets[first].in_port, packets[first].in_vc,
+                          packets[first].flit[0], 2);
+      send(first);
+      send(second);
+    end
+    wait_cycles(20);
+    send(blocker_id);
+    wait_idle(800);
+
+    cyclic_order(blocker, inputs, expected);
+    expected = {expected, expected};
+    winners(out, out_vc, first_id + 1, order);
+    note($sformatf("%s VC %0d granted in order %s", port_name(out), out_vc, list_text(order)));
+    if (order != expected)
+      fail($sformatf("%s VC %0d granted in order %s, expected %s", port_name(out), out_vc,
+                     list_text(order), list_text(expected)));
+  endtask
+
+  // Switch allocation: inputs hold one packet each for different VCs of a
+  // port whose receiver is not ready; once it is, the port must send one
+  // flit per cycle, taking the inputs in round-robin order.
+  task automatic switch_arbitration(int out, int inputs [$], int out_vcs [$]);
+    int id [$];
+    int expected [$];
+    int descents = 0;
+
+    receive_ready[out] = 0;
+    wait_cycles(4);
+    foreach (inputs[index]) begin
+      id.push_back(packet_to(inputs[index], out, out_vcs[index], 12));
+      send(id[index]);
+    end
+    wait_cycles(24);
+    log_in_port.delete();
+    log_cycle.delete();
+    log_port           = out;
+    receive_ready[out] = 1;
+    wait_idle(800);
+    log_port = -1;
+
+    for (int index = 1; index < log_cycle.size(); index++)
+      if (log_cycle[index] != log_cycle[index - 1] + 1) begin
+        fail($sformatf("%s idle at cycle %0d with %0d flits still waiting", port_name(out),
+                       log_cycle[index - 1] + 1, log_cycle.size() - index));
+        break;
+      end
+    note($sformatf("%s sent %0d flits from %s first", port_name(out), log_cycle.size(),
+                   list_text(log_in_port[0:inputs.size() - 1])));
+
+    // The first grants must be a rotation of the inputs in port order
+    for (int index = 0; index < inputs.size(); index++)
+      expected.push_back(log_in_port[index]);
+    for (int index = 0; index < inputs.size(); index++)
+      if (expected[(index + 1) % inputs.size()] <= expected[index])
+        descents++;
+    if (descents != 1)
+      fail($sformatf("%s granted inputs %s first, not in round-robin order", port_name(out),
+                     list_text(expected)));
+    for (int index = inputs.size(); index < log_in_port.size(); index++)
+      if (log_in_port[index] != log_in_port[index - inputs.size()]) begin
+        fail($sformatf("%s grant %0d went to %s, not round-robin", port_name(out), index,
+                       port_name(log_in_port[index])));
+        break;
+      end
+  endtask
+
+  // Both output VCs of a class freed in the same cycle
+  task automatic pair_allocation(int out);
+    int blocker [2];
+    int first_id;
+    int first_head [2];
+    int order [$];
+    int expected [$];
+    int sources [2][$];
+
+    sources[0] = '{PORT_YP, PORT_A};
+    sources[1] = '{PORT_YN, PORT_BP};
+    take_vc(PORT_XP, out, 0, blocker[0]);
+    take_vc(PORT_XN, out, 2, blocker[1]);
+    first_id = next_id;
+    for (int pair = 0; pair < 2; pair++)
+      foreach (sources[pair][index]) begin
+        int first  = packet_to(sources[pair][index], out, 2 * pair, 2);
+        int second = create(packets[first].in_port, packets[first].in_vc,
+                            packets[first].flit[0], 2);
+        send(first);
+        send(second);
+      end
+    wait_cycles(20);
+    send(blocker[0]);
+    send(blocker[1]);
+    wait_idle(800);
+
+    for (int pair = 0; pair < 2; pair++) begin
+      cyclic_order((pair == 0) ? PORT_XP : PORT_XN, sources[pair], expected);
+      expected = {expected, expected};
+      winners(out, 2 * pair, first_id, order);
+      note($sformatf("%s VC %0d granted in order %s", port_name(out), 2 * pair,
+                     list_text(order)));
+      if (order != expected)
+        fail($sformatf("%s VC %0d granted in order %s, expected %s", port_name(out), 2 * pair,
+                       list_text(order), list_text(expected)));
+      first_head[pair] = 0;
+      foreach (arrivals[index])
+        if (arrivals[index] >= first_id && packets[arrivals[index]].out_vc == 2 * pair &&
+            packets[arrivals[index]].out_port == out && first_head[pair] == 0)
+          first_head[pair] = arrivals[index];
+    end
+    if (first_head[0] != 0 && first_head[1] != 0 &&
+        (packets[first_head[0]].out_cycle > packets[first_head[1]].out_cycle + 4 ||
+         packets[first_head[1]].out_cycle > packets[first_head[0]].out_cycle + 4))
+      fail($sformatf("%s VCs 0 and 2 freed together were reallocated %0d cycles apart",
+                     port_name(out), packets[first_head[0]].out_cycle -
+                     packets[first_head[1]].out_cycle));
+  endtask
+
+  task automatic run_arbitration();
+    standard_setup();
+    vc_arbitration(PORT_XP, 0, PORT_YP, '{PORT_XN, PORT_YN, PORT_ZP, PORT_ZN, PORT_A, PORT_BP,
+                                          PORT_BN, PORT_C, LOCAL});
+    vc_arbitration(PORT_XP, 0, PORT_BN, '{PORT_YP, PORT_ZN, LOCAL});
+    vc_arbitration(LOCAL, 1, PORT_C, '{PORT_XP, PORT_ZP, PORT_A, PORT_BP});
+    vc_arbitration(PORT_ZN, 6, PORT_BP, '{PORT_XN, PORT_YP, PORT_C});
+    vc_arbitration(PORT_A, 4, PORT_ZP, '{PORT_XP, PORT_YN, PORT_BN, LOCAL});
+    switch_arbitration(PORT_YN, '{PORT_XP, PORT_XN, PORT_YP, PORT_ZP, PORT_ZN},
+                       '{0, 2, 1, 4, 6});
+    switch_arbitration(LOCAL, '{PORT_YP, PORT_C}, '{0, 1});
+    pair_allocation(PORT_ZP);
+  endtask
+
+  // ==========================================================================
+  // Run: early_alloc
+  // ==========================================================================
+  task automatic run_early_alloc();
+    int first;
+    int blocked;
+    int behind;
+    int other;
+    int blocker;
+    int stream_ids [$];
+
+    standard_setup();
+
+    // P0's tail waits for a credit with Q0 behind it; R must take Q0's VC
+    blocked = packet_on(PORT_XN, 0, PORT_XP, 0, 9);
+    behind  = packet_on(PORT_XN, 0, PORT_YP, 0, 1);
+    other   = packet_on(PORT_ZN, 0, PORT_YP, 0, 1);
+    receive_hold[PORT_XP][0] = 1;
+    send(blocked);
+    send(behind);
+    wait_delivered(blocked, CREDITS, 100, "P0");
+    wait_cycles(12);
+    send(other);
+    wait_delivered(other, 1, 40, "R while P0's tail waits for credit behind Q0");
+    if (packets[blocked].delivered != CREDITS)
+      fail($sformatf("P0 sent %0d flits on %0d credits", packets[blocked].delivered, CREDITS));
+    if (packets[behind].delivered != 0)
+      fail("Q0 left before the tail ahead of it");
+    note($sformatf("R left at cycle %0d with P0's tail held", packets[other].out_cycle));
+    release_all();
+    wait_idle();
+    if (packets[behind].out_cycle <= packets[other].out_cycle)
+      fail("Q0 took its output VC before R");
+
+    // Back-to-back one-flit packets hand the VC over each cycle
+    first = next_id;
+    for (int index = 0; index < CREDITS; index++) begin
+      int id = packet_to(PORT_YP, PORT_ZP, 4, 1);
+      send(id);
+    end
+    wait_idle();
+    for (int id = first + 1; id < first + CREDITS; id++)
+      if (packets[id].out_cycle != packets[id - 1].out_cycle + 1)
+        fail($sformatf("one-flit packets %0d and %0d left %0d cycles apart", id - 1, id,
+                       packets[id].out_cycle - packets[id - 1].out_cycle));
+
+    // The handoff yields to another input waiting for the same VC
+    take_vc(PORT_A, PORT_ZP, 4, blocker);
+    stream_ids.delete();
+    for (int index = 0; index < 3; index++) begin
+      stream_ids.push_back(packet_to(PORT_YP, PORT_ZP, 4, 1));
+      send(stream_ids[index]);
+    end
+    other = packet_to(PORT_BN, PORT_ZP, 4, 1);
+    send(other);
+    wait_cycles(20);
+    send(blocker);
+    wait_idle();
+    if (packets[other].out_cycle > packets[stream_ids[1]].out_cycle)
+      fail($sformatf("%s waited behind two handoffs", packet_text(packets[other])));
+
+    // The same while the stream is already flowing
+    stream_ids.delete();
+    for (int index = 0; index < CREDITS; index++) begin
+      stream_ids.push_back(packet_to(PORT_YP, PORT_ZP, 4, 1));
+      send(stream_ids[index]);
+    end
+    wait_delivered(stream_ids[0], 1, 40, "handoff stream");
+    other = packet_to(PORT_BN, PORT_ZP, 4, 1);
+    send(other);
+    wait_idle();
+    note($sformatf("competitor left at cycle %0d, stream ended at %0d", packets[other].out_cycle,
+                   packets[stream_ids[CREDITS - 1]].out_cycle));
+    if (packets[other].out_cycle > packets[stream_ids[CREDITS - 1]].out_cycle)
+      fail($sformatf("%s waited for a whole stream of handoffs", packet_text(packets[other])));
+  endtask
+
+  // ==========================================================================
+  // Run: detour
+  // ==========================================================================
+
+  // Node (3,1,1) a0 b1 c0 on rings of 8, 4, 3 and 4. Neighbours: X 4 and 2,
+  // Y 2 and 0, Z 2 and 0, B 2 and 0, A partner a1 (mesh bit 9), C partner
+  // c1 (mesh bit 17). Injected heads get their hints from translation.
+  function automatic void detour_cases();
+    logic [31:0] node = STANDARD_NODE;
+    logic [31:0] end_x = coord_word(7, 1, 1, 0, 1, 0);
+    logic [31:0] moved = coord_word(5, 1, 1, 1, 1, 0);
+    route_cases.delete();
+    add_case("step on A, A differs", node, LOCAL, 0, link_head(5,1,1,1,1,0, 0,0,0,0, 0,0,0,0),
+             'h10, 0, 0, 0, 0, PORT_A, 2, 3'b110);
+    add_case("step on C, C differs", node, LOCAL, 0, link_head(5,1,1,0,1,1, 0,0,0,0, 0,0,0,0),
+             'h10, 0, 0, 0, 0, PORT_C, 2, 3'b110);
+    add_case("step on A to be undone", node, LOCAL, 1, link_head(5,1,1,0,1,0, 0,0,0,0, 1,0,0,0),
+             'h10, 0, 0, 0, 0, PORT_A, 6, 3'b110);
+    add_case("step on C, A partner failed", node, LOCAL, 1,
+             link_head(5,1,1,1,1,0, 0,0,0,0, 1,0,0,0), 'h10, 0, 0, 'h200, 0, PORT_C, 6, 3'b110);
+    add_case("no step possible", node, LOCAL, 0, link_head(5,1,1,0,1,0, 0,0,0,0, 0,0,0,0),
+             'h10, 0, 0, 'h20200, 1, 0, 0, 0);
+    add_case("second step", node, PORT_A, 2, link_head(5,1,1,0,1,0, 0,0,0,0, 0,0,1,1),
+             'h10, 0, 0, 0, 1, 0, 0, 0);
+    add_case("failed destination", node, LOCAL, 0, link_head(4,1,1,0,1,0, 0,0,0,0, 0,0,0,0),
+             'h10, 0, 0, 0, 1, 0, 0, 0);
+    add_case("failed neighbour beyond which A differs", node, LOCAL, 0,
+             link_head(4,1,1,1,1,0, 0,0,0,0, 0,0,0,0), 'h10, 0, 0, 0, 0, PORT_A, 2, 3'b110);
+    add_case("X- failed, step on C", node, LOCAL, 0, link_head(1,1,1,0,1,1, 1,0,0,0, 0,0,0,0),
+             'h4, 0, 0, 0, 0, PORT_C, 2, 3'b110);
+    add_case("X- failed destination", node, LOCAL, 0, link_head(2,1,1,0,1,0, 1,0,0,0, 0,0,0,0),
+             'h4, 0, 0, 0, 1, 0, 0, 0);
+    add_case("Y+ failed, step on A", node, PORT_XN, 0, link_head(3,3,1,0,1,0, 0,0,0,0, 0,0,0,0),
+             0, 'h4, 0, 0, 0, PORT_A, 2, 3'b110);
+    add_case("Y- failed destination", node, PORT_XP, 4, link_head(3,0,1,0,1,0, 0,1,0,0, 1,0,0,0),
+             0, 'h1, 0, 0, 1, 0, 0, 0);
+    add_case("Z+ failed, step on A", node, LOCAL, 1, link_head(3,1,2,1,1,1, 0,0,0,0, 1,0,0,0),
+             0, 0, 'h4, 0, 0, PORT_A, 6, 3'b110);
+    add_case("Z- failed, step on C, dl cleared", node, PORT_YP, 1,
+             link_head(3,1,0,0,1,1, 0,0,1,0, 0,1,0,0), 0, 0, 'h1, 0, 0, PORT_C, 2, 3'b110);
+    add_case("B+ failed destination", node, PORT_ZN, 0, link_head(3,1,1,0,2,0, 0,0,0,0, 0,0,0,0),
+             0, 0, 0, 'h4, 1, 0, 0, 0);
+    add_case("B- failed, step on A", node, PORT_ZP, 4, link_head(3,1,1,1,0,0, 0,0,0,1, 1,0,0,0),
+             0, 0, 0, 'h1, 0, PORT_A, 6, 3'b110);
+    add_case("A hop failed, step on C", node, LOCAL, 0, link_head(3,1,1,1,1,1, 0,0,0,0, 0,0,0,0),
+             0, 0, 0, 'h200, 0, PORT_C, 2, 3'b110);
+    add_case("A hop failed, last hop", node, LOCAL, 0, link_head(3,1,1,1,1,0, 0,0,0,0, 0,0,0,0),
+             0, 0, 0, 'h200, 1, 0, 0, 0);
+    add_case("C hop failed", node, PORT_A, 0, link_head(3,1,1,0,1,1, 0,0,0,0, 0,0,0,0),
+             0, 0, 0, 'h20000, 1, 0, 0, 0);
+    add_case("detour ring hop", node, PORT_A, 2, link_head(5,1,1,0,1,0, 0,0,0,0, 0,0,1,1),
+             0, 0, 0, 0, 0, PORT_XP, 2, 3'b110);
+    add_case("detour wraparound hop", end_x, PORT_A, 6, link_head(1,1,1,0,1,0, 0,0,0,0, 1,0,1,1),
+             0, 0, 0, 0, 0, PORT_XP, 7, 3'b111);
+    add_case("detour after the dateline", node, PORT_XN, 3,
+             link_head(5,1,1,0,1,0, 0,0,0,0, 0,1,1,1), 0, 0, 0, 0, 0, PORT_XP, 3, 3'b111);
+    add_case("detour turns to Y", node, PORT_XN, 3, link_head(3,2,1,0,1,0, 0,0,0,0, 0,1,1,1),
+             0, 0, 0, 0, 0, PORT_YP, 2, 3'b110);
+    add_case("A stage after a detour", node, PORT_XN, 2, link_head(3,1,1,1,1,0, 0,0,0,0, 0,0,1,1),
+             0, 0, 0, 0, 0, PORT_A, 0, 3'b100);
+    add_case("undo of a step on A", moved, PORT_XN, 2, link_head(5,1,1,0,1,0, 0,0,0,0, 0,0,1,1),
+             0, 0, 0, 0, 0, PORT_A, 0, 3'b100);
+    add_case("C stage after a detour", node, PORT_A, 6, link_head(3,1,1,0,1,1, 0,0,0,0, 1,0,1,1),
+             0, 0, 0, 0, 0, PORT_C, 4, 3'b100);
+    add_case("ejection after a step", node, PORT_C, 4, link_head(3,1,1,0,1,0, 0,0,0,0, 1,0,0,1),
+             0, 0, 0, 0, 0, LOCAL, 1, 3'b100);
+  endfunction
+
+  // Sends each case through the router after checking the model against it
+  task automatic run_cases(logic [31:0] rings);
+    foreach (route_cases[index]) begin
+      route_case_c entry = route_cases[index];
+      logic [63:0] flit  = entry.head;
+      route_t      model;
+      configure(entry.node, rings, entry.fault[0], entry.fault[1], entry.fault[2],
+                entry.fault[3]);
+      if (entry.in_port == LOCAL && !logical_head(entry.head, flit)) begin
+        fail($sformatf("case %s: no map entries for its destination", entry.name));
+        continue;
+      end
+      model = (entry.in_port == LOCAL) ? route(config_regs, LOCAL,
+                                               translated(config_regs, flit, entry.in_vc))
+                                       : route(config_regs, entry.in_port, flit);
+      if (model.drop != entry.drop || (!entry.drop && (int'(model.port) != entry.port ||
+          int'(model.vc) != entry.vc || model.head[26:24] != entry.state)))
+        fail($sformatf("case %s: model gives %s", entry.name, route_text(model)));
+      note($sformatf("case %s: %s", entry.name, route_text(model)));
+      void'(send_new(entry.in_port, entry.in_vc, flit, 3));
+      wait_idle(300);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Paths through a small network with failed nodes
+  // --------------------------------------------------------------------------
+  // Nodes lie on an X ring of four with A and C partners. Each path is walked
+  // with the model, and the router is then set up as every node on the way
+  // and given the heads that reach that node.
+
+  task automatic run_walks(logic [31:0] nodes [$]);
+    bit loaded = 0;
+    foreach (nodes[index]) begin
+      registers_t regs  = walk_registers(nodes[index]);
+      bit         found = 0;
+      foreach (walk_visits[visit])
+        if (walk_visits[visit].node == nodes[index])
+          found = 1;
+      if (!found)
+        continue;
+      configure(nodes[index], WALK_RINGS, regs.fault_x, 0, 0, regs.fault_mesh);
+      if (!loaded)
+        load_maps(8);
+      loaded = 1;
+      foreach (walk_visits[visit]) begin
+        route_case_c entry = walk_visits[visit];
+        logic [63:0] flit  = entry.head;
+        if (entry.node != nodes[index])
+          continue;
+        if (entry.in_port == LOCAL && !logical_head(entry.head, flit)) begin
+          fail($sformatf("%s: no map entries for %h", entry.name, entry.head));
+          continue;
+        end
+        void'(send_new(entry.in_port, entry.in_vc, flit, 2));
+      end
+      wait_idle(600);
+    end
+  endtask
+
+  task automatic run_detour();
+    logic [31:0] nodes [$];
+    route_t      first_hop;
+
+    standard_setup();
+    detour_cases();
+    run_cases(STANDARD_RINGS);
+    configure(STANDARD_NODE, STANDARD_RINGS);
+    check_counters();
+
+    // DR-06: failed (1,a0) and (3,a1), every path between working nodes
+    walk_failed = '{walk_node(1, 0, 0), walk_node(3, 1, 0)};
+    walk_visits.delete();
+    nodes.delete();
+    for (int a = 0; a < 2; a++)
+      for (int x = 0; x < 4; x++)
+        if (!is_failed(walk_node(x, a, 0)))
+          nodes.push_back(walk_node(x, a, 0));
+    foreach (nodes[source])
+      foreach (nodes[dest])
+        if (source != dest)
+          for (int cls = 0; cls < 2; cls++)
+            walk(nodes[source], nodes[dest], cls, "DR-06");
+    run_walks(nodes);
+
+    // DR-07: failed (x1,a0,c0), from (x0,a0,c0) to (x1,a0,c1) the step is on C
+    walk_failed = '{walk_node(1, 0, 0)};
+    first_hop   = route(walk_registers(walk_node(0, 0, 0)), LOCAL,
+                        translate(walk_registers(walk_node(0, 0, 0)), 64'h0, 1'b0,
+                                  28'(walk_node(1, 0, 1)), 0, 0));
+    if (first_hop.drop || int'(first_hop.port) != PORT_C)
+      fail($sformatf("DR-07: model's first hop is %s", route_text(first_hop)));
+    walk_visits.delete();
+    for (int cls = 0; cls < 2; cls++) begin
+      walk(walk_node(0, 0, 0), walk_node(1, 0, 1), cls, "DR-07");
+      walk(walk_node(1, 0, 1), walk_node(0, 0, 0), cls, "DR-07");
+    end
+    nodes.delete();
+    for (int c = 0; c < 2; c++)
+      for (int a = 0; a < 2; a++)
+        for (int x = 0; x < 4; x++)
+          if (!is_failed(walk_node(x, a, c)))
+            nodes.push_back(walk_node(x, a, c));
+    run_walks(nodes);
+  endtask
+
+  // ==========================================================================
+  // Run: stress
+  // ==========================================================================
+  // Random packets, mostly of one flit, on every input VC while receivers
+  // return credits late and hold VCs for a while, so that buffers fill.
+  task automatic run_stress();
+    longint hold_until [NUM_PORTS][NUM_VC];
+
+    standard_setup();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      receive_delay_max[port] = 16;
+      send_gap_percent[port]  = 10;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        hold_until[port][vc] = 0;
+    end
+
+    repeat (2500) begin
+      int port = random_range(0, NUM_PORTS - 1);
+      int vc   = random_range(0, port_vcs(port) - 1);
+      top_up(6, 25, 10, 0);
+      if ($urandom_range(0, 99) < 5 && hold_until[port][vc] == 0) begin
+        hold_until[port][vc]   = cycle + longint'(random_range(5, 40));
+        receive_hold[port][vc] = 1;
+      end
+      for (int out = 0; out < NUM_PORTS; out++)
+        for (int lane = 0; lane < NUM_VC; lane++)
+          if (hold_until[out][lane] != 0 && cycle >= hold_until[out][lane]) begin
+            hold_until[out][lane]   = 0;
+            receive_hold[out][lane] = 0;
+          end
+      @(negedge core_clk);
+    end
+    release_all();
+    wait_idle(4000);
+
+    full_vc_drain(PORT_ZP, 3, PORT_BN, PORT_A);
+    full_vc_drain(LOCAL, 1, PORT_YN, PORT_C);
+  endtask
+
+  // Eight one-flit packets fill an input VC behind a busy output VC. Once it
+  // is free they must leave one per cycle.
+  task automatic full_vc_drain(int port, int lane, int out, int blocker_port);
+    int ids [$];
+    int blocker;
+    int out_vc;
+    int waited = 0;
+
+    ids.push_back(packet_on(port, lane, out, -1, 1));
+    out_vc = int'(packets[ids[0]].expected.vc);
+    for (int index = 1; index < CREDITS; index++)
+      ids.push_back(packet_on(port, lane, out, out_vc, 1));
+    take_vc(blocker_port, out, out_vc, blocker);
+    foreach (ids[index])
+      send(ids[index]);
+    while (send_credit[port][lane] != 0 && waited < 60) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(6);
+    send(blocker);
+    wait_idle();
+    for (int index = 1; index < CREDITS; index++)
+      if (packets[ids[index]].out_cycle != packets[ids[index - 1]].out_cycle + 1)
+        fail($sformatf("full %s VC %0d drained with a gap of %0d cycles after packet %0d",
+                       port_name(port), lane, packets[ids[index]].out_cycle -
+                       packets[ids[index - 1]].out_cycle, index));
+  endtask
+
+  // ==========================================================================
+  // Run: axi_maps
+  // ==========================================================================
+  localparam logic [15:0] UNMAPPED [12] = '{16'h0020, 16'h003C, 16'h006C, 16'h0078, 16'h007C,
+                                            16'h0100, 16'h03FC, 16'h0700, 16'h07FC, 16'h0800,
+                                            16'h8404, 16'hFFFC};
+  localparam logic [15:0] WRITABLE [6]  = '{ADDR_NODE_COORD, ADDR_RING_SIZE, ADDR_FAULT_X,
+                                            ADDR_FAULT_Y, ADDR_FAULT_Z, ADDR_FAULT_MESH};
+  localparam logic [31:0] PATTERNS [5]  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5,
+                                            32'h5A5A_5A5A, 32'h0F0F_F0F0};
+
+  task automatic check_all_registers();
+    csr_check(ADDR_ID);
+    csr_check(ADDR_CONTROL);
+    foreach (WRITABLE[index])
+      csr_check(WRITABLE[index]);
+    check_counters();
+  endtask
+
+  task automatic write_with_read(logic [15:0] address, logic [31:0] data);
+    logic [31:0] value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_done;
+    bit          read_done;
+    bit          known;
+    u_axi.start_write(address, data, 4'hF);
+    u_axi.start_read(address);
+    u_axi.finish_write(write_response, write_done);
+    u_axi.finish_read(value, read_response, read_done);
+    note_write(address, data, 4'hF);
+    if (!write_done || !read_done || value !== expected_read(address, known))
+      fail($sformatf("read of %h presented with a write of %h returned %h", address, data,
+                     value));
+  endtask
+
+  task automatic run_axi_maps();
+    check_all_registers();
+
+    // Writable bits, strobes and ignored address bits
+    foreach (WRITABLE[index])
+      foreach (PATTERNS[pattern]) begin
+        csr_write(WRITABLE[index], PATTERNS[pattern]);
+        csr_check(WRITABLE[index]);
+      end
+    repeat (24) begin
+      csr_write(WRITABLE[random_range(0, 5)] | 16'($urandom_range(0, 3)), $urandom,
+                4'($urandom));
+      csr_check(WRITABLE[random_range(0, 5)] | 16'($urandom_range(0, 3)));
+    end
+
+    // Maps are written whole whatever the strobes
+    repeat (40) begin
+      int map   = random_range(0, 2);
+      int entry = ($urandom_range(0, 3) == 0) ? 63 * random_range(0, 1) : random_range(0, 63);
+      csr_write(map_address(map, entry) | 16'($urandom_range(0, 3)), $urandom, 4'($urandom));
+      csr_check(map_address(map, entry));
+    end
+
+    // Read-only and unmapped addresses change nothing
+    csr_write(ADDR_ID, $urandom);
+    csr_write(ADDR_FLITS_OUT + 16'(4 * random_range(0, 10)), $urandom);
+    csr_write(ADDR_DROPPED, $urandom);
+    csr_write(ADDR_ORPHANS, $urandom);
+    foreach (UNMAPPED[index]) begin
+      csr_write(UNMAPPED[index], $urandom);
+      csr_check(UNMAPPED[index]);
+    end
+    check_all_registers();
+    for (int map = 0; map < 3; map++)
+      for (int entry = 0; entry < MAP_DEPTH; entry++)
+        if (map_known[map][entry] && (entry == 0 || entry == 1 || entry == 63))
+          csr_check(map_address(map, entry));
+
+    // Responses held back by the master
+    u_axi.b_delay = 3;
+    u_axi.r_delay = 5;
+    csr_write(ADDR_FAULT_Z, $urandom);
+    csr_check(ADDR_FAULT_Z);
+    csr_check(map_address(1, 1));
+    u_axi.b_delay = 0;
+    u_axi.r_delay = 0;
+
+    // A write and a read presented together: the write goes first
+    write_with_read(ADDR_FAULT_Y, 32'h1234_5678);
+    write_with_read(map_address(2, 9), 32'h0ABC_DEF1);
+
+    // Counters and CONTROL
+    standard_setup();
+    top_up(3, 30, 6, 0);
+    wait_idle();
+    check_counters();
+    csr_write(ADDR_CONTROL, 32'h0000_0001, 4'b1110);
+    check_counters();
+    csr_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    check_counters();
+    csr_write(ADDR_CONTROL, 32'h0000_0001);
+    check_all_registers();
+    clear_during_traffic();
+
+    // Translation, with ties on even rings
+    translation_pass(coord_word(3, 2, 1, 1, 2, 0), ring_word(8, 6, 4, 4));
+    translation_pass(coord_word(6, 0, 2, 0, 1, 1), ring_word(7, 5, 3, 3));
+    translation_pass(coord_word(31, 17, 0, 1, 3, 1), ring_word(32, 32, 32, 4));
+    translation_pass(coord_word(0, 3, 4, 0, 0, 0), ring_word(2, 4, 5, 2));
+
+    // Map accesses against continuous injection
+    standard_setup();
+    map_race();
+    map_read_bound();
+  endtask
+
+  // CONTROL written while one port sends every cycle. The count read later
+  // must match a clear at one edge between the write's acceptance and its
+  // response, allowing two edges between the count and the pins.
+  task automatic clear_during_traffic();
+    longint      seen [longint];
+    longint      accepted;
+    longint      answered;
+    longint      total;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+    bit          matched = 0;
+
+    repeat (200)
+      send(packet_on(PORT_XN, 0, PORT_XP, -1, 1));
+    wait_cycles(40);
+    u_axi.start_write(ADDR_CONTROL, 32'h1, 4'hF);
+    while (u_axi.writes_completed != u_axi.writes_posted) begin
+      seen[cycle] = receive_count[PORT_XP];
+      @(negedge core_clk);
+    end
+    seen[cycle] = receive_count[PORT_XP];
+    u_axi.finish_write(response, done);
+    accepted = u_axi.write_accepted;
+    answered = cycle;
+    wait_idle();
+
+    csr_read(ADDR_FLITS_OUT + 16'(4 * PORT_XP), value);
+    total = receive_count[PORT_XP];
+    for (longint edge_cycle = accepted - 1; edge_cycle <= answered + 3; edge_cycle++)
+      if (seen.exists(edge_cycle) && longint'(value) == total - seen[edge_cycle])
+        matched = 1;
+    note($sformatf("clear accepted at %0d, answered at %0d, count %0d of %0d", accepted,
+                   answered, value, total));
+    if (!done || !matched)
+      fail($sformatf("FLITS_OUT[xp] reads %0d after a clear during traffic", value));
+    clear_counts();
+    counted_flits[PORT_XP] = value;
+  endtask
+
+  // Random map words within the rings, the first entries placing the
+  // destination on the own node, half a ring away and just past half.
+  function automatic logic [18:0] map_fields(int map, int entry);
+    int own [6];
+    int size [6];
+    int pick [6];
+    for (int axis = AXIS_X; axis <= AXIS_C; axis++) begin
+      own[axis]  = own_coord(config_regs, axis);
+      size[axis] = axis_size(config_regs, axis);
+      case (entry)
+        0:       pick[axis] = own[axis];
+        1:       pick[axis] = (own[axis] + size[axis] / 2) % size[axis];
+        2:       pick[axis] = (own[axis] + (size[axis] + 1) / 2) % size[axis];
+        default: pick[axis] = random_range(0, size[axis] - 1);
+      endcase
+    end
+    case (map)
+      0:       return 19'(pick[AXIS_X]);
+      1:       return {1'b0, 2'(pick[AXIS_B]), 1'b0, 5'd0, 5'(pick[AXIS_Y]), 5'd0};
+      default: return {1'(pick[AXIS_C]), 2'd0, 1'(pick[AXIS_A]), 5'(pick[AXIS_Z]), 10'd0};
+    endcase
+  endfunction
+
+  task automatic translation_pass(logic [31:0] node, logic [31:0] rings);
+    configure(node, rings);
+    for (int map = 0; map < 3; map++)
+      for (int entry = 0; entry < 16; entry++)
+        csr_write(map_address(map, entry), {13'($urandom), map_fields(map, entry)});
+    repeat (48)
+      void'(send_new(LOCAL, random_range(0, 1),
+                     {$urandom, 5'($urandom), 9'($urandom), 6'($urandom_range(0, 15)),
+                      6'($urandom_range(0, 15)), 6'($urandom_range(0, 15))},
+                     random_range(1, 2)));
+    wait_idle();
+  endtask
+
+  // A map word rewritten while every cycle brings a head that reads it:
+  // heads see the old word, then the new one, never the old one again.
+  task automatic map_race();
+    logic [63:0] flit;
+    logic [27:0] word;
+    int          entry;
+    int          ids [$];
+    int          took_new = 0;
+
+    if (!logical_head(link_head(5, 1, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0), flit)) begin
+      fail("no map entries for the race");
+      return;
+    end
+    entry = int'(flit[5:0]);
+    word  = {map_word[0][entry][27:19], 14'd0, 5'd1};
+    for (int index = 0; index < 150; index++) begin
+      int id = create(LOCAL, 0, flit, 1);
+      allow_other(id, reference(config_regs, LOCAL, packets[id].flit[0], 3'd0, word,
+                                map_word[1][int'(flit[11:6])], map_word[2][int'(flit[17:12])]),
+                  1);
+      send(id);
+      ids.push_back(id);
+    end
+    wait_cycles(50);
+    csr_write(map_address(0, entry), {4'd0, word});
+    wait_idle();
+    foreach (ids[index])
+      took_new += packets[ids[index]].took_other;
+    note($sformatf("map race: %0d heads saw the old word, %0d the new", ids.size() - took_new,
+                   took_new));
+    if (took_new == 0 || took_new == ids.size())
+      fail($sformatf("map write met no head stream (%0d of %0d saw the new word)", took_new,
+                     ids.size()));
+  endtask
+
+  // A map read while injection is continuous: 16 cycles of waiting, at most
+  // 16 more heads on the credits of both classes, a cycle for the access and
+  // 8 core cycles of AXI handshake on each side give a bound of 48 cycles.
+  task automatic map_read_bound();
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+    bit          known;
+    int          latency;
+
+    repeat (150)
+      send(packet_on(LOCAL, 0, PORT_XP, -1, 1));
+    wait_cycles(30);
+    u_axi.start_read(map_address(1, 7));
+    u_axi.finish_read(value, response, done);
+    latency = int'(u_axi.read_answered - u_axi.read_accepted);
+    note($sformatf("map read during injection took %0d cycles", latency));
+    if (!done || value !== expected_read(map_address(1, 7), known))
+      fail($sformatf("map read during injection returned %h", value));
+    if (latency > 48)
+      fail($sformatf("map read during continuous injection took %0d cycles", latency));
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+  // Pins registered at the last edge while the core domain is in reset
+  function automatic void check_core_pins(bit rx_not_ready, bit tx_idle, string when);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rx_not_ready && (rx_credit[port] !== 1'b0 || rx_credit_vc[port] !== 3'd0))
+        fail($sformatf("%s: %s rx credit %b VC %0d, expected the not-ready code", when,
+                       port_name(port), rx_credit[port], rx_credit_vc[port]));
+      if (tx_idle && tx_valid[port] !== 1'b0)
+        fail($sformatf("%s: %s tx valid", when, port_name(port)));
+    end
+  endfunction
+
+  function automatic void check_axi_quiet(string when);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+        s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+      fail($sformatf("%s: AXI ready or valid high (aw %b w %b ar %b b %b r %b)", when,
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+  endfunction
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+  // The core domain resets while link packets are in flight, injection runs
+  // every cycle and a map read waits for it. The yp receiver stays not ready
+  // after the reset, so nothing may leave yp until it shows ready.
+  task automatic run_reset_core();
+    longint      rise;
+    int          axi_edges = 0;
+    int          first;
+    int          to_yp [3];
+    longint      yp_before [NUM_VC];
+    logic [63:0] head;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+
+    standard_setup();
+    repeat (150)
+      send(packet_on(LOCAL, 0, LOCAL, 0, 1));
+    repeat (120) begin
+      top_up(4, 60, 16, 1, LOCAL, 1);
+      @(negedge core_clk);
+    end
+
+    // Map read left waiting by the injected heads
+    u_axi.start_read(map_address(2, 5));
+    while (u_axi.reads_open == 0)
+      @(negedge core_clk);
+    wait_cycles(2);
+
+    // Reset, with the flits already sent lost and the rest of open packets
+    // sent later as orphans
+    #(period_ns / 4.0);
+    core_rst_n             = 1'b0;
+    core_reset_window      = 1;
+    receive_ready[PORT_YP] = 0;
+    core_reset();
+    for (int step = 1; step <= 20; step++) begin
+      @(negedge core_clk);
+      check_core_pins(1, 1, "core reset");
+      if (step == 8)
+        u_axi.start_write(ADDR_FAULT_Z, 32'h0000_0F00, 4'hF);
+      if (step > 8 && axi_clk === 1'b0 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready during a core reset");
+    end
+    u_axi.finish_read(value, response, done);
+    if (!done || response !== RESP_SLVERR)
+      fail($sformatf("map read pending at a core reset answered %b (done %b)", response, done));
+
+    // An injected packet waits to go in the first cycle the router is
+    // ready. Its Y map entry keeps B below the reset ring size of 3, and
+    // faults far from this node keep routes unchanged when the write above
+    // is performed.
+    first = send_new(LOCAL, 1, {$urandom, 5'($urandom), 9'($urandom), 6'($urandom_range(0, 15)),
+                                6'($urandom_range(0, 11)), 6'($urandom_range(0, 15))}, 1);
+    to_yp[0] = packet_on(PORT_XP, 0, PORT_YP, 0, 12);
+    to_yp[1] = packet_on(PORT_ZP, 4, PORT_YP, 4, 12);
+    to_yp[2] = packet_on(PORT_A, 2, PORT_YP, 2, 12);
+    foreach (to_yp[index])
+      send(to_yp[index]);
+
+    // Release
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    rise       = cycle;
+    for (int step = 1; step <= 40; step++) begin
+      @(negedge core_clk);
+      if (axi_clk === 1'b1)
+        axi_edges++;
+      check_core_pins(step <= 1, step <= 2, $sformatf("edge %0d after core reset", step));
+      if (step == 3) begin
+        core_reset_window = 0;
+        for (int port = 0; port < NUM_PORTS; port++)
+          if (rx_credit[port] !== 1'b0 || rx_credit_vc[port] !== 3'd7)
+            fail($sformatf("%s rx credit %b VC %0d on the third edge after reset",
+                           port_name(port), rx_credit[port], rx_credit_vc[port]));
+      end
+      if (axi_clk === 1'b0 && s_axi_awvalid && s_axi_awready && axi_edges + 1 < 3)
+        fail($sformatf("AXI write accepted at edge %0d after a core reset", axi_edges + 1));
+      if (axi_clk === 1'b0 && s_axi_awvalid && axi_edges + 1 > 4)
+        fail("AXI write presented during a core reset not accepted by the fourth edge");
+    end
+    u_axi.finish_write(response, done);
+    if (!done || response !== RESP_OKAY)
+      fail($sformatf("write presented during a core reset answered %b", response));
+    note_write(ADDR_FAULT_Z, 32'h0000_0F00, 4'hF);
+    csr_check(ADDR_FAULT_Z);
+    if (packets[first].sent_cycle != rise + 3)
+      fail($sformatf("injection took its first flit %0d cycles after the core reset",
+                     packets[first].sent_cycle - rise));
+
+    // The held receiver gets exactly its initial credits per VC
+    foreach (to_yp[index])
+      if (packets[to_yp[index]].delivered != 0)
+        fail("yp sent flits before its receiver showed ready");
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      receive_hold[PORT_YP][vc] = 1;
+      yp_before[vc]             = receive_vc_count[PORT_YP][vc];
+    end
+    receive_ready[PORT_YP] = 1;
+    wait_cycles(40);
+    foreach (to_yp[index]) begin
+      int vc = int'(packets[to_yp[index]].expected.vc);
+      if (receive_vc_count[PORT_YP][vc] - yp_before[vc] != CREDITS)
+        fail($sformatf("yp VC %0d took %0d flits on its initial credits", vc,
+                       receive_vc_count[PORT_YP][vc] - yp_before[vc]));
+    end
+    release_all();
+    wait_idle();
+
+    // Normal traffic again
+    standard_setup();
+    repeat (100) begin
+      top_up(3, 30, 8);
+      @(negedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: reset_axi
+  // ==========================================================================
+  // AXI resets with traffic running: once with nothing pending and a read in
+  // the first cycle after, once after a write is accepted and once after a
+  // read is accepted. Counters cleared before must show that no clear was
+  // repeated, and registers that nothing was invented.
+  task automatic axi_reset_pulse(bit read_after);
+    int          edges = 0;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b0;
+    repeat (20) begin
+      @(negedge core_clk);
+      if (axi_clk === 1'b1)
+        edges++;
+      if (edges > 0)
+        check_axi_quiet("AXI reset");
+    end
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+    edges     = 0;
+    while (edges < 2) begin
+      @(negedge core_clk);
+      if (axi_clk === 1'b1)
+        edges++;
+      if (edges < 2)
+        check_axi_quiet("AXI reset release");
+      if (read_after && edges == 1 && axi_clk === 1'b0)
+        u_axi.start_read(ADDR_RING_SIZE);
+    end
+    if (read_after) begin
+      u_axi.finish_read(value, response, done);
+      if (!done || response !== RESP_OKAY || value !== config_regs.ring_size)
+        fail($sformatf("read in the first cycle after an AXI reset returned %h (%b)", value,
+                       response));
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    longint      seen [longint];
+    longint      accepted;
+    longint      answered;
+    logic [31:0] value;
+    logic [31:0] stored;
+    logic [1:0]  response;
+    bit          done;
+    bit          known;
+
+    standard_setup();
+    csr_write(map_address(1, 60), 32'h0123_4567);
+    csr_write(map_address(1, 61), 32'h0765_4321);
+    background = 1;
+    fork
+      while (background) begin
+        top_up(3, 30, 8);
+        @(negedge core_clk);
+      end
+    join_none
+    wait_cycles(100);
+
+    // Counters cleared with a known window
+    u_axi.start_write(ADDR_CONTROL, 32'h1, 4'hF);
+    while (u_axi.writes_completed != u_axi.writes_posted) begin
+      for (int port = 0; port < NUM_PORTS; port++)
+        seen[cycle * NUM_PORTS + port] = receive_count[port];
+      @(negedge core_clk);
+    end
+    for (int port = 0; port < NUM_PORTS; port++)
+      seen[cycle * NUM_PORTS + port] = receive_count[port];
+    u_axi.finish_write(response, done);
+    accepted = u_axi.write_accepted;
+    answered = cycle;
+    wait_cycles(40);
+
+    // Nothing pending
+    axi_reset_pulse(1);
+    wait_cycles(20);
+
+    // A write accepted, then the reset
+    u_axi.start_write(map_address(1, 60), 32'h0ABC_0DEF, 4'hF);
+    while (u_axi.writes_open == 0)
+      @(negedge core_clk);
+    axi_reset_pulse(0);
+    u_axi.finish_write(response, done);
+    if (done && response !== RESP_OKAY)
+      fail($sformatf("write cut by an AXI reset answered %b", response));
+    csr_read(map_address(1, 60), value);
+    if (value !== 32'h0123_4567 && value !== 32'h0ABC_0DEF)
+      fail($sformatf("map entry written across an AXI reset reads %h", value));
+    note_write(map_address(1, 60), value, 4'hF);
+
+    // A read accepted, then the reset
+    u_axi.start_read(map_address(1, 61));
+    while (u_axi.reads_open == 0)
+      @(negedge core_clk);
+    axi_reset_pulse(0);
+    u_axi.finish_read(value, response, done);
+    if (done && (response !== RESP_OKAY || value !== 32'h0765_4321))
+      fail($sformatf("read cut by an AXI reset returned %h (%b)", value, response));
+    wait_cycles(100);
+
+    background = 0;
+    wait_idle();
+    csr_check(ADDR_ID);
+    foreach (WRITABLE[index])
+      csr_check(WRITABLE[index]);
+    csr_check(map_address(1, 61));
+    csr_check(map_address(0, 3));
+
+    // Each count must fit one clear inside the window of the CONTROL write
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      bit matched = 0;
+      csr_read(ADDR_FLITS_OUT + 16'(4 * port), value);
+      for (longint edge_cycle = accepted - 1; edge_cycle <= answered + 3; edge_cycle++)
+        if (seen.exists(edge_cycle * NUM_PORTS + port) &&
+            longint'(value) == receive_count[port] - seen[edge_cycle * NUM_PORTS + port])
+          matched = 1;
+      if (!matched)
+        fail($sformatf("FLITS_OUT[%0d] reads %0d, %0d flits since the clear was accepted", port,
+                       value, receive_count[port] - seen[accepted * NUM_PORTS + port]));
+      counted_flits[port] = value;
+    end
+    dropped_heads = 0;
+    orphan_flits  = 0;
+  endtask
+
+endmodule
