@@ -229,9 +229,8 @@ module denmark_rtr
 
   // Input sides to the centre
   logic [NUM_PORTS-1:0]                  va_request;
-  logic [NUM_PORTS-1:0]                  va_early;
+  logic [NUM_PORTS-1:0]                  va_keep;
   logic [NUM_PORTS-1:0]                  va_grant;
-  logic [NUM_PORTS-1:0][VC_W-1:0]        va_input_vc;
   logic [NUM_PORTS-1:0][VC_W-1:0]        va_vc;
   logic [NUM_PORTS-1:0][PORT_W-1:0]      va_port;
   logic [NUM_PORTS-1:0]                  sa_request;
@@ -313,10 +312,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[0]),
-    .va_input_vc            (va_input_vc[0]),
     .va_port                (va_port[0]),
     .va_vc                  (va_vc[0]),
-    .va_early               (va_early[0]),
+    .va_keep                (va_keep[0]),
     .va_grant               (va_grant[0]),
     .sa_request             (sa_request[0]),
     .sa_input_vc            (),
@@ -350,10 +348,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[1]),
-    .va_input_vc            (va_input_vc[1]),
     .va_port                (va_port[1]),
     .va_vc                  (va_vc[1]),
-    .va_early               (va_early[1]),
+    .va_keep                (va_keep[1]),
     .va_grant               (va_grant[1]),
     .sa_request             (sa_request[1]),
     .sa_input_vc            (),
@@ -387,10 +384,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[2]),
-    .va_input_vc            (va_input_vc[2]),
     .va_port                (va_port[2]),
     .va_vc                  (va_vc[2]),
-    .va_early               (va_early[2]),
+    .va_keep                (va_keep[2]),
     .va_grant               (va_grant[2]),
     .sa_request             (sa_request[2]),
     .sa_input_vc            (),
@@ -424,10 +420,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[3]),
-    .va_input_vc            (va_input_vc[3]),
     .va_port                (va_port[3]),
     .va_vc                  (va_vc[3]),
-    .va_early               (va_early[3]),
+    .va_keep                (va_keep[3]),
     .va_grant               (va_grant[3]),
     .sa_request             (sa_request[3]),
     .sa_input_vc            (),
@@ -461,10 +456,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[4]),
-    .va_input_vc            (va_input_vc[4]),
     .va_port                (va_port[4]),
     .va_vc                  (va_vc[4]),
-    .va_early               (va_early[4]),
+    .va_keep                (va_keep[4]),
     .va_grant               (va_grant[4]),
     .sa_request             (sa_request[4]),
     .sa_input_vc            (),
@@ -498,10 +492,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[5]),
-    .va_input_vc            (va_input_vc[5]),
     .va_port                (va_port[5]),
     .va_vc                  (va_vc[5]),
-    .va_early               (va_early[5]),
+    .va_keep                (va_keep[5]),
     .va_grant               (va_grant[5]),
     .sa_request             (sa_request[5]),
     .sa_input_vc            (),
@@ -535,10 +528,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[6]),
-    .va_input_vc            (va_input_vc[6]),
     .va_port                (va_port[6]),
     .va_vc                  (va_vc[6]),
-    .va_early               (va_early[6]),
+    .va_keep                (va_keep[6]),
     .va_grant               (va_grant[6]),
     .sa_request             (sa_request[6]),
     .sa_input_vc            (),
@@ -572,10 +564,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[7]),
-    .va_input_vc            (va_input_vc[7]),
     .va_port                (va_port[7]),
     .va_vc                  (va_vc[7]),
-    .va_early               (va_early[7]),
+    .va_keep                (va_keep[7]),
     .va_grant               (va_grant[7]),
     .sa_request             (sa_request[7]),
     .sa_input_vc            (),
@@ -609,10 +600,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[8]),
-    .va_input_vc            (va_input_vc[8]),
     .va_port                (va_port[8]),
     .va_vc                  (va_vc[8]),
-    .va_early               (va_early[8]),
+    .va_keep                (va_keep[8]),
     .va_grant               (va_grant[8]),
     .sa_request             (sa_request[8]),
     .sa_input_vc            (),
@@ -646,10 +636,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[9]),
-    .va_input_vc            (va_input_vc[9]),
     .va_port                (va_port[9]),
     .va_vc                  (va_vc[9]),
-    .va_early               (va_early[9]),
+    .va_keep                (va_keep[9]),
     .va_grant               (va_grant[9]),
     .sa_request             (sa_request[9]),
     .sa_input_vc            (),
@@ -681,10 +670,9 @@ module denmark_rtr
     .route_config           (route_config),
 
     .va_request             (va_request[10]),
-    .va_input_vc            (va_input_vc[10]),
     .va_port                (va_port[10]),
     .va_vc                  (va_vc[10]),
-    .va_early               (va_early[10]),
+    .va_keep                (va_keep[10]),
     .va_grant               (va_grant[10]),
     .sa_request             (sa_request[10]),
     .sa_input_vc            (),
@@ -720,8 +708,7 @@ module denmark_rtr
     .scan_en                (scan_en),
 
     .va_request             (va_request),
-    .va_early               (va_early),
-    .va_input_vc            (va_input_vc),
+    .va_keep                (va_keep),
     .va_port                (va_port),
     .va_vc                  (va_vc),
     .va_grant               (va_grant),

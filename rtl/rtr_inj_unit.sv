@@ -23,10 +23,9 @@ module rtr_inj_unit
   input  route_config_t               route_config,
 
   output logic                        va_request,
-  output logic [VC_W-1:0]             va_input_vc,
   output logic [PORT_W-1:0]           va_port,
   output logic [VC_W-1:0]             va_vc,
-  output logic                        va_early,
+  output logic                        va_keep,
   input  logic                        va_grant,
 
   output logic                        sa_request,
@@ -287,10 +286,9 @@ module rtr_inj_unit
     .busy             (busy),
     .credit_available (credit_available),
     .va_request       (va_request),
-    .va_input_vc      (va_input_vc),
     .va_port          (va_port),
     .va_vc            (va_vc),
-    .va_early         (va_early),
+    .va_keep          (va_keep),
     .va_grant         (va_grant),
     .sa_request       (sa_request),
     .sa_input_vc      (sa_input_vc),

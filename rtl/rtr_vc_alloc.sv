@@ -1,5 +1,5 @@
 // ============================================================================
-// rtr_vc_alloc.sv : output VC arbiters and owner table
+// rtr_vc_alloc.sv : output VC allocation per output port
 // ============================================================================
 
 module rtr_vc_alloc
@@ -10,8 +10,7 @@ module rtr_vc_alloc
   input  logic                               scan_en,
 
   input  logic [NUM_PORTS-1:0]               va_request,
-  input  logic [NUM_PORTS-1:0]               va_early,
-  input  logic [NUM_PORTS-1:0][VC_W-1:0]     va_input_vc,
+  input  logic [NUM_PORTS-1:0]               va_keep,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]   va_port,
   input  logic [NUM_PORTS-1:0][VC_W-1:0]     va_vc,
   output logic [NUM_PORTS-1:0]               va_grant,
@@ -21,141 +20,108 @@ module rtr_vc_alloc
   input  logic [NUM_PORTS-1:0]               grant_tail
 );
 
-  localparam int NUM_OUT_VC = NUM_PORTS * NUM_VC;
+  // Decoded requests
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_request;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]    vc_onehot;
 
-  logic [NUM_OUT_VC-1:0][NUM_PORTS-1:0] vc_grant;
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_request[p][i] = va_request[i] & (va_port[i] == PORT_W'(p));
+      end
+      vc_onehot[i] = NUM_VC'(1) << va_vc[i];
+    end
+  end
+
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_grant;
 
   // Grant back to inputs
   always_comb begin
     va_grant = '0;
-    for (int o = 0; o < NUM_OUT_VC; o++) begin
-      va_grant = va_grant | vc_grant[o];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      va_grant = va_grant | port_grant[p];
     end
   end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
     localparam int PORT_VCS = (p == PORT_LOCAL) ? NUM_CLASS : NUM_VC;
+    localparam int INDEX_W  = $clog2(PORT_VCS);
 
-    logic                port_request;
-    logic                state_clk;
-    logic [PORT_VCS-1:0] owner_valid;
-    logic [PORT_VCS-1:0] owner_valid_next;
-    logic [PORT_VCS-1:0] handed;
-    logic [PORT_VCS-1:0] handed_next;
+    logic                 state_clk;
+    logic [PORT_VCS-1:0]  busy;
+    logic [PORT_VCS-1:0]  handed;
+    logic [PORT_W-1:0]    last;
+    logic [PORT_VCS-1:0]  claimed;
+    logic [NUM_PORTS-1:0] free_request;
+    logic [NUM_PORTS-1:0] keep_grant;
+    logic [NUM_PORTS-1:0] rr_grant;
+    logic [PORT_W-1:0]    rr_index;
+    logic [INDEX_W-1:0]   winner_vc;
+    logic [PORT_VCS-1:0]  taken;
+    logic [PORT_VCS-1:0]  kept;
+    logic [PORT_VCS-1:0]  released;
 
-    // Port activity
+    // Output VCs named by a plain request
     always_comb begin
-      port_request = 1'b0;
+      claimed = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        port_request = port_request | (va_request[i] & (va_port[i] == PORT_W'(p)));
+        claimed = claimed | ({PORT_VCS{port_request[p][i] & !va_keep[i]}} & vc_onehot[i][PORT_VCS-1:0]);
       end
     end
 
+    // A plain request needs a free VC. A keep request is served outside the
+    // round-robin, because its VC stays busy and only the handover flag
+    // changes, and it yields to any plain request for the same VC.
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        free_request[i] = port_request[p][i] & !va_keep[i] & !busy[va_vc[i][INDEX_W-1:0]];
+        keep_grant[i]   = port_request[p][i] & va_keep[i] & !claimed[va_vc[i][INDEX_W-1:0]];
+      end
+    end
+
+    rtr_rr_arbiter #(
+      .N (NUM_PORTS)
+    ) u_arbiter (
+      .request     (free_request),
+      .last        (last),
+      .grant       (rr_grant),
+      .grant_index (rr_index)
+    );
+
+    assign port_grant[p] = rr_grant | keep_grant;
+
+    // VC updates
+    always_comb begin
+      winner_vc = '0;
+      kept      = '0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        winner_vc = winner_vc | ({INDEX_W{rr_grant[i]}} & va_vc[i][INDEX_W-1:0]);
+        kept      = kept | ({PORT_VCS{keep_grant[i]}} & vc_onehot[i][PORT_VCS-1:0]);
+      end
+    end
+
+    assign taken = {PORT_VCS{|free_request}} & (PORT_VCS'(1) << winner_vc);
+
+    assign released = grant_vc_onehot[p][PORT_VCS-1:0] & {PORT_VCS{grant_tail[p]}};
+
     rtr_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (port_request | grant_valid[p] | !reset_n),
+      .enable      ((|port_request[p]) | grant_valid[p] | !reset_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
-    // Busy and handed-over flags
     always_ff @(posedge state_clk) begin
       if (!reset_n) begin
-        owner_valid <= '0;
-        handed      <= '0;
+        busy   <= '0;
+        handed <= '0;
+        last   <= PORT_W'(NUM_PORTS - 1);
       end else begin
-        owner_valid <= owner_valid_next;
-        handed      <= handed_next;
+        busy   <= (busy & ~(released & ~handed & ~kept)) | taken;
+        handed <= busy & ~released & (handed | kept);
+        last   <= (|free_request) ? rr_index : last;
       end
-    end
-
-    for (genvar v = 0; v < PORT_VCS; v++) begin : g_vc
-
-      logic [NUM_PORTS-1:0] request;
-      logic [NUM_PORTS-1:0] free_request;
-      logic [NUM_PORTS-1:0] rr_grant;
-      logic [PORT_W-1:0]    rr_index;
-      logic [NUM_PORTS-1:0] owner_onehot;
-      logic [NUM_PORTS-1:0] owner_early;
-      logic                 others;
-      logic                 handoff;
-      logic                 tail_grant;
-      logic [VC_W-1:0]      granted_vc;
-      logic                 owner_clk;
-      logic [PORT_W-1:0]    owner_port;
-      logic [VC_W-1:0]      owner_vc;
-
-      // Requests for this output VC
-      always_comb begin
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          request[i] = va_request[i] & (va_port[i] == PORT_W'(p)) & (va_vc[i] == VC_W'(v));
-        end
-      end
-
-      // A busy VC shows its arbiter no request, so the round-robin grant and
-      // the handoff grant never meet and are simply ORed.
-      assign free_request = request & {NUM_PORTS{!owner_valid[v]}};
-
-      // The owner port doubles as the round-robin pointer, because both
-      // change only on a grant to a free VC and hold the granted port.
-      rtr_rr_arbiter #(
-        .N (NUM_PORTS)
-      ) u_arbiter (
-        .request     (free_request),
-        .last        (owner_port),
-        .grant       (rr_grant),
-        .grant_index (rr_index)
-      );
-
-      // Self-handoff
-      always_comb begin
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          owner_onehot[i] = (owner_port == PORT_W'(i));
-          owner_early[i]  = request[i] & va_early[i] & owner_valid[v] & owner_onehot[i] & (va_input_vc[i] == owner_vc);
-        end
-      end
-
-      assign others  = |(request & ~owner_onehot);
-      assign handoff = (|owner_early) & !others;
-
-      assign vc_grant[p*NUM_VC+v] = rr_grant | (owner_early & {NUM_PORTS{!others}});
-
-      // Release at the tail
-      assign tail_grant = grant_vc_onehot[p][v] & grant_tail[p];
-
-      assign owner_valid_next[v] = owner_valid[v] ? !(tail_grant & !handed[v] & !handoff) : (|request);
-      assign handed_next[v]      = owner_valid[v] & !tail_grant & (handed[v] | handoff);
-
-      // Owner of a newly granted VC
-      always_comb begin
-        granted_vc = '0;
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          granted_vc = granted_vc | ({VC_W{rr_grant[i]}} & va_input_vc[i]);
-        end
-      end
-
-      rtr_clock_gate u_owner_gate (
-        .clk         (clk),
-        .enable      ((|free_request) | !reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (owner_clk)
-      );
-
-      always_ff @(posedge owner_clk) begin
-        if (!reset_n) begin
-          owner_port <= PORT_W'(NUM_PORTS - 1);
-          owner_vc   <= '0;
-        end else begin
-          owner_port <= rr_index;
-          owner_vc   <= granted_vc;
-        end
-      end
-
-    end
-
-    for (genvar v = PORT_VCS; v < NUM_VC; v++) begin : g_unused_vc
-      assign vc_grant[p*NUM_VC+v] = '0;
     end
 
   end

@@ -25,10 +25,9 @@ module rtr_vc_queue
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_available,
 
   output logic                        va_request,
-  output logic [VC_W-1:0]             va_input_vc,
   output logic [PORT_W-1:0]           va_port,
   output logic [VC_W-1:0]             va_vc,
-  output logic                        va_early,
+  output logic                        va_keep,
   input  logic                        va_grant,
 
   output logic                        sa_request,
@@ -51,11 +50,37 @@ module rtr_vc_queue
   output logic                        orphan_event
 );
 
+  // The output VC of a stored route is {cls, dt, dl} on a link and
+  // {2'b0, cls} on ejection, so only the class bit is kept besides the
+  // route state. A dropped head or an orphan carries port code DROP_PORT.
+  localparam logic [PORT_W-1:0] DROP_PORT = '1;
+
   typedef struct packed {
-    logic   head;
-    logic   tail;
-    route_t route;
+    logic              head;
+    logic              tail;
+    logic [PORT_W-1:0] port;
+    logic              cls;
+    logic [2:0]        state;
   } entry_t;
+
+  function automatic logic dropped(input logic [PORT_W-1:0] port);
+    return port == DROP_PORT;
+  endfunction
+
+  // Marks of a front entry
+  typedef struct packed {
+    logic head;
+    logic tail;
+    logic drop;
+  } marks_t;
+
+  function automatic marks_t marks(input logic head, input logic tail, input logic [PORT_W-1:0] port);
+    return '{head: head, tail: tail, drop: dropped(port)};
+  endfunction
+
+  function automatic logic [VC_W-1:0] output_vc(input logic [PORT_W-1:0] port, input logic cls, input logic [1:0] detour_dateline);
+    return (port == PORT_W'(PORT_LOCAL)) ? {2'b00, cls} : {cls, detour_dateline};
+  endfunction
 
   typedef struct packed {
     logic [SLOT_W-1:0] write_pointer;
@@ -71,12 +96,15 @@ module rtr_vc_queue
     logic [VC_W-1:0]   next_vc;
   } queue_state_t;
 
-  // Requests of a queue in three priority tiers, registered from next-state
-  // values: credit known a cycle ahead (or none needed), switch granted in
-  // the previous cycle, and the rest
+  // Requests of a queue, registered from next-state values. Switch
+  // requests come in three tiers: credit known a cycle ahead (or none
+  // needed), switch granted in the previous cycle, and the rest. A VA
+  // request is ready when it needs no credit check, and waiting when it is
+  // an early request whose tail credit is not known ahead.
   typedef struct packed {
     logic [2:0] sa_tier;
-    logic [2:0] va_tier;
+    logic       va_ready;
+    logic       va_waiting;
     logic       consume;
     logic       va_normal;
   } flags_t;
@@ -128,7 +156,7 @@ module rtr_vc_queue
     input logic            current_valid,
     input logic            current_drop,
     input logic            next_valid,
-    input entry_t          front,
+    input marks_t          front,
     input logic            second_head,
     input logic            second_drop,
     input logic            sure,
@@ -143,14 +171,13 @@ module rtr_vc_queue
     sending          = current_valid & !current_drop;
     ready            = queued & sending;
     early            = sending & front.tail & (count > (SLOT_W+1)'(1)) & second_head & !second_drop & !next_valid;
-    flags.consume    = queued & (current_valid ? current_drop : front.route.drop);
-    flags.va_normal  = queued & !current_valid & front.head & !front.route.drop;
+    flags.consume    = queued & (current_valid ? current_drop : front.drop);
+    flags.va_normal  = queued & !current_valid & front.head & !front.drop;
     flags.sa_tier[0] = (ready & sure) | flags.consume;
     flags.sa_tier[1] = ready & granted & !sure;
     flags.sa_tier[2] = ready & !granted & !sure;
-    flags.va_tier[0] = flags.va_normal | (early & sure);
-    flags.va_tier[1] = early & granted & !sure;
-    flags.va_tier[2] = early & !granted & !sure;
+    flags.va_ready   = flags.va_normal | (early & sure);
+    flags.va_waiting = early & !sure;
     return flags;
   endfunction
 
@@ -184,11 +211,12 @@ module rtr_vc_queue
   // Per-queue view for the arbiters
   logic [QUEUES-1:0]             open;
   logic [2:0][QUEUES-1:0]        sa_tier;
-  logic [2:0][QUEUES-1:0]        va_tier;
+  logic [QUEUES-1:0]             va_ready;
+  logic [QUEUES-1:0]             va_waiting;
   logic [QUEUES-1:0]             ready;
   logic [QUEUES-1:0]             consume;
-  logic [QUEUES-1:0]             va_normal;
   logic [QUEUES-1:0]             va_ahead;
+  logic [QUEUES-1:0]             va_same;
   logic [QUEUES-1:0]             credit;
   logic [QUEUES-1:0][PORT_W-1:0] va_port_of;
   logic [QUEUES-1:0][VC_W-1:0]   va_vc_of;
@@ -229,8 +257,14 @@ module rtr_vc_queue
   entry_t write_entry;
 
   always_comb begin
-    write_entry            = '{head: write_head, tail: write_tail, route: write_route};
-    write_entry.route.drop = write_head ? write_route.drop : !write_queue_open;
+    write_entry.head  = write_head;
+    write_entry.tail  = write_tail;
+    write_entry.port  = write_route.port;
+    write_entry.cls   = (write_route.port == PORT_W'(PORT_LOCAL)) ? write_route.vc[0] : write_route.vc[2];
+    write_entry.state = write_route.state;
+    if (write_head ? write_route.drop : !write_queue_open) begin
+      write_entry.port = DROP_PORT;
+    end
   end
 
   assign write_open = !write_tail & (write_head | write_queue_open);
@@ -265,17 +299,15 @@ module rtr_vc_queue
 
       rtr_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      ((write_here & (state.write_pointer == SLOT_W'(s))) | !reset_n),
+        .enable      (write_here & (state.write_pointer == SLOT_W'(s))),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
+      // An entry is read only between its write and its pop, so it needs
+      // no reset.
       always_ff @(posedge slot_clk) begin
-        if (!reset_n) begin
-          stored <= '0;
-        end else begin
-          stored <= write_entry;
-        end
+        stored <= write_entry;
       end
 
       assign slots[s] = stored;
@@ -286,7 +318,7 @@ module rtr_vc_queue
     assign front      = slots[state.read_pointer];
     assign second     = slots[state.read_pointer + SLOT_W'(1)];
     assign third_head = slots[state.read_pointer + SLOT_W'(2)].head;
-    assign third_drop = slots[state.read_pointer + SLOT_W'(2)].route.drop;
+    assign third_drop = dropped(slots[state.read_pointer + SLOT_W'(2)].port);
 
     assign queue_empty[q]   = (state.count == '0);
     assign write_pointer[q] = state.write_pointer;
@@ -297,19 +329,18 @@ module rtr_vc_queue
     assign current_vc[q]    = state.current_vc;
     assign front_head[q]    = front.head;
     assign front_tail[q]    = front.tail;
-    assign front_state[q]   = front.route.state;
-    assign va_port_of[q]    = state.current_valid ? second.route.port : front.route.port;
-    assign va_vc_of[q]      = state.current_valid ? second.route.vc : front.route.vc;
+    assign front_state[q]   = front.state;
+    assign va_port_of[q]    = state.current_valid ? second.port : front.port;
+    assign va_vc_of[q]      = state.current_valid ? output_vc(second.port, second.cls, second.state[1:0]) : output_vc(front.port, front.cls, front.state[1:0]);
+    assign va_same[q]       = (second.port == state.current_port) & (output_vc(second.port, second.cls, second.state[1:0]) == state.current_vc);
     assign sa_tier[0][q]    = flags.sa_tier[0];
     assign sa_tier[1][q]    = flags.sa_tier[1];
     assign sa_tier[2][q]    = flags.sa_tier[2];
-    assign va_tier[0][q]    = flags.va_tier[0];
-    assign va_tier[1][q]    = flags.va_tier[1];
-    assign va_tier[2][q]    = flags.va_tier[2];
+    assign va_ready[q]      = flags.va_ready;
+    assign va_waiting[q]    = flags.va_waiting;
     assign consume[q]       = flags.consume;
-    assign va_normal[q]     = flags.va_normal;
     assign ready[q]         = (flags.sa_tier[0] & !flags.consume) | flags.sa_tier[1] | flags.sa_tier[2];
-    assign va_ahead[q]      = (flags.va_tier[0] & !flags.va_normal) | flags.va_tier[1] | flags.va_tier[2];
+    assign va_ahead[q]      = (flags.va_ready & !flags.va_normal) | flags.va_waiting;
 
     // Credit of the current output VC
     always_comb begin
@@ -324,8 +355,8 @@ module rtr_vc_queue
     // Next state and flags for each outcome of this cycle's grants. A flit
     // written at this edge becomes the front or the second entry when the
     // queue holds fewer flits than that.
-    entry_t       front_kept;
-    entry_t       front_popped;
+    marks_t       front_kept;
+    marks_t       front_popped;
     logic         second_kept_head;
     logic         second_kept_drop;
     logic         second_popped_head;
@@ -340,12 +371,12 @@ module rtr_vc_queue
     flags_t       flags_pop;
     flags_t       flags_pop_grant;
 
-    assign front_kept         = (state.count == '0) ? write_entry : front;
+    assign front_kept         = (state.count == '0) ? marks(write_entry.head, write_entry.tail, write_entry.port) : marks(front.head, front.tail, front.port);
     assign second_kept_head   = (state.count == (SLOT_W+1)'(1)) ? write_entry.head : second.head;
-    assign second_kept_drop   = (state.count == (SLOT_W+1)'(1)) ? write_entry.route.drop : second.route.drop;
-    assign front_popped       = (state.count == (SLOT_W+1)'(1)) ? write_entry : second;
+    assign second_kept_drop   = (state.count == (SLOT_W+1)'(1)) ? dropped(write_entry.port) : dropped(second.port);
+    assign front_popped       = (state.count == (SLOT_W+1)'(1)) ? marks(write_entry.head, write_entry.tail, write_entry.port) : marks(second.head, second.tail, second.port);
     assign second_popped_head = (state.count == (SLOT_W+1)'(2)) ? write_entry.head : third_head;
-    assign second_popped_drop = (state.count == (SLOT_W+1)'(2)) ? write_entry.route.drop : third_drop;
+    assign second_popped_drop = (state.count == (SLOT_W+1)'(2)) ? dropped(write_entry.port) : third_drop;
 
     // Only this queue spends the credits of the output VC it owns, so a
     // credit seen now without a grant is still there next cycle. A newly
@@ -413,14 +444,21 @@ module rtr_vc_queue
   endfunction
 
   // VC allocation
-  logic va_any;
+  logic [QUEUES-1:0] ready_pick;
+  logic [QUEUES-1:0] waiting_pick;
+  logic              va_any;
 
-  assign va_select = tiered_pick(va_tier[0], va_tier[1], va_tier[2], va_last);
+  assign ready_pick   = round_robin(va_ready, va_last);
+  assign waiting_pick = round_robin(va_waiting, va_last);
+  assign va_select    = (|va_ready) ? ready_pick : waiting_pick;
 
-  assign va_any      = |(va_tier[0] | va_tier[1] | va_tier[2]);
-  assign va_request  = |(va_select & (va_normal | credit));
-  assign va_input_vc = VC_W'(encode(va_select));
-  assign va_early    = |(va_select & va_ahead);
+  // A waiting early request is picked only when no queue is ready, and it
+  // goes out only while its tail's output VC shows a credit. This live
+  // credit is the one gate that back-to-back packets need for one flit per
+  // cycle, because a newly allocated VC has no credit known ahead.
+  assign va_any     = |(va_ready | va_waiting);
+  assign va_request = (|va_ready) | (|(waiting_pick & credit));
+  assign va_keep    = |(va_select & va_ahead & va_same);
 
   always_comb begin
     va_port = '0;
