@@ -368,7 +368,7 @@ in one cycle                                     cycle without a head read. If i
                                                  is seen by heads whose map read comes after the write.
 AXI write and read presented together            The write is performed first.
 Two AXI accesses to one register                 In the order accepted; one access at a time.
-Counter increment and CONTROL clear in one cycle The clear wins; that cycle's increment is lost.
+Counter increment and CONTROL clear together     The clear wins; that cycle's increment is lost.
 Credit returned and a grant on one VC counter    Both apply: the counter is unchanged.
 in one cycle
 Several heads request one output VC              One is granted, round-robin over input ports.

@@ -46,7 +46,7 @@ Module                  Count  Contents
                                computation, one 8-flit FIFO per class, launch register, credit
                                return and withholding
 ``rtr_route``           11     next port, output VC and route state from a registered head
-``rtr_vc_alloc``        1      88 output-VC arbiters, owner table, early allocation and handoff
+``rtr_vc_alloc``        1      11 output-port arbiters, busy bits, early allocation and handoff
 ``rtr_sw_alloc``        1      input-first separable switch allocator, round-robin
 ``rtr_crossbar``        1      11 x 11, 72 bits, one-hot selects from the launch stage
 ``rtr_output_unit``     11     output register at the pins, credit counters, link start
@@ -125,13 +125,24 @@ is granted, the next allocation (if any) becomes current.
 3.3 VC allocation and handoff
 -----------------------------
 
-There is one arbiter for each output VC (11 ports x 8 VCs, of which ejection
-uses 2). Each holds the owner of its VC (input port and input VC). An
-arbiter grants one requesting input port, round-robin, when its VC is free.
-It also grants an early request from the input VC that owns it, with no free
-cycle between the packets, when no other input port requests it in that
-cycle (self-handoff). The VC is freed at the edge at which its owner's tail
-is granted, unless the owner's next head has taken it over.
+There is one round-robin arbiter for each output port. Each input unit
+offers at most one head per cycle with the output VC that its route names,
+and an arbiter grants at most one head per cycle, because a port sends at
+most one flit per cycle. A request takes part when its output VC is free.
+Each output VC keeps only a busy bit and a handed-over bit. An early request
+that names the output VC which the requesting VC's own front tail holds
+carries a keep bit. It is granted, outside the port's arbiter and with no
+free cycle between the packets, when no other input requests that output VC
+in the same cycle (self-handoff). The VC is freed at the edge at which its
+owner's tail is granted, unless a keep request for it has been granted.
+
+Within an input unit, a VC whose front head is waiting goes before an early
+request whose tail credit is seen only in the current cycle. Requests are
+chosen round-robin among the VCs, and the pointer moves on every choice, so
+that a VC held for credit cannot hold back the others. The SA choice among
+VCs uses flags registered a cycle early: a VC whose credit is known a cycle
+ahead goes first, then the VC granted in the previous cycle, then the rest.
+Plain round-robin holds whenever credits are plentiful.
 
 Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
 move one per cycle: P2 is written at the edge at which P1 is allocated, P2

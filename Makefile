@@ -1,0 +1,172 @@
+# ============================================================================
+# Makefile : Denmark-RTR build entry points
+# ============================================================================
+
+NUM_CORES    ?= 8
+CORE_PERIOD  ?= 980
+ECO_PERIOD   ?= 943
+BUILD        ?= build/flow
+DESIGN_JSON  ?= design.json
+FLOW_VARIANT ?= base
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+RESULTS = $(BUILD)/results/asap7/denmark_rtr/$(FLOW_VARIANT)
+OBJECTS = $(BUILD)/objects/asap7/denmark_rtr/$(FLOW_VARIANT)
+STAMPS  = $(BUILD)/stamps/$(FLOW_VARIANT)
+
+# The platform assigns DONT_USE_CELLS with '=', so only the command line can
+# add DFFHQx4, which has no scan twin
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) CORE_PERIOD=$(CORE_PERIOD) DESIGN_JSON=$(DESIGN_JSON) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: synth floorplan place detail-place cts route finish
+synth:        $(RESULTS)/1_synth.odb
+floorplan:    $(RESULTS)/2_floorplan.odb
+place:        $(RESULTS)/3_3_place_gp.odb
+detail-place: $(RESULTS)/3_place.odb
+cts:          $(RESULTS)/4_cts.odb
+route:        $(RESULTS)/5_route.odb
+finish:       $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage runs ORFS's do- targets, which ignore file dates. A stage's stamp
+# changes only when the content of its inputs does (flow/stamp.py), so a fresh
+# checkout reuses a build whose inputs are unchanged, and any change redoes
+# its stage and every stage after it.
+.PHONY: FORCE
+FORCE:
+
+$(OBJECTS)/variables.txt: FORCE
+	@mkdir -p $(OBJECTS)
+	@$(ORFS) print-ISSUE_VARIABLES > $@
+
+STAMP = python3 flow/stamp.py
+
+$(STAMPS)/synth: $(OBJECTS)/variables.txt FORCE
+	@$(STAMP) $@ $< - synth
+$(STAMPS)/floorplan: $(OBJECTS)/variables.txt $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $< $(STAMPS)/synth floorplan
+$(STAMPS)/place: $(OBJECTS)/variables.txt $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $< $(STAMPS)/floorplan place
+$(STAMPS)/cts: $(OBJECTS)/variables.txt $(STAMPS)/place FORCE
+	@$(STAMP) $@ $< $(STAMPS)/place cts
+$(STAMPS)/route: $(OBJECTS)/variables.txt $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $< $(STAMPS)/cts grt route
+$(STAMPS)/final: $(OBJECTS)/variables.txt $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< $(STAMPS)/route final
+
+# ORFS writes the clock period for ABC only when the SDC is newer than it
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	rm -f $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+RUN = $(ORFS) run RUN_SCRIPT
+
+.PHONY: place-check floorplan-check check-faults place-report bumps
+place-check: $(RESULTS)/3_3_place_gp.odb
+	$(RUN)=flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_func CHECK_MODE=func
+	$(RUN)=flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_shift CHECK_MODE=shift
+
+floorplan-check: $(RESULTS)/3_3_place_gp.odb
+	$(RUN)=flow/checks/floorplan_targets.tcl RUN_LOG_NAME_STEM=floorplan_targets
+
+# Each fault is planted in a scratch session and must make its check fail
+FLOORPLAN_FAULTS = macro_orientation macro_clearance pin_side plain_flop utilization signal_layer
+PLACE_FAULTS     = unmatched unconstrained macro_overlap supply_open
+
+check-faults: $(RESULTS)/3_3_place_gp.odb
+	@for fault in $(FLOORPLAN_FAULTS) $(PLACE_FAULTS); do \
+		case " $(PLACE_FAULTS) " in \
+			*" $$fault "*) script=flow/checks/place_checks.tcl ;; \
+			*) script=flow/checks/floorplan_targets.tcl ;; \
+		esac; \
+		log=$(BUILD)/logs/asap7/denmark_rtr/$(FLOW_VARIANT)/fault_$$fault.log; \
+		if $(RUN)=$$script RUN_LOG_NAME_STEM=fault_$$fault CHECK_MODE=func FAULT=$$fault >/dev/null 2>&1; then \
+			echo "$$fault: not caught"; exit 1; \
+		fi; \
+		grep -q "^Fault $$fault applied" $$log && grep -m1 "^FAIL:" $$log | sed "s/^/$$fault: caught, /" \
+			|| { echo "$$fault: the check did not run"; exit 1; }; \
+	done
+
+place-report: $(RESULTS)/3_3_place_gp.odb
+	$(RUN)=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_$(CORE_PERIOD)
+	$(RUN)=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_$(ECO_PERIOD) CORE_PERIOD=$(ECO_PERIOD)
+
+bumps: $(RESULTS)/2_floorplan.odb
+	$(RUN)=flow/bumps.tcl RUN_LOG_NAME_STEM=bumps
+
+# The flow's share of continuous integration: global placement and its checks
+.PHONY: flow-ci
+flow-ci: place-check floorplan-check check-faults
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs even after one fails, and the last line counts them
+SIGNOFF_OUT = build/signoff
+CI_STEPS    = ci-function ci-flow ci-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "$$step: passed"; passed=$$((passed + 1)); \
+		else \
+			echo "$$step: failed"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/denmark_rtr.toml --only lock,design,bench,mutants \
+		--out $(SIGNOFF_OUT)/ci_function -j $(NUM_CORES)
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/denmark_rtr.toml --early $(RESULTS)/3_3_place_gp.odb \
+		--out $(SIGNOFF_OUT)/ci_early -j $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+.PHONY: model
+model:
+	$(MAKE) -C model model

@@ -1,0 +1,346 @@
+# ============================================================================
+# floorplan_targets.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+if {[info exists ::env(FAULT)]} {
+    source flow/checks/faults.tcl
+}
+
+set block     [ord::get_db_block]
+set tech      [[ord::get_db] getTech]
+set dbu       [$block getDbUnitsPerMicron]
+set clearance $::env(MACRO_EDGE_CLEARANCE)
+set failures  0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+set core_top    [um [$core yMax]]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Cells grow by ROUTED_GROWTH from placement to routing; taps and macros stay
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set placed    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * ($cell_area * (1.0 + $::env(ROUTED_GROWTH)) + $tap_area + $macro_area) / $core_area}]
+puts [format "Utilization: %.1f%% placed, %.1f%% projected once routed, target %s%%" \
+    $placed $projected $::env(ROUTED_UTILIZATION)]
+if {$projected > $::env(ROUTED_UTILIZATION)} {
+    fail [format "projected utilization %.1f%% is above %s%%" $projected $::env(ROUTED_UTILIZATION)]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Port groups in order along each edge: west to east on north and south,
+# north to south on east and west; test, clock and reset ports form one group
+set edge_groups {
+    north {xp_ xn_ yp_}
+    south {yn_ zp_ zn_}
+    east  {a_ bp_ bn_ c_}
+    west  {inj_ ej_ s_axi_ other}
+}
+set prefixes {}
+foreach {edge groups} $edge_groups {
+    foreach group $groups {
+        dict set expected_edge $group $edge
+        if {$group ne "other"} {
+            lappend prefixes $group
+        }
+    }
+}
+
+proc pin_edge {box} {
+    global die
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box xMin] == [$die xMin]} { return west }
+    return inside
+}
+
+set along [dict create north {} south {} east {} west {}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name  [$bterm getName]
+    set group other
+    foreach prefix $prefixes {
+        if {[string match ${prefix}* $name]} {
+            set group $prefix
+        }
+    }
+    set box  [$bterm getBBox]
+    set edge [pin_edge $box]
+    if {$edge ne [dict get $expected_edge $group]} {
+        fail "$name is on the $edge edge, not [dict get $expected_edge $group]"
+        continue
+    }
+    if {$edge in {north south}} {
+        dict lappend along $edge [list [um [$box xMin]] $group $name]
+    } else {
+        dict lappend along $edge [list [expr {-[um [$box yMin]]}] $group $name]
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getRoutingLevel] > 7} {
+                fail "$name has a pin on [[$pin_box getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+# One contiguous run per group, in the listed order
+foreach {edge groups} $edge_groups {
+    set runs {}
+    foreach pin [lsort -real -index 0 [dict get $along $edge]] {
+        if {[lindex $runs end] ne [lindex $pin 1]} {
+            lappend runs [lindex $pin 1]
+        }
+    }
+    if {$runs ne $groups} {
+        fail "the $edge edge has the groups {$runs}, expected {$groups}"
+    }
+}
+
+# Extent along its edge of the pins with a prefix
+proc pin_span {prefix} {
+    global block
+    set positions {}
+    foreach bterm [$block getBTerms] {
+        if {![string match ${prefix}* [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        if {[pin_edge $box] in {north south}} {
+            lappend positions [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        } else {
+            lappend positions [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set positions [lsort -real $positions]
+    list [lindex $positions 0] [lindex $positions end]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Flush means within one M4 track of the core edge. Rows run east-west, so
+# towards a macro on the east or west a gap of both halos at most leaves no
+# row, and a macro above or below only shortens the stack of full rows.
+set flush 0.05
+set halo  $::env(MACRO_ROWS_HALO_X)
+set third_width  [expr {($core_right - $core_left) / 3.0}]
+set third_height [expr {($core_top - $core_bottom) / 3.0}]
+
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list $inst [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+
+# Gap from a macro's side to the core edge or to the nearest macro facing it
+proc side_gap {side left bottom right top} {
+    global boxes core_left core_right core_bottom core_top
+    switch $side {
+        west  { set gap [expr {$left - $core_left}] }
+        east  { set gap [expr {$core_right - $right}] }
+        south { set gap [expr {$bottom - $core_bottom}] }
+        north { set gap [expr {$core_top - $top}] }
+    }
+    set neighbour 0
+    foreach other $boxes {
+        lassign $other - other_left other_bottom other_right other_top
+        set across_x [expr {$other_left < $right && $left < $other_right}]
+        set across_y [expr {$other_bottom < $top && $bottom < $other_top}]
+        switch $side {
+            west  { set distance [expr {$across_y && $other_right <= $left ? $left - $other_right : 1e9}] }
+            east  { set distance [expr {$across_y && $other_left >= $right ? $other_left - $right : 1e9}] }
+            south { set distance [expr {$across_x && $other_top <= $bottom ? $bottom - $other_top : 1e9}] }
+            north { set distance [expr {$across_x && $other_bottom >= $top ? $other_bottom - $top : 1e9}] }
+        }
+        if {$distance < $gap} {
+            set gap $distance
+            set neighbour 1
+        }
+    }
+    list $gap $neighbour
+}
+
+set macros 0
+foreach entry $boxes {
+    lassign $entry inst left bottom right top
+    incr macros
+    set name   [$inst getName]
+    set orient [$inst getOrient]
+
+    if {$orient ni {R0 MY}} {
+        fail "$name is in $orient, not R0 or MY"
+    }
+    if {$left < $core_left - $flush || $right > $core_right + $flush ||
+        $bottom < $core_bottom - $flush || $top > $core_top + $flush} {
+        fail "$name is not inside the core"
+    }
+
+    set flush_edges {}
+    foreach side {west east south north} {
+        lassign [side_gap $side $left $bottom $right $top] gap neighbour
+        if {!$neighbour && $gap <= $flush} {
+            lappend flush_edges $side
+        } elseif {$neighbour && ($side in {north south} || $gap <= 2 * $halo + $flush)} {
+            continue
+        } elseif {$gap < $clearance} {
+            fail [format "%s is %.2f um from the %s on its %s, neither flush nor %s um clear" \
+                $name $gap [expr {$neighbour ? "next macro" : "core edge"}] $side $clearance]
+        }
+    }
+
+    if {$right > $core_left + $third_width && $left < $core_right - $third_width &&
+        $top > $core_bottom + $third_height && $bottom < $core_top - $third_height} {
+        fail "$name reaches into the centre third of the core"
+    }
+
+    # Side, pin span and pin edge towards the core
+    if {[regexp {u_input_([a-z]+)} $name -> link]} {
+        set prefix ${link}_
+    } else {
+        set prefix inj_
+    }
+    set edge [dict get $expected_edge $prefix]
+    if {$edge ni $flush_edges} {
+        fail "$name is not flush with the $edge core edge of its ${prefix} pins"
+    }
+    lassign [pin_span $prefix] span_low span_high
+    if {$edge in {north south}} {
+        lassign [list $left $right] low high
+    } else {
+        lassign [list $bottom $top] low high
+    }
+    if {$low < $span_low - $flush || $high > $span_high + $flush} {
+        fail [format "%s spans %.1f to %.1f um, outside the %s pins' %.1f to %.1f um" \
+            $name $low $high $prefix $span_low $span_high]
+    }
+    set pins_west [expr {$orient eq "R0"}]
+    set centre_x  [expr {($left + $right) / 2.0}]
+    set core_x    [expr {($core_left + $core_right) / 2.0}]
+    if {$pins_west != ($centre_x > $core_x)} {
+        fail "$name in $orient has its pin edge away from the core"
+    }
+}
+if {$macros != 13} {
+    fail "$macros macros, expected 13"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The net's source port, through buffers
+proc source_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {} || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return {}
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan_flops
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} {
+            fail "$name has SE off scan_en"
+        }
+        if {[[$inst findITerm SI] getNet] eq "NULL"} {
+            fail "$name has SI open"
+        }
+    } elseif {[string match DFFASRHQN* $master]} {
+        if {![string match *reset_sync* $name]} {
+            fail "$name is an asynchronous flop outside the reset synchronizers"
+        }
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        fail "$name is a plain $master"
+    }
+}
+puts "Scan: $scan_flops scan flops"
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# Signals on M1 to M7, M8 and M9 for the supply alone
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+    fail "signals are routed up to $::env(MAX_ROUTING_LAYER), not M7"
+}
+if {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] < 1} {
+    fail "signals start on $::env(MIN_ROUTING_LAYER)"
+}
+foreach supply {VDD VSS} {
+    set layers {}
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                lappend layers [[$wire getTechLayer] getName]
+            }
+        }
+    }
+    foreach layer {M8 M9} {
+        if {$layer ni $layers} {
+            fail "$supply has no straps on $layer"
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getSWires]] == 0} continue
+    fail "signal net [$net getName] has special wiring"
+}
+
+if {$failures} {
+    puts "Floorplan targets: $failures failed"
+    exit 1
+}
+puts "Floorplan targets: all met"

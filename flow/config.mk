@@ -1,0 +1,119 @@
+# ============================================================================
+# config.mk : ORFS settings for denmark_rtr
+# ============================================================================
+
+export DESIGN_NAME         = denmark_rtr
+export DESIGN_NICKNAME     = denmark_rtr
+export PLATFORM            = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and timing
+# ----------------------------------------------------------------------------
+
+DESIGN_JSON               ?= design.json
+export VERILOG_FILES       = $(shell jq -r '.files | join(" ")' $(DESIGN_JSON))
+export SDC_FILE            = constraints/func.sdc
+
+# Core clock period in ps; axi_clk follows at twice the period
+export CORE_PERIOD        ?= 980
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
+
+# Both corners share one session, so the SDC derates the macros as at the
+# slow corner; their early derate is the same at every corner.
+export FLOW_ROLE           = slow
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+MACRO_MASTERS              = fakeregfile_64x64 fakeram7_64x28
+export ADDITIONAL_LEFS     = $(foreach name,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS     = $(foreach name,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The first flavour gives the flops, clock buffers, taps and ties
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+export GDS_ALLOW_EMPTY     = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass inside synth
+# give slow carry chains at this size
+export ADDER_MAP_FILE      =
+export SYNTH_ARGS          = -noabc
+
+# ABC maps each kept module on its own. The flat netlist had not finished
+# mapping after 50 minutes; by module it takes 17.
+export SYNTH_HIERARCHICAL  = 1
+
+# The RTL imports its package in module headers, which only slang reads
+export SYNTH_HDL_FRONTEND  = slang
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The floorplan's setup repair had fixed little after 20 minutes on 5,600
+# endpoints, with no wires to time and scan_en still unbuffered. ABC's
+# buffers are removed instead, and placement repairs with wires.
+export REMOVE_ABC_BUFFERS  = 1
+
+export PRE_FLOORPLAN_TCL   = flow/outline.tcl
+export FOOTPRINT_TCL       = flow/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# Outline: cells and macros fill ROUTED_UTILIZATION percent of the core once
+# routed. The scanned netlist grows by PLACE_GROWTH in global placement's
+# timing repair (12% on the first RTL, 850 ps short at 980 ps), and then by
+# ROUTED_GROWTH up to routing (clock tree, timing repair and hold buffers).
+export ROUTED_UTILIZATION  = 46
+export PLACE_GROWTH        = 0.15
+export ROUTED_GROWTH       = 0.20
+export CORE_MIN_SIDE       = 140
+export DIE_MARGIN          = 2.16
+
+# Macro clearances in um, used by the outline, the macro placement and the checks
+export MACRO_EDGE_CLEARANCE = 14
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PIN_KEEPOUT   = 3
+
+# Supply bumps of each rail on a square pitch, in um from the core origin
+export BUMP_PITCH          = 50
+export BUMP_VDD_OFFSET     = 12.5
+export BUMP_VSS_OFFSET     = 37.5
+export BUMP_PAD            = 16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = flow/cts.tcl
+export FLOW_SDC_FILE       = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN   = 10
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

@@ -1,0 +1,21 @@
+.. ==========================================================================
+.. runs.rst : table of flow runs
+.. ==========================================================================
+
+=========================================
+Denmark-RTR runs
+=========================================
+
+The following table lists every run that decided something. Timing is setup
+at the slow corner with ideal clocks at 980 ps. Hold, overflow and DRC
+counts come only from later stages and are marked "--".
+
+=====  =======  =====  ========  ==========  ====  ========  ===  ===================  =================
+Run    Commit   Stage  WNS (ps)  TNS (ns)    Hold  Overflow  DRC  Cells, area          Record
+=====  =======  =====  ========  ==========  ====  ========  ===  ===================  =================
+T1     354054f  synth  --        --          --    --        --   141,804, 17,365 um2  trial_synthesis
+T2     354054f  gpl    -847.1    -2,488.0    --    --        --   not taken            trial_placement
+T3     70aedda  gpl    -718.7    -2,142.8    --    --        --   158,540, 18,720 um2  placement_t3
+=====  =======  =====  ========  ==========  ====  ========  ===  ===================  =================
+
+At 943 ps run T3 gives -755.7 ps.
