@@ -94,7 +94,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 
 RUN = $(ORFS) run RUN_SCRIPT
 
-.PHONY: place-check floorplan-check check-faults place-report bumps
+.PHONY: place-check floorplan-check check-faults place-report stage-paths bumps
 place-check: $(RESULTS)/3_3_place_gp.odb
 	$(RUN)=flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_func CHECK_MODE=func
 	$(RUN)=flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_shift CHECK_MODE=shift
@@ -123,6 +123,9 @@ check-faults: $(RESULTS)/3_3_place_gp.odb
 place-report: $(RESULTS)/3_3_place_gp.odb
 	$(RUN)=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_$(CORE_PERIOD)
 	$(RUN)=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_$(ECO_PERIOD) CORE_PERIOD=$(ECO_PERIOD)
+
+stage-paths: $(RESULTS)/3_3_place_gp.odb
+	$(RUN)=flow/stage_paths.tcl RUN_LOG_NAME_STEM=stage_paths_$(CORE_PERIOD)
 
 bumps: $(RESULTS)/2_floorplan.odb
 	$(RUN)=flow/bumps.tcl RUN_LOG_NAME_STEM=bumps

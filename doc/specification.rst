@@ -20,9 +20,12 @@ This document gives the structure that produces them.
 1. Block
 ========
 
-The block has one level. It is not partitioned, because about 55,000 cells
-route flat in a few hours on eight threads and the timing ECO then works on
-one database.
+The block has one level. It is not partitioned, so that the timing ECO
+works on one database. The plan sized the block at about 50,000 placed
+cells. The first synthesis at ``NUM_VC`` = 8 gave 141,804 cells, and after
+the allocator was reduced to one arbiter per output port it gave 125,792
+cells and 158,540 placed cells (run T3). The planned size is therefore not
+met; the input queues and the crossbar carry most of the logic.
 
 The sizing parameter ``NUM_VC`` (virtual channels per link port) is 8:
 two message classes, each with a dateline pair of ordinary channels and a

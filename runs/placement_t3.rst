@@ -48,6 +48,20 @@ The worst ``core_clk`` path of T3, from ``place_report_980.log``:
       35.0 1645.2 v u_input_bp/u_queue/_11379_/Y (OA211x2_ASAP7_75t_SL)
     1645.3 data arrival, 926.6 required, -718.7 slack
 
+The worst path of each critical stage, from ``make stage-paths``
+(``flow/stage_paths.tcl``) on the same database:
+
+===================================================  ========  ==============================
+Stage                                                Slack     Endpoint
+===================================================  ========  ==============================
+SA, grant into the buffer read address               +240.4    ``u_input_xp/u_buffer/u_ram``
+XB, launch register into the output register         +172.7    ``u_output_c/tx_flit[8]``
+MR to MX, map read into the translated head          +295.7    ``u_inj/mx_flit[20]``
+RC, input register into the stored route             +142.2    ``u_input_yn/u_queue/...stored[3]``
+SA loop, through the switch allocator                -691.1    ``u_input_bp/u_queue/...state[21]``
+VA loop, through the VC allocator                    -718.7    ``u_input_bp/u_queue/current_port[24]``
+===================================================  ========  ==============================
+
 2. Diagnosis
 ============
 

@@ -10,7 +10,7 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Placed trial layout](runs/trial_placement.png)
+![Global placement of run T3: macros orange, cell density blue](runs/placement_t3.png)
 
 The design is **not signed off**. This checkout holds the full-size RTL, the
 testbench, the protocol models, the constraints and the flow through global
@@ -28,9 +28,9 @@ the run that gave it. Runs are described in `runs/`.
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
 | Bench runs passing on RTL | all | 11 of 11 | signoff `bench` |
-| Placed cells | about 50,000 (ceiling 100,000) | see `runs/runs.rst` | T1, T2 |
-| SLVT share of cells | <= 28% | 27.2% (synthesis) | T1 |
-| Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | see `runs/runs.rst` | T2 |
+| Placed cells | about 50,000 (ceiling 100,000) | 158,540 after global placement | T3 |
+| SLVT share of cells | <= 28% | 16.9% after global placement | T3 |
+| Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | -718.7 ps (-755.7 at 943 ps) | T3 |
 | Utilization after routing | 46% | not routed | |
 | Static IR drop per rail | <= 3% | not measured | |
 | Idle power against full load | <= 15% | not measured | |
@@ -41,9 +41,10 @@ the run that gave it. Runs are described in `runs/`.
 
 - Setup timing at 980 ps is far from met. The VC allocation loop (input
   queue state, early request, per-port arbiter, grant back into the queue)
-  is the worst path; see `runs/trial_placement.rst`.
-- The placed cell count is well above the planned 50,000; see
-  `runs/trial_synthesis.rst`.
+  is the worst path; see `runs/placement_t3.rst`. No RTL change tried so far
+  has shortened the loop itself.
+- The placed cell count (158,540) is above the ceiling of 100,000 and three
+  times the planned 50,000; see `runs/trial_synthesis.rst`.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle. The specification states this; it is not fixed.
