@@ -269,7 +269,7 @@ given in section 6 of the interface.
 
 There are two modes: ``func``, and ``shift`` at 10 ns with ``scan_en`` and
 ``test_mode`` held at 1. Scan is full: every flop except those of the
-reset synchronizers and of ``rtr_sync`` is a scan flop. The chains are
+two reset synchronizers, which have an asynchronous reset, is a scan flop. The chains are
 stitched after placement, one clock domain per chain, 16 chains of about
 1,000 flops. Clock gates are ICG cells behind ``rtr_clock_gate``, with
 ``scan_en`` on their test input.

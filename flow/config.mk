@@ -51,7 +51,7 @@ export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc
 
 # ABC maps each kept module on its own. The flat netlist had not finished
-# mapping after 50 minutes; by module it takes 17.
+# mapping after 50 minutes; by module it took 13 to 17.
 export SYNTH_HIERARCHICAL  = 1
 
 # The RTL imports its package in module headers, which only slang reads
@@ -61,7 +61,7 @@ export SYNTH_HDL_FRONTEND  = slang
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The floorplan's setup repair had fixed little after 20 minutes on 5,600
+# The floorplan's setup repair had fixed little after 18 minutes on 5,600
 # endpoints, with no wires to time and scan_en still unbuffered. ABC's
 # buffers are removed instead, and placement repairs with wires.
 export REMOVE_ABC_BUFFERS  = 1
@@ -74,8 +74,8 @@ export PDN_TCL             = flow/pdn.tcl
 
 # Outline: cells and macros fill ROUTED_UTILIZATION percent of the core once
 # routed. The scanned netlist grows by PLACE_GROWTH in global placement's
-# timing repair (12% on the first RTL, 850 ps short at 980 ps), and then by
-# ROUTED_GROWTH up to routing (clock tree, timing repair and hold buffers).
+# timing repair (12 to 13% on the first RTL, 720 to 850 ps short), and then
+# by ROUTED_GROWTH up to routing (clock tree, timing repair, hold buffers).
 export ROUTED_UTILIZATION  = 46
 export PLACE_GROWTH        = 0.15
 export ROUTED_GROWTH       = 0.20
