@@ -33,13 +33,13 @@ module rtr_axi_master
 
   localparam int TIMEOUT = 400;
 
-  // Ready delays in axi_clk cycles, and the core cycles of the last read
-  int     b_delay;
-  int     r_delay;
-  bit     monitor_on;
-  longint read_accepted;
-  longint read_answered;
-  longint write_accepted;
+  // Ready delays in axi_clk cycles, and core cycles of the last handshakes
+  int          b_delay;
+  int          r_delay;
+  bit          monitor_on;
+  longint      read_accepted;
+  longint      read_answered;
+  longint      write_accepted;
 
   // Requests from the runs, one worker for writes and one for reads
   logic [15:0] write_address;
@@ -56,33 +56,34 @@ module rtr_axi_master
   int          reads_posted;
   int          reads_completed;
 
-  int     writes_open;
-  int     reads_open;
-  bit     b_waiting;
-  bit     r_waiting;
+  // Monitor state
+  int          writes_open;
+  int          reads_open;
+  bit          b_waiting;
+  bit          r_waiting;
   logic [1:0]  held_bresp;
   logic [1:0]  held_rresp;
   logic [31:0] held_rdata;
 
   initial begin
-    awaddr      = '0;
-    awprot      = '0;
-    awvalid     = 1'b0;
-    wdata       = '0;
-    wstrb       = '0;
-    wvalid      = 1'b0;
-    bready      = 1'b0;
-    araddr      = '0;
-    arprot      = '0;
-    arvalid     = 1'b0;
-    rready      = 1'b0;
-    b_delay     = 0;
-    r_delay     = 0;
-    monitor_on  = 0;
-    writes_open = 0;
-    reads_open  = 0;
-    b_waiting   = 0;
-    r_waiting   = 0;
+    awaddr           = '0;
+    awprot           = '0;
+    awvalid          = 1'b0;
+    wdata            = '0;
+    wstrb            = '0;
+    wvalid           = 1'b0;
+    bready           = 1'b0;
+    araddr           = '0;
+    arprot           = '0;
+    arvalid          = 1'b0;
+    rready           = 1'b0;
+    b_delay          = 0;
+    r_delay          = 0;
+    monitor_on       = 0;
+    writes_open      = 0;
+    reads_open       = 0;
+    b_waiting        = 0;
+    r_waiting        = 0;
     writes_posted    = 0;
     writes_completed = 0;
     reads_posted     = 0;

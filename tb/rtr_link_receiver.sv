@@ -52,7 +52,6 @@ module rtr_link_receiver
         receive_count[PORT]++;
         receive_vc_count[PORT][vc]++;
         counted_flits[PORT]++;
-        last_receive[PORT] = cycle;
         received(PORT, int'(vc), head, tail, flit);
         credit_pending[PORT].push('{vc: int'(vc),
             due: cycle + longint'(random_range(receive_delay_min[PORT], receive_delay_max[PORT]))});

@@ -40,7 +40,7 @@ module rtr_link_sender
   // at the next one.
   always @(negedge core_clk) begin
     int         chosen;
-    int         lane;
+    int         candidate;
     send_flit_t entry;
     chosen = -1;
 
@@ -78,9 +78,9 @@ module rtr_link_sender
     if (seen_ready && send_enable[PORT] &&
         (send_gap_percent[PORT] == 0 || $urandom_range(0, 99) >= send_gap_percent[PORT]))
       for (int step = 0; step < VCS; step++) begin
-        lane = (next_vc + step) % VCS;
-        if (send_queue[PORT][lane].items.size() != 0 && send_credit[PORT][lane] > 0) begin
-          chosen = lane;
+        candidate = (next_vc + step) % VCS;
+        if (send_queue[PORT][candidate].items.size() != 0 && send_credit[PORT][candidate] > 0) begin
+          chosen = candidate;
           break;
         end
       end

@@ -33,6 +33,7 @@ package rtr_tb_pkg;
     return (port == LOCAL) ? 2 : NUM_VC;
   endfunction
 
+  // Messages
   class bench_log;
 
     static function string port_name(int port);
@@ -142,7 +143,6 @@ package rtr_tb_pkg;
   longint      receive_count [NUM_PORTS];
   longint      receive_vc_count [NUM_PORTS][NUM_VC];
   longint      not_ready_since [NUM_PORTS];
-  longint      last_receive [NUM_PORTS];
 
   // --------------------------------------------------------------------------
   // Configuration shadow and counter expectations
@@ -176,7 +176,6 @@ package rtr_tb_pkg;
       receive_delay_max[port] = LOOP_DELAY;
       receive_count[port]     = 0;
       not_ready_since[port]   = 0;
-      last_receive[port]      = 0;
       counted_flits[port]     = 0;
       credit_pending[port]    = new;
       for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -388,7 +387,8 @@ package rtr_tb_pkg;
                                    logic [63:0] head, logic [31:0] fault_x, logic [31:0] fault_y,
                                    logic [31:0] fault_z, logic [31:0] fault_mesh, bit drop,
                                    int port, int vc, logic [2:0] state);
-    route_walk::add_case(name, node, in_port, in_vc, head, fault_x, fault_y, fault_z, fault_mesh, drop, port, vc, state);
+    route_walk::add_case(name, node, in_port, in_vc, head, fault_x, fault_y, fault_z,
+                         fault_mesh, drop, port, vc, state);
   endfunction
 
   function automatic bit is_failed(logic [31:0] node);
@@ -439,6 +439,17 @@ package rtr_tb_pkg;
                                      hint[AXIS_Z], hint[AXIS_B], 0, 0, 0, 0), in_vc);
     endfunction
 
+    // Some heads aim at a random ring port, because a failed neighbour turns
+    // heads for other ports into mesh steps onto A and C.
+    static function int aim(int want_port, int attempt);
+      int ring_ports [8] = '{PORT_XP, PORT_XN, PORT_YP, PORT_YN, PORT_ZP, PORT_ZN, PORT_BP,
+                             PORT_BN};
+      bit mesh = (want_port == PORT_A) || (want_port == PORT_C);
+      if (attempt % (mesh ? 2 : 3) == (mesh ? 1 : 2))
+        return ring_ports[random_range(0, 7)];
+      return want_port;
+    endfunction
+
     // A head that arrives on A or C with dl set and leaves on A or C again has
     // no defined dateline bit, so such heads are never sent.
     static function bit defined_route(int in_port, logic [63:0] flit, route_t result);
@@ -453,8 +464,9 @@ package rtr_tb_pkg;
       route_t result;
       bit     mesh_turn = (in_port == PORT_A || in_port == PORT_C) &&
                           (want_port == PORT_A || want_port == PORT_C);
-      for (int attempt = 0; attempt < 200; attempt++) begin
-        flit = directed_head(regs, in_vc, want_port);
+      int     attempts  = (want_port == PORT_A || want_port == PORT_C) ? 800 : 200;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        flit = directed_head(regs, in_vc, aim(want_port, attempt));
         if (mesh_turn)
           flit[24] = 1'b0;
         result = route(regs, in_port, flit);
@@ -512,13 +524,58 @@ package rtr_tb_pkg;
                                       output logic [63:0] flit);
       logic [63:0] link;
       route_t      result;
-      for (int attempt = 0; attempt < 200; attempt++) begin
-        link = directed_head(regs, 4 * cls, want_port);
+      int          attempts = (want_port == PORT_A || want_port == PORT_C) ? 800 : 200;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        link = directed_head(regs, 4 * cls, aim(want_port, attempt));
         if (!logical_head(link, flit))
           continue;
         result = route(regs, LOCAL, translated(regs, flit, cls));
         if (!result.drop && int'(result.port) == want_port &&
             (want_vc < 0 || int'(result.vc) == want_vc))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Output VCs that directed heads from one input lane reach on one port
+    static function logic [NUM_VC-1:0] reach(registers_t regs, int in_port, int in_vc,
+                                             int want_port);
+      logic [NUM_VC-1:0] seen = '0;
+      logic [63:0]       flit;
+      route_t            result;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        flit = directed_head(regs, in_vc, aim(want_port, attempt));
+        if (in_port == LOCAL) begin
+          if (!logical_head(flit, flit))
+            continue;
+          result = route(regs, LOCAL, translated(regs, flit, in_vc));
+        end else begin
+          result = route(regs, in_port, flit);
+          if (!defined_route(in_port, flit, result))
+            continue;
+        end
+        if (!result.drop && int'(result.port) == want_port)
+          seen[result.vc] = 1'b1;
+      end
+      return seen;
+    endfunction
+
+    // A link head that the failed X+ neighbour makes the router drop
+    static function bit find_drop(registers_t regs, int in_port, int in_vc,
+                                  output logic [63:0] flit);
+      link_head_t head;
+      route_t     result;
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        head    = directed_head(regs, in_vc, PORT_XP);
+        head.dx = 5'((own_coord(regs, AXIS_X) + 1) % ring_size(regs, AXIS_X));
+        head.dy = 5'(own_coord(regs, AXIS_Y));
+        head.dz = 5'(own_coord(regs, AXIS_Z));
+        head.da = 1'(own_coord(regs, AXIS_A));
+        head.db = 2'(own_coord(regs, AXIS_B));
+        head.dc = 1'(own_coord(regs, AXIS_C));
+        flit    = head;
+        result  = route(regs, in_port, flit);
+        if (result.drop)
           return 1;
       end
       return 0;
@@ -559,6 +616,16 @@ package rtr_tb_pkg;
   function automatic bit find_any(registers_t regs, int in_port, int in_vc, int want_port,
                                   int want_vc, output logic [63:0] flit);
     return head_search::find_any(regs, in_port, in_vc, want_port, want_vc, flit);
+  endfunction
+
+  function automatic logic [NUM_VC-1:0] reach(registers_t regs, int in_port, int in_vc,
+                                              int want_port);
+    return head_search::reach(regs, in_port, in_vc, want_port);
+  endfunction
+
+  function automatic bit find_drop(registers_t regs, int in_port, int in_vc,
+                                   output logic [63:0] flit);
+    return head_search::find_drop(regs, in_port, in_vc, flit);
   endfunction
 
 endpackage

@@ -147,8 +147,14 @@ package rtr_tb_scoreboard;
 
     // Hand flits to the sender, all of them or up to a count
     static function void send(int id, int count = -1);
-      packet_c packet = packets[id];
-      int      last   = (count < 0) ? packet.flit.size() : count;
+      packet_c packet;
+      int      last;
+      if (!packets.exists(id)) begin
+        fail("bench found no head for a packet it meant to send");
+        return;
+      end
+      packet = packets[id];
+      last   = (count < 0) ? packet.flit.size() : count;
       for (int index = packet.queued; index < last; index++) begin
         send_flit_t entry;
         entry.id   = id;
@@ -506,16 +512,22 @@ package rtr_tb_scoreboard;
     // Random packets to random outputs on every link input VC whose queue
     // is shorter than a depth, and on injection unless it is left out. Long
     // packets take a share of the draws, and never come from injection when
-    // single is set. One output can be kept free.
+    // single is set. One output can be kept free, and a share of link heads
+    // can be ones that a failed X+ neighbour drops.
     static function void top_up(int depth, int long_percent, int longest, bit single,
-                                int avoid, bit links_only);
+                                int avoid, bit links_only, int drop_percent);
       for (int port = 0; port < NUM_PORTS; port++)
         for (int vc = 0; vc < port_vcs(port); vc++)
           if (send_queue[port][vc].items.size() < depth && !(links_only && port == LOCAL)) begin
             logic [63:0] head;
             int          length = 1;
             int          out    = random_range(0, NUM_PORTS - 1);
-            if (out == avoid || !find_any(config_regs, port, vc, out, -1, head))
+            bit          found;
+            if (port != LOCAL && $urandom_range(0, 99) < drop_percent)
+              found = find_drop(config_regs, port, vc, head);
+            else
+              found = (out != avoid) && find_any(config_regs, port, vc, out, -1, head);
+            if (!found)
               continue;
             if ($urandom_range(0, 99) < long_percent && !(single && port == LOCAL))
               length = random_range(2, longest);
@@ -559,8 +571,8 @@ package rtr_tb_scoreboard;
   endfunction
 
   function automatic void top_up(int depth, int long_percent, int longest, bit single = 0,
-                                 int avoid = -1, bit links_only = 0);
-    run_support::top_up(depth, long_percent, longest, single, avoid, links_only);
+                                 int avoid = -1, bit links_only = 0, int drop_percent = 0);
+    run_support::top_up(depth, long_percent, longest, single, avoid, links_only, drop_percent);
   endfunction
 
 endpackage

@@ -340,6 +340,9 @@ module tb_denmark_rtr;
     for (int index = 0; index < 6; index++)
       if (config_read(config_regs, address[index]) !== (value[index] & config_mask(address[index])))
         csr_write(address[index], value[index]);
+    note($sformatf("node %h, rings %h, faults %h %h %h %h", config_regs.node_coord,
+                   config_regs.ring_size, config_regs.fault_x, config_regs.fault_y,
+                   config_regs.fault_z, config_regs.fault_mesh));
     wait_cycles(8);
   endtask
 
@@ -363,6 +366,8 @@ module tb_denmark_rtr;
     wait_idle();
     wait_cycles(4);
     check_counters();
+    note($sformatf("%0d packets, %0d dropped heads and %0d orphan flits since the last clear",
+                   next_id - 1, dropped_heads, orphan_flits));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -504,13 +509,24 @@ module tb_denmark_rtr;
   // ==========================================================================
   // Every round sends, from every input VC, a one-flit packet and a packet of
   // head, all ones, all zeros and tail, each input to a different output, so
-  // the output is free. The second pass puts the node at ring ends, where
-  // hops wrap.
+  // the output is free. The passes move the node to ring ends, where hops
+  // wrap, to B of 2, and onto larger rings.
   task automatic run_nonblocking();
-    standard_setup();
-    for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 1)
-        configure(coord_word(7, 0, 2, 1, 0, 1), STANDARD_RINGS);
+    logic [31:0] node [4];
+    logic [31:0] rings [4];
+
+    node[0]  = STANDARD_NODE;
+    node[1]  = coord_word(7, 0, 2, 1, 0, 1);
+    node[2]  = coord_word(4, 2, 1, 0, 2, 1);
+    node[3]  = coord_word(29, 14, 6, 1, 2, 0);
+    rings[0] = STANDARD_RINGS;
+    rings[1] = STANDARD_RINGS;
+    rings[2] = STANDARD_RINGS;
+    rings[3] = ring_word(32, 16, 8, 4);
+    for (int pass = 0; pass < 4; pass++) begin
+      configure(node[pass], rings[pass]);
+      if (pass == 0 || rings[pass] != rings[pass - 1])
+        load_maps((pass == 3) ? 64 : 16);
       for (int vc = 0; vc < NUM_VC; vc++)
         for (int round = 0; round < NUM_PORTS; round++) begin
           for (int port = 0; port < NUM_PORTS; port++) begin
@@ -663,6 +679,19 @@ module tb_denmark_rtr;
     return 0;
   endfunction
 
+  // The same from any other input, or 0 when none reaches the output VC
+  function automatic int packet_from_other(int port, int out, int out_vc, int length);
+    for (int step = 1; step < NUM_PORTS; step++) begin
+      int source = (port + step) % NUM_PORTS;
+      for (int lane = 0; lane < port_vcs(source); lane++) begin
+        int id = packet_on(source, lane, out, out_vc, length);
+        if (id != 0)
+          return id;
+      end
+    end
+    return 0;
+  endfunction
+
   // A blocker takes the output VC with its head and one flit and holds it
   task automatic take_vc(int port, int out, int out_vc, output int id);
     id = packet_to(port, out, out_vc, 3);
@@ -684,12 +713,17 @@ module tb_denmark_rtr;
     int order [$];
 
     take_vc(blocker, out, out_vc, blocker_id);
+    if (blocker_id == 0)
+      return;
     foreach (inputs[index]) begin
-      int first  = packet_to(inputs[index], out, out_vc, 2);
-      int second = create(packets[first].in_port, packets[first].in_vc,
-                          packets[first].flit[0], 2);
+      int first = packet_to(inputs[index], out, out_vc, 2);
+      if (first == 0) begin
+        send(blocker_id);
+        wait_idle(800);
+        return;
+      end
       send(first);
-      send(second);
+      send(create(packets[first].in_port, packets[first].in_vc, packets[first].flit[0], 2));
     end
     wait_cycles(20);
     send(blocker_id);
@@ -802,14 +836,187 @@ module tb_denmark_rtr;
                      packets[first_head[1]].out_cycle));
   endtask
 
+  // Back-to-back one-flit packets from one input lane leave one per cycle
+  task automatic handoff_check(int port, int out, int out_vc);
+    int ids [$];
+    ids.push_back(packet_to(port, out, out_vc, 1));
+    if (ids[0] == 0)
+      return;
+    for (int index = 1; index < 4; index++)
+      ids.push_back(packet_on(port, packets[ids[0]].in_vc, out, out_vc, 1));
+    foreach (ids[index])
+      send(ids[index]);
+    wait_idle(300);
+    for (int index = 1; index < ids.size(); index++)
+      if (packets[ids[index]].out_cycle != packets[ids[index - 1]].out_cycle + 1)
+        fail($sformatf("one-flit packets from %s VC %0d to %s VC %0d left %0d cycles apart",
+                       port_name(port), packets[ids[0]].in_vc, port_name(out), out_vc,
+                       packets[ids[index]].out_cycle - packets[ids[index - 1]].out_cycle));
+  endtask
+
+  // Inputs with some lane that reaches an output VC, in random order
+  function automatic void reaching(int out, int out_vc, output int inputs [$]);
+    logic [NUM_VC-1:0] seen;
+    inputs.delete();
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int lane = 0; lane < port_vcs(port); lane++) begin
+        seen = reach(config_regs, port, lane, out);
+        if (seen[out_vc]) begin
+          inputs.push_back(port);
+          break;
+        end
+      end
+    inputs.shuffle();
+  endfunction
+
+  // Every lane of one input holds a head for an output VC that a blocker
+  // from another input keeps busy. The blockers' tails go in one cycle, and
+  // every head must then win its VC and leave.
+  task automatic waiting_lanes(int port);
+    int          heads [NUM_VC];
+    int          blockers [NUM_VC];
+    bit          out_taken [NUM_PORTS][NUM_VC];
+    bit          lane_taken [NUM_PORTS][NUM_VC];
+    logic [63:0] head;
+    route_t      result;
+
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int lane = 0; lane < NUM_VC; lane++) begin
+        out_taken[out][lane]  = 0;
+        lane_taken[out][lane] = (out == port);
+      end
+    for (int lane = 0; lane < port_vcs(port); lane++) begin
+      heads[lane]    = 0;
+      blockers[lane] = 0;
+      for (int attempt = 0; attempt < 40 && heads[lane] == 0; attempt++) begin
+        if (!find_any(config_regs, port, lane, random_range(0, NUM_PORTS - 1), -1, head))
+          continue;
+        result = expect_route(port, lane, head);
+        if (result.drop || out_taken[result.port][result.vc])
+          continue;
+        for (int step = 1; step < NUM_PORTS * NUM_VC && blockers[lane] == 0; step++) begin
+          int source = (port + step / NUM_VC) % NUM_PORTS;
+          int other  = step % NUM_VC;
+          if (other < port_vcs(source) && !lane_taken[source][other]) begin
+            blockers[lane] = packet_on(source, other, int'(result.port), int'(result.vc), 3);
+            if (blockers[lane] != 0)
+              lane_taken[source][other] = 1;
+          end
+        end
+        if (blockers[lane] == 0)
+          continue;
+        out_taken[result.port][result.vc] = 1;
+        heads[lane] = create(port, lane, head, 2);
+        send(blockers[lane], 2);
+      end
+    end
+    for (int lane = 0; lane < port_vcs(port); lane++)
+      if (blockers[lane] != 0)
+        wait_delivered(blockers[lane], 2, 100, "blocker");
+    for (int lane = 0; lane < port_vcs(port); lane++)
+      if (heads[lane] != 0)
+        send(heads[lane]);
+    wait_cycles(20);
+    for (int lane = 0; lane < port_vcs(port); lane++)
+      if (heads[lane] != 0 && packets[heads[lane]].delivered != 0)
+        fail($sformatf("%s passed a busy output VC", packet_text(packets[heads[lane]])));
+    for (int lane = 0; lane < port_vcs(port); lane++)
+      if (blockers[lane] != 0)
+        send(blockers[lane]);
+    wait_idle(600);
+  endtask
+
+  // One lane of an input waits for a busy output VC. Another lane's head,
+  // sent behind it to a free VC, must not wait with it.
+  task automatic passing_lanes(int port);
+    int          waiting = 0;
+    int          passing = 0;
+    int          blocker = 0;
+    int          first   = random_range(0, port_vcs(port) - 1);
+    int          second  = (first + random_range(1, port_vcs(port) - 1)) % port_vcs(port);
+    logic [63:0] head;
+    route_t      held;
+
+    for (int attempt = 0; attempt < 40 && blocker == 0; attempt++) begin
+      if (!find_any(config_regs, port, first, random_range(0, NUM_PORTS - 1), -1, head))
+        continue;
+      held = expect_route(port, first, head);
+      if (!held.drop)
+        blocker = packet_from_other(port, int'(held.port), int'(held.vc), 3);
+    end
+    for (int attempt = 0; attempt < 40 && blocker != 0 && passing == 0; attempt++) begin
+      int out = random_range(0, NUM_PORTS - 1);
+      if (out != int'(held.port) && out != int'(packets[blocker].in_port))
+        passing = packet_on(port, second, out, -1, 1);
+    end
+    if (passing == 0) begin
+      if (blocker != 0)
+        send(blocker);
+      wait_idle(300);
+      return;
+    end
+    send(blocker, 2);
+    wait_delivered(blocker, 2, 100, "blocker");
+    waiting = send_new(port, first, head, 2);
+    wait_cycles(2);
+    send(passing);
+    wait_delivered(passing, 1, 30, $sformatf("%s VC %0d behind VC %0d waiting for a busy VC",
+                                             port_name(port), second, first));
+    if (packets[waiting].delivered != 0)
+      fail($sformatf("%s passed a busy output VC", packet_text(packets[waiting])));
+    send(blocker);
+    wait_idle(300);
+  endtask
+
+  // Every output VC that four inputs reach under one of five settings: the
+  // standard node, a node where plus hops wrap, one where minus hops wrap,
+  // and a failed X+ neighbour, which sends heads into mesh steps, first
+  // with the A partner working and then with it failed.
   task automatic run_arbitration();
+    bit          tested [NUM_PORTS][NUM_VC];
+    logic [31:0] node [5];
+    logic [31:0] fault_x [5];
+    logic [31:0] fault_mesh [5];
+    int          inputs [$];
+
+    node[0]    = STANDARD_NODE;
+    node[1]    = coord_word(7, 3, 2, 1, 3, 1);
+    node[2]    = coord_word(0, 0, 0, 0, 0, 0);
+    node[3]    = STANDARD_NODE;
+    node[4]    = STANDARD_NODE;
+    fault_x    = '{32'h0, 32'h0, 32'h0, 32'h10, 32'h10};
+    fault_mesh = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h200};
     standard_setup();
-    vc_arbitration(PORT_XP, 0, PORT_YP, '{PORT_XN, PORT_YN, PORT_ZP, PORT_ZN, PORT_A, PORT_BP,
-                                          PORT_BN, PORT_C, LOCAL});
-    vc_arbitration(PORT_XP, 0, PORT_BN, '{PORT_YP, PORT_ZN, LOCAL});
-    vc_arbitration(LOCAL, 1, PORT_C, '{PORT_XP, PORT_ZP, PORT_A, PORT_BP});
-    vc_arbitration(PORT_ZN, 6, PORT_BP, '{PORT_XN, PORT_YP, PORT_C});
-    vc_arbitration(PORT_A, 4, PORT_ZP, '{PORT_XP, PORT_YN, PORT_BN, LOCAL});
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        tested[out][vc] = 0;
+    for (int setting = 0; setting < 5; setting++) begin
+      configure(node[setting], STANDARD_RINGS, fault_x[setting], 0, 0, fault_mesh[setting]);
+      for (int out = 0; out < NUM_PORTS; out++)
+        for (int vc = 0; vc < port_vcs(out); vc++) begin
+          if (tested[out][vc])
+            continue;
+          reaching(out, vc, inputs);
+          if (inputs.size() < 4)
+            continue;
+          tested[out][vc] = 1;
+          handoff_check(inputs[4 % inputs.size()], out, vc);
+          vc_arbitration(out, vc, inputs[0], inputs[1:3]);
+        end
+    end
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int vc = 0; vc < port_vcs(out); vc++)
+        if (!tested[out][vc])
+          note($sformatf("%s VC %0d reached by fewer than four inputs", port_name(out), vc));
+
+    configure(STANDARD_NODE, STANDARD_RINGS);
+    waiting_lanes(PORT_YN);
+    waiting_lanes(PORT_BN);
+    waiting_lanes(PORT_A);
+    waiting_lanes(LOCAL);
+    for (int port = 0; port < NUM_PORTS; port++)
+      repeat (4)
+        passing_lanes(port);
     switch_arbitration(PORT_YN, '{PORT_XP, PORT_XN, PORT_YP, PORT_ZP, PORT_ZN},
                        '{0, 2, 1, 4, 6});
     switch_arbitration(LOCAL, '{PORT_YP, PORT_C}, '{0, 1});
@@ -819,6 +1026,88 @@ module tb_denmark_rtr;
   // ==========================================================================
   // Run: early_alloc
   // ==========================================================================
+  // One input lane through the early allocation rule, self-handoff and a
+  // queue of normal and dropped packets behind a busy output VC. The X+
+  // neighbour is failed, so that heads for it can be dropped.
+  task automatic lane_pipeline(int port, int lane);
+    int          blocked = 0;
+    int          behind  = 0;
+    int          other;
+    int          blocker;
+    int          first;
+    int          ids [$];
+    logic [63:0] head;
+
+    // P0's tail waits for a credit with Q0 behind; R must take Q0's VC
+    for (int attempt = 0; attempt < 40 && blocked == 0; attempt++)
+      blocked = packet_on(port, lane, random_range(0, NUM_PORTS - 1), -1, 9);
+    for (int attempt = 0; attempt < 40 && behind == 0 && blocked != 0; attempt++) begin
+      int out = random_range(0, NUM_PORTS - 1);
+      if (out != int'(packets[blocked].expected.port))
+        behind = packet_on(port, lane, out, -1, 1);
+    end
+    if (blocked == 0 || behind == 0) begin
+      fail($sformatf("no packets for %s VC %0d", port_name(port), lane));
+      return;
+    end
+    other = packet_from_other(port, int'(packets[behind].expected.port),
+                              int'(packets[behind].expected.vc), 1);
+    receive_hold[packets[blocked].expected.port][packets[blocked].expected.vc] = 1;
+    send(blocked);
+    send(behind);
+    wait_delivered(blocked, CREDITS, 100, "P0");
+    wait_cycles(10);
+    if (other != 0) begin
+      send(other);
+      wait_delivered(other, 1, 40, "R while P0's tail waits for credit ahead of Q0");
+    end
+    if (packets[blocked].delivered != CREDITS || packets[behind].delivered != 0)
+      fail($sformatf("%s VC %0d: P0 sent %0d flits on %0d credits, Q0 %0d", port_name(port),
+                     lane, packets[blocked].delivered, CREDITS, packets[behind].delivered));
+    release_all();
+    wait_idle(400);
+    if (packets[behind].out_cycle != packets[blocked].done_cycle + 1)
+      fail($sformatf("%s VC %0d: Q0 left %0d cycles after P0's tail, not in the next cycle",
+                     port_name(port), lane, packets[behind].out_cycle -
+                     packets[blocked].done_cycle));
+
+    // Self-handoff
+    first = packet_on(port, lane, random_range(0, NUM_PORTS - 1), -1, 1);
+    if (first != 0) begin
+      ids.push_back(first);
+      for (int index = 1; index < 4; index++)
+        ids.push_back(packet_on(port, lane, int'(packets[first].expected.port),
+                                int'(packets[first].expected.vc), 1));
+      foreach (ids[index])
+        send(ids[index]);
+      wait_idle(300);
+      for (int index = 1; index < ids.size(); index++)
+        if (packets[ids[index]].out_cycle != packets[ids[index - 1]].out_cycle + 1)
+          fail($sformatf("%s VC %0d: one-flit packets %0d cycles apart", port_name(port), lane,
+                         packets[ids[index]].out_cycle - packets[ids[index - 1]].out_cycle));
+    end
+
+    // Normal and dropped packets queued behind a busy output VC
+    if (port == LOCAL || first == 0)
+      return;
+    blocker = packet_from_other(port, int'(packets[first].expected.port),
+                                int'(packets[first].expected.vc), 3);
+    if (blocker == 0)
+      return;
+    send(blocker, 2);
+    wait_delivered(blocker, 2, 100, "blocker");
+    for (int index = 0; index < 6; index++) begin
+      if (index == 0 || index == 2 || index == 5)
+        send(packet_on(port, lane, int'(packets[first].expected.port),
+                       int'(packets[first].expected.vc), 1 + index % 2));
+      else if (find_drop(config_regs, port, lane, head))
+        void'(send_new(port, lane, head, index));
+    end
+    wait_cycles(16);
+    send(blocker);
+    wait_idle(400);
+  endtask
+
   task automatic run_early_alloc();
     int first;
     int blocked;
@@ -891,6 +1180,12 @@ module tb_denmark_rtr;
                    packets[stream_ids[CREDITS - 1]].out_cycle));
     if (packets[other].out_cycle > packets[stream_ids[CREDITS - 1]].out_cycle)
       fail($sformatf("%s waited for a whole stream of handoffs", packet_text(packets[other])));
+
+    // The same rules on every input lane
+    configure(STANDARD_NODE, STANDARD_RINGS, 32'h10);
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int lane = 0; lane < port_vcs(port); lane++)
+        lane_pipeline(port, lane);
   endtask
 
   // ==========================================================================
@@ -991,7 +1286,6 @@ module tb_denmark_rtr;
   // Nodes lie on an X ring of four with A and C partners. Each path is walked
   // with the model, and the router is then set up as every node on the way
   // and given the heads that reach that node.
-
   task automatic run_walks(logic [31:0] nodes [$]);
     bit loaded = 0;
     foreach (nodes[index]) begin
@@ -1032,7 +1326,9 @@ module tb_denmark_rtr;
     check_counters();
 
     // DR-06: failed (1,a0) and (3,a1), every path between working nodes
-    walk_failed = '{walk_node(1, 0, 0), walk_node(3, 1, 0)};
+    walk_failed.delete();
+    walk_failed.push_back(walk_node(1, 0, 0));
+    walk_failed.push_back(walk_node(3, 1, 0));
     walk_visits.delete();
     nodes.delete();
     for (int a = 0; a < 2; a++)
@@ -1047,7 +1343,8 @@ module tb_denmark_rtr;
     run_walks(nodes);
 
     // DR-07: failed (x1,a0,c0), from (x0,a0,c0) to (x1,a0,c1) the step is on C
-    walk_failed = '{walk_node(1, 0, 0)};
+    walk_failed.delete();
+    walk_failed.push_back(walk_node(1, 0, 0));
     first_hop   = route(walk_registers(walk_node(0, 0, 0)), LOCAL,
                         translate(walk_registers(walk_node(0, 0, 0)), 64'h0, 1'b0,
                                   28'(walk_node(1, 0, 1)), 0, 0));
@@ -1076,32 +1373,39 @@ module tb_denmark_rtr;
     longint hold_until [NUM_PORTS][NUM_VC];
 
     standard_setup();
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      receive_delay_max[port] = 16;
-      send_gap_percent[port]  = 10;
-      for (int vc = 0; vc < NUM_VC; vc++)
-        hold_until[port][vc] = 0;
-    end
-
-    repeat (2500) begin
-      int port = random_range(0, NUM_PORTS - 1);
-      int vc   = random_range(0, port_vcs(port) - 1);
-      top_up(6, 25, 10, 0);
-      if ($urandom_range(0, 99) < 5 && hold_until[port][vc] == 0) begin
-        hold_until[port][vc]   = cycle + longint'(random_range(5, 40));
-        receive_hold[port][vc] = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      // The second phase fails the X+, Y- and B+ neighbours: heads step,
+      // and some are dropped
+      if (phase == 1)
+        configure(STANDARD_NODE, STANDARD_RINGS, 32'h10, 32'h1, 0, 32'h4);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        receive_delay_max[port] = 16;
+        send_gap_percent[port]  = 10;
+        for (int vc = 0; vc < NUM_VC; vc++)
+          hold_until[port][vc] = 0;
       end
-      for (int out = 0; out < NUM_PORTS; out++)
-        for (int lane = 0; lane < NUM_VC; lane++)
-          if (hold_until[out][lane] != 0 && cycle >= hold_until[out][lane]) begin
-            hold_until[out][lane]   = 0;
-            receive_hold[out][lane] = 0;
-          end
-      @(negedge core_clk);
+      repeat (1500) begin
+        int port = random_range(0, NUM_PORTS - 1);
+        int vc   = random_range(0, port_vcs(port) - 1);
+        top_up(6, 25, 10, 0, -1, 0, 10 * phase);
+        if ($urandom_range(0, 99) < 5 && hold_until[port][vc] == 0) begin
+          hold_until[port][vc]   = cycle + longint'(random_range(5, 40));
+          receive_hold[port][vc] = 1;
+        end
+        for (int out = 0; out < NUM_PORTS; out++)
+          for (int lane = 0; lane < NUM_VC; lane++)
+            if (hold_until[out][lane] != 0 && cycle >= hold_until[out][lane]) begin
+              hold_until[out][lane]   = 0;
+              receive_hold[out][lane] = 0;
+            end
+        @(negedge core_clk);
+      end
+      release_all();
+      wait_idle(4000);
+      check_counters();
     end
-    release_all();
-    wait_idle(4000);
 
+    configure(STANDARD_NODE, STANDARD_RINGS);
     full_vc_drain(PORT_ZP, 3, PORT_BN, PORT_A);
     full_vc_drain(LOCAL, 1, PORT_YN, PORT_C);
   endtask
@@ -1234,6 +1538,8 @@ module tb_denmark_rtr;
     csr_write(ADDR_CONTROL, 32'h0000_0001);
     check_all_registers();
     clear_during_traffic();
+    counting_reads();
+    counter_carries();
 
     // Translation, with ties on even rings
     translation_pass(coord_word(3, 2, 1, 1, 2, 0), ring_word(8, 6, 4, 4));
@@ -1358,6 +1664,64 @@ module tb_denmark_rtr;
                      ids.size()));
   endtask
 
+  // FLITS_OUT[xp] read again and again while xp sends every cycle. Each
+  // value must lie between the flits seen at the pins when the read was
+  // accepted and two cycles after it was answered.
+  task automatic counting_reads();
+    longint      seen [longint];
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+
+    csr_write(ADDR_CONTROL, 32'h1);
+    repeat (400)
+      send(packet_on(PORT_XN, 0, PORT_XP, -1, 1));
+    repeat (40) begin
+      wait_cycles(random_range(0, 3));
+      u_axi.start_read(ADDR_FLITS_OUT + 16'(4 * PORT_XP));
+      while (u_axi.reads_completed != u_axi.reads_posted) begin
+        seen[cycle] = counted_flits[PORT_XP];
+        @(negedge core_clk);
+      end
+      seen[cycle] = counted_flits[PORT_XP];
+      u_axi.finish_read(value, response, done);
+      if (!done || !seen.exists(u_axi.read_accepted) ||
+          longint'(value) < seen[u_axi.read_accepted] - 1 ||
+          longint'(value) > seen[cycle] + 2)
+        fail($sformatf("FLITS_OUT[xp] read %0d during traffic, %0d flits seen when accepted",
+                       value, seen.exists(u_axi.read_accepted) ? seen[u_axi.read_accepted] : 0));
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Counters across the carry out of their low bits, each output port fed
+  // by one input as in the workload, and DROPPED_PACKETS with heads for the
+  // failed X+ neighbour
+  localparam int CARRY_STEPS [6] = '{126, 127, 128, 129, 255, 256};
+
+  task automatic counter_carries();
+    logic [63:0] head;
+    csr_write(ADDR_CONTROL, 32'h1);
+    foreach (CARRY_STEPS[step]) begin
+      for (int port = 0; port < NUM_PORTS; port++)
+        while (counted_flits[WORKLOAD_OUT[port]] + longint'(send_queue[port][WORKLOAD_VC[port]]
+               .items.size()) < longint'(CARRY_STEPS[step]))
+          send(packet_on(port, WORKLOAD_VC[port], WORKLOAD_OUT[port], -1, 1));
+      wait_idle();
+      check_counters();
+    end
+    configure(STANDARD_NODE, STANDARD_RINGS, 32'h10);
+    foreach (CARRY_STEPS[step]) begin
+      for (int index = int'(dropped_heads); index < CARRY_STEPS[step]; index++)
+        if (find_drop(config_regs, index % NUM_LINKS, index % NUM_VC, head))
+          void'(send_new(index % NUM_LINKS, index % NUM_VC, head, 1));
+      wait_idle();
+      check_counters();
+    end
+    configure(STANDARD_NODE, STANDARD_RINGS);
+  endtask
+
   // A map read while injection is continuous: 16 cycles of waiting, at most
   // 16 more heads on the credits of both classes, a cycle for the access and
   // 8 core cycles of AXI handshake on each side give a bound of 48 cycles.
@@ -1368,8 +1732,8 @@ module tb_denmark_rtr;
     bit          known;
     int          latency;
 
-    repeat (150)
-      send(packet_on(LOCAL, 0, PORT_XP, -1, 1));
+    for (int index = 0; index < 150; index++)
+      send(packet_on(LOCAL, index % 2, PORT_XP, -1, 1));
     wait_cycles(30);
     u_axi.start_read(map_address(1, 7));
     u_axi.finish_read(value, response, done);
@@ -1415,18 +1779,26 @@ module tb_denmark_rtr;
     int          first;
     int          to_yp [3];
     longint      yp_before [NUM_VC];
-    logic [63:0] head;
     logic [31:0] value;
     logic [1:0]  response;
     bit          done;
 
+    // Every link lane but three starts a packet of forty flits, so that
+    // each leaves a long run of orphans behind the reset
     standard_setup();
     repeat (150)
       send(packet_on(LOCAL, 0, LOCAL, 0, 1));
-    repeat (120) begin
-      top_up(4, 60, 16, 1, LOCAL, 1);
-      @(negedge core_clk);
-    end
+    for (int port = 0; port < NUM_LINKS; port++)
+      for (int lane = 0; lane < NUM_VC; lane++) begin
+        int id = 0;
+        if ((port == PORT_XP && lane == 0) || (port == PORT_ZP && lane == 3) ||
+            (port == PORT_A && lane == 4))
+          continue;
+        for (int attempt = 0; attempt < 20 && id == 0; attempt++)
+          id = packet_on(port, lane, random_range(0, NUM_LINKS - 1), -1, 40);
+        send(id);
+      end
+    wait_cycles(48);
 
     // Map read left waiting by the injected heads
     u_axi.start_read(map_address(2, 5));
@@ -1460,8 +1832,8 @@ module tb_denmark_rtr;
     first = send_new(LOCAL, 1, {$urandom, 5'($urandom), 9'($urandom), 6'($urandom_range(0, 15)),
                                 6'($urandom_range(0, 11)), 6'($urandom_range(0, 15))}, 1);
     to_yp[0] = packet_on(PORT_XP, 0, PORT_YP, 0, 12);
-    to_yp[1] = packet_on(PORT_ZP, 4, PORT_YP, 4, 12);
-    to_yp[2] = packet_on(PORT_A, 2, PORT_YP, 2, 12);
+    to_yp[1] = packet_on(PORT_ZP, 3, PORT_YP, 2, 12);
+    to_yp[2] = packet_on(PORT_A, 4, PORT_YP, 4, 12);
     foreach (to_yp[index])
       send(to_yp[index]);
 
@@ -1504,7 +1876,16 @@ module tb_denmark_rtr;
       yp_before[vc]             = receive_vc_count[PORT_YP][vc];
     end
     receive_ready[PORT_YP] = 1;
-    wait_cycles(40);
+    for (int waited = 0; waited < 400; waited++) begin
+      bit all_in = 1;
+      foreach (to_yp[index])
+        if (packets[to_yp[index]].delivered < CREDITS)
+          all_in = 0;
+      if (all_in)
+        break;
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
     foreach (to_yp[index]) begin
       int vc = int'(packets[to_yp[index]].expected.vc);
       if (receive_vc_count[PORT_YP][vc] - yp_before[vc] != CREDITS)
@@ -1514,10 +1895,11 @@ module tb_denmark_rtr;
     release_all();
     wait_idle();
 
-    // Normal traffic again
+    // Register reset values, then normal traffic again
+    check_all_registers();
     standard_setup();
-    repeat (100) begin
-      top_up(3, 30, 8);
+    repeat (300) begin
+      top_up(6, 30, 8);
       @(negedge core_clk);
     end
   endtask
@@ -1570,10 +1952,8 @@ module tb_denmark_rtr;
     longint      accepted;
     longint      answered;
     logic [31:0] value;
-    logic [31:0] stored;
     logic [1:0]  response;
     bit          done;
-    bit          known;
 
     standard_setup();
     csr_write(map_address(1, 60), 32'h0123_4567);
