@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 7,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",

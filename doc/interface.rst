@@ -226,7 +226,8 @@ next hop is on the first axis in that order where its destination differs
 from the node's own coordinate (``NODE_COORD``). On a ring axis the hop goes
 in the direction of the head's hint. On A or C it goes through the ``a_`` or
 ``c_`` port. A head whose destination equals the node's own coordinates on
-every axis is ejected on VC = ``cls``.
+every axis is ejected on VC = ``cls``. An ejected head leaves with ``dl`` = 0
+and with ``dt`` and ``st`` as they arrived.
 
 3.2 Virtual channels
 --------------------
@@ -249,7 +250,8 @@ and coordinate 0. A hop through port L+ from coordinate k-1, or through L-
 from coordinate 0, is a wraparound hop. The dateline bit of a hop is 1 if
 the hop is a wraparound hop, or if the head arrived on a port of the same
 axis with ``dl`` = 1. Otherwise it is 0. The head leaves with ``dl`` set to
-the hop's dateline bit.
+the hop's dateline bit. Hops on A and C have no wraparound link and always
+leave with ``dl`` = 0.
 
 3.3 Failed nodes
 ----------------

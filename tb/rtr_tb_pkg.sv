@@ -1,5 +1,5 @@
 // ============================================================================
-// rtr_tb_pkg.sv : testbench state, flit helpers and head search
+// rtr_tb_pkg.sv : testbench state, flit functions and head search
 // ============================================================================
 
 `timescale 1ns/1ps

@@ -658,7 +658,7 @@ module tb_denmark_rtr;
   endtask
 
   // ==========================================================================
-  // Allocation helpers
+  // Allocation tasks
   // ==========================================================================
   // A packet from an input lane to one output VC
   function automatic int packet_on(int port, int lane, int out, int out_vc, int length);

@@ -20,7 +20,9 @@ not done yet.
 ## Targets and results
 
 The following table compares each target with the measured figure and names
-the run that gave it. Runs are described in `runs/`.
+the run that gave it. Runs are described in `runs/`. The bench figures come
+from `signoff run --only design,bench` on commit `3c334ae`, and the layout
+figures from run T3 on commit `70aedda`, whose RTL is unchanged since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,8 +50,9 @@ the run that gave it. Runs are described in `runs/`.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle. The specification states this; it is not fixed.
-- Scan chains are not stitched, and the scan shift simulation, four-state
-  reset simulation, coverage and mutant checks are not yet part of CI.
+- Mutants run in CI but are below the bars; `signoff/pending` lists the
+  figures. Scan chains are not stitched, and the scan shift simulation,
+  four-state reset simulation and coverage are not run yet.
 - The RTL is not frozen.
 
 ## Building
