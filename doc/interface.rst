@@ -367,9 +367,8 @@ in one cycle                                     cycle without a head read. If i
                                                  until a cycle without a head read comes, the access
                                                  is made then, and the withheld credits are returned
                                                  one per cycle afterwards. While both classes are
-                                                 owed, each cycle returns the class other than the
-                                                 one returned last (class 0 counts as returned last
-                                                 after reset). An AXI write to a map entry
+                                                 owed, the returned classes alternate; which class
+                                                 comes first is free. An AXI write to a map entry
                                                  is seen by heads whose map read comes after the write.
 AXI write and read presented together            The write is performed first.
 Two AXI accesses to one register                 In the order accepted; one access at a time.

@@ -412,30 +412,47 @@ module tb_denmark_rtr;
   localparam int WORKLOAD_VC  [NUM_PORTS] = '{5, 0, 2, 4, 1, 6, 0, 3, 7, 4, 0};
   localparam int WORKLOAD_LENGTH [16]     = '{1, 1, 1, 1, 1, 8, 1, 1, 1, 1, 12, 1, 1, 3, 1, 16};
 
+  // Past 2,048 flits on every port, so that bit 11 of each FLITS_OUT carries
+  localparam int WORKLOAD_FLITS = 2150;
+
+  function automatic void feed_workload(ref int phase [NUM_PORTS]);
+    for (int port = 0; port < NUM_PORTS; port++)
+      while (send_queue[port][WORKLOAD_VC[port]].items.size() < 24) begin
+        logic [63:0] head;
+        int          length = WORKLOAD_LENGTH[phase[port] % 16];
+        phase[port]++;
+        if (!find_any(config_regs, port, WORKLOAD_VC[port], WORKLOAD_OUT[port], -1, head)) begin
+          fail($sformatf("no workload head from %s", port_name(port)));
+          break;
+        end
+        void'(send_new(port, WORKLOAD_VC[port], head, length));
+      end
+  endfunction
+
+  function automatic int fewest_counted();
+    longint fewest = counted_flits[0];
+    for (int port = 1; port < NUM_PORTS; port++)
+      if (counted_flits[port] < fewest)
+        fewest = counted_flits[port];
+    return int'(fewest);
+  endfunction
+
   task automatic run_workload();
-    int     phase [NUM_PORTS];
-    longint window_start;
-    longint start_count [NUM_PORTS];
-    int     fewest;
-    int     worst_port;
+    int          phase [NUM_PORTS];
+    longint      window_start;
+    longint      start_count [NUM_PORTS];
+    int          fewest;
+    int          worst_port;
+    logic [31:0] value;
 
     standard_setup();
     for (int port = 0; port < NUM_PORTS; port++)
       phase[port] = 3 * port;
     window_start = cycle + 300;
 
+    // Measurement window
     while (cycle < window_start + 1000) begin
-      for (int port = 0; port < NUM_PORTS; port++)
-        while (send_queue[port][WORKLOAD_VC[port]].items.size() < 24) begin
-          logic [63:0] head;
-          int          length = WORKLOAD_LENGTH[phase[port] % 16];
-          phase[port]++;
-          if (!find_any(config_regs, port, WORKLOAD_VC[port], WORKLOAD_OUT[port], -1, head)) begin
-            fail($sformatf("no workload head from %s", port_name(port)));
-            break;
-          end
-          void'(send_new(port, WORKLOAD_VC[port], head, length));
-        end
+      feed_workload(phase);
       if (cycle == window_start)
         for (int port = 0; port < NUM_PORTS; port++)
           start_count[port] = receive_count[port];
@@ -453,7 +470,24 @@ module tb_denmark_rtr;
     if (fewest < 1000)
       fail($sformatf("%s delivered %0d flits in 1000 cycles of workload", port_name(worst_port),
                      fewest));
+
+    // Long run for the flit counters
+    while (fewest_counted() < WORKLOAD_FLITS && cycle < window_start + 4000) begin
+      feed_workload(phase);
+      @(negedge core_clk);
+    end
+    if (fewest_counted() < WORKLOAD_FLITS)
+      fail($sformatf("workload reached only %0d flits on its slowest port", fewest_counted()));
     wait_idle();
+    wait_cycles(4);
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      csr_read(ADDR_FLITS_OUT + 16'(4 * port), value);
+      if (longint'(value) != counted_flits[port])
+        fail($sformatf("FLITS_OUT[%s] reads %0d after the workload, %0d flits left the port",
+                       port_name(port), value, counted_flits[port]));
+    end
+    note($sformatf("workload counters checked at %0d flits or more per port", fewest_counted()));
   endtask
 
   // ==========================================================================
@@ -1722,6 +1756,105 @@ module tb_denmark_rtr;
     configure(STANDARD_NODE, STANDARD_RINGS);
   endtask
 
+  // Injection credits by class, seen at the pins
+  int     inj_outstanding [2];
+  int     inj_last_class;
+  longint inj_last_cycle;
+  bit     inj_recording;
+  int     inj_returns [$];
+  longint inj_return_cycles [$];
+
+  always @(posedge core_clk)
+    if (judging && rx_valid[LOCAL] === 1'b1)
+      inj_outstanding[rx_vc[LOCAL][0]]++;
+
+  always @(negedge core_clk)
+    if (!judging || (rx_credit[LOCAL] === 1'b0 && rx_credit_vc[LOCAL] === 3'd0)) begin
+      inj_outstanding = '{0, 0};
+      inj_last_class  = 0;
+      inj_last_cycle  = cycle;
+    end else if (rx_credit[LOCAL] === 1'b1) begin
+      inj_outstanding[rx_credit_vc[LOCAL][0]]--;
+      inj_last_class = int'(rx_credit_vc[LOCAL][0]);
+      inj_last_cycle = cycle;
+      if (inj_recording) begin
+        inj_returns.push_back(inj_last_class);
+        inj_return_cycles.push_back(cycle);
+      end
+    end
+
+  // Once both classes have run out of credits, injection is stopped and
+  // every credit still out is owed. They must come back one per cycle,
+  // alternating while both are owed; the first class is free.
+  task automatic withheld_order();
+    int     owed [2];
+    int     last;
+    longint last_cycle;
+    longint start;
+    string  returned = "";
+    int     total;
+    int     expected;
+    int     waited = 0;
+    bit     ordered = 1;
+
+    while (send_credit[LOCAL][0] != 0 || send_credit[LOCAL][1] != 0) begin
+      @(negedge core_clk);
+      if (++waited > 200) begin
+        fail("injection credits were not withheld during a waiting map read");
+        return;
+      end
+    end
+    // The snapshot waits an edge so that the last head sent is counted
+    send_enable[LOCAL] = 0;
+    @(negedge core_clk);
+    start         = cycle;
+    owed          = inj_outstanding;
+    last          = inj_last_class;
+    last_cycle    = inj_last_cycle;
+    total         = owed[0] + owed[1];
+    inj_returns.delete();
+    inj_return_cycles.delete();
+    inj_recording = 1;
+
+    waited = 0;
+    while (inj_returns.size() < total && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    inj_recording      = 0;
+    send_enable[LOCAL] = 1;
+    foreach (inj_returns[index])
+      returned = $sformatf("%s %0d@%0d", returned, inj_returns[index],
+                           inj_return_cycles[index]);
+    note($sformatf("withheld injection credits at cycle %0d: %0d and %0d owed, class %0d returned last at cycle %0d, then class@cycle%s",
+                   start, owed[0], owed[1], last, last_cycle, returned));
+    if (inj_returns.size() != total) begin
+      fail($sformatf("%0d of %0d withheld injection credits returned", inj_returns.size(), total));
+      return;
+    end
+
+    foreach (inj_returns[index]) begin
+      if (owed[0] > 0 && owed[1] > 0)
+        expected = (index == 0) ? inj_returns[0] : 1 - last;
+      else
+        expected = (owed[0] > 0) ? 0 : 1;
+      if (ordered && inj_returns[index] != expected) begin
+        fail($sformatf("withheld injection credit %0d at cycle %0d is for class %0d, expected %0d (%0d and %0d owed, class %0d returned last at cycle %0d)",
+                       index, inj_return_cycles[index], inj_returns[index], expected, owed[0],
+                       owed[1], last, (index == 0) ? last_cycle : inj_return_cycles[index - 1]));
+        ordered = 0;
+      end
+      if (ordered && inj_return_cycles[index] != inj_return_cycles[0] + index) begin
+        fail($sformatf("withheld injection credit %0d came at cycle %0d, %0d cycles after the first",
+                       index, inj_return_cycles[index],
+                       inj_return_cycles[index] - inj_return_cycles[0]));
+        ordered = 0;
+      end
+      owed[inj_returns[index]]--;
+      last = inj_returns[index];
+    end
+  endtask
+
   // A map read while injection is continuous: 16 cycles of waiting, at most
   // 16 more heads on the credits of both classes, a cycle for the access and
   // 8 core cycles of AXI handshake on each side give a bound of 48 cycles.
@@ -1736,7 +1869,10 @@ module tb_denmark_rtr;
       send(packet_on(LOCAL, index % 2, PORT_XP, -1, 1));
     wait_cycles(30);
     u_axi.start_read(map_address(1, 7));
-    u_axi.finish_read(value, response, done);
+    fork
+      u_axi.finish_read(value, response, done);
+      withheld_order();
+    join
     latency = int'(u_axi.read_answered - u_axi.read_accepted);
     note($sformatf("map read during injection took %0d cycles", latency));
     if (!done || value !== expected_read(map_address(1, 7), known))
