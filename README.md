@@ -21,7 +21,7 @@ not done yet.
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. The bench figures come
-from `signoff run --only design,bench` on commit `3c334ae`, and the layout
+from `signoff run --only design,bench` on commit `c7db76f`, and the layout
 figures from run T3 on commit `70aedda`, whose RTL is unchanged since.
 
 | Target | Limit | Measured | Run |
