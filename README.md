@@ -54,6 +54,9 @@ figures from run T3 on commit `70aedda`, whose RTL is unchanged since.
   figures. Scan chains are not stitched, and the scan shift simulation,
   four-state reset simulation and coverage are not run yet.
 - The RTL is not frozen.
+- `make ci` takes about 72 minutes from an empty build folder, against an
+  aim of 20, because synthesis and global placement of 158,000 cells take
+  most of it.
 
 ## Building
 
