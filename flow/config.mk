@@ -133,9 +133,11 @@ export SKIP_HOLD_REPAIR    = 1
 
 # Global-route repair. Five passes on every failing endpoint cleared the 248
 # register endpoints outside the allocation loops of run R2 in 11 minutes
-# (loops held out), for 138 buffers and 582 resized cells.
+# (loops held out), about 2.8 s an endpoint. Run R3 had 3,843 failing
+# endpoints, hours at that rate, so setup repair stays off until the loops
+# and the clock gate enables are closed, and setup is left to the ECO stage.
 export SETUP_REPAIR_TNS    = 100
-export GRT_SETUP_REPAIR_PASSES = 5
+export GRT_SETUP_REPAIR_PASSES = 0
 export GRT_HOLD_REPAIR     = 1
 export HOLD_SLACK_MARGIN   = 10
 
@@ -147,6 +149,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# One detailed routing pass. On run R2 the first pass took 2 h 9 min and
+# left 58,850 violations, and the second had covered 10% after 18 minutes,
+# so further passes wait until placement gives fewer violations. Antennas
+# are repaired with diodes after global routing only, because each repair
+# after detailed routing runs the router again.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Finishing
