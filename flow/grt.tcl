@@ -42,6 +42,11 @@ if {$::env(GRT_HOLD_REPAIR)} {
     puts "Repair: [delay_scan_inputs $::env(HOLD_SLACK_MARGIN)] scan inputs delayed"
     detailed_placement
     global_route -end_incremental
+
+    # Nets edited through odb stay marked stale, and repair_timing then stops
+    # with EST-0104. Only the placement estimate clears that mark, so it runs
+    # before the routed one.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
     set_dont_use $delay_cells
