@@ -150,12 +150,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# One detailed routing pass. On run R2 the first pass took 2 h 9 min and
-# left 58,850 violations, and the second had covered 10% after 18 minutes,
-# so further passes wait until placement gives fewer violations. Antennas
-# are repaired with diodes after global routing only, because each repair
-# after detailed routing runs the router again.
-export DETAILED_ROUTE_END_ITERATION = 1
+# One detailed routing pass. The first pass took 2 h 9 min in run R2 and
+# 2 h 3 min in run R4, with 58,850 and 48,808 violations, and the second
+# took about 15 minutes for each tenth, so further passes wait until
+# placement gives fewer violations. The last pass is counted from 0: run R4
+# set 1 here and began a second pass. Antennas are repaired with diodes
+# after global routing only, because each repair after detailed routing
+# runs the router again.
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
