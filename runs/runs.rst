@@ -32,6 +32,7 @@ C1     a02ee1a  cts    -656.7    -691.8      -85.4   --        --      120,794  
 C2     a02ee1a  cts    -656.7    -699.5      -87.2   --        --      120,776              cts_c1
 C3     a02ee1a  cts    -656.7    -664.8      -68.2   --        --      120,749              cts_c1
 R3     ebc0b36  cts    -176.7    --          -81.9   0         --      144,123, 20,018 um2  route_r3
+R4     ebc0b36  drt    -199.5    --          +2.3    0         48,808  152,580, 20,678 um2  route_r4
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -43,4 +44,6 @@ kept: its register D pins fail by up to -184.0 ps. In run T7i they are at
 -68.4 ps. The DRC count of run R2 is that of its first detailed routing
 pass; the run was stopped in the second. Runs C1 to C3 rebuilt the clock
 trees on run R2's placement. Run R3's overflow is that of its global
-routing, before repair.
+routing, before repair. Run R4's timing is that of global routing after
+hold repair (setup repair off), and its DRC count that of its first
+detailed routing pass; it was stopped in the second.
