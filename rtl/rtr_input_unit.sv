@@ -29,15 +29,15 @@ module rtr_input_unit
   output logic                        va_request_copy,
   output logic [PORT_W-1:0]           va_port_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
-  input  logic                        va_grant,
+  input  logic                        va_winner,
 
   output logic                        sa_request,
   output logic [VC_W-1:0]             sa_input_vc,
   output logic [PORT_W-1:0]           sa_port,
   output logic [NUM_VC-1:0]           sa_vc,
   output logic                        sa_tail,
-  input  logic                        sa_grant,
-  input  logic                        sa_hold,
+  input  logic                        sa_credit,
+  input  logic                        sa_beaten,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
 
   output xbar_word_t                  launch_word,
@@ -129,6 +129,7 @@ module rtr_input_unit
   logic [NUM_VC-1:0] queue_empty;
   logic              busy;
   logic [SLOT_W-1:0] sa_slot;
+  logic              sa_taken;
   logic              pop;
   logic              rd_valid;
   logic              rd_head;
@@ -159,16 +160,17 @@ module rtr_input_unit
     .va_request_copy  (va_request_copy),
     .va_port_copy     (va_port_copy),
     .va_vc_copy       (va_vc_copy),
-    .va_grant         (va_grant),
+    .va_winner        (va_winner),
     .sa_request       (sa_request),
     .sa_input_vc      (sa_input_vc),
     .sa_port          (sa_port),
     .sa_vc            (sa_vc),
     .sa_tail          (sa_tail),
-    .sa_grant         (sa_grant),
-    .sa_hold          (sa_hold),
+    .sa_credit        (sa_credit),
+    .sa_beaten        (sa_beaten),
     .credit_flags     (credit_flags),
     .sa_slot          (sa_slot),
+    .sa_taken         (sa_taken),
     .pop              (pop),
     .rd_valid         (rd_valid),
     .rd_head          (rd_head),
@@ -195,7 +197,7 @@ module rtr_input_unit
 
   assign to_bypass   = ir_valid & !bypass_valid & queue_empty[ir_vc];
   assign from_bypass = bypass_valid & (sa_input_vc == bypass_vc);
-  assign read_enable = sa_request & sa_grant & !from_bypass;
+  assign read_enable = sa_taken & !from_bypass;
 
   rtr_buffer_ram u_buffer (
     .clk           (clk),

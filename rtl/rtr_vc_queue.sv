@@ -30,17 +30,18 @@ module rtr_vc_queue
   output logic                        va_request_copy,
   output logic [PORT_W-1:0]           va_port_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
-  input  logic                        va_grant,
+  input  logic                        va_winner,
 
   output logic                        sa_request,
   output logic [VC_W-1:0]             sa_input_vc,
   output logic [PORT_W-1:0]           sa_port,
   output logic [NUM_VC-1:0]           sa_vc,
   output logic                        sa_tail,
-  input  logic                        sa_grant,
-  input  logic                        sa_hold,
+  input  logic                        sa_credit,
+  input  logic                        sa_beaten,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
   output logic [SLOT_W-1:0]           sa_slot,
+  output logic                        sa_taken,
   output logic                        pop,
 
   output logic                        rd_valid,
@@ -326,6 +327,54 @@ module rtr_vc_queue
   logic [QUEUES-1:0]             va_idle;
 
   // ==========================================================================
+  // Grants
+  // ==========================================================================
+
+  // The queue state, the switch select and the VA select each take their
+  // own copy of the grants, which keeps each grant's load to one group
+  logic sa_grant;
+  logic va_grant;
+  logic switch_sa_grant;
+  logic switch_sa_hold;
+  logic switch_va_grant;
+  logic pick_sa_grant;
+  logic pick_va_grant;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtr_grant_copy u_state_grants (
+    .sa_credit (sa_credit),
+    .sa_beaten (sa_beaten),
+    .va_winner (va_winner),
+    .va_early  (va_early),
+    .sa_grant  (sa_grant),
+    .sa_hold   (),
+    .va_grant  (va_grant)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  rtr_grant_copy u_switch_grants (
+    .sa_credit (sa_credit),
+    .sa_beaten (sa_beaten),
+    .va_winner (va_winner),
+    .va_early  (va_early),
+    .sa_grant  (switch_sa_grant),
+    .sa_hold   (switch_sa_hold),
+    .va_grant  (switch_va_grant)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtr_grant_copy u_pick_grants (
+    .sa_credit (sa_credit),
+    .sa_beaten (sa_beaten),
+    .va_winner (va_winner),
+    .va_early  (va_early),
+    .sa_grant  (pick_sa_grant),
+    .sa_hold   (),
+    .va_grant  (pick_va_grant)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ==========================================================================
   // Write side
   // ==========================================================================
 
@@ -560,7 +609,8 @@ module rtr_vc_queue
   end
 
   assign sa_input_vc = VC_W'(encode(sa_pick));
-  assign pop         = sa_consume | (sa_request & sa_grant);
+  assign sa_taken    = sa_request & sa_grant;
+  assign pop         = sa_consume | sa_taken;
 
   // ==========================================================================
   // Credit-blocked VCs
@@ -577,7 +627,7 @@ module rtr_vc_queue
   logic               check_credited;
   logic               blocked_now;
 
-  assign blocked_now = sa_request & !sa_grant & !sa_hold;
+  assign blocked_now = sa_request & !sa_credit;
   assign check_pick  = round_robin(blocked, check_last);
 
   always_comb begin
@@ -892,7 +942,7 @@ module rtr_vc_queue
     .WIDTH  ($bits(switch_picks_t)),
     .GRANTS (3)
   ) u_switch_select (
-    .grant    ({sa_grant, sa_hold, va_grant}),
+    .grant    ({switch_sa_grant, switch_sa_hold, switch_va_grant}),
     .choice   (switch_if),
     .selected (switch_picks)
   );
@@ -901,7 +951,7 @@ module rtr_vc_queue
     .WIDTH  ($bits(va_picks_t)),
     .GRANTS (2)
   ) u_va_select (
-    .grant    ({sa_grant, va_grant}),
+    .grant    ({pick_sa_grant, pick_va_grant}),
     .choice   (va_if),
     .selected (va_picks)
   );

@@ -1,0 +1,26 @@
+// ============================================================================
+// rtr_grant_copy.sv : local copy of an input's switch and VA grants
+// ============================================================================
+
+// The allocators send each input its credit test, whether a rival beat it,
+// and its unmasked VA winner. Each group of loads takes its own copy of the
+// grants from these, so that no grant drives every select of its input.
+// The module is kept, because synthesis would merge the copies.
+(* keep_hierarchy *)
+module rtr_grant_copy (
+  input  logic sa_credit,
+  input  logic sa_beaten,
+  input  logic va_winner,
+  input  logic va_early,
+  output logic sa_grant,
+  output logic sa_hold,
+  output logic va_grant
+);
+
+  assign sa_grant = sa_credit & !sa_beaten;
+  assign sa_hold  = sa_credit & sa_beaten;
+
+  // An early request's winner counts only with its tail's credit
+  assign va_grant = va_winner & (!va_early | sa_credit);
+
+endmodule
