@@ -8,6 +8,7 @@
 // The module is kept, because synthesis would merge the copies.
 (* keep_hierarchy *)
 module rtr_grant_copy (
+  input  logic reset_n,
   input  logic sa_credit,
   input  logic sa_beaten,
   input  logic va_winner,
@@ -17,10 +18,12 @@ module rtr_grant_copy (
   output logic va_grant
 );
 
-  assign sa_grant = sa_credit & !sa_beaten;
-  assign sa_hold  = sa_credit & sa_beaten;
+  // Every grant is low in reset, so that a select in reset always takes
+  // its no-grant choice and only that choice needs clearing
+  assign sa_grant = reset_n & sa_credit & !sa_beaten;
+  assign sa_hold  = reset_n & sa_credit & sa_beaten;
 
   // An early request's winner counts only with its tail's credit
-  assign va_grant = va_winner & (!va_early | sa_credit);
+  assign va_grant = reset_n & va_winner & (!va_early | sa_credit);
 
 endmodule

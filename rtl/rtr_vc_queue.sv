@@ -342,6 +342,7 @@ module rtr_vc_queue
 
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_grant_copy u_state_grants (
+    .reset_n   (reset_n),
     .sa_credit (sa_credit),
     .sa_beaten (sa_beaten),
     .va_winner (va_winner),
@@ -353,6 +354,7 @@ module rtr_vc_queue
   /* verilator lint_on PINCONNECTEMPTY */
 
   rtr_grant_copy u_switch_grants (
+    .reset_n   (reset_n),
     .sa_credit (sa_credit),
     .sa_beaten (sa_beaten),
     .va_winner (va_winner),
@@ -364,6 +366,7 @@ module rtr_vc_queue
 
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_grant_copy u_pick_grants (
+    .reset_n   (reset_n),
     .sa_credit (sa_credit),
     .sa_beaten (sa_beaten),
     .va_winner (va_winner),
@@ -521,22 +524,29 @@ module rtr_vc_queue
     grant_state_t [3:0]  grant_if;
     grant_state_t        grant_next;
 
-    // The reset clears the count and the valid bits in every choice, ahead
-    // of the selects, so that no reset gate follows a grant.
+    // The grants are low in reset, so only the no-grant choice clears the
+    // count and the valid bits, ahead of the selects. No reset gate follows
+    // a grant.
     for (genvar outcome = 0; outcome < 4; outcome++) begin : g_outcome
       assign state_if[outcome] = advance(state, slots[0], slots[1], (outcome >= 2) | pop_kept, outcome % 2 == 1,
                                          write_here, write_open, release_pick[q]);
+    end
 
-      assign grant_if[outcome] = '{current_valid: reset_n & state_if[outcome].current_valid,
+    assign grant_if[0] = '{current_valid: reset_n & state_if[0].current_valid,
+                           current_drop:  state_if[0].current_drop,
+                           next_valid:    reset_n & state_if[0].next_valid};
+
+    for (genvar outcome = 1; outcome < 4; outcome++) begin : g_granted
+      assign grant_if[outcome] = '{current_valid: state_if[outcome].current_valid,
                                    current_drop:  state_if[outcome].current_drop,
-                                   next_valid:    reset_n & state_if[outcome].next_valid};
+                                   next_valid:    state_if[outcome].next_valid};
     end
 
     assign pop_if[0] = '{read_pointer: state_if[0].read_pointer, count: reset_n ? state_if[0].count : '0,
                          current: state_if[0].current, started: reset_n & state_if[0].started,
                          shift: shift_kept};
-    assign pop_if[1] = '{read_pointer: state_if[2].read_pointer, count: reset_n ? state_if[2].count : '0,
-                         current: state_if[2].current, started: reset_n & state_if[2].started,
+    assign pop_if[1] = '{read_pointer: state_if[2].read_pointer, count: state_if[2].count,
+                         current: state_if[2].current, started: state_if[2].started,
                          shift: shift_popped};
 
     rtr_grant_select #(
@@ -900,8 +910,9 @@ module rtr_vc_queue
   va_picks_t [3:0]     va_if;
   va_picks_t           va_picks;
 
-  // The reset clears every choice, so that the grants meet no reset gate
-  // between the selects and the registers.
+  // The grants are low in reset, so clearing the no-grant choice clears
+  // the registers, and the grants meet no reset gate between the selects
+  // and the registers.
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
       va_if[outcome] = '{va_pick:  va_pick_if[outcome],
@@ -909,9 +920,9 @@ module rtr_vc_queue
                          va_keep:  va_keep_if[outcome],
                          va_port:  va_port_if[outcome],
                          va_vc:    va_vc_if[outcome]};
-      if (!reset_n) begin
-        va_if[outcome] = '0;
-      end
+    end
+    if (!reset_n) begin
+      va_if[0] = '0;
     end
     for (int outcome = 0; outcome < 8; outcome++) begin
       logic [1:0] grants;
@@ -932,9 +943,9 @@ module rtr_vc_queue
                                sa_vc:      sa_vc_if[grants],
                                va_request: va_request_if[grants]};
       end
-      if (!reset_n) begin
-        switch_if[outcome] = '0;
-      end
+    end
+    if (!reset_n) begin
+      switch_if[0] = '0;
     end
   end
 
