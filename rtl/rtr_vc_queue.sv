@@ -7,7 +7,8 @@ module rtr_vc_queue
 #(
   parameter  int QUEUES  = NUM_VC,
   localparam int QUEUE_W = $clog2(QUEUES),
-  localparam int SLOT_W  = $clog2(VC_DEPTH)
+  localparam int SLOT_W  = $clog2(VC_DEPTH),
+  localparam int RING    = VC_DEPTH - 2
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
@@ -93,14 +94,16 @@ module rtr_vc_queue
     logic              started;
   } queue_state_t;
 
-  // Parts of the queue state that the pop alone decides, with the slot
-  // clock enables, and parts that both grants decide
+  // Parts of the queue state that the pop alone decides, with the ring
+  // position and the clock enables of the two front entries, and parts
+  // that both grants decide
   typedef struct packed {
-    logic [SLOT_W-1:0]   read_pointer;
-    logic [SLOT_W:0]     count;
-    target_t             current;
-    logic                started;
-    logic [VC_DEPTH-1:0] shift;
+    logic [SLOT_W-1:0] read_pointer;
+    logic [SLOT_W:0]   count;
+    target_t           current;
+    logic              started;
+    logic [RING-1:0]   ring_head;
+    logic [1:0]        shift;
   } pop_state_t;
 
   typedef struct packed {
@@ -300,6 +303,15 @@ module rtr_vc_queue
     return index;
   endfunction
 
+  // One-hot ring position moved on by a number of entries
+  function automatic logic [RING-1:0] ring_step(input logic [RING-1:0] position, input int steps);
+    logic [RING-1:0] moved;
+    for (int j = 0; j < RING; j++) begin
+      moved[(j + steps) % RING] = position[j];
+    end
+    return moved;
+  endfunction
+
   // Registered picks of this cycle and the consume bit of the SA pick
   logic [QUEUES-1:0]  sa_pick;
   logic [QUEUES-1:0]  va_pick;
@@ -432,10 +444,13 @@ module rtr_vc_queue
     logic                  pop_taken;
     logic                  grant_taken;
     queue_state_t          state;
-    entry_t [VC_DEPTH:0]   slots;
-    logic [VC_DEPTH-1:0]   shift_kept;
-    logic [VC_DEPTH-1:0]   shift_popped;
-    logic [VC_DEPTH-1:0]   shift;
+    entry_t [VC_DEPTH-1:0] slots;
+    logic [RING-1:0]       ring_head;
+    logic [RING-1:0]       ring_tail;
+    entry_t                ring_front;
+    logic [1:0]            shift_kept;
+    logic [1:0]            shift_popped;
+    logic [1:0]            shift;
 
     // This queue's pop without a switch grant, and its two grants. Each
     // grant reaches the picked queue alone, through one gate per queue, to
@@ -446,36 +461,66 @@ module rtr_vc_queue
     assign pop_taken   = sa_grant & sa_pick[q];
     assign grant_taken = va_grant & va_pick[q];
 
-    // Marks and route of every entry, front first. A pop moves every entry
-    // up by one, and a write fills the first free entry.
-    assign slots[VC_DEPTH] = write_entry;
+    // Marks and route of every entry. The front and second entries are
+    // registers that a pop moves up by one, and the entries behind them sit
+    // in a ring in the order written. A write fills the first free entry.
+    // The ring's write place does not depend on the pop, so only the two
+    // front registers see a grant.
+    always_comb begin
+      ring_tail  = '0;
+      ring_front = '0;
+      for (int n = 2; n < VC_DEPTH; n++) begin
+        if (state.count == (SLOT_W+1)'(n)) begin
+          ring_tail = ring_step(ring_head, n - 2);
+        end
+      end
+      for (int j = 0; j < RING; j++) begin
+        ring_front = ring_front | ({$bits(entry_t){ring_head[j]}} & slots[j+2]);
+      end
+    end
 
     for (genvar s = 0; s < VC_DEPTH; s++) begin : g_slot
 
       logic   slot_clk;
-      logic   fill_kept;
-      logic   fill_popped;
+      logic   slot_enable;
       entry_t stored;
 
-      assign fill_kept       = write_here & (state.count == (SLOT_W+1)'(s));
-      assign fill_popped     = write_here & (state.count == (SLOT_W+1)'(s + 1));
-      assign shift_kept[s]   = (pop_kept & (state.count > (SLOT_W+1)'(s))) | fill_kept;
-      assign shift_popped[s] = (state.count > (SLOT_W+1)'(s)) | fill_kept;
+      // An entry is read only while the queue holds it, so it needs no
+      // reset
+      if (s < 2) begin : g_front
+
+        logic fill_kept;
+        logic fill_popped;
+
+        assign fill_kept       = write_here & (state.count == (SLOT_W+1)'(s));
+        assign fill_popped     = write_here & (state.count == (SLOT_W+1)'(s + 1));
+        assign shift_kept[s]   = (pop_kept & (state.count > (SLOT_W+1)'(s))) | fill_kept;
+        assign shift_popped[s] = (state.count > (SLOT_W+1)'(s)) | fill_kept;
+        assign slot_enable     = shift[s];
+
+        // The data select leaves the pop out: an entry clocked on a pop
+        // either takes the write or moves up, and one clocked without a pop
+        // is being filled
+        always_ff @(posedge slot_clk) begin
+          stored <= (fill_kept | fill_popped) ? write_entry : ((s == 0) ? slots[1] : ring_front);
+        end
+
+      end else begin : g_ring
+
+        assign slot_enable = write_here & ring_tail[s-2];
+
+        always_ff @(posedge slot_clk) begin
+          stored <= write_entry;
+        end
+
+      end
 
       rtr_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (shift[s]),
+        .enable      (slot_enable),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
-
-      // An entry is read only while the queue holds it, so it needs no
-      // reset. Its data select leaves the pop out: an entry clocked on a pop
-      // either takes the write or moves up, and one clocked without a pop is
-      // being filled.
-      always_ff @(posedge slot_clk) begin
-        stored <= (fill_kept | fill_popped) ? write_entry : slots[s+1];
-      end
 
       assign slots[s] = stored;
 
@@ -491,13 +536,13 @@ module rtr_vc_queue
     assign front[q]         = slots[0];
     assign second[q]        = slots[1];
     assign several[q]       = state.count > (SLOT_W+1)'(1);
-    assign third[q]         = target(slots[2]);
+    assign third[q]         = target(ring_front);
     assign cut[q]           = !queue_empty[q] & slots[0].head & state.current_valid & state.started;
 
     assign view[q] = '{count: state.count, write: write_here, current_valid: state.current_valid,
                        current_drop: state.current_drop, next_valid: state.next_valid,
                        started: state.started, clear: release_pick[q],
-                       front: marks(slots[0]), second: marks(slots[1]), third: marks(slots[2])};
+                       front: marks(slots[0]), second: marks(slots[1]), third: marks(ring_front)};
 
     // Requests after the edge if neither grant comes
     flags_t flags_idle;
@@ -542,12 +587,19 @@ module rtr_vc_queue
                                    next_valid:    state_if[outcome].next_valid};
     end
 
+    // The ring moves on when a pop takes its front into the second entry.
+    // Its position must stay one-hot, so the reset sets it.
+    logic [RING-1:0] ring_moved;
+
+    assign ring_moved = (state.count > (SLOT_W+1)'(2)) ? ring_step(ring_head, 1) : ring_head;
+
     assign pop_if[0] = '{read_pointer: state_if[0].read_pointer, count: reset_n ? state_if[0].count : '0,
                          current: state_if[0].current, started: reset_n & state_if[0].started,
+                         ring_head: !reset_n ? RING'(1) : (pop_kept ? ring_moved : ring_head),
                          shift: shift_kept};
     assign pop_if[1] = '{read_pointer: state_if[2].read_pointer, count: state_if[2].count,
                          current: state_if[2].current, started: state_if[2].started,
-                         shift: shift_popped};
+                         ring_head: ring_moved, shift: shift_popped};
 
     rtr_grant_select #(
       .WIDTH  ($bits(pop_state_t)),
@@ -581,6 +633,7 @@ module rtr_vc_queue
       state.current       <= pop_next.current;
       state.next_valid    <= grant_next.next_valid;
       state.started       <= pop_next.started;
+      ring_head           <= pop_next.ring_head;
     end
 
   end
