@@ -9,6 +9,7 @@
     "rtl/rtr_map_ram.sv",
     "rtl/rtr_grant_select.sv",
     "rtl/rtr_grant_copy.sv",
+    "rtl/rtr_switch_select.sv",
     "rtl/rtr_route.sv",
     "rtl/rtr_vc_queue.sv",
     "rtl/rtr_input_unit.sv",

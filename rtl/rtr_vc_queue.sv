@@ -958,7 +958,7 @@ module rtr_vc_queue
     logic [NUM_VC-1:0] va_vc;
   } va_picks_t;
 
-  switch_picks_t [7:0] switch_if;
+  switch_picks_t [5:0] switch_if;
   switch_picks_t       switch_picks;
   va_picks_t [3:0]     va_if;
   va_picks_t           va_picks;
@@ -977,7 +977,7 @@ module rtr_vc_queue
     if (!reset_n) begin
       va_if[0] = '0;
     end
-    for (int outcome = 0; outcome < 8; outcome++) begin
+    for (int outcome = 0; outcome < 6; outcome++) begin
       logic [1:0] grants;
       grants = {outcome[2], outcome[0]};
       if (outcome[2:1] == 2'b01) begin
@@ -1002,11 +1002,12 @@ module rtr_vc_queue
     end
   end
 
-  rtr_grant_select #(
-    .WIDTH  ($bits(switch_picks_t)),
-    .GRANTS (3)
+  rtr_switch_select #(
+    .WIDTH ($bits(switch_picks_t))
   ) u_switch_select (
-    .grant    ({switch_sa_grant, switch_sa_hold, switch_va_grant}),
+    .sa_grant (switch_sa_grant),
+    .sa_hold  (switch_sa_hold),
+    .va_grant (switch_va_grant),
     .choice   (switch_if),
     .selected (switch_picks)
   );
