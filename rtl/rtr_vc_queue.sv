@@ -436,11 +436,62 @@ module rtr_vc_queue
   // Queues
   // ==========================================================================
 
+  // State of the switch pick after a pop, for every queue's pop select
+  queue_state_t [QUEUES-1:0]   queue_state;
+  logic [QUEUES-1:0][RING-1:0] ring_heads;
+  pop_state_t                  popped_if;
+  grant_state_t [1:0]          popped_grant_if;
+
+  always_comb begin
+    queue_state_t    picked;
+    entry_t          picked_front;
+    entry_t          picked_second;
+    logic [RING-1:0] picked_ring;
+    logic            picked_write;
+    logic            picked_clear;
+    queue_state_t    popped;
+    queue_state_t    popped_granted;
+    picked        = '0;
+    picked_front  = '0;
+    picked_second = '0;
+    picked_ring   = '0;
+    picked_write  = 1'b0;
+    picked_clear  = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      picked        = picked | ({$bits(queue_state_t){sa_pick[q]}} & queue_state[q]);
+      picked_front  = picked_front | ({$bits(entry_t){sa_pick[q]}} & front[q]);
+      picked_second = picked_second | ({$bits(entry_t){sa_pick[q]}} & second[q]);
+      picked_ring   = picked_ring | ({RING{sa_pick[q]}} & ring_heads[q]);
+      picked_write  = picked_write | (sa_pick[q] & write_valid & (write_queue == QUEUE_W'(q)));
+      picked_clear  = picked_clear | (sa_pick[q] & release_pick[q]);
+    end
+    popped         = advance(picked, picked_front, picked_second, 1'b1, 1'b0, picked_write, write_open, picked_clear);
+    popped_granted = advance(picked, picked_front, picked_second, 1'b1, 1'b1, picked_write, write_open, picked_clear);
+
+    // The ring moves on when the pop takes its front into the second entry,
+    // and both front registers are clocked while they hold an entry or take
+    // the write
+    popped_if.read_pointer = popped.read_pointer;
+    popped_if.count        = popped.count;
+    popped_if.current      = popped.current;
+    popped_if.started      = popped.started;
+    popped_if.ring_head    = (picked.count > (SLOT_W+1)'(2)) ? ring_step(picked_ring, 1) : picked_ring;
+    for (int s = 0; s < 2; s++) begin
+      popped_if.shift[s] = (picked.count > (SLOT_W+1)'(s)) | (picked_write & (picked.count == (SLOT_W+1)'(s)));
+    end
+
+    popped_grant_if[0] = '{current_valid: popped.current_valid,
+                           current_drop:  popped.current_drop,
+                           next_valid:    popped.next_valid};
+    popped_grant_if[1] = '{current_valid: popped_granted.current_valid,
+                           current_drop:  popped_granted.current_drop,
+                           next_valid:    popped_granted.next_valid};
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
 
     logic                  queue_clk;
     logic                  write_here;
-    logic                  pop_kept;
     logic                  pop_taken;
     logic                  grant_taken;
     queue_state_t          state;
@@ -449,16 +500,14 @@ module rtr_vc_queue
     logic [RING-1:0]       ring_tail;
     entry_t                ring_front;
     logic [1:0]            shift_kept;
-    logic [1:0]            shift_popped;
     logic [1:0]            shift;
 
-    // This queue's pop without a switch grant, and its two grants. Each
-    // grant reaches the picked queue alone, through one gate per queue, to
-    // keep its load small. The allocators grant only requests, so the pick
-    // alone gates a grant.
+    // This queue's pop, on a switch grant or a consumed flit, and its VA
+    // grant. Each grant reaches the picked queue alone, through one gate per
+    // queue, to keep its load small. The allocators grant only requests, so
+    // the pick alone gates a grant.
     assign write_here  = write_valid & (write_queue == QUEUE_W'(q));
-    assign pop_kept    = sa_pick[q] & sa_consume;
-    assign pop_taken   = sa_grant & sa_pick[q];
+    assign pop_taken   = (sa_grant | sa_consume) & sa_pick[q];
     assign grant_taken = va_grant & va_pick[q];
 
     // Marks and route of every entry. The front and second entries are
@@ -494,8 +543,7 @@ module rtr_vc_queue
 
         assign fill_kept       = write_here & (state.count == (SLOT_W+1)'(s));
         assign fill_popped     = write_here & (state.count == (SLOT_W+1)'(s + 1));
-        assign shift_kept[s]   = (pop_kept & (state.count > (SLOT_W+1)'(s))) | fill_kept;
-        assign shift_popped[s] = (state.count > (SLOT_W+1)'(s)) | fill_kept;
+        assign shift_kept[s]   = fill_kept;
         assign slot_enable     = shift[s];
 
         // The data select leaves the pop out: an entry clocked on a pop
@@ -538,6 +586,8 @@ module rtr_vc_queue
     assign several[q]       = state.count > (SLOT_W+1)'(1);
     assign third[q]         = target(ring_front);
     assign cut[q]           = !queue_empty[q] & slots[0].head & state.current_valid & state.started;
+    assign queue_state[q]   = state;
+    assign ring_heads[q]    = ring_head;
 
     assign view[q] = '{count: state.count, write: write_here, current_valid: state.current_valid,
                        current_drop: state.current_drop, next_valid: state.next_valid,
@@ -563,43 +613,36 @@ module rtr_vc_queue
     // State for each outcome of {pop_taken, grant_taken}. A taken pop
     // implies this queue's switch pick and request, and a taken grant its
     // VA pick and request, so those outcomes leave and load for certain.
-    queue_state_t [3:0]  state_if;
     pop_state_t [1:0]    pop_if;
     pop_state_t          pop_next;
     grant_state_t [3:0]  grant_if;
     grant_state_t        grant_next;
 
-    // The grants are low in reset, so only the no-grant choice clears the
-    // count and the valid bits, ahead of the selects. No reset gate follows
-    // a grant.
-    for (genvar outcome = 0; outcome < 4; outcome++) begin : g_outcome
-      assign state_if[outcome] = advance(state, slots[0], slots[1], (outcome >= 2) | pop_kept, outcome % 2 == 1,
-                                         write_here, write_open, release_pick[q]);
-    end
+    // Only the switch pick can pop, so the state after a pop is prepared
+    // once for the picked queue (popped_if below), and each queue prepares
+    // its own state without a pop. The grants are low in reset, so only the
+    // no-grant choice clears the count and the valid bits, ahead of the
+    // selects. No reset gate follows a grant.
+    queue_state_t kept;
+    queue_state_t granted;
 
-    assign grant_if[0] = '{current_valid: reset_n & state_if[0].current_valid,
-                           current_drop:  state_if[0].current_drop,
-                           next_valid:    reset_n & state_if[0].next_valid};
+    assign kept    = advance(state, slots[0], slots[1], 1'b0, 1'b0, write_here, write_open, release_pick[q]);
+    assign granted = advance(state, slots[0], slots[1], 1'b0, 1'b1, write_here, write_open, release_pick[q]);
 
-    for (genvar outcome = 1; outcome < 4; outcome++) begin : g_granted
-      assign grant_if[outcome] = '{current_valid: state_if[outcome].current_valid,
-                                   current_drop:  state_if[outcome].current_drop,
-                                   next_valid:    state_if[outcome].next_valid};
-    end
+    assign grant_if[0] = '{current_valid: reset_n & kept.current_valid,
+                           current_drop:  kept.current_drop,
+                           next_valid:    reset_n & kept.next_valid};
+    assign grant_if[1] = '{current_valid: granted.current_valid,
+                           current_drop:  granted.current_drop,
+                           next_valid:    granted.next_valid};
+    assign grant_if[2] = popped_grant_if[0];
+    assign grant_if[3] = popped_grant_if[1];
 
-    // The ring moves on when a pop takes its front into the second entry.
-    // Its position must stay one-hot, so the reset sets it.
-    logic [RING-1:0] ring_moved;
-
-    assign ring_moved = (state.count > (SLOT_W+1)'(2)) ? ring_step(ring_head, 1) : ring_head;
-
-    assign pop_if[0] = '{read_pointer: state_if[0].read_pointer, count: reset_n ? state_if[0].count : '0,
-                         current: state_if[0].current, started: reset_n & state_if[0].started,
-                         ring_head: !reset_n ? RING'(1) : (pop_kept ? ring_moved : ring_head),
-                         shift: shift_kept};
-    assign pop_if[1] = '{read_pointer: state_if[2].read_pointer, count: state_if[2].count,
-                         current: state_if[2].current, started: state_if[2].started,
-                         ring_head: ring_moved, shift: shift_popped};
+    // The ring position must stay one-hot, so the reset sets it
+    assign pop_if[0] = '{read_pointer: state.read_pointer, count: reset_n ? kept.count : '0,
+                         current: kept.current, started: reset_n & kept.started,
+                         ring_head: reset_n ? ring_head : RING'(1), shift: shift_kept};
+    assign pop_if[1] = popped_if;
 
     rtr_grant_select #(
       .WIDTH  ($bits(pop_state_t)),
@@ -627,7 +670,7 @@ module rtr_vc_queue
     always_ff @(posedge queue_clk) begin
       state.read_pointer  <= pop_next.read_pointer;
       state.count         <= pop_next.count;
-      state.open          <= reset_n & state_if[0].open;
+      state.open          <= reset_n & kept.open;
       state.current_valid <= grant_next.current_valid;
       state.current_drop  <= grant_next.current_drop;
       state.current       <= pop_next.current;
