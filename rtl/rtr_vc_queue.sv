@@ -321,8 +321,9 @@ module rtr_vc_queue
 
   // Per-queue view
   logic [QUEUES-1:0]             open;
+  queue_state_t [QUEUES-1:0]     queue_state;
+  logic [QUEUES-1:0][RING-1:0]   ring_heads;
   logic [QUEUES-1:0][SLOT_W-1:0] read_pointer;
-  logic [QUEUES-1:0][SLOT_W-1:0] write_pointer;
   logic [QUEUES-1:0]             current_valid;
   logic [QUEUES-1:0]             current_drop;
   logic [QUEUES-1:0]             cut;
@@ -400,14 +401,33 @@ module rtr_vc_queue
   marks_t  write_marks;
   target_t write_target;
 
+  // The written queue's pointers, count and ring position give the buffer
+  // entry and the ring place of the write, once for all queues
+  logic [SLOT_W-1:0] write_read_pointer;
+  logic [SLOT_W:0]   write_count;
+  logic [RING-1:0]   write_ring_head;
+  logic [RING-1:0]   write_ring_tail;
+
   always_comb begin
-    write_slot       = '0;
-    write_queue_open = 1'b0;
+    write_read_pointer = '0;
+    write_count        = '0;
+    write_ring_head    = '0;
+    write_queue_open   = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
-      write_slot       = write_slot | ({SLOT_W{write_queue == QUEUE_W'(q)}} & write_pointer[q]);
-      write_queue_open = write_queue_open | ((write_queue == QUEUE_W'(q)) & open[q]);
+      write_read_pointer = write_read_pointer | ({SLOT_W{write_queue == QUEUE_W'(q)}} & read_pointer[q]);
+      write_count        = write_count | ({(SLOT_W+1){write_queue == QUEUE_W'(q)}} & queue_state[q].count);
+      write_ring_head    = write_ring_head | ({RING{write_queue == QUEUE_W'(q)}} & ring_heads[q]);
+      write_queue_open   = write_queue_open | ((write_queue == QUEUE_W'(q)) & open[q]);
+    end
+    write_ring_tail = '0;
+    for (int n = 2; n < VC_DEPTH; n++) begin
+      if (write_count == (SLOT_W+1)'(n)) begin
+        write_ring_tail = ring_step(write_ring_head, n - 2);
+      end
     end
   end
+
+  assign write_slot = write_read_pointer + write_count[SLOT_W-1:0];
 
   assign write_orphan = !write_head & !write_queue_open;
   assign write_open   = !write_tail & (write_head | write_queue_open);
@@ -437,8 +457,6 @@ module rtr_vc_queue
   // ==========================================================================
 
   // State of the switch pick after a pop, for every queue's pop select
-  queue_state_t [QUEUES-1:0]   queue_state;
-  logic [QUEUES-1:0][RING-1:0] ring_heads;
   pop_state_t                  popped_if;
   grant_state_t [1:0]          popped_grant_if;
 
@@ -497,7 +515,6 @@ module rtr_vc_queue
     queue_state_t          state;
     entry_t [VC_DEPTH-1:0] slots;
     logic [RING-1:0]       ring_head;
-    logic [RING-1:0]       ring_tail;
     entry_t                ring_front;
     logic [1:0]            shift_kept;
     logic [1:0]            shift;
@@ -516,13 +533,7 @@ module rtr_vc_queue
     // The ring's write place does not depend on the pop, so only the two
     // front registers see a grant.
     always_comb begin
-      ring_tail  = '0;
       ring_front = '0;
-      for (int n = 2; n < VC_DEPTH; n++) begin
-        if (state.count == (SLOT_W+1)'(n)) begin
-          ring_tail = ring_step(ring_head, n - 2);
-        end
-      end
       for (int j = 0; j < RING; j++) begin
         ring_front = ring_front | ({$bits(entry_t){ring_head[j]}} & slots[j+2]);
       end
@@ -555,7 +566,7 @@ module rtr_vc_queue
 
       end else begin : g_ring
 
-        assign slot_enable = write_here & ring_tail[s-2];
+        assign slot_enable = write_here & write_ring_tail[s-2];
 
         always_ff @(posedge slot_clk) begin
           stored <= write_entry;
@@ -575,7 +586,6 @@ module rtr_vc_queue
     end
 
     assign queue_empty[q]   = (state.count == '0);
-    assign write_pointer[q] = state.read_pointer + state.count[SLOT_W-1:0];
     assign read_pointer[q]  = state.read_pointer;
     assign open[q]          = state.open;
     assign current_valid[q] = state.current_valid;
