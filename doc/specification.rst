@@ -45,9 +45,10 @@ The following table lists the units.
 Module                  Count  Contents
 ======================  =====  ====================================================================
 ``rtr_input_unit``      10     input register, route computation, 64 x 64 buffer with bypass
-                               register, marks and route of every entry in flops, per-VC queue
-                               state and allocation, registered VA and SA picks, launch
-                               register, credit return
+                               register, marks and route of every entry in flops (two front
+                               registers and a ring of six per VC), per-VC queue state and
+                               allocation, registered VA and SA picks, launch register, credit
+                               return
 ``rtr_inj_unit``        1      input register, three map reads, merge and hints, route
                                computation, one 8-flit FIFO per class, launch register, credit
                                return and withholding
@@ -61,6 +62,8 @@ Module                  Count  Contents
 ``rtr_buffer_ram``      10     wrapper of ``fakeregfile_64x64``
 ``rtr_map_ram``         3      wrapper of ``fakeram7_64x28``
 ``rtr_grant_select``    --     select of register inputs by the grants of the cycle
+``rtr_switch_select``   11     select of the switch pick registers, six choices
+``rtr_grant_copy``      33     an input's switch grant, hold and VA grant for one group of loads
 ``rtr_clock_gate``      --     wrapper of the ICG cell
 ``rtr_reset_sync``      2      reset synchronizer, asynchronous assertion
 ``rtr_sync``            --     two-stage synchronizer of a level
@@ -101,37 +104,42 @@ Each VC owns a fixed region of 8 entries of the buffer (entries 8v to 8v+7)
 with a read pointer and a count, and the write pointer is their sum. Every
 flit takes the next entry of its VC's region. Its head and tail marks and,
 for a head, its route (output port, class, route state and a drop mark) are
-kept in flops in a queue of 8 places per VC, front first, so that any
-queued head has its route without a buffer read. A pop moves every place up
-by one, and a write fills the first free place. A flit whose VC has no
-queued flit, arriving while the bypass register is free, is held in the
-bypass register instead of being written to the buffer. It still takes its
-entry number, and it is read from the bypass register when that entry
-reaches the front. The buffer is read only by SA grants, once per flit. A
-buffer entry is written again only a whole credit loop after it was read,
-and a flit written at one edge can be read from the next, so read and write
-never meet on one entry.
+kept in flops in 8 places per VC, so that any queued head has its route
+without a buffer read. The front and second places are registers, and a pop
+moves the second into the front. The six places behind them form a ring in
+the order written, with a one-hot head position. A pop moves the ring's head
+into the second register. A write fills the first free place, and in the
+ring that place follows from the head position and the count alone, so a
+ring place is clocked only by its write. Only the two front registers take a
+data select and a clock enable that depend on the switch grant. A flit whose
+VC has no queued flit, arriving while the bypass register is free, is held
+in the bypass register instead of being written to the buffer. It still
+takes its entry number, and it is read from the bypass register when that
+entry reaches the front. The buffer is read only by SA grants, once per
+flit. A buffer entry is written again only a whole credit loop after it was
+read, and a flit written at one edge can be read from the next, so read and
+write never meet on one entry.
 
 Each VC holds a current allocation (valid, drop, output port and the fields
 of the output VC) for the packet at its front, a started bit that is set
 once a flit of that packet has left, and a next-allocation valid bit for the
-head behind a front tail. A VC is always granted the output VC
-that its front or second place names, so the current allocation is loaded
-from that place. The port and VC fields are loaded from the front place in
-every cycle in which no allocation is valid, and from the second place when
-a front tail leaves, so a VA grant sets only the valid bits. A VC requests
-VA for its front head when that head has no current allocation, or for the
-head right behind its front when the front flit is a tail that holds an
-output VC (early allocation). An early request is made only by the VC that
-holds the input's switch request in the same cycle, and it is granted only
-while that tail's output VC has a credit. The switch allocator tests this
-credit for the switch request, and the winners of the VC allocator are
-masked with the result after arbitration, one gate before the inputs. An
-early request that wins its port's arbiter without a credit costs that port
-the cycle, and the arbiter's pointer moves past it. The early request waits
-while the tail lacks a credit, because a head that held an output VC behind
-a tail blocked on credit can close a cycle of waits between two routers even
-when the routes are acyclic.
+head behind a front tail. A VC is always granted the output VC that its
+front or second place names, so the current allocation is loaded from that
+place. The port and VC fields are loaded from the front place in every cycle
+in which no allocation is valid, and from the second place when a front tail
+leaves, so a VA grant sets only the valid bits. A VC requests VA for its
+front head when that head has no current allocation, or for the head right
+behind its front when the front flit is a tail that holds an output VC
+(early allocation). An early request is made only by the VC that holds the
+input's switch request in the same cycle, and it is granted only while that
+tail's output VC has a credit. The switch allocator tests this credit for
+the switch request, and each input masks its VC allocator winner with the
+result after arbitration (section 3.3). An early request that wins its
+port's arbiter without a credit costs that port the cycle, and the arbiter's
+pointer moves past it. The early request waits while the tail lacks a
+credit, because a head that held an output VC behind a tail blocked on
+credit can close a cycle of waits between two routers even when the routes
+are acyclic.
 
 A VC is ready for SA when its front flit has a current allocation. The
 switch allocator tests the output VC's credit. A front flit of a dropped
@@ -161,17 +169,30 @@ flag or busy bit is found with one AND-OR level per port. The VA request is
 registered twice: the winners returned to the inputs read one copy, and the
 port state and claims of the VC allocator read the other, which keeps the
 load of each register small. The allocators therefore start from flops and
-see no credit fan-out. During each cycle the
-unit chooses the picks of the next cycle from its queue state after the
-coming edge. Only the two picked VCs depend on the cycle's grants, so their
-candidates are prepared for each outcome, and the grants select among them
-with one mux level before the pick and state registers. The reset clears
-the candidates ahead of the selects, so no reset gate follows a grant. The
-selects are instances of ``rtr_grant_select``, which synthesis keeps as a
-module, because a module mapped with all inputs at time zero would fold the
-late grants back into the logic that prepares the candidates. The selects
-of the queue state cost about 11,500 cells, and without them the SA loop
-ends at the queue counts.
+see no credit fan-out. During each cycle the unit chooses the picks of the
+next cycle from its queue state after the coming edge. Only the two picked
+VCs depend on the cycle's grants, so their candidates are prepared for each
+outcome, and the grants select among them with one mux level before the pick
+and state registers. Only the switch pick can pop, so its state after a pop
+is prepared once, from the picked VC's state, and offered to the pop select
+of every VC, while each VC prepares its own state without a pop. The selects
+are instances of ``rtr_grant_select`` and ``rtr_switch_select``, which
+synthesis keeps as modules, because a module mapped with all inputs at time
+zero would fold the late grants back into the logic that prepares the
+candidates. Leaving the queue state selects to synthesis saved about 11,500
+cells in run T7g, but the SA loop then ended at the queue counts.
+
+The allocators return to each input its switch credit test, a flag that a
+rival with a credit beat its switch request, and its unmasked VA winner.
+The input forms its switch grant (credit and not beaten), its hold (credit
+and beaten) and its VA grant (winner, and for an early request the credit)
+in three kept copies of ``rtr_grant_copy``: one for the queue state, one for
+the switch select and one for the VA select. Each grant then drives one
+group of loads instead of every select of the input. The copies hold every
+grant low while the reset is asserted, so that each select takes its
+no-grant choice, and only that choice is cleared ahead of the select. No
+reset gate follows a grant. A VC is marked credit-blocked from the credit
+test alone.
 
 The following rules choose the next picks. The other VCs are taken
 round-robin, starting after the current pick, ahead of the picked VCs,
@@ -297,18 +318,18 @@ more VCs still carries one flit per cycle.
 ==========================
 
 The switch allocator is input-first separable: each input port offers one VC
-(section 3.3), and each output port grants one of the inputs that request it,
-round-robin. A request takes part only while the output unit's registered
-credit flag for its output VC is set, and this test is also the tail credit
-of an early VA request from the same input. As in the VC allocator, the
-grant back to each input is decided per input against the inputs that
-request the same output, so a request passes one gate and a wide NOR on its
-way to the grant. A request that has its credit and loses is returned to
-its input as held, from the same gate level as the grant. The grant is
-registered at SA, and the launch register of the input unit holds the flit,
-its marks and a one-hot select of its output port. The select is cleared in
-cycles without a flit, so each output's crossbar mux reads the launch
-registers with the selects alone and writes the output register.
+(section 3.3), and each output port grants one of the inputs that request
+it, round-robin. A request takes part only while the output unit's
+registered credit flag for its output VC is set, and this test is also the
+tail credit of an early VA request from the same input. As in the VC
+allocator, the outcome for each input is decided per input against the
+inputs that request the same output, so a request passes one gate and a wide
+OR on its way to the beaten flag that the input turns into its grant or hold
+(section 3.3). The grant is registered at SA, and the launch register of the
+input unit holds the flit, its marks and a one-hot select of its output
+port. The select is cleared in cycles without a flit, so each output's
+crossbar mux reads the launch registers with the selects alone and writes
+the output register.
 
 Each output unit counts credits for each VC of its receiver (4 bits, 0 to 8).
 A counter is decremented at the SA grant and incremented at the edge after a
