@@ -11,10 +11,12 @@ module rtr_grant_copy (
   input  logic reset_n,
   input  logic sa_credit,
   input  logic sa_beaten,
+  input  logic sa_consume,
   input  logic va_winner,
   input  logic va_early,
   output logic sa_grant,
   output logic sa_hold,
+  output logic sa_pop,
   output logic va_grant
 );
 
@@ -22,6 +24,9 @@ module rtr_grant_copy (
   // its no-grant choice and only that choice needs clearing
   assign sa_grant = reset_n & sa_credit & !sa_beaten;
   assign sa_hold  = reset_n & sa_credit & sa_beaten;
+
+  // The switch pick pops on its grant or on a flit that is only consumed
+  assign sa_pop = reset_n & (sa_consume | (sa_credit & !sa_beaten));
 
   // An early request's winner counts only with its tail's credit
   assign va_grant = reset_n & va_winner & (!va_early | sa_credit);

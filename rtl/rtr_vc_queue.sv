@@ -343,10 +343,12 @@ module rtr_vc_queue
   // Grants
   // ==========================================================================
 
-  // The queue state, the switch select and the VA select each take their
-  // own copy of the grants, which keeps each grant's load to one group
-  logic sa_grant;
+  // The queue state, the read, the switch select and the VA select each
+  // take their own copy of the grants, which keeps each grant's load to one
+  // group
+  logic state_pop;
   logic va_grant;
+  logic read_grant;
   logic switch_sa_grant;
   logic switch_sa_hold;
   logic switch_va_grant;
@@ -355,38 +357,55 @@ module rtr_vc_queue
 
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_grant_copy u_state_grants (
-    .reset_n   (reset_n),
-    .sa_credit (sa_credit),
-    .sa_beaten (sa_beaten),
-    .va_winner (va_winner),
-    .va_early  (va_early),
-    .sa_grant  (sa_grant),
-    .sa_hold   (),
-    .va_grant  (va_grant)
+    .reset_n    (reset_n),
+    .sa_credit  (sa_credit),
+    .sa_beaten  (sa_beaten),
+    .sa_consume (sa_consume),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (state_pop),
+    .va_grant   (va_grant)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  rtr_grant_copy u_read_grants (
+    .reset_n    (reset_n),
+    .sa_credit  (sa_credit),
+    .sa_beaten  (sa_beaten),
+    .sa_consume (1'b0),
+    .va_winner  (1'b0),
+    .va_early   (1'b0),
+    .sa_grant   (read_grant),
+    .sa_hold    (),
+    .sa_pop     (),
+    .va_grant   ()
+  );
 
   rtr_grant_copy u_switch_grants (
-    .reset_n   (reset_n),
-    .sa_credit (sa_credit),
-    .sa_beaten (sa_beaten),
-    .va_winner (va_winner),
-    .va_early  (va_early),
-    .sa_grant  (switch_sa_grant),
-    .sa_hold   (switch_sa_hold),
-    .va_grant  (switch_va_grant)
+    .reset_n    (reset_n),
+    .sa_credit  (sa_credit),
+    .sa_beaten  (sa_beaten),
+    .sa_consume (1'b0),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (switch_sa_grant),
+    .sa_hold    (switch_sa_hold),
+    .sa_pop     (),
+    .va_grant   (switch_va_grant)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   rtr_grant_copy u_pick_grants (
-    .reset_n   (reset_n),
-    .sa_credit (sa_credit),
-    .sa_beaten (sa_beaten),
-    .va_winner (va_winner),
-    .va_early  (va_early),
-    .sa_grant  (pick_sa_grant),
-    .sa_hold   (),
-    .va_grant  (pick_va_grant)
+    .reset_n    (reset_n),
+    .sa_credit  (sa_credit),
+    .sa_beaten  (sa_beaten),
+    .sa_consume (1'b0),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (pick_sa_grant),
+    .sa_hold    (),
+    .sa_pop     (),
+    .va_grant   (pick_va_grant)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -524,7 +543,7 @@ module rtr_vc_queue
     // queue, to keep its load small. The allocators grant only requests, so
     // the pick alone gates a grant.
     assign write_here  = write_valid & (write_queue == QUEUE_W'(q));
-    assign pop_taken   = (sa_grant | sa_consume) & sa_pick[q];
+    assign pop_taken   = state_pop & sa_pick[q];
     assign grant_taken = va_grant & va_pick[q];
 
     // Marks and route of every entry. The front and second entries are
@@ -725,7 +744,7 @@ module rtr_vc_queue
   end
 
   assign sa_input_vc = VC_W'(encode(sa_pick));
-  assign sa_taken    = sa_request & sa_grant;
+  assign sa_taken    = sa_request & read_grant;
   assign pop         = sa_consume | sa_taken;
 
   // ==========================================================================
@@ -1123,7 +1142,7 @@ module rtr_vc_queue
       blocked      <= current_valid & ((sa_pick & {QUEUES{blocked_now}}) |
                                        (blocked & ~sa_pick & ~(check_pick & {QUEUES{check_credited}})));
       check_last   <= (|blocked) ? encode(check_pick) : check_last;
-      rd_valid     <= sa_request & sa_grant;
+      rd_valid     <= sa_taken;
       rd_head      <= select_head;
       rd_tail      <= sa_tail;
       rd_vc        <= vc_index(sa_vc);
