@@ -95,15 +95,13 @@ module rtr_vc_queue
   } queue_state_t;
 
   // Parts of the queue state that the pop alone decides, with the ring
-  // position and the clock enables of the two front entries, and parts
-  // that both grants decide
+  // position, and parts that both grants decide
   typedef struct packed {
     logic [SLOT_W-1:0] read_pointer;
     logic [SLOT_W:0]   count;
     target_t           current;
     logic              started;
     logic [RING-1:0]   ring_head;
-    logic [1:0]        shift;
   } pop_state_t;
 
   typedef struct packed {
@@ -343,11 +341,12 @@ module rtr_vc_queue
   // Grants
   // ==========================================================================
 
-  // The queue state, the read, the switch select and the VA select each
-  // take their own copy of the grants, which keeps each grant's load to one
-  // group
+  // The queue state, the front registers, the read, the switch select and
+  // the VA select each take their own copy of the grants, which keeps each
+  // grant's load to one group
   logic state_pop;
   logic va_grant;
+  logic front_pop;
   logic read_grant;
   logic switch_sa_grant;
   logic switch_sa_hold;
@@ -367,6 +366,19 @@ module rtr_vc_queue
     .sa_hold    (),
     .sa_pop     (state_pop),
     .va_grant   (va_grant)
+  );
+
+  rtr_grant_copy u_front_grants (
+    .reset_n    (reset_n),
+    .sa_credit  (sa_credit),
+    .sa_beaten  (sa_beaten),
+    .sa_consume (sa_consume),
+    .va_winner  (1'b0),
+    .va_early   (1'b0),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (front_pop),
+    .va_grant   ()
   );
 
   rtr_grant_copy u_read_grants (
@@ -505,17 +517,12 @@ module rtr_vc_queue
     popped         = advance(picked, picked_front, picked_second, 1'b1, 1'b0, picked_write, write_open, picked_clear);
     popped_granted = advance(picked, picked_front, picked_second, 1'b1, 1'b1, picked_write, write_open, picked_clear);
 
-    // The ring moves on when the pop takes its front into the second entry,
-    // and both front registers are clocked while they hold an entry or take
-    // the write
+    // The ring moves on when the pop takes its front into the second entry
     popped_if.read_pointer = popped.read_pointer;
     popped_if.count        = popped.count;
     popped_if.current      = popped.current;
     popped_if.started      = popped.started;
     popped_if.ring_head    = (picked.count > (SLOT_W+1)'(2)) ? ring_step(picked_ring, 1) : picked_ring;
-    for (int s = 0; s < 2; s++) begin
-      popped_if.shift[s] = (picked.count > (SLOT_W+1)'(s)) | (picked_write & (picked.count == (SLOT_W+1)'(s)));
-    end
 
     popped_grant_if[0] = '{current_valid: popped.current_valid,
                            current_drop:  popped.current_drop,
@@ -535,8 +542,6 @@ module rtr_vc_queue
     entry_t [VC_DEPTH-1:0] slots;
     logic [RING-1:0]       ring_head;
     entry_t                ring_front;
-    logic [1:0]            shift_kept;
-    logic [1:0]            shift;
 
     // This queue's pop, on a switch grant or a consumed flit, and its VA
     // grant. Each grant reaches the picked queue alone, through one gate per
@@ -558,47 +563,69 @@ module rtr_vc_queue
       end
     end
 
+    // The two front registers share one gate, opened while the queue is the
+    // switch pick or a write may fill them, so that no grant reaches a
+    // clock enable. The pop selects their data instead, through a select
+    // of its own.
+    logic front_clk;
+    logic front_taken;
+
+    rtr_clock_gate u_front_gate (
+      .clk         (clk),
+      .enable      (sa_pick[q] | (write_here & (state.count <= (SLOT_W+1)'(2)))),
+      .test_enable (scan_en),
+      .gated_clk   (front_clk)
+    );
+
+    assign front_taken = front_pop & sa_pick[q];
+
     for (genvar s = 0; s < VC_DEPTH; s++) begin : g_slot
 
-      logic   slot_clk;
-      logic   slot_enable;
       entry_t stored;
 
       // An entry is read only while the queue holds it, so it needs no
       // reset
       if (s < 2) begin : g_front
 
-        logic fill_kept;
-        logic fill_popped;
+        logic            fill_kept;
+        logic            fill_popped;
+        entry_t [1:0]    front_if;
+        entry_t          front_next;
 
-        assign fill_kept       = write_here & (state.count == (SLOT_W+1)'(s));
-        assign fill_popped     = write_here & (state.count == (SLOT_W+1)'(s + 1));
-        assign shift_kept[s]   = fill_kept;
-        assign slot_enable     = shift[s];
+        assign fill_kept   = write_here & (state.count == (SLOT_W+1)'(s));
+        assign fill_popped = write_here & (state.count == (SLOT_W+1)'(s + 1));
+        assign front_if[0] = fill_kept ? write_entry : stored;
+        assign front_if[1] = fill_popped ? write_entry : ((s == 0) ? slots[1] : ring_front);
 
-        // The data select leaves the pop out: an entry clocked on a pop
-        // either takes the write or moves up, and one clocked without a pop
-        // is being filled
-        always_ff @(posedge slot_clk) begin
-          stored <= (fill_kept | fill_popped) ? write_entry : ((s == 0) ? slots[1] : ring_front);
+        rtr_grant_select #(
+          .WIDTH  ($bits(entry_t)),
+          .GRANTS (1)
+        ) u_front_select (
+          .grant    (front_taken),
+          .choice   (front_if),
+          .selected (front_next)
+        );
+
+        always_ff @(posedge front_clk) begin
+          stored <= front_next;
         end
 
       end else begin : g_ring
 
-        assign slot_enable = write_here & write_ring_tail[s-2];
+        logic slot_clk;
+
+        rtr_clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (write_here & write_ring_tail[s-2]),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
 
         always_ff @(posedge slot_clk) begin
           stored <= write_entry;
         end
 
       end
-
-      rtr_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_enable),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
 
       assign slots[s] = stored;
 
@@ -670,7 +697,7 @@ module rtr_vc_queue
     // The ring position must stay one-hot, so the reset sets it
     assign pop_if[0] = '{read_pointer: state.read_pointer, count: reset_n ? kept.count : '0,
                          current: kept.current, started: reset_n & kept.started,
-                         ring_head: reset_n ? ring_head : RING'(1), shift: shift_kept};
+                         ring_head: reset_n ? ring_head : RING'(1)};
     assign pop_if[1] = popped_if;
 
     rtr_grant_select #(
@@ -690,8 +717,6 @@ module rtr_vc_queue
       .choice   (grant_if),
       .selected (grant_next)
     );
-
-    assign shift = pop_next.shift;
 
     // Only the count, the valid bits and the open flag need a reset. The
     // read pointer may start anywhere, because the write pointer follows
