@@ -36,8 +36,9 @@ module rtr_input_unit
   output logic [PORT_W-1:0]           sa_port,
   output logic [NUM_VC-1:0]           sa_vc,
   output logic                        sa_tail,
+  input  logic                        sa_grant,
+  input  logic                        sa_hold,
   input  logic                        sa_credit,
-  input  logic                        sa_beaten,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
 
   output xbar_word_t                  launch_word,
@@ -129,7 +130,6 @@ module rtr_input_unit
   logic [NUM_VC-1:0] queue_empty;
   logic              busy;
   logic [SLOT_W-1:0] sa_slot;
-  logic              sa_taken;
   logic              pop;
   logic              rd_valid;
   logic              rd_head;
@@ -166,11 +166,11 @@ module rtr_input_unit
     .sa_port          (sa_port),
     .sa_vc            (sa_vc),
     .sa_tail          (sa_tail),
+    .sa_grant         (sa_grant),
+    .sa_hold          (sa_hold),
     .sa_credit        (sa_credit),
-    .sa_beaten        (sa_beaten),
     .credit_flags     (credit_flags),
     .sa_slot          (sa_slot),
-    .sa_taken         (sa_taken),
     .pop              (pop),
     .rd_valid         (rd_valid),
     .rd_head          (rd_head),
@@ -197,7 +197,7 @@ module rtr_input_unit
 
   assign to_bypass   = ir_valid & !bypass_valid & queue_empty[ir_vc];
   assign from_bypass = bypass_valid & (sa_input_vc == bypass_vc);
-  assign read_enable = sa_taken & !from_bypass;
+  assign read_enable = sa_request & !from_bypass;
 
   rtr_buffer_ram u_buffer (
     .clk           (clk),

@@ -13,8 +13,9 @@ module rtr_sw_alloc
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]   sa_port,
   input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   sa_vc,
   input  logic [NUM_PORTS-1:0]               sa_tail,
+  output logic [NUM_PORTS-1:0]               sa_grant,
+  output logic [NUM_PORTS-1:0]               sa_hold,
   output logic [NUM_PORTS-1:0]               sa_credit,
-  output logic [NUM_PORTS-1:0]               sa_beaten,
 
   input  logic [NUM_PORTS*NUM_VC-1:0]        credit_available,
 
@@ -32,10 +33,9 @@ module rtr_sw_alloc
 
   // Every input asks for one output, so its grant is taken against the
   // inputs that ask for the same output. The rivals come from registers
-  // only, which leaves one AND and a wide OR between a request and the
-  // beaten flag, in place of an arbiter per output and an OR across
-  // outputs. Each input forms its grant and hold from its credit test and
-  // this flag, in a copy for each group of its loads.
+  // only, which leaves one AND and a wide NOR between a request and its
+  // grant, in place of an arbiter per output and an OR across outputs. A
+  // request with a credit that loses is held by its input.
   logic [NUM_PORTS-1:0]                asking;
   logic [NUM_PORTS-1:0]                above_own;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] rival;
@@ -64,7 +64,8 @@ module rtr_sw_alloc
           rival[i][j] = 1'b0;
         end
       end
-      sa_beaten[i] = |(asking & rival[i]);
+      sa_grant[i] = asking[i] & ~|(asking & rival[i]);
+      sa_hold[i]  = asking[i] & |(asking & rival[i]);
     end
   end
 

@@ -38,11 +38,11 @@ module rtr_vc_queue
   output logic [PORT_W-1:0]           sa_port,
   output logic [NUM_VC-1:0]           sa_vc,
   output logic                        sa_tail,
+  input  logic                        sa_grant,
+  input  logic                        sa_hold,
   input  logic                        sa_credit,
-  input  logic                        sa_beaten,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
   output logic [SLOT_W-1:0]           sa_slot,
-  output logic                        sa_taken,
   output logic                        pop,
 
   output logic                        rd_valid,
@@ -341,9 +341,9 @@ module rtr_vc_queue
   // Grants
   // ==========================================================================
 
-  // The queue state, the front registers, the read, the switch select and
-  // the VA select each take their own copy of the grants, which keeps each
-  // grant's load to one group
+  // The queue state, the front registers, the RD stage and pop, the switch
+  // select and the VA select each take their own copy of the grants, which
+  // keeps each grant's load to one group
   logic state_pop;
   logic va_grant;
   logic front_pop;
@@ -357,8 +357,9 @@ module rtr_vc_queue
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_grant_copy u_state_grants (
     .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
-    .sa_beaten  (sa_beaten),
     .sa_consume (sa_consume),
     .va_winner  (va_winner),
     .va_early   (va_early),
@@ -370,8 +371,9 @@ module rtr_vc_queue
 
   rtr_grant_copy u_front_grants (
     .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
-    .sa_beaten  (sa_beaten),
     .sa_consume (sa_consume),
     .va_winner  (1'b0),
     .va_early   (1'b0),
@@ -383,8 +385,9 @@ module rtr_vc_queue
 
   rtr_grant_copy u_read_grants (
     .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
-    .sa_beaten  (sa_beaten),
     .sa_consume (1'b0),
     .va_winner  (1'b0),
     .va_early   (1'b0),
@@ -396,8 +399,9 @@ module rtr_vc_queue
 
   rtr_grant_copy u_switch_grants (
     .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
-    .sa_beaten  (sa_beaten),
     .sa_consume (1'b0),
     .va_winner  (va_winner),
     .va_early   (va_early),
@@ -409,8 +413,9 @@ module rtr_vc_queue
 
   rtr_grant_copy u_pick_grants (
     .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
-    .sa_beaten  (sa_beaten),
     .sa_consume (1'b0),
     .va_winner  (va_winner),
     .va_early   (va_early),
@@ -769,6 +774,8 @@ module rtr_vc_queue
   end
 
   assign sa_input_vc = VC_W'(encode(sa_pick));
+  logic sa_taken;
+
   assign sa_taken    = sa_request & read_grant;
   assign pop         = sa_consume | sa_taken;
 
