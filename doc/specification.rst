@@ -63,7 +63,7 @@ Module                  Count  Contents
 ``rtr_map_ram``         3      wrapper of ``fakeram7_64x28``
 ``rtr_grant_select``    --     select of register inputs by the grants of the cycle
 ``rtr_switch_select``   11     select of the switch pick registers, six choices
-``rtr_grant_copy``      33     an input's switch grant, hold and VA grant for one group of loads
+``rtr_grant_copy``      55     an input's switch grant, hold, pop and VA grant for one group of loads
 ``rtr_clock_gate``      --     wrapper of the ICG cell
 ``rtr_reset_sync``      2      reset synchronizer, asynchronous assertion
 ``rtr_sync``            --     two-stage synchronizer of a level
@@ -110,15 +110,20 @@ moves the second into the front. The six places behind them form a ring in
 the order written, with a one-hot head position. A pop moves the ring's head
 into the second register. A write fills the first free place, and in the
 ring that place follows from the head position and the count alone, so a
-ring place is clocked only by its write. Only the two front registers take a
-data select and a clock enable that depend on the switch grant. A flit whose
-VC has no queued flit, arriving while the bypass register is free, is held
-in the bypass register instead of being written to the buffer. It still
-takes its entry number, and it is read from the bypass register when that
-entry reaches the front. The buffer is read only by SA grants, once per
-flit. A buffer entry is written again only a whole credit loop after it was
-read, and a flit written at one edge can be read from the next, so read and
-write never meet on one entry.
+ring place is clocked only by its write. The two front registers share one
+clock gate, opened while the VC is the switch pick or a write may fill one
+of them, and the pop selects their data (hold, fill or move up) through a
+kept select. No grant reaches a clock enable, because a gate's clock pin is
+reached earlier than the flops behind it. A flit whose VC has no queued
+flit, arriving while the bypass register is free, is held in the bypass
+register instead of being written to the buffer. It still takes its entry
+number, and it is read from the bypass register when that entry reaches the
+front. The buffer is read at the address of the switch request in every
+cycle in which that request is made and its flit is not in the bypass
+register, granted or not, so that the read enable waits for no grant. Only
+the read of a grant reaches the launch register. A buffer entry is written
+again only a whole credit loop after it was read, and a flit written at one
+edge can be read from the next, so read and write never meet on one entry.
 
 Each VC holds a current allocation (valid, drop, output port and the fields
 of the output VC) for the packet at its front, a started bit that is set
@@ -182,17 +187,16 @@ zero would fold the late grants back into the logic that prepares the
 candidates. Leaving the queue state selects to synthesis saved about 11,500
 cells in run T7g, but the SA loop then ended at the queue counts.
 
-The allocators return to each input its switch credit test, a flag that a
-rival with a credit beat its switch request, and its unmasked VA winner.
-The input forms its switch grant (credit and not beaten), its hold (credit
-and beaten) and its VA grant (winner, and for an early request the credit)
-in three kept copies of ``rtr_grant_copy``: one for the queue state, one for
-the switch select and one for the VA select. Each grant then drives one
-group of loads instead of every select of the input. The copies hold every
-grant low while the reset is asserted, so that each select takes its
-no-grant choice, and only that choice is cleared ahead of the select. No
-reset gate follows a grant. A VC is marked credit-blocked from the credit
-test alone.
+The allocators return to each input its switch grant, its hold, its switch
+credit test and its unmasked VA winner. The input takes its grants in five
+kept copies of ``rtr_grant_copy``, one for each group of loads: the queue
+state, the front registers, the RD stage and the pop, the switch select and
+the VA select. Each copy forms the pop (grant or consumed flit) and the VA
+grant (winner, and for an early request the credit) in one gate, so that no
+grant drives every select of the input. The copies hold every grant low
+while the reset is asserted, so that each select takes its no-grant choice,
+and only that choice is cleared ahead of the select. No reset gate follows a
+grant. A VC is marked credit-blocked from the credit test alone.
 
 The following rules choose the next picks. The other VCs are taken
 round-robin, starting after the current pick, ahead of the picked VCs,
@@ -324,12 +328,12 @@ registered credit flag for its output VC is set, and this test is also the
 tail credit of an early VA request from the same input. As in the VC
 allocator, the outcome for each input is decided per input against the
 inputs that request the same output, so a request passes one gate and a wide
-OR on its way to the beaten flag that the input turns into its grant or hold
-(section 3.3). The grant is registered at SA, and the launch register of the
-input unit holds the flit, its marks and a one-hot select of its output
-port. The select is cleared in cycles without a flit, so each output's
-crossbar mux reads the launch registers with the selects alone and writes
-the output register.
+NOR on its way to the grant. A request that has its credit and loses is
+returned to its input as held, from the same gate level as the grant. The
+grant is registered at SA, and the launch register of the input unit holds
+the flit, its marks and a one-hot select of its output port. The select is
+cleared in cycles without a flit, so each output's crossbar mux reads the
+launch registers with the selects alone and writes the output register.
 
 Each output unit counts credits for each VC of its receiver (4 bits, 0 to 8).
 A counter is decremented at the SA grant and incremented at the edge after a
