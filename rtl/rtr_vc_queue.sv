@@ -558,9 +558,8 @@ module rtr_vc_queue
 
     // Marks and route of every entry. The front and second entries are
     // registers that a pop moves up by one, and the entries behind them sit
-    // in a ring in the order written. A write fills the first free entry.
-    // The ring's write place does not depend on the pop, so only the two
-    // front registers see a grant.
+    // in a ring in the order written. A write fills the first free entry,
+    // and its place in the ring does not depend on the pop.
     always_comb begin
       ring_front = '0;
       for (int j = 0; j < RING; j++) begin
