@@ -25,10 +25,13 @@ works on one database. The plan sized the block at about 50,000 placed
 cells. The first synthesis at ``NUM_VC`` = 8 gave 141,804 cells, and after
 the allocator was reduced to one arbiter per output port it gave 125,792
 cells and 158,540 placed cells (run T3). With the allocation loops
-shortened and the findings of design review R3 fixed, it has 137,551
-synthesized and 137,465 placed cells (run T7i). The planned size is
-therefore not met. The ten input queues carry about 70,000 cells with their
-kept grant selects, and the crossbar about 6,500.
+shortened and the findings of design review R3 fixed, it had 137,551
+synthesized and 137,465 placed cells (run T7i). With the VC queue reduced to
+two front registers and a ring per VC and the popped state prepared once
+per input, it has 129,228 synthesized and 130,432 placed cells (run T8d).
+The planned size is therefore not met. The ten link queues carry about
+73,000 cells with their kept selects and grant copies, the VC allocator
+about 12,000 and the crossbar about 6,500.
 
 The sizing parameter ``NUM_VC`` (virtual channels per link port) is 8:
 two message classes, each with a dateline pair of ordinary channels and a

@@ -32,6 +32,10 @@ C1     a02ee1a  cts    -656.7    -691.8      -85.4   --        --      120,794  
 C2     a02ee1a  cts    -656.7    -699.5      -87.2   --        --      120,776              cts_c1
 C3     a02ee1a  cts    -656.7    -664.8      -68.2   --        --      120,749              cts_c1
 R3     ebc0b36  cts    -176.7    --          -81.9   0         --      144,123, 20,018 um2  route_r3
+T8a    ebc0b36  gpl    -58.4     -21.3       --      --        --      138,660, 18,143 um2  placement_t8
+T8b    cc49bc4  gpl    -78.1     -53.0       --      --        --      125,712, 17,118 um2  placement_t8
+T8c    0c64942  gpl    -57.6     -18.8       --      --        --      126,007, 17,184 um2  placement_t8
+T8d    00c631c  gpl    -48.8     -16.9       --      --        --      130,432, 17,573 um2  placement_t8
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -43,4 +47,6 @@ kept: its register D pins fail by up to -184.0 ps. In run T7i they are at
 -68.4 ps. The DRC count of run R2 is that of its first detailed routing
 pass; the run was stopped in the second. Runs C1 to C3 rebuilt the clock
 trees on run R2's placement. Run R3's overflow is that of its global
-routing, before repair.
+routing, before repair. Run T8a places the RTL of commit ``ebc0b36`` again
+with the flow of runs T8b to T8d, whose SDC keeps the scan paths on the
+shift budget, so from run T8a on the WNS is that of the allocation loops.

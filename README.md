@@ -37,10 +37,10 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
 | Bench runs passing on RTL | all | 16 of 16 | signoff `bench` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 directed cases | all pass | 9 of 10 (R3-6 open) | `make review-cases` |
-| Line and branch coverage | >= 90% | 99.4% of 1,025 lines, 99.0% of 292 branches | signoff `coverage` |
+| Line and branch coverage | >= 90% | 100% of 1,082 lines, 99.7% of 302 branches | signoff `coverage` on `00c631c` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | signoff `mutants` on the bench of `ef5bd58` |
-| Placed cells | about 50,000 (ceiling 100,000) | 137,465 after global placement | T7i |
-| Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | VA loop -58.4 ps, SA loop -38.4 ps (present flow, 3% growth); -78.7 and -59.5 ps at 2% growth | R3 |
+| Placed cells | about 50,000 (ceiling 100,000) | 130,432 after global placement | T8d |
+| Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | VA loop -48.8 ps, SA loop -33.8 ps | T8d |
 | Routing overflow | 0 | 0 | R2 |
 | Detailed routing violations | 0 | 58,850 after the first pass (stopped) | R2 |
 | SLVT share of cells | <= 28% | 20.2% after the clock tree (16.6% after global routing in R2) | R3 |
@@ -62,18 +62,21 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
   evenly and moved wire from M2 and M3 up to M4 and M5 in global routing,
   but was stopped in setup repair (`runs/route_r3.rst`), so the effect on
   detailed routing has not been measured.
-- Setup timing at 980 ps: with one-hot output VCs and the reset ahead of
-  the grant selects both allocation loops met the trial goal (run T7e, SA
-  -41.1 ps, VA -26.1 ps). The claims that fix R3-1 load the VA request
-  registers, and the VA loop is back at -68.4 ps (run T7i). The flow SDC
+- Setup timing at 980 ps: each input now forms its grants in kept copies,
+  one for each group of loads, and no grant reaches a clock gate enable, so
+  both allocation loops meet the trial goal at placement (run T8d, VA
+  -48.8 ps, SA -33.8 ps; -58.4 and -38.4 ps on the RTL of `ebc0b36`, run
+  T8a). The loops after the clock tree are not yet measured. The flow SDC
   (`constraints/flow.sdc`) gives the paths from `scan_en` and into
   `scan_out` the shift budget, so they no longer fail in the flow (record
-  "Repair trials on run R2", section 1). See `runs/placement_t7.rst`.
-- Size: 137,465 placed cells against the ceiling of 100,000 (run T7i). The
-  ten input queues with their kept grant selects hold about 70,000 cells,
-  and leaving the queue state selects to synthesis (11,500 cells) breaks
-  both loops (run T7g). The size also sets detailed routing's time and
-  memory.
+  "Repair trials on run R2", section 1). See the records "Run T7: the VA
+  and SA loops at global placement" and "Run T8: queue cells and the
+  allocation loops".
+- Size: 130,432 placed cells against the ceiling of 100,000 (run T8d,
+  138,660 in run T8a). The ten link queues with their kept selects and
+  grant copies hold about 73,000 cells, the VC allocator about 12,000. The
+  shared gate of the front registers costs about 4,400 of them. The size
+  also sets detailed routing's time and memory.
 - Design review R3-6: the router's own core reset reloads 8 credits into
   receivers that still hold its flits. At the pins such receivers look like
   the empty ready receivers of bench run `reset_core`, which must get
