@@ -163,11 +163,16 @@ queue alone).
 
 The bench passed 16 of 16 runs after every commit. On commit ``00c631c``
 (the RTL of run T8d) line coverage is 100% (1,082 of 1,082) and branch
-coverage 99.7% (301 of 302, the uncovered branch in ``rtr_reset_sync``),
-and the review cases of design review R3 pass 9 of 10, with R3-6 failing as
-before. The mutant check was started twice and stopped before its end both
-times, to keep within the thread budget during placement, so it has no
-result on these commits.
+coverage 99.7% (301 of 302, the uncovered branch in ``rtr_reset_sync``), and
+the review cases of design review R3 pass 9 of 10, with R3-6 failing as
+before. The mutant check (``signoff run --only mutants``) on commit
+``fe9bdf8``, which differs from commit ``00c631c`` only in its grant copies,
+caught 24 of 30 over all modules, against the bar of 26 and as before, and
+16 of 20 in control logic. Three of the six survivors over all modules are
+in the queue: two change the state prepared for a pop and a VA grant of the
+same VC, and one sets the started flag on a cleared allocation. The other
+three are the counter carry, the ejection state gate and the release class
+bit that the open mutant item already names.
 
 The buffer is now read in cycles in which a switch request loses or lacks
 its credit. Such a read is never used, and it costs read power only under
