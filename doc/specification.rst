@@ -66,7 +66,7 @@ Module                  Count  Contents
 ``rtr_map_ram``         3      wrapper of ``fakeram7_64x28``
 ``rtr_grant_select``    --     select of register inputs by the grants of the cycle
 ``rtr_switch_select``   11     select of the switch pick registers, six choices
-``rtr_grant_copy``      279    an input's switch grant, hold, pop and VA grant for one group of loads
+``rtr_grant_copy``      55     an input's switch grant, hold, pop and VA grant for one group of loads
 ``rtr_clock_gate``      --     wrapper of the ICG cell
 ``rtr_reset_sync``      2      reset synchronizer, asynchronous assertion
 ``rtr_sync``            --     two-stage synchronizer of a level
@@ -191,13 +191,12 @@ candidates. Leaving the queue state selects to synthesis saved about 11,500
 cells in run T7g, but the SA loop then ended at the queue counts.
 
 The allocators return to each input its switch grant, its hold, its switch
-credit test and its unmasked VA winner. The input takes its grants in kept
-copies of ``rtr_grant_copy``, one for each group of loads: one each for the
-RD stage and the pop, the switch select and the VA select, and three for
-each VC (its pop, its VA grant and its front registers), which take the
-VC's pick on their enable. Each copy forms the pop (grant or consumed flit)
-and the VA grant (winner, and for an early request the credit) in one gate,
-so that no grant drives every select of the input. The copies hold every grant low
+credit test and its unmasked VA winner. The input takes its grants in five
+kept copies of ``rtr_grant_copy``, one for each group of loads: the queue
+state, the front registers, the RD stage and the pop, the switch select and
+the VA select. Each copy forms the pop (grant or consumed flit) and the VA
+grant (winner, and for an early request the credit) in one gate, so that no
+grant drives every select of the input. The copies hold every grant low
 while the reset is asserted, so that each select takes its no-grant choice,
 and only that choice is cleared ahead of the select. No reset gate follows a
 grant. A VC is marked credit-blocked from the credit test alone.

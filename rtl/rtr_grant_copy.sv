@@ -5,11 +5,10 @@
 // The allocators send each input its switch grant, hold and credit test
 // and its unmasked VA winner. Each group of loads takes its own copy of the
 // grants from these, so that no grant drives every select of its input.
-// The module is kept, because synthesis would merge the copies. A copy for
-// one VC takes that VC's pick on its enable, which saves a gate after it.
+// The module is kept, because synthesis would merge the copies.
 (* keep_hierarchy *)
 module rtr_grant_copy (
-  input  logic enable,
+  input  logic reset_n,
   input  logic sa_granted,
   input  logic sa_held,
   input  logic sa_credit,
@@ -24,13 +23,13 @@ module rtr_grant_copy (
 
   // Every grant is low in reset, so that a select in reset always takes
   // its no-grant choice and only that choice needs clearing
-  assign sa_grant = enable & sa_granted;
-  assign sa_hold  = enable & sa_held;
+  assign sa_grant = reset_n & sa_granted;
+  assign sa_hold  = reset_n & sa_held;
 
   // The switch pick pops on its grant or on a flit that is only consumed
-  assign sa_pop = enable & (sa_consume | sa_granted);
+  assign sa_pop = reset_n & (sa_consume | sa_granted);
 
   // An early request's winner counts only with its tail's credit
-  assign va_grant = enable & va_winner & (!va_early | sa_credit);
+  assign va_grant = reset_n & va_winner & (!va_early | sa_credit);
 
 endmodule

@@ -341,9 +341,12 @@ module rtr_vc_queue
   // Grants
   // ==========================================================================
 
-  // The RD stage and pop, the switch select and the VA select each take
-  // their own copy of the grants, and each VC takes its own for its state
-  // and front registers, which keeps each grant's load to one group
+  // The queue state, the front registers, the RD stage and pop, the switch
+  // select and the VA select each take their own copy of the grants, which
+  // keeps each grant's load to one group
+  logic state_pop;
+  logic va_grant;
+  logic front_pop;
   logic read_grant;
   logic switch_sa_grant;
   logic switch_sa_hold;
@@ -352,8 +355,36 @@ module rtr_vc_queue
   logic pick_va_grant;
 
   /* verilator lint_off PINCONNECTEMPTY */
+  rtr_grant_copy u_state_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (sa_consume),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (state_pop),
+    .va_grant   (va_grant)
+  );
+
+  rtr_grant_copy u_front_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (sa_consume),
+    .va_winner  (1'b0),
+    .va_early   (1'b0),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (front_pop),
+    .va_grant   ()
+  );
+
   rtr_grant_copy u_read_grants (
-    .enable     (reset_n),
+    .reset_n    (reset_n),
     .sa_granted (sa_grant),
     .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
@@ -367,7 +398,7 @@ module rtr_vc_queue
   );
 
   rtr_grant_copy u_switch_grants (
-    .enable     (reset_n),
+    .reset_n    (reset_n),
     .sa_granted (sa_grant),
     .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
@@ -381,7 +412,7 @@ module rtr_vc_queue
   );
 
   rtr_grant_copy u_pick_grants (
-    .enable     (reset_n),
+    .reset_n    (reset_n),
     .sa_granted (sa_grant),
     .sa_held    (sa_hold),
     .sa_credit  (sa_credit),
@@ -512,60 +543,18 @@ module rtr_vc_queue
     logic                  write_here;
     logic                  pop_taken;
     logic                  grant_taken;
-    logic                  front_taken;
     queue_state_t          state;
     entry_t [VC_DEPTH-1:0] slots;
     logic [RING-1:0]       ring_head;
     entry_t                ring_front;
 
     // This queue's pop, on a switch grant or a consumed flit, and its VA
-    // grant, each from a copy of its own. The allocators grant only
-    // requests, so the pick alone selects the queue.
-    assign write_here = write_valid & (write_queue == QUEUE_W'(q));
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    rtr_grant_copy u_pop_grants (
-      .enable     (reset_n & sa_pick[q]),
-      .sa_granted (sa_grant),
-      .sa_held    (sa_hold),
-      .sa_credit  (sa_credit),
-      .sa_consume (sa_consume),
-      .va_winner  (1'b0),
-      .va_early   (1'b0),
-      .sa_grant   (),
-      .sa_hold    (),
-      .sa_pop     (pop_taken),
-      .va_grant   ()
-    );
-
-    rtr_grant_copy u_allocation_grants (
-      .enable     (reset_n & va_pick[q]),
-      .sa_granted (1'b0),
-      .sa_held    (1'b0),
-      .sa_credit  (sa_credit),
-      .sa_consume (1'b0),
-      .va_winner  (va_winner),
-      .va_early   (va_early),
-      .sa_grant   (),
-      .sa_hold    (),
-      .sa_pop     (),
-      .va_grant   (grant_taken)
-    );
-
-    rtr_grant_copy u_front_grants (
-      .enable     (reset_n & sa_pick[q]),
-      .sa_granted (sa_grant),
-      .sa_held    (sa_hold),
-      .sa_credit  (sa_credit),
-      .sa_consume (sa_consume),
-      .va_winner  (1'b0),
-      .va_early   (1'b0),
-      .sa_grant   (),
-      .sa_hold    (),
-      .sa_pop     (front_taken),
-      .va_grant   ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    // grant. Each grant reaches the picked queue alone, through one gate per
+    // queue, to keep its load small. The allocators grant only requests, so
+    // the pick alone gates a grant.
+    assign write_here  = write_valid & (write_queue == QUEUE_W'(q));
+    assign pop_taken   = state_pop & sa_pick[q];
+    assign grant_taken = va_grant & va_pick[q];
 
     // Marks and route of every entry. The front and second entries are
     // registers that a pop moves up by one, and the entries behind them sit
@@ -583,6 +572,7 @@ module rtr_vc_queue
     // clock enable. The pop selects their data instead, through a select
     // of its own.
     logic front_clk;
+    logic front_taken;
 
     rtr_clock_gate u_front_gate (
       .clk         (clk),
@@ -590,6 +580,8 @@ module rtr_vc_queue
       .test_enable (scan_en),
       .gated_clk   (front_clk)
     );
+
+    assign front_taken = front_pop & sa_pick[q];
 
     for (genvar s = 0; s < VC_DEPTH; s++) begin : g_slot
 
