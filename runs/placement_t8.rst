@@ -188,9 +188,10 @@ request.
 - The VA loop meets the goal by 0.2 ps, on the allocation select of a VC
   behind the input's VA grant copy and a pick gate loaded with ten select
   inputs. Commit ``fe9bdf8`` gives every VC its own copies with the pick on
-  the copy's enable (8,837 cells for one ``rtr_input_unit`` against 8,649),
-  but it was not placed: the machine had less than 12 GB free while a
-  detailed routing run held about 38 GB.
+  the copy's enable (8,837 cells for one ``rtr_input_unit`` against 8,649,
+  130,366 synthesized in all), but it was not placed, because the machine
+  had less than 12 GB free while a detailed routing run held about 40 GB.
+  It is reverted, so the branch carries the RTL of run T8d.
 - Size: 130,432 placed cells against the ceiling of 100,000. The front
   gate of section 2.3 costs about 4,400 of them, and commit ``d9f3357``
   alone can be reverted to trade them against gate enables that carry the
