@@ -122,13 +122,14 @@ queue selects of its input:
         -58.4 slack (VIOLATED)
 
 Each input now forms its grants in kept copies (``rtr_grant_copy``), one for
-each group of loads, from the unmasked VA winner and the switch outcome.
-Run T8b brought the VA pick registers from -58.4 to -12.6 ps. The first form
-sent the credit test and a beaten flag and formed grant and pop in the
-copy, which took three gate levels (INV, AO21, AND2, 99 ps) and put the SA
-loop at -78.1 ps on a front register's clock gate. Run T8c moved the pop
-into the copy and gave the buffer read a copy of its own, which left the
-read enable at -57.6 ps behind two gates and the wire to the macro:
+each group of loads, from the unmasked VA winner and the switch outcome. Run
+T8b brought the VA pick registers from -58.4 to -12.6 ps. Its copies took
+the credit test and a beaten flag, and the pop was formed after the copy's
+grant by two more gates and a buffer, which put the SA loop at -78.1 ps on a
+front register's clock gate. Run T8c formed the pop inside the copy, in
+three gate levels (INV, AO21, AND2, 99 ps), and gave the buffer read a copy
+of its own, which left the read enable at -57.6 ps behind two gates and the
+wire to the macro:
 
 .. code-block:: text
 
@@ -196,5 +197,4 @@ request.
   gate of section 2.3 costs about 4,400 of them, and commit ``d9f3357``
   alone can be reverted to trade them against gate enables that carry the
   pop. The pick candidates still cost about 1,150 cells of each queue, and
-  the VC allocator has grown to 12,079 cells, most of them in the per-input
-  claim lookup.
+  the VC allocator has 12,079 cells (11,764 in run T8a).
