@@ -30,7 +30,7 @@ module rtr_inj_unit
   output logic                        va_request_copy,
   output logic [PORT_W-1:0]           va_port_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
-  input  logic                        va_grant,
+  input  logic                        va_winner,
 
   output logic                        sa_request,
   output logic [VC_W-1:0]             sa_input_vc,
@@ -39,6 +39,7 @@ module rtr_inj_unit
   output logic                        sa_tail,
   input  logic                        sa_grant,
   input  logic                        sa_hold,
+  input  logic                        sa_credit,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
 
   output xbar_word_t                  launch_word,
@@ -316,7 +317,7 @@ module rtr_inj_unit
     .va_request_copy  (va_request_copy),
     .va_port_copy     (va_port_copy),
     .va_vc_copy       (va_vc_copy),
-    .va_grant         (va_grant),
+    .va_winner        (va_winner),
     .sa_request       (sa_request),
     .sa_input_vc      (sa_input_vc),
     .sa_port          (sa_port),
@@ -324,6 +325,7 @@ module rtr_inj_unit
     .sa_tail          (sa_tail),
     .sa_grant         (sa_grant),
     .sa_hold          (sa_hold),
+    .sa_credit        (sa_credit),
     .credit_flags     (credit_flags),
     .sa_slot          (sa_slot),
     .pop              (pop),
