@@ -69,7 +69,7 @@ module rtr_sw_alloc
     end
   end
 
-  // The credit test of each request, for the VC allocator
+  // The credit test of each request, for the inputs and the VC allocator
   assign sa_credit = asking;
 
   // --------------------------------------------------------------------------

@@ -7,7 +7,8 @@ module rtr_vc_queue
 #(
   parameter  int QUEUES  = NUM_VC,
   localparam int QUEUE_W = $clog2(QUEUES),
-  localparam int SLOT_W  = $clog2(VC_DEPTH)
+  localparam int SLOT_W  = $clog2(VC_DEPTH),
+  localparam int RING    = VC_DEPTH - 2
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
@@ -30,7 +31,7 @@ module rtr_vc_queue
   output logic                        va_request_copy,
   output logic [PORT_W-1:0]           va_port_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
-  input  logic                        va_grant,
+  input  logic                        va_winner,
 
   output logic                        sa_request,
   output logic [VC_W-1:0]             sa_input_vc,
@@ -39,6 +40,7 @@ module rtr_vc_queue
   output logic                        sa_tail,
   input  logic                        sa_grant,
   input  logic                        sa_hold,
+  input  logic                        sa_credit,
   input  logic [NUM_PORTS*NUM_VC-1:0] credit_flags,
   output logic [SLOT_W-1:0]           sa_slot,
   output logic                        pop,
@@ -92,14 +94,14 @@ module rtr_vc_queue
     logic              started;
   } queue_state_t;
 
-  // Parts of the queue state that the pop alone decides, with the slot
-  // clock enables, and parts that both grants decide
+  // Parts of the queue state that the pop alone decides, with the ring
+  // position, and parts that both grants decide
   typedef struct packed {
-    logic [SLOT_W-1:0]   read_pointer;
-    logic [SLOT_W:0]     count;
-    target_t             current;
-    logic                started;
-    logic [VC_DEPTH-1:0] shift;
+    logic [SLOT_W-1:0] read_pointer;
+    logic [SLOT_W:0]   count;
+    target_t           current;
+    logic              started;
+    logic [RING-1:0]   ring_head;
   } pop_state_t;
 
   typedef struct packed {
@@ -299,6 +301,15 @@ module rtr_vc_queue
     return index;
   endfunction
 
+  // One-hot ring position moved on by a number of entries
+  function automatic logic [RING-1:0] ring_step(input logic [RING-1:0] position, input int steps);
+    logic [RING-1:0] moved;
+    for (int j = 0; j < RING; j++) begin
+      moved[(j + steps) % RING] = position[j];
+    end
+    return moved;
+  endfunction
+
   // Registered picks of this cycle and the consume bit of the SA pick
   logic [QUEUES-1:0]  sa_pick;
   logic [QUEUES-1:0]  va_pick;
@@ -308,8 +319,9 @@ module rtr_vc_queue
 
   // Per-queue view
   logic [QUEUES-1:0]             open;
+  queue_state_t [QUEUES-1:0]     queue_state;
+  logic [QUEUES-1:0][RING-1:0]   ring_heads;
   logic [QUEUES-1:0][SLOT_W-1:0] read_pointer;
-  logic [QUEUES-1:0][SLOT_W-1:0] write_pointer;
   logic [QUEUES-1:0]             current_valid;
   logic [QUEUES-1:0]             current_drop;
   logic [QUEUES-1:0]             cut;
@@ -326,6 +338,95 @@ module rtr_vc_queue
   logic [QUEUES-1:0]             va_idle;
 
   // ==========================================================================
+  // Grants
+  // ==========================================================================
+
+  // The queue state, the front registers, the RD stage and pop, the switch
+  // select and the VA select each take their own copy of the grants, which
+  // keeps each grant's load to one group
+  logic state_pop;
+  logic va_grant;
+  logic front_pop;
+  logic read_grant;
+  logic switch_sa_grant;
+  logic switch_sa_hold;
+  logic switch_va_grant;
+  logic pick_sa_grant;
+  logic pick_va_grant;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtr_grant_copy u_state_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (sa_consume),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (state_pop),
+    .va_grant   (va_grant)
+  );
+
+  rtr_grant_copy u_front_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (sa_consume),
+    .va_winner  (1'b0),
+    .va_early   (1'b0),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (front_pop),
+    .va_grant   ()
+  );
+
+  rtr_grant_copy u_read_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (1'b0),
+    .va_winner  (1'b0),
+    .va_early   (1'b0),
+    .sa_grant   (read_grant),
+    .sa_hold    (),
+    .sa_pop     (),
+    .va_grant   ()
+  );
+
+  rtr_grant_copy u_switch_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (1'b0),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (switch_sa_grant),
+    .sa_hold    (switch_sa_hold),
+    .sa_pop     (),
+    .va_grant   (switch_va_grant)
+  );
+
+  rtr_grant_copy u_pick_grants (
+    .reset_n    (reset_n),
+    .sa_granted (sa_grant),
+    .sa_held    (sa_hold),
+    .sa_credit  (sa_credit),
+    .sa_consume (1'b0),
+    .va_winner  (va_winner),
+    .va_early   (va_early),
+    .sa_grant   (pick_sa_grant),
+    .sa_hold    (),
+    .sa_pop     (),
+    .va_grant   (pick_va_grant)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ==========================================================================
   // Write side
   // ==========================================================================
 
@@ -336,14 +437,33 @@ module rtr_vc_queue
   marks_t  write_marks;
   target_t write_target;
 
+  // The written queue's pointers, count and ring position give the buffer
+  // entry and the ring place of the write, once for all queues
+  logic [SLOT_W-1:0] write_read_pointer;
+  logic [SLOT_W:0]   write_count;
+  logic [RING-1:0]   write_ring_head;
+  logic [RING-1:0]   write_ring_tail;
+
   always_comb begin
-    write_slot       = '0;
-    write_queue_open = 1'b0;
+    write_read_pointer = '0;
+    write_count        = '0;
+    write_ring_head    = '0;
+    write_queue_open   = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
-      write_slot       = write_slot | ({SLOT_W{write_queue == QUEUE_W'(q)}} & write_pointer[q]);
-      write_queue_open = write_queue_open | ((write_queue == QUEUE_W'(q)) & open[q]);
+      write_read_pointer = write_read_pointer | ({SLOT_W{write_queue == QUEUE_W'(q)}} & read_pointer[q]);
+      write_count        = write_count | ({(SLOT_W+1){write_queue == QUEUE_W'(q)}} & queue_state[q].count);
+      write_ring_head    = write_ring_head | ({RING{write_queue == QUEUE_W'(q)}} & ring_heads[q]);
+      write_queue_open   = write_queue_open | ((write_queue == QUEUE_W'(q)) & open[q]);
+    end
+    write_ring_tail = '0;
+    for (int n = 2; n < VC_DEPTH; n++) begin
+      if (write_count == (SLOT_W+1)'(n)) begin
+        write_ring_tail = ring_step(write_ring_head, n - 2);
+      end
     end
   end
+
+  assign write_slot = write_read_pointer + write_count[SLOT_W-1:0];
 
   assign write_orphan = !write_head & !write_queue_open;
   assign write_open   = !write_tail & (write_head | write_queue_open);
@@ -372,57 +492,143 @@ module rtr_vc_queue
   // Queues
   // ==========================================================================
 
+  // State of the switch pick after a pop, for every queue's pop select
+  pop_state_t                  popped_if;
+  grant_state_t [1:0]          popped_grant_if;
+
+  always_comb begin
+    queue_state_t    picked;
+    entry_t          picked_front;
+    entry_t          picked_second;
+    logic [RING-1:0] picked_ring;
+    logic            picked_write;
+    logic            picked_clear;
+    queue_state_t    popped;
+    queue_state_t    popped_granted;
+    picked        = '0;
+    picked_front  = '0;
+    picked_second = '0;
+    picked_ring   = '0;
+    picked_write  = 1'b0;
+    picked_clear  = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      picked        = picked | ({$bits(queue_state_t){sa_pick[q]}} & queue_state[q]);
+      picked_front  = picked_front | ({$bits(entry_t){sa_pick[q]}} & front[q]);
+      picked_second = picked_second | ({$bits(entry_t){sa_pick[q]}} & second[q]);
+      picked_ring   = picked_ring | ({RING{sa_pick[q]}} & ring_heads[q]);
+      picked_write  = picked_write | (sa_pick[q] & write_valid & (write_queue == QUEUE_W'(q)));
+      picked_clear  = picked_clear | (sa_pick[q] & release_pick[q]);
+    end
+    popped         = advance(picked, picked_front, picked_second, 1'b1, 1'b0, picked_write, write_open, picked_clear);
+    popped_granted = advance(picked, picked_front, picked_second, 1'b1, 1'b1, picked_write, write_open, picked_clear);
+
+    // The ring moves on when the pop takes its front into the second entry
+    popped_if.read_pointer = popped.read_pointer;
+    popped_if.count        = popped.count;
+    popped_if.current      = popped.current;
+    popped_if.started      = popped.started;
+    popped_if.ring_head    = (picked.count > (SLOT_W+1)'(2)) ? ring_step(picked_ring, 1) : picked_ring;
+
+    popped_grant_if[0] = '{current_valid: popped.current_valid,
+                           current_drop:  popped.current_drop,
+                           next_valid:    popped.next_valid};
+    popped_grant_if[1] = '{current_valid: popped_granted.current_valid,
+                           current_drop:  popped_granted.current_drop,
+                           next_valid:    popped_granted.next_valid};
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
 
     logic                  queue_clk;
     logic                  write_here;
-    logic                  pop_kept;
     logic                  pop_taken;
     logic                  grant_taken;
     queue_state_t          state;
-    entry_t [VC_DEPTH:0]   slots;
-    logic [VC_DEPTH-1:0]   shift_kept;
-    logic [VC_DEPTH-1:0]   shift_popped;
-    logic [VC_DEPTH-1:0]   shift;
+    entry_t [VC_DEPTH-1:0] slots;
+    logic [RING-1:0]       ring_head;
+    entry_t                ring_front;
 
-    // This queue's pop without a switch grant, and its two grants. Each
-    // grant reaches the picked queue alone, through one gate per queue, to
-    // keep its load small. The allocators grant only requests, so the pick
-    // alone gates a grant.
+    // This queue's pop, on a switch grant or a consumed flit, and its VA
+    // grant. Each grant reaches the picked queue alone, through one gate per
+    // queue, to keep its load small. The allocators grant only requests, so
+    // the pick alone gates a grant.
     assign write_here  = write_valid & (write_queue == QUEUE_W'(q));
-    assign pop_kept    = sa_pick[q] & sa_consume;
-    assign pop_taken   = sa_grant & sa_pick[q];
+    assign pop_taken   = state_pop & sa_pick[q];
     assign grant_taken = va_grant & va_pick[q];
 
-    // Marks and route of every entry, front first. A pop moves every entry
-    // up by one, and a write fills the first free entry.
-    assign slots[VC_DEPTH] = write_entry;
+    // Marks and route of every entry. The front and second entries are
+    // registers that a pop moves up by one, and the entries behind them sit
+    // in a ring in the order written. A write fills the first free entry,
+    // and its place in the ring does not depend on the pop.
+    always_comb begin
+      ring_front = '0;
+      for (int j = 0; j < RING; j++) begin
+        ring_front = ring_front | ({$bits(entry_t){ring_head[j]}} & slots[j+2]);
+      end
+    end
+
+    // The two front registers share one gate, opened while the queue is the
+    // switch pick or a write may fill them, so that no grant reaches a
+    // clock enable. The pop selects their data instead, through a select
+    // of its own.
+    logic front_clk;
+    logic front_taken;
+
+    rtr_clock_gate u_front_gate (
+      .clk         (clk),
+      .enable      (sa_pick[q] | (write_here & (state.count <= (SLOT_W+1)'(2)))),
+      .test_enable (scan_en),
+      .gated_clk   (front_clk)
+    );
+
+    assign front_taken = front_pop & sa_pick[q];
 
     for (genvar s = 0; s < VC_DEPTH; s++) begin : g_slot
 
-      logic   slot_clk;
-      logic   fill_kept;
-      logic   fill_popped;
       entry_t stored;
 
-      assign fill_kept       = write_here & (state.count == (SLOT_W+1)'(s));
-      assign fill_popped     = write_here & (state.count == (SLOT_W+1)'(s + 1));
-      assign shift_kept[s]   = (pop_kept & (state.count > (SLOT_W+1)'(s))) | fill_kept;
-      assign shift_popped[s] = (state.count > (SLOT_W+1)'(s)) | fill_kept;
-
-      rtr_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (shift[s]),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
       // An entry is read only while the queue holds it, so it needs no
-      // reset. Its data select leaves the pop out: an entry clocked on a pop
-      // either takes the write or moves up, and one clocked without a pop is
-      // being filled.
-      always_ff @(posedge slot_clk) begin
-        stored <= (fill_kept | fill_popped) ? write_entry : slots[s+1];
+      // reset
+      if (s < 2) begin : g_front
+
+        logic            fill_kept;
+        logic            fill_popped;
+        entry_t [1:0]    front_if;
+        entry_t          front_next;
+
+        assign fill_kept   = write_here & (state.count == (SLOT_W+1)'(s));
+        assign fill_popped = write_here & (state.count == (SLOT_W+1)'(s + 1));
+        assign front_if[0] = fill_kept ? write_entry : stored;
+        assign front_if[1] = fill_popped ? write_entry : ((s == 0) ? slots[1] : ring_front);
+
+        rtr_grant_select #(
+          .WIDTH  ($bits(entry_t)),
+          .GRANTS (1)
+        ) u_front_select (
+          .grant    (front_taken),
+          .choice   (front_if),
+          .selected (front_next)
+        );
+
+        always_ff @(posedge front_clk) begin
+          stored <= front_next;
+        end
+
+      end else begin : g_ring
+
+        logic slot_clk;
+
+        rtr_clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (write_here & write_ring_tail[s-2]),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          stored <= write_entry;
+        end
+
       end
 
       assign slots[s] = stored;
@@ -430,7 +636,6 @@ module rtr_vc_queue
     end
 
     assign queue_empty[q]   = (state.count == '0);
-    assign write_pointer[q] = state.read_pointer + state.count[SLOT_W-1:0];
     assign read_pointer[q]  = state.read_pointer;
     assign open[q]          = state.open;
     assign current_valid[q] = state.current_valid;
@@ -439,13 +644,15 @@ module rtr_vc_queue
     assign front[q]         = slots[0];
     assign second[q]        = slots[1];
     assign several[q]       = state.count > (SLOT_W+1)'(1);
-    assign third[q]         = target(slots[2]);
+    assign third[q]         = target(ring_front);
     assign cut[q]           = !queue_empty[q] & slots[0].head & state.current_valid & state.started;
+    assign queue_state[q]   = state;
+    assign ring_heads[q]    = ring_head;
 
     assign view[q] = '{count: state.count, write: write_here, current_valid: state.current_valid,
                        current_drop: state.current_drop, next_valid: state.next_valid,
                        started: state.started, clear: release_pick[q],
-                       front: marks(slots[0]), second: marks(slots[1]), third: marks(slots[2])};
+                       front: marks(slots[0]), second: marks(slots[1]), third: marks(ring_front)};
 
     // Requests after the edge if neither grant comes
     flags_t flags_idle;
@@ -466,29 +673,36 @@ module rtr_vc_queue
     // State for each outcome of {pop_taken, grant_taken}. A taken pop
     // implies this queue's switch pick and request, and a taken grant its
     // VA pick and request, so those outcomes leave and load for certain.
-    queue_state_t [3:0]  state_if;
     pop_state_t [1:0]    pop_if;
     pop_state_t          pop_next;
     grant_state_t [3:0]  grant_if;
     grant_state_t        grant_next;
 
-    // The reset clears the count and the valid bits in every choice, ahead
-    // of the selects, so that no reset gate follows a grant.
-    for (genvar outcome = 0; outcome < 4; outcome++) begin : g_outcome
-      assign state_if[outcome] = advance(state, slots[0], slots[1], (outcome >= 2) | pop_kept, outcome % 2 == 1,
-                                         write_here, write_open, release_pick[q]);
+    // Only the switch pick can pop, so the state after a pop is prepared
+    // once for the picked queue (popped_if below), and each queue prepares
+    // its own state without a pop. The grants are low in reset, so only the
+    // no-grant choice clears the count and the valid bits, ahead of the
+    // selects. No reset gate follows a grant.
+    queue_state_t kept;
+    queue_state_t granted;
 
-      assign grant_if[outcome] = '{current_valid: reset_n & state_if[outcome].current_valid,
-                                   current_drop:  state_if[outcome].current_drop,
-                                   next_valid:    reset_n & state_if[outcome].next_valid};
-    end
+    assign kept    = advance(state, slots[0], slots[1], 1'b0, 1'b0, write_here, write_open, release_pick[q]);
+    assign granted = advance(state, slots[0], slots[1], 1'b0, 1'b1, write_here, write_open, release_pick[q]);
 
-    assign pop_if[0] = '{read_pointer: state_if[0].read_pointer, count: reset_n ? state_if[0].count : '0,
-                         current: state_if[0].current, started: reset_n & state_if[0].started,
-                         shift: shift_kept};
-    assign pop_if[1] = '{read_pointer: state_if[2].read_pointer, count: reset_n ? state_if[2].count : '0,
-                         current: state_if[2].current, started: reset_n & state_if[2].started,
-                         shift: shift_popped};
+    assign grant_if[0] = '{current_valid: reset_n & kept.current_valid,
+                           current_drop:  kept.current_drop,
+                           next_valid:    reset_n & kept.next_valid};
+    assign grant_if[1] = '{current_valid: granted.current_valid,
+                           current_drop:  granted.current_drop,
+                           next_valid:    granted.next_valid};
+    assign grant_if[2] = popped_grant_if[0];
+    assign grant_if[3] = popped_grant_if[1];
+
+    // The ring position must stay one-hot, so the reset sets it
+    assign pop_if[0] = '{read_pointer: state.read_pointer, count: reset_n ? kept.count : '0,
+                         current: kept.current, started: reset_n & kept.started,
+                         ring_head: reset_n ? ring_head : RING'(1)};
+    assign pop_if[1] = popped_if;
 
     rtr_grant_select #(
       .WIDTH  ($bits(pop_state_t)),
@@ -508,20 +722,19 @@ module rtr_vc_queue
       .selected (grant_next)
     );
 
-    assign shift = pop_next.shift;
-
     // Only the count, the valid bits and the open flag need a reset. The
     // read pointer may start anywhere, because the write pointer follows
     // it.
     always_ff @(posedge queue_clk) begin
       state.read_pointer  <= pop_next.read_pointer;
       state.count         <= pop_next.count;
-      state.open          <= reset_n & state_if[0].open;
+      state.open          <= reset_n & kept.open;
       state.current_valid <= grant_next.current_valid;
       state.current_drop  <= grant_next.current_drop;
       state.current       <= pop_next.current;
       state.next_valid    <= grant_next.next_valid;
       state.started       <= pop_next.started;
+      ring_head           <= pop_next.ring_head;
     end
 
   end
@@ -560,7 +773,10 @@ module rtr_vc_queue
   end
 
   assign sa_input_vc = VC_W'(encode(sa_pick));
-  assign pop         = sa_consume | (sa_request & sa_grant);
+  logic sa_taken;
+
+  assign sa_taken    = sa_request & read_grant;
+  assign pop         = sa_consume | sa_taken;
 
   // ==========================================================================
   // Credit-blocked VCs
@@ -577,7 +793,7 @@ module rtr_vc_queue
   logic               check_credited;
   logic               blocked_now;
 
-  assign blocked_now = sa_request & !sa_grant & !sa_hold;
+  assign blocked_now = sa_request & !sa_credit;
   assign check_pick  = round_robin(blocked, check_last);
 
   always_comb begin
@@ -845,13 +1061,14 @@ module rtr_vc_queue
     logic [NUM_VC-1:0] va_vc;
   } va_picks_t;
 
-  switch_picks_t [7:0] switch_if;
+  switch_picks_t [5:0] switch_if;
   switch_picks_t       switch_picks;
   va_picks_t [3:0]     va_if;
   va_picks_t           va_picks;
 
-  // The reset clears every choice, so that the grants meet no reset gate
-  // between the selects and the registers.
+  // The grants are low in reset, so clearing the no-grant choice clears
+  // the registers, and the grants meet no reset gate between the selects
+  // and the registers.
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
       va_if[outcome] = '{va_pick:  va_pick_if[outcome],
@@ -859,11 +1076,11 @@ module rtr_vc_queue
                          va_keep:  va_keep_if[outcome],
                          va_port:  va_port_if[outcome],
                          va_vc:    va_vc_if[outcome]};
-      if (!reset_n) begin
-        va_if[outcome] = '0;
-      end
     end
-    for (int outcome = 0; outcome < 8; outcome++) begin
+    if (!reset_n) begin
+      va_if[0] = '0;
+    end
+    for (int outcome = 0; outcome < 6; outcome++) begin
       logic [1:0] grants;
       grants = {outcome[2], outcome[0]};
       if (outcome[2:1] == 2'b01) begin
@@ -882,17 +1099,18 @@ module rtr_vc_queue
                                sa_vc:      sa_vc_if[grants],
                                va_request: va_request_if[grants]};
       end
-      if (!reset_n) begin
-        switch_if[outcome] = '0;
-      end
+    end
+    if (!reset_n) begin
+      switch_if[0] = '0;
     end
   end
 
-  rtr_grant_select #(
-    .WIDTH  ($bits(switch_picks_t)),
-    .GRANTS (3)
+  rtr_switch_select #(
+    .WIDTH ($bits(switch_picks_t))
   ) u_switch_select (
-    .grant    ({sa_grant, sa_hold, va_grant}),
+    .sa_grant (switch_sa_grant),
+    .sa_hold  (switch_sa_hold),
+    .va_grant (switch_va_grant),
     .choice   (switch_if),
     .selected (switch_picks)
   );
@@ -901,7 +1119,7 @@ module rtr_vc_queue
     .WIDTH  ($bits(va_picks_t)),
     .GRANTS (2)
   ) u_va_select (
-    .grant    ({sa_grant, va_grant}),
+    .grant    ({pick_sa_grant, pick_va_grant}),
     .choice   (va_if),
     .selected (va_picks)
   );
@@ -955,7 +1173,7 @@ module rtr_vc_queue
       blocked      <= current_valid & ((sa_pick & {QUEUES{blocked_now}}) |
                                        (blocked & ~sa_pick & ~(check_pick & {QUEUES{check_credited}})));
       check_last   <= (|blocked) ? encode(check_pick) : check_last;
-      rd_valid     <= sa_request & sa_grant;
+      rd_valid     <= sa_taken;
       rd_head      <= select_head;
       rd_tail      <= sa_tail;
       rd_vc        <= vc_index(sa_vc);
