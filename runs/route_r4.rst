@@ -71,6 +71,22 @@ within 0.4 point of run R3's:
    Total          6848004       2006920           29.31%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1435710 um
 
+The map of the global router's guides (``flow/route_maps.py guides``,
+5 um tiles, share of tracks on the busiest layer of each tile, dark blue
+empty, yellow full) shows the centre, where the crossbar and allocators
+sit, as the busiest region, with no tile above 66.2%:
+
+.. code-block:: text
+
+   Guides: M2 242035 um, busiest tile 35.4% of its tracks
+   Guides: M3 366710 um, busiest tile 51.1% of its tracks
+   Guides: M4 241567 um, busiest tile 66.2% of its tracks
+   Guides: M5 189868 um, busiest tile 64.2% of its tracks
+   Guides: busiest layer per tile, median 29.1%, 95th percentile 52.4%, highest 66.2%
+
+.. image:: route_r4_guides.png
+   :width: 360
+
 The antenna check found no violation, so no diode was needed (the platform
 has none). Slew repair added 10 buffers on 5 nets. The first attempt of the
 stage then stopped after 27 minutes, as soon as hold repair began:

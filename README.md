@@ -10,24 +10,25 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R2 after global routing: macros orange, cells blue](runs/route_r2.png)
+![Run R4 after global routing: macros orange, cells blue](runs/route_r4.png)
 
 The design is **not signed off**, and the RTL is **not frozen**. This
 checkout holds the full-size RTL, the testbench, the protocol models, the
 constraints, the flow to GDS with its own clock, scan and repair hooks, the
 project's own sign-off scripts and the run records. No layout has been
-routed in detail yet: run R2 (RTL `a02ee1a`) reached detailed routing and
-was stopped after its first pass, so no GDS and no sign-off run of a layout
-exist. The RTL has since been reworked (allocation loops, design review R3),
-and run R3 took it to global routing with timing repair, where setup repair
-did not finish.
+routed in detail to the end yet, so no GDS and no sign-off run of a layout
+exist. Run R4 (RTL `ebc0b36`) reached global routing with hold repair and
+finished one detailed routing pass (2 h 3 min, 48,808 violations), and was
+stopped in the second. The input queues have since been reworked again
+(run T8d), which brings both allocation loops within the placement goal and
+the placed cells to 130,432; that RTL has not been routed.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
-`ebc0b36` unless noted; layout figures name their run.
+`00c631c` unless noted; layout figures name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,27 +42,28 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | signoff `mutants` on the bench of `ef5bd58` |
 | Placed cells | about 50,000 (ceiling 100,000) | 130,432 after global placement | T8d |
 | Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | VA loop -48.8 ps, SA loop -33.8 ps | T8d |
-| Routing overflow | 0 | 0 | R2 |
-| Detailed routing violations | 0 | 58,850 after the first pass (stopped) | R2 |
-| SLVT share of cells | <= 28% | 20.2% after the clock tree (16.6% after global routing in R2) | R3 |
-| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 50.0 ps at slow, 39.0 ps at fast; gap 3.9 ps (the balance hook's reading, placement estimate) | R3 |
-| Utilization after routing | 46% (44% to 48%) | 48.07% after global routing in R2 (open); 44.74% after the clock tree in R3 | R2, R3 |
+| Routing overflow | 0 | 0 | R4 |
+| Detailed routing violations | 0 | 48,808 after the first pass (stopped in the second) | R4 |
+| SLVT share of cells | <= 28% | 19.1% after global routing and hold repair | R4 |
+| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 47.5 ps at slow, 46.9 ps at fast; axi_clk 26.4 ps at slow; gap 7.9 ps (the balance hook's reading, placement estimate) | R4 |
+| Utilization after routing | 46% (44% to 48%) | 45.60% after global routing and hold repair | R4 |
 | Static IR drop per rail | <= 3% | not measured | |
 | Idle power against full load | <= 15% | not measured | |
+| Setup and hold at 980 ps, global-route estimate | >= 0 ps | setup -199.5 ps (setup repair off), hold +17.8 ps slow, +2.3 ps fast | R4 |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not run on a layout | |
 | Timing ECO to 943 ps | SIGNOFF PASS | not started | |
 
 ## Open items
 
-- Detailed routing: run R2's first pass took 2 hours 9 minutes and 39 GB on
-  8 threads and left 58,850 violations, two thirds of them on M2 among the
-  clustered cells, and its second pass was slower still, so the run was
-  stopped (`runs/route_r2.rst`). The flow now places at a density of 0.52,
-  takes more of M2's and M3's capacity from the global router and allows
-  14% of growth after placement. Run R3 (reworked RTL) placed the cells
-  evenly and moved wire from M2 and M3 up to M4 and M5 in global routing,
-  but was stopped in setup repair (`runs/route_r3.rst`), so the effect on
-  detailed routing has not been measured.
+- Detailed routing: the first pass takes about two hours on 8 threads and
+  leaves about 50,000 violations, two thirds of them on M2 (run R2: 2 h
+  9 min, 58,850, 39 GB; run R4: 2 h 3 min, 48,808, 47 GB at 152,580
+  cells). The even placement of run R4 lowered the violations per cell
+  from 0.51 to 0.32, but not their share on M2, where end-of-line
+  keep-outs dominate. Run R4's second pass took about 15 minutes a tenth
+  and was stopped (`runs/route_r4.rst`). The flow now stops after the
+  first pass so that a GDS can be reached, and the size of the queues is
+  the main lever left on routing time and memory.
 - Setup timing at 980 ps: each input now forms its grants in kept copies,
   one for each group of loads, and no grant reaches a clock gate enable, so
   both allocation loops meet the trial goal at placement (run T8d, VA
@@ -82,24 +84,20 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
   the empty ready receivers of bench run `reset_core`, which must get
   traffic after the reset, so the link start of the interface must change
   before the RTL can pass both.
-- Clock trees (run C3): the branch balance leaves `core_clk` 4.3 ps over
-  the skew limit at the slow corner (53.3 ps); the fast corner and the gap
-  between the clocks pass. It puts the macro clock pins 50 to 97 ps before
-  the register mean, and the port-register window was not measured. See
-  `runs/cts_c1.rst`.
-- Timing repair runs once, after global routing: setup with five passes on
-  every failing endpoint, and hold with HB delay cells, the scan inputs in
-  one batch first. On copies of run R2's databases setup repair cleared the
-  register paths outside the loops, and hold was met at both corners on the
-  tree database, at a setup cost of 76 ps outside the loops (record "Repair
-  trials on run R2", sections 2 to 5). In run R3, with the loops in,
-  3,843 endpoints failed on the global-route estimate (WNS -213.3 ps) and
-  the repair had not finished its first report after ten minutes, so the
-  stage as set does not fit until the loops close or the repair is limited
-  to a share of the endpoints.
-- The clock pin of the map `u_inj/u_map_z` hung on a 115 fF net from a
-  tree buffer in run R2, so at the fast corner it saw a 203 ps slew and was
-  clocked 84 ps after its launching flops.
+- Clock trees (run R4): the branch balance gives `core_clk` 47.5 ps of
+  skew at the slow corner and 46.9 ps at the fast one (balance hook's
+  reading, placement estimate), and puts the buffer macros' clock pins 71
+  to 86 ps and the maps' 93 to 108 ps before the register mean. The skew
+  on extracted parasitics and the port-register window were not measured,
+  because no layout was finished.
+- Timing repair runs once, after global routing. Hold repair (the scan
+  inputs first, in one batch of HB delay cells) met the 10 ps margin at
+  both corners in run R4 with 5,959 batch cells and 1,618 buffers, after a
+  fix for the stale-net mark that odb edits leave (EST-0104). Setup repair
+  is off: run R3 had 3,843 failing endpoints on the global-route estimate,
+  hours at the trial's rate, and run R4 left setup at -199.5 ps. Setup is
+  to be closed by the loops in the RTL and by a scripted repair on the
+  routed database.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
@@ -111,9 +109,10 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
   carry at 262,144 flits, one a clock-gate enable); `signoff/pending` lists
   them.
 - The project's own netlist simulations (scan shift through all 16 chains,
-  four-state reset) passed on run R2's global-routed netlist; the checks
-  that need a final database (clock trees on extracted parasitics, idle
-  power) have not run on a layout.
+  four-state reset) passed on run R2's global-routed netlist, and the
+  utilization and SLVT checks on run R4's global-routed database; the
+  checks that need a final database (clock trees on extracted parasitics,
+  idle power) have not run on a layout.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
