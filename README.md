@@ -39,7 +39,7 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 directed cases | all pass | 9 of 10 (R3-6 open) | `make review-cases` |
 | Line and branch coverage | >= 90% | 100% of 1,082 lines, 99.7% of 302 branches | signoff `coverage` on `00c631c` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | signoff `mutants` on the bench of `ef5bd58` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | signoff `mutants` on the merged RTL of `00c631c` |
 | Placed cells | about 50,000 (ceiling 100,000) | 130,432 after global placement | T8d |
 | Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | VA loop -48.8 ps, SA loop -33.8 ps | T8d |
 | Routing overflow | 0 | 0 | R4 |
@@ -102,12 +102,12 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants: 24 of 30 caught over all modules against 26. No input that the
-  interface allows shows any of the six survivors at the pins (two need a
-  pop and a VA grant of a non-tail in one cycle, one a reset of pick fields
-  read only under a pick, one a class bit that is always 0, one a counter
-  carry at 262,144 flits, one a clock-gate enable); `signoff/pending` lists
-  them.
+- Mutants: 24 of 30 caught over all modules against 26, on the reworked
+  queues. Three survivors cannot show at the pins under the interface (a
+  counter carry at 262,144 flits, a clock-gate enable of the ejection VC
+  state, a class bit that is always 0). Three sit in the reworked queue's
+  pop and state logic, and whether a bench input can reach them is not yet
+  worked out. `signoff/pending` lists them.
 - The project's own netlist simulations (scan shift through all 16 chains,
   four-state reset) passed on run R2's global-routed netlist, and the
   utilization and SLVT checks on run R4's global-routed database; the
