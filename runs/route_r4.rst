@@ -121,6 +121,36 @@ The stage took 58.9 minutes and 6.9 GB. It left 152,580 cells:
    PASS utilization: utilization 45.60% (cells 20678, taps 173, macros 2604 of core 51438 um2), core 226.80 x 226.80 um, aspect 1.000
    PASS slvt share: 19.1% SLVT (29171 of 152580 cells, fill and taps left out)
 
+The failing setup endpoints on the global-route estimate were grouped
+after the run by an OpenSTA session on ``5_1_grt.odb`` (paths through the
+allocators, then the enables of the 966 clock gates, then the rest;
+script not committed):
+
+.. code-block:: text
+
+   Group slow loops setup: 3547 endpoints, worst -199.5 ps, total -257.5 ns
+   Group slow gates setup: 749 endpoints, worst -199.5 ps, total -103.4 ns
+   Group slow core_clk setup: 1513 endpoints, worst -187.2 ps, total -75.6 ns
+
+The worst path is the SA loop into a slot's clock gate. It leaves a
+credit register at 576 ps, crosses the switch allocator and the queue's
+pop select, and must meet the gate's 70 ps setup at a clock pin reached at
+400 ps, because the gate sits above the flops that it clocks:
+
+.. code-block:: text
+
+    1.7  576.1 ^ u_output_a/credit_available[7]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   49.9  840.6 v u_sw_alloc/_5239_/Y (AO22x1_ASAP7_75t_R)
+   21.0 1238.3 ^ u_sw_alloc/_8843_/Y (NOR2x1_ASAP7_75t_SL)
+   96.5 1367.8 ^ u_input_c/u_queue/_12121_/Y (AND2x2_ASAP7_75t_R)
+    1.3 1497.7 ^ u_input_c/u_queue/g_queue[1].g_slot[0].u_slot_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+    0.2 1380.4 ^ u_input_c/u_queue/g_queue[1].g_slot[0].u_slot_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+  -70.0 1298.2   library setup time
+       -199.5   slack (VIOLATED)
+
+The queue rework of run T8d takes every grant off the clock-gate enables
+for this reason.
+
 3. Detailed routing
 ===================
 
