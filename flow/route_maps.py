@@ -7,12 +7,15 @@
 usage: route_maps.py wires  OUT.png ROUTED.def TECH.lef [TILE_UM]
        route_maps.py guides OUT.png ROUTE.guide PLACED.def TECH.lef [TILE_UM]
        route_maps.py drop   OUT.png NET.voltage.csv SUPPLY_V [TILE_UM]
+       route_maps.py violations OUT.png ROUTE_DRC.rpt ROUTED.def [TILE_UM]
 
 The wires map gives, for each tile, the highest share of routing tracks that
 signal wires fill on any layer from M2 to M7. The guides map estimates the
 same from the global router's guides, each taken as a wire along its longer
 side, one global cell shorter. The drop map gives the worst drop of a tile
-as a share of the supply. All print a summary to stdout.
+as a share of the supply. The violations map counts the detailed router's
+markers in each tile, full scale at the busiest tile. All print a summary to
+stdout.
 """
 
 import csv
@@ -219,9 +222,65 @@ def drop(out_png, csv_path, supply, tile):
           f"full scale {1000 * limit:.1f} mV")
 
 
+# ----------------------------------------------------------------------------
+# Detailed routing violations
+# ----------------------------------------------------------------------------
+
+def violations(out_png, report_path, def_path, tile):
+    with open(def_path) as file:
+        header = file.read(20000)
+    _, die = die_of(header)
+    columns = int((die[2] - die[0]) / tile) + 1
+    rows = int((die[3] - die[1]) / tile) + 1
+    grid = [[0] * columns for _ in range(rows)]
+
+    kind = None
+    by_kind = {}
+    by_layer = {}
+    count = 0
+    box = re.compile(r"bbox = \( *(-?[\d.]+), *(-?[\d.]+) *\) - \( *(-?[\d.]+), *(-?[\d.]+) *\) on Layer (\S+)")
+    for line in open(report_path):
+        match = re.match(r"\s*violation type: (.+)$", line)
+        if match:
+            kind = match.group(1).strip()
+            continue
+        match = box.search(line)
+        if not match:
+            continue
+        x1, y1, x2, y2 = (float(value) for value in match.groups()[:4])
+        layer = match.group(5)
+        row = int(((y1 + y2) / 2 - die[1]) / tile)
+        column = int(((x1 + x2) / 2 - die[0]) / tile)
+        if 0 <= row < rows and 0 <= column < columns:
+            grid[row][column] += 1
+        by_kind[kind] = by_kind.get(kind, 0) + 1
+        by_layer[layer] = by_layer.get(layer, 0) + 1
+        count += 1
+    if count == 0:
+        sys.exit(f"{report_path}: no violation with a bounding box")
+
+    peak = max(max(line) for line in grid)
+    write_png(out_png, [[value / peak if value else None for value in line] for line in grid], heat)
+    print(f"Violations: {count} markers, tiles of {tile:g} um, {rows} x {columns}, busiest tile {peak}")
+    print("Violations by layer: " + ", ".join(f"{name} {value}" for name, value in
+                                              sorted(by_layer.items(), key=lambda item: -item[1])))
+    print("Violations by type: " + ", ".join(f"{name} {value}" for name, value in
+                                             sorted(by_kind.items(), key=lambda item: -item[1])))
+
+    # Share in the centre third of the die, where the crossbar and allocators sit
+    third_columns = range(columns // 3, 2 * columns // 3)
+    third_rows = range(rows // 3, 2 * rows // 3)
+    centre = sum(grid[row][column] for row in third_rows for column in third_columns)
+    print(f"Violations: {100 * centre / count:.1f}% in the centre third of the die "
+          f"({100 * len(third_rows) * len(third_columns) / (rows * columns):.1f}% of its area)")
+    tiles = sorted(((grid[row][column], row, column) for row in range(rows) for column in range(columns)), reverse=True)
+    for value, row, column in [tile_entry for tile_entry in tiles[:5] if tile_entry[0]]:
+        print(f"Violations: {value} in the tile at x {die[0] + column * tile:.0f} um, y {die[1] + row * tile:.0f} um")
+
+
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    counts = {"wires": 4, "guides": 5, "drop": 4}
+    counts = {"wires": 4, "guides": 5, "drop": 4, "violations": 4}
     if not arguments or arguments[0] not in counts or len(arguments) < counts[arguments[0]]:
         sys.exit(__doc__)
     count = counts[arguments[0]]
@@ -230,5 +289,7 @@ if __name__ == "__main__":
         wires(arguments[1], arguments[2], arguments[3], tile)
     elif arguments[0] == "guides":
         guides(arguments[1], arguments[2], arguments[3], arguments[4], tile)
+    elif arguments[0] == "violations":
+        violations(arguments[1], arguments[2], arguments[3], tile)
     else:
         drop(arguments[1], arguments[2], float(arguments[3]), tile)
