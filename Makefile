@@ -146,6 +146,14 @@ place-report: $(RESULTS)/3_3_place_gp.odb
 stage-paths: $(RESULTS)/3_3_place_gp.odb
 	$(RUN)=flow/stage_paths.tcl RUN_LOG_NAME_STEM=stage_paths_$(CORE_PERIOD)
 
+# Failing setup endpoints by group on a database after the tree
+# (PATHS_STAGE is 4_cts or 5_1_grt)
+PATHS_STAGE ?= 5_1_grt
+
+.PHONY: path-groups
+path-groups:
+	PATHS_STAGE=$(PATHS_STAGE) $(RUN)=flow/path_groups.tcl RUN_LOG_NAME_STEM=path_groups_$(PATHS_STAGE)
+
 # The feed points are committed for sign-off; bumps-check fails when the
 # floorplan has moved them
 POWER_SOURCES = signoff/power_sources.toml
