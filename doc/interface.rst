@@ -379,12 +379,17 @@ Counter increment and CONTROL clear together     The clear wins; that cycle's in
 Credit returned and a grant on one VC counter    Both apply: the counter is unchanged.
 in one cycle
 Several heads request one output VC              One is granted, round-robin over input ports.
+A head requests an output VC that another        The VC is claimed for the head's input, for the
+packet holds                                     first in round-robin order if several inputs ask
+                                                 in one cycle, and a later claim replaces an
+                                                 earlier one. Once freed, a claimed VC is granted
+                                                 only to the claiming input.
 Several inputs request one output port           One is granted per cycle, round-robin over inputs.
 Several VCs of one input want the switch         One is chosen per cycle, round-robin over VCs.
 A tail leaves and the next head of the same      The output VC passes to that head without a free
 input VC wants the same output VC                cycle, unless another input requests that output
-                                                 VC in the same cycle; then it is freed and
-                                                 arbitrated in the next cycle.
+                                                 VC in the same cycle or has claimed it; then it
+                                                 is freed and arbitrated in the next cycle.
 Flit on a VC whose credit was never given        Undefined; a sender never does this.
 AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
                                                  is answered with SLVERR.

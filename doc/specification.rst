@@ -105,56 +105,70 @@ keep their VC's output VC; they can win SA in the cycle after RC.
 
 Each VC owns a fixed region of 8 entries of the buffer (entries 8v to 8v+7)
 with a read pointer and a count, and the write pointer is their sum. Every
-flit takes the next entry of its VC's region. Its head and tail marks and,
-for a head, its route (output port, class, route state and a drop mark) are
-kept in flops in 8 places per VC, so that any queued head has its route
-without a buffer read. The front and second places are registers, and a pop
-moves the second into the front. The six places behind them form a ring in
-the order written, with a one-hot head position. A pop moves the ring's head
-into the second register. A write fills the first free place, and in the
-ring that place follows from the head position and the count alone, so a
-ring place is clocked only by its write. The two front registers share one
-clock gate, opened while the VC is the switch pick or a write may fill one
-of them, and the pop selects their data (hold, fill or move up) through a
-kept select. No grant reaches a clock enable, because a gate's clock pin is
-reached earlier than the flops behind it. A flit whose VC has no queued
-flit, arriving while the bypass register is free, is held in the bypass
-register instead of being written to the buffer. It still takes its entry
-number, and it is read from the bypass register when that entry reaches the
-front. The buffer is read at the address of the switch request in every
-cycle in which that request is made and its flit is not in the bypass
-register, granted or not, so that the read enable waits for no grant. Only
-the read of a grant reaches the launch register. A buffer entry is written
-again only a whole credit loop after it was read, and a flit written at one
-edge can be read from the next, so read and write never meet on one entry.
+flit takes the next entry of its VC's region. Its head and tail marks and, for
+a head, its route (output port, class, route state and a drop mark) are kept
+in flops in 8 places per VC, so that any queued head has its route without a
+buffer read. The front and second places are registers, and a pop moves the
+second into the front. The six places behind them form a ring in the order
+written, with a one-hot head position. A pop moves the ring's head into the
+second register. A write fills the first free place, and in the ring that
+place follows from the head position and the count alone, so a ring place is
+clocked only by its write. The following table gives the place of a flit
+written to a VC that held c flits, with h the ring's head position before the
+edge and ring places counted modulo 6.
 
-Each VC holds a current allocation (valid, drop, output port and the fields
-of the output VC) for the packet at its front, a started bit that is set
-once a flit of that packet has left, and a next-allocation valid bit for the
-head behind a front tail. A VC is always granted the output VC that its
-front or second place names, so the current allocation is loaded from that
-place. The port and VC fields are loaded from the front place in every cycle
-in which no allocation is valid, and from the second place when a front tail
-leaves, so a VA grant sets only the valid bits. A VC requests VA for its
-front head when that head has no current allocation, or for the head right
-behind its front when the front flit is a tail that holds an output VC
-(early allocation). An early request is made only by the VC that holds the
-input's switch request in the same cycle, and it is granted only while that
-tail's output VC has a credit. The switch allocator tests this credit for
-the switch request, and each input masks its VC allocator winner with the
-result after arbitration (section 3.3). An early request that wins its
-port's arbiter without a credit costs that port the cycle, and the arbiter's
-pointer moves past it. The early request waits while the tail lacks a
-credit, because a head that held an output VC behind a tail blocked on
-credit can close a cycle of waits between two routers even when the routes
-are acyclic.
+==========  ======================  ======================
+Held (c)    Without a pop           With a pop
+==========  ======================  ======================
+0           front                   --
+1           second                  front
+2           ring place h            second
+3 to 7      ring place h + c - 2    ring place h + c - 2
+==========  ======================  ======================
 
-A VC is ready for SA when its front flit has a current allocation. The
-switch allocator tests the output VC's credit. A front flit of a dropped
-packet, or an orphan, needs no credit and consumes the input's grant for
-that cycle without using the crossbar. On a grant the entry is popped and
-its credit is returned at the same edge. When a tail is granted, the next
-allocation (if any) becomes current.
+The two front registers share one clock gate, opened while the VC is the
+switch pick or a write may fill one of them, and the pop selects their data
+(hold, fill or move up) through a kept select. No grant reaches a clock
+enable, because a gate's clock pin is reached earlier than the flops behind
+it. A flit whose VC has no queued flit, arriving while the bypass register is
+free, is held in the bypass register instead of being written to the buffer.
+It still takes its entry number, and it is read from the bypass register when
+that entry reaches the front. The buffer is read at the address of the switch
+request in every cycle in which that request is made and its flit is not in
+the bypass register, granted or not, so that the read enable waits for no
+grant. Only the read of a grant reaches the launch register. A buffer entry is
+written again only a whole credit loop after it was read, and a flit written
+at one edge can be read from the next, so read and write never meet on one
+entry.
+
+Each VC holds a current allocation (valid, drop, output port and the fields of
+the output VC) for the packet at its front, a started bit that is set once a
+flit of that packet has left, and a next-allocation valid bit for the head
+behind a front tail. A VC is always granted the output VC that its front or
+second place names, so the current allocation is loaded from that place. The
+port and VC fields are loaded from the front place in every cycle in which no
+allocation is valid and the VC holds a flit or takes one, and from the second
+place when a front tail leaves, so a VA grant sets only the valid bits. The
+VC's state is clocked only while it holds a flit or takes one, and no request
+reads the fields of an empty VC. A VC requests VA for its front head when that
+head has no current allocation, or for the head right behind its front when
+the front flit is a tail that holds an output VC (early allocation). An early
+request is made only by the VC that holds the input's switch request in the
+same cycle, and it is granted only while that tail's output VC has a credit.
+The switch allocator tests this credit for the switch request, and each input
+masks its VC allocator winner with the result after arbitration (section 3.3).
+An early request that wins its port's arbiter without a credit costs that port
+the cycle, and the arbiter's pointer moves past it. The early request waits
+while the tail lacks a credit, because a head that held an output VC behind a
+tail blocked on credit can close a cycle of waits between two routers even
+when the routes are acyclic.
+
+A VC is ready for SA when its front flit has a current allocation. The switch
+allocator tests the output VC's credit. A front flit of a dropped packet, or
+an orphan, needs no credit. It is popped when its VC is the input's SA pick,
+without a switch request and without using the crossbar. On a grant the entry
+is popped and its credit is returned at the same edge. When a tail is granted,
+the next allocation (if any) becomes current.
 
 A head that reaches the front while the current allocation is valid and
 started has cut the packet ahead of it (section 3.4 of the interface). The
@@ -168,27 +182,30 @@ clears the allocation.
 3.3 Picks and allocation
 ------------------------
 
-Each input unit holds one registered VA pick and one registered SA pick,
-each one VC or none, together with the requests they make. A switch request
-carries the output port and output VC, or marks a flit that is only
-consumed. A VA request carries the output port and output VC and the early
-and keep bits. Both requests name the output VC one-hot, so that a credit
-flag or busy bit is found with one AND-OR level per port. The VA request is
-registered twice: the winners returned to the inputs read one copy, and the
-port state and claims of the VC allocator read the other, which keeps the
-load of each register small. The allocators therefore start from flops and
-see no credit fan-out. During each cycle the unit chooses the picks of the
-next cycle from its queue state after the coming edge. Only the two picked
-VCs depend on the cycle's grants, so their candidates are prepared for each
-outcome, and the grants select among them with one mux level before the pick
-and state registers. Only the switch pick can pop, so its state after a pop
-is prepared once, from the picked VC's state, and offered to the pop select
-of every VC, while each VC prepares its own state without a pop. The selects
-are instances of ``rtr_grant_select`` and ``rtr_switch_select``, which
-synthesis keeps as modules, because a module mapped with all inputs at time
-zero would fold the late grants back into the logic that prepares the
-candidates. Leaving the queue state selects to synthesis saved about 11,500
-cells in run T7g, but the SA loop then ended at the queue counts.
+Each input unit holds one registered VA pick and one registered SA pick, each
+one VC or none, together with the requests they make. A switch request carries
+the output port and output VC. A flit that is only consumed makes no switch
+request, and the SA pick pops it at the end of its cycle. A VA request carries
+the output port and output VC and the early and keep bits. Both requests name
+the output VC one-hot, so that a credit flag or busy bit is found with one
+AND-OR level per port. The VA request is registered twice: the winners
+returned to the inputs read one copy, and the port state and claims of the VC
+allocator read the other, which keeps the load of each register small. The
+allocators therefore start from flops and see no credit fan-out. During each
+cycle the unit chooses the picks of the next cycle from its queue state after
+the coming edge. Only the two picked VCs depend on the cycle's grants, so
+their candidates are prepared for each outcome, and the grants select among
+them with one mux level before the pick and state registers. Only the switch
+pick can pop, so its state after a pop is prepared once, from the picked VC's
+state, and offered to the pop select of every VC, while each VC prepares its
+own state without a pop. The popped state includes a flit written to the
+picked VC at the same edge and the VA grant of the same cycle, under which the
+next allocation becomes current as the front tail leaves. The selects are
+instances of ``rtr_grant_select`` and ``rtr_switch_select``, which synthesis
+keeps as modules, because a module mapped with all inputs at time zero would
+fold the late grants back into the logic that prepares the candidates. Leaving
+the queue state selects to synthesis saved about 11,500 cells in run T7g, but
+the SA loop then ended at the queue counts.
 
 The allocators return to each input its switch grant, its hold, its switch
 credit test and its unmasked VA winner. The input takes its grants in five
@@ -196,10 +213,13 @@ kept copies of ``rtr_grant_copy``, one for each group of loads: the queue
 state, the front registers, the RD stage and the pop, the switch select and
 the VA select. Each copy forms the pop (grant or consumed flit) and the VA
 grant (winner, and for an early request the credit) in one gate, so that no
-grant drives every select of the input. The copies hold every grant low
-while the reset is asserted, so that each select takes its no-grant choice,
-and only that choice is cleared ahead of the select. No reset gate follows a
-grant. A VC is marked credit-blocked from the credit test alone.
+grant drives every select of the input. The copies hold every grant low while
+the reset is asserted, so that each select takes its no-grant choice, and only
+that choice is reset ahead of the select. There the count and the valid bits
+clear, and the ring's head position is set to its first place so that it is
+one-hot from the first write. The read pointer is not reset, because the write
+place follows from it and the count. No reset gate follows a grant. A VC is
+marked credit-blocked from the credit test alone.
 
 The following rules choose the next picks. The other VCs are taken
 round-robin, starting after the current pick, ahead of the picked VCs,
@@ -214,50 +234,60 @@ SA     the current SA pick alone while its request had a credit and lost its
        the current SA pick if it is still ready
 VA     first the heads at the front of the other VCs round-robin, then the
        request of the current SA pick (its front head or an early request),
-       then the current VA pick if it still requests
+       then the current VA pick: the early request for its next head if its
+       front head wins VA in this cycle, otherwise its request if it still
+       requests
 =====  ============================================================================
 
 The picks treat a head written at the coming edge as routed, to keep route
-computation off the pick logic. A head that route computation drops
-therefore makes one VA request, which no arbiter grants, and it is consumed
-from the following cycle on. Early requests are taken only through the SA
-pick, because only that VC's tail credit is tested. Since the current pick
-comes last in each order, a VC that waits for a busy output VC or for a
-credit cannot hold back the others. A pick that had its credit is held after
-a lost arbitration, because an input whose pick moved on would ask for that
-port only in some cycles and could lose every round-robin decision of the
-port to inputs that ask in every cycle. The port's round-robin then bounds
-the wait. The held pick's VA request goes out only if it is a plain request
-or the held VC's own early request.
+computation off the pick logic. A head that route computation drops therefore
+makes one VA request, which no arbiter grants, and it is consumed from the
+following cycle on. That request names no output port, so it wins nothing,
+claims nothing and moves no pointer. An early request goes out only in a cycle
+in which its VC is also the SA pick, because only that VC's tail credit is
+tested. A head that wins VA joins the SA order, and when its VC is the SA pick
+in the next cycle, the early request for the head behind it goes out in that
+cycle too. Since the current pick comes last in each order, a VC that waits
+for a busy output VC or for a credit cannot hold back the others. A pick that
+had its credit is held after a lost arbitration, because an input whose pick
+moved on would ask for that port only in some cycles and could lose every
+round-robin decision of the port to inputs that ask in every cycle. The port's
+round-robin then bounds the wait. The held pick's VA request goes out only if
+it is a plain request or the held VC's own early request.
 
 A switch request that finds no credit marks its VC as credit-blocked, and
 the SA pick passes marked VCs over, so that VCs waiting for credits do not
 take turns beside a VC that has them. In each cycle one marked VC,
 round-robin, looks up the registered credit flag of its output VC, and it is
 unmarked at the next edge if the flag is set. A VC is unmarked when it loses
-its allocation.
+its allocation. Orphans and flits of dropped packets make no switch request,
+so they never mark their VC.
 
 Each output port grants VCs round-robin over the inputs. Each input unit
-offers at most one head per cycle with the output VC that its route names,
-and a port grants at most one head per cycle, because a port sends at
-most one flit per cycle. A request takes part when its output VC is free
-and not claimed by another input. Each output VC keeps a busy bit, a
-handed-over bit and a claim (valid bit and input number). Plain requests
-that find their output VC busy claim it for the input that the port's
-round-robin puts first among them, and a claimed VC is granted only to that
-input, which clears the claim. Without claims, a head whose input asks for
-its VC only in some cycles could be passed over forever by a VC that is
-freed and taken again in the other cycles. An early request
+offers at most one head per cycle with the output VC that its route names, and
+a port grants at most one head per cycle, because a port sends at most one
+flit per cycle. A request takes part when its output VC is free and not
+claimed by another input. Each output VC keeps a busy bit, a handed-over bit
+and a claim (valid bit and input number). Plain requests that find their
+output VC busy claim it for the input that the port's round-robin puts first
+among them, and a later claim replaces an earlier one. A claimed VC is granted
+only to the claiming input, which clears the claim. Without claims, a head
+whose input asks for its VC only in some cycles could be passed over forever
+by a VC that is freed and taken again in the other cycles. An early request
 that names the output VC which the requesting VC's own front tail holds
-carries a keep bit. It is granted, outside the round-robin and with no
-free cycle between the packets, when no other input requests that output VC
-in the same cycle and no other input has claimed it (self-handoff). The VC is freed at the edge at which its
-owner's tail is granted, unless a keep request for it has been granted.
-The winner returned to each input is decided per input, against the inputs
-that name the same output port, from the registered requests, busy bits and
-pointers. It is the choice that a round-robin arbiter of the port would
-make, and it needs no OR across the ports. Each port's busy bits, handover flags and pointer are updated
-from the same winners.
+carries a keep bit. It is granted, outside the round-robin and with no free
+cycle between the packets, when no other input requests that output VC in the
+same cycle and no other input has claimed it (self-handoff). The VC is freed
+at the edge at which its owner's tail is granted, unless a keep request for it
+has been granted. The winner returned to each input is decided per input,
+against the inputs that name the same output port, from the registered
+requests, busy bits and pointers. It is the choice that a round-robin arbiter
+of the port would make, and it needs no OR across the ports. Each port's
+pointer moves on these winners. A winner's busy or handed-over bit is set only
+if its input takes the grant, which for an early request needs the input's
+switch credit test (section 3.2), so a winner refused for lack of credit
+leaves its output VC as it was. Claims take no credit test, so an early
+request without its credit still claims a busy output VC.
 
 Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
 move one per cycle: P2 is written at the edge at which P1 is allocated, P2
@@ -340,10 +370,14 @@ launch registers with the selects alone and writes the output register.
 
 Each output unit counts credits for each VC of its receiver (4 bits, 0 to 8).
 A counter is decremented at the SA grant and incremented at the edge after a
-credit reaches the tx credit pins, so a grant is never made past credit. Each
-VC also has a registered flag that is set while it holds a credit, and only
-the allocators read these flags. The counters are cleared while the receiver
-shows the not-ready code and loaded with 8 when it shows ready.
+credit reaches the tx credit pins, so a grant is never made past credit. The
+tx credit pins drive the counters, their flags and the enable of the counters'
+clock gate with no input register, because a register there would add an edge
+to the credit loop (section 3.6). This path has the cycle less the input delay
+of its port group (section 7.1), at least 518 ps at 943 ps. Each VC also has a
+registered flag that is set while it holds a credit, and only the allocators
+read these flags. The counters are cleared while the receiver shows the
+not-ready code and loaded with 8 when it shows ready.
 
 5. Configuration
 ================
@@ -403,12 +437,14 @@ its own second stage. Each ``scan_out`` is driven through an AND with
 ``scan_en``, so that it stays low in functional operation. Clock gates are
 ICG cells behind ``rtr_clock_gate``, with ``scan_en`` on their test input.
 
-Every register group whose contents change only with traffic or
-configuration sits behind a clock gate: each input unit's queue, marks and
-routes, each output unit's output register, each VC's allocation state,
-the allocators' priority state, the counters, the configuration registers
-and the AXI slave. At idle only the clock trunks to the gates, the valid and
-credit input flops and the synchronizers are clocked.
+Every register group whose contents change only with traffic or configuration
+sits behind a clock gate: each input unit's queue, marks and routes, its pick
+and request registers and its credit return register, each output unit's
+output register and credit counters, each VC's allocation state, the
+allocators' priority state, the counters, the configuration registers and the
+AXI slave. At idle only the clock trunks to the gates and to the 23 macro
+clock pins, the valid flops of the input registers and the synchronizers are
+clocked. The macros' read and write enables are low at idle.
 
 7. Timing
 =========
