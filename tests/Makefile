@@ -37,9 +37,10 @@ link-stages:
 # ----------------------------------------------------------------------------
 
 # One bench, one run per case. Each target fails unless its run's last bench
-# line is BENCH PASS, and review-cases runs every case before it fails. Case
-# r3-6 fails on the present RTL.
-REVIEW_CASES   = r3-1 r3-2 r3-3 r3-4 r3-5 r3-6 r3-7 r3-8 r3-9 r3-10
+# line is BENCH PASS, and review-cases runs every case before it fails. Cases
+# r3-6 and r4-2-claim fail on the present RTL.
+REVIEW_CASES   = r3-1 r3-2 r3-3 r3-4 r3-5 r3-6 r3-7 r3-8 r3-9 r3-10 \
+                 r4-2 r4-2-claim r4-3 r4-8
 REVIEW_TARGETS = $(addprefix review-,$(REVIEW_CASES))
 REVIEW_DIR     = $(BUILD)/review_cases
 REVIEW_FILES   = tb/rtr_reference_model.sv tb/rtr_tb_pkg.sv tb/rtr_tb_scoreboard.sv \

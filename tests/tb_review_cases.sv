@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_review_cases.sv : directed cases for the allocator review findings
+// tb_review_cases.sv : directed cases for the design review findings
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -1202,6 +1202,272 @@ module tb_review_cases;
   endtask
 
   // ==========================================================================
+  // R4-2: an early request refused for its tail's credit takes no output VC
+  // ==========================================================================
+  // T1, the tail of a 9-flit packet on xn VC 0, holds yp VC 0 and finds no
+  // credit, because the yp receiver keeps its VC 0 credits. H2 behind it asks
+  // for zp VC 4, which is free, by early requests that are refused for that
+  // credit. G from yn VC 4 then asks for zp VC 4 and must leave within the
+  // head latency limit of 7 cycles plus one cycle lost to xn's request. In a
+  // second part H2 asks to keep yp VC 0 behind the blocked tail, and G asks
+  // for yp VC 0 from yn. Once the credits come back all three must leave, G
+  // ahead of H2 because it claimed the VC while T1 held it.
+  localparam int R42_REFUSED = 20;
+  localparam int R42_LIMIT   = 8;
+  localparam int R42_TIMEOUT = 200;
+
+  function automatic logic [63:0] head_zp(int cls);
+    return link_head(OWN_X, OWN_Y, 1, 0, 0, 0, 0, 0, 0, 0, cls, 0, 0, 0);
+  endfunction
+
+  function automatic logic [63:0] head_yp();
+    return head_to(OWN_X, OWN_Y + 1, 0, 0);
+  endfunction
+
+  // A blocked tail on xn VC 0 with a head behind it
+  task automatic blocked_tail(logic [63:0] next_head, output int tail_p, output int next_h);
+    receive_hold[PORT_YP][0] = 1;
+    tail_p = packet(PORT_XN, 0, head_yp(), CREDITS + 1);
+    next_h = packet(PORT_XN, 0, next_head, 1);
+    send(tail_p);
+    send(next_h);
+    wait_flits(tail_p, CREDITS, 100);
+    wait_cycles(R42_REFUSED);
+    if (packets[tail_p].delivered != CREDITS || packets[next_h].delivered != 0)
+      fail($sformatf("T1's packet sent %0d flits and H2 %0d before yp VC 0 had credits",
+                     packets[tail_p].delivered, packets[next_h].delivered));
+  endtask
+
+  function automatic int latency(int id, int timeout);
+    if (packets[id].delivered == 0)
+      return timeout;
+    return int'(packets[id].out_cycle - packets[id].sent_cycle);
+  endfunction
+
+  task automatic case_r4_2();
+    int     tail_p;
+    int     early_h;
+    int     keep_h;
+    int     rival_g;
+    int     wait_g;
+    longint released;
+
+    setup_node();
+    credits_at_once(PORT_ZP);
+    credits_at_once(PORT_YP);
+
+    // Free VC behind a refused early request
+    blocked_tail(head_zp(1), tail_p, early_h);
+    rival_g = packet(PORT_YN, 4, head_zp(1), 1);
+    if (int'(packets[early_h].expected.port) != PORT_ZP || packets[early_h].expected.vc != 3'd4 ||
+        int'(packets[rival_g].expected.port) != PORT_ZP || packets[rival_g].expected.vc != 3'd4)
+      fail("H2 and G do not route to zp VC 4");
+    send(rival_g);
+    wait_flits(rival_g, 1, R42_TIMEOUT);
+    wait_g = latency(rival_g, R42_TIMEOUT);
+    figure("r4_2_free_g_latency_cycles", wait_g);
+    if (wait_g > R42_LIMIT)
+      fail($sformatf("G waited %0d cycles for zp VC 4 beside a refused early request, limit %0d",
+                     wait_g, R42_LIMIT));
+    release_holds();
+    released = cycle;
+    wait_flits(early_h, 1, R42_TIMEOUT);
+    figure("r4_2_free_h2_after_release_cycles", packets[early_h].delivered == 0 ? R42_TIMEOUT :
+           packets[early_h].out_cycle - released);
+    wait_idle();
+
+    // Kept VC behind a refused early request
+    blocked_tail(head_yp(), tail_p, keep_h);
+    rival_g = packet(PORT_YN, 0, head_yp(), 1);
+    if (int'(packets[rival_g].expected.port) != PORT_YP || packets[rival_g].expected.vc != 3'd0)
+      fail("G does not route to yp VC 0");
+    send(rival_g);
+    wait_cycles(R42_REFUSED);
+    release_holds();
+    released = cycle;
+    wait_flits(keep_h, 1, R42_TIMEOUT);
+    wait_flits(rival_g, 1, R42_TIMEOUT);
+    figure("r4_2_kept_g_after_release_cycles", packets[rival_g].delivered == 0 ? R42_TIMEOUT :
+           packets[rival_g].out_cycle - released);
+    figure("r4_2_kept_h2_after_release_cycles", packets[keep_h].delivered == 0 ? R42_TIMEOUT :
+           packets[keep_h].out_cycle - released);
+    if (packets[rival_g].delivered == 0 || packets[keep_h].delivered == 0)
+      fail($sformatf("yp VC 0 passed %0d of G and H2 in %0d cycles after its credits came back",
+                     packets[rival_g].delivered + packets[keep_h].delivered, R42_TIMEOUT));
+    else if (packets[keep_h].out_cycle < packets[rival_g].out_cycle)
+      fail("H2 took yp VC 0 ahead of G, which had claimed it");
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // R4-2: a claim made by an early request refused for its tail's credit
+  // ==========================================================================
+  // K from yp VC 4 holds zp VC 4 while the zp receiver keeps its VC 4
+  // credits. T1 on xn VC 0 is blocked as in the case above, and H2 behind it
+  // asks for zp VC 4, finds it busy and claims it. K's tail then leaves, and
+  // G from yn VC 4 asks for the free VC. An early request without its
+  // credit may not hold an output VC, and a claim bars other inputs from it
+  // just as a hold does, so G must leave within the limit of the case above.
+  task automatic case_r4_2_claim();
+    int holder_k;
+    int tail_p;
+    int early_h;
+    int rival_g;
+    int wait_g;
+
+    setup_node();
+    credits_at_once(PORT_ZP);
+    credits_at_once(PORT_YP);
+
+    receive_hold[PORT_ZP][4] = 1;
+    holder_k = packet(PORT_YP, 4, head_zp(1), CREDITS + 1);
+    send(holder_k);
+    wait_flits(holder_k, CREDITS, 100);
+    blocked_tail(head_zp(1), tail_p, early_h);
+
+    receive_hold[PORT_ZP][4] = 0;
+    wait_flits(holder_k, CREDITS + 1, 100);
+    if (!packets[holder_k].done)
+      fail("K did not finish after its credits came back");
+    wait_cycles(8);
+
+    rival_g = packet(PORT_YN, 4, head_zp(1), 1);
+    send(rival_g);
+    wait_flits(rival_g, 1, R42_TIMEOUT);
+    wait_g = latency(rival_g, R42_TIMEOUT);
+    figure("r4_2_claim_g_latency_cycles", wait_g);
+    if (wait_g > R42_LIMIT)
+      fail($sformatf("G waited %0d cycles for zp VC 4 claimed by a refused early request, limit %0d",
+                     wait_g, R42_LIMIT));
+    release_holds();
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // R4-3: a claimed VC goes to the claiming input, not to the self-handoff
+  // ==========================================================================
+  // P1 on xn VC 0 holds ejection VC 0 with 4 flits left while the NI keeps
+  // its class-0 credits, and H2 waits behind it to keep the VC. Y from yn
+  // VC 0 finds the VC busy and claims it. S from zp VC 4 holds ejection VC 1
+  // the same way, so W1 and W2 on yn VC 1 and VC 2 wait beside Y, and yn's
+  // VA pick moves round its three heads. The class-0 credits are released
+  // over six consecutive cycles in six rounds, so that P1's tail leaves in
+  // each phase of that pick, including those in which yn last asked for
+  // ejection VC 0 one or two cycles before. In every round Y must leave on
+  // ejection VC 0 ahead of H2.
+  localparam int R43_ROUNDS = 6;
+  localparam int R43_REST   = 4;
+
+  task automatic case_r4_3();
+    int held_s;
+    int first_p;
+    int keep_h;
+    int claim_y;
+    int waiting_w [2];
+    int ahead = 0;
+
+    setup_node();
+    credits_at_once(LOCAL);
+    for (int round = 0; round < R43_ROUNDS; round++) begin
+      receive_hold[LOCAL][1] = 1;
+      held_s = packet(PORT_ZP, 4, own_head(1), CREDITS + R43_REST);
+      send(held_s);
+      wait_flits(held_s, CREDITS, 100);
+      foreach (waiting_w[index]) begin
+        waiting_w[index] = packet(PORT_YN, 1 + index, own_head(1), 1);
+        send(waiting_w[index]);
+      end
+
+      receive_hold[LOCAL][0] = 1;
+      first_p = packet(PORT_XN, 0, own_head(0), CREDITS + R43_REST);
+      keep_h  = packet(PORT_XN, 0, own_head(0), 1);
+      send(first_p);
+      send(keep_h);
+      wait_flits(first_p, CREDITS, 100);
+      claim_y = packet(PORT_YN, 0, own_head(0), 1);
+      send(claim_y);
+      wait_cycles(16 + round);
+
+      receive_hold[LOCAL][0] = 0;
+      wait_flits(keep_h, 1, 100);
+      wait_flits(claim_y, 1, 100);
+      if (packets[claim_y].delivered == 0 || packets[keep_h].delivered == 0) begin
+        fail($sformatf("round %0d: Y or H2 not ejected in 100 cycles after P1's credits", round));
+      end else if (packets[keep_h].out_cycle < packets[claim_y].out_cycle) begin
+        fail($sformatf("round %0d: H2 took ejection VC 0 at cycle %0d ahead of Y, which had claimed it",
+                       round, packets[keep_h].out_cycle));
+      end else begin
+        ahead++;
+        if (packets[claim_y].out_cycle != packets[first_p].done_cycle + 1)
+          note($sformatf("round %0d: Y left %0d cycles after P1's tail", round,
+                         packets[claim_y].out_cycle - packets[first_p].done_cycle));
+      end
+      release_holds();
+      wait_idle();
+    end
+    figure("r4_3_rounds_claimant_first", ahead);
+  endtask
+
+  // ==========================================================================
+  // R4-8: a dropped packet beside a streaming VC of the same input
+  // ==========================================================================
+  // The X+ neighbour (x 6) is marked failed, so D, a 4-flit packet on xn
+  // VC 0 for that node, is dropped (Denmark-RTR interface, section 3.3).
+  // xn VC 1 carries a one-flit stream to ejection at a flit per cycle, so
+  // VC 1 is ready in every cycle. D's flits need no credit and must be
+  // consumed in turn with VC 1: every VC 0 credit must be back within one
+  // credit loop of 8 cycles after D's tail was sent.
+  localparam int R48_LENGTH = 4;
+  localparam int R48_LIMIT  = 8;
+  localparam int R48_WINDOW = 100;
+
+  task automatic case_r4_8();
+    int          dropped_d;
+    int          lanes [$];
+    logic [63:0] heads [$];
+    longint      start;
+    int          took;
+
+    setup_node();
+    csr_write(ADDR_FAULT_X, 32'(1) << (OWN_X + 1));
+    wait_cycles(8);
+    credits_at_once(LOCAL);
+
+    lanes.push_back(1);
+    heads.push_back(own_head(0));
+    streaming = 1;
+    fork
+      stream_one_flit(PORT_XN, lanes, heads);
+    join_none
+    wait_cycles(30);
+
+    dropped_d = packet(PORT_XN, 0, head_to(OWN_X + 1, OWN_Y, 0, 0), R48_LENGTH);
+    if (!packets[dropped_d].expected.drop)
+      fail("D is not dropped under the fault map");
+    send(dropped_d);
+    start = cycle;
+    while (!packets[dropped_d].tail_sent && cycle < start + R48_WINDOW)
+      next_edge();
+    start = packets[dropped_d].done_cycle;
+    while (send_credit[PORT_XN][0] != CREDITS && cycle < start + R48_WINDOW)
+      next_edge();
+    took = (send_credit[PORT_XN][0] == CREDITS) ? int'(credit_seen[PORT_XN][0] - start) : R48_WINDOW;
+    figure("r4_8_d_consumed_after_tail_cycles", took);
+    figure("r4_8_ej_flits_per_kcycle_beside_d",
+           1000 * flits_from(LOCAL, PORT_XN, start - 10, start + 9) / 20);
+    if (send_credit[PORT_XN][0] != CREDITS)
+      fail($sformatf("xn VC 0 had %0d of %0d credits %0d cycles after D's tail",
+                     send_credit[PORT_XN][0], CREDITS, R48_WINDOW));
+    else if (took > R48_LIMIT)
+      fail($sformatf("D's last flit was consumed %0d cycles after its tail was sent, limit %0d",
+                     took, R48_LIMIT));
+
+    streaming = 0;
+    wait_cycles(2);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Case selection
   // ==========================================================================
   initial begin
@@ -1229,6 +1495,10 @@ module tb_review_cases;
       "r3_8":  case_r3_8();
       "r3_9":  case_r3_9();
       "r3_10": case_r3_10();
+      "r4_2":  case_r4_2();
+      "r4_2_claim": case_r4_2_claim();
+      "r4_3":  case_r4_3();
+      "r4_8":  case_r4_8();
       default: fail($sformatf("no case named %s", case_name));
     endcase
     finish_case();
