@@ -14,7 +14,12 @@ that shows the fix. A second reading of the fixed plan gave findings R2-1 to
 R2-6. The rework of the input queue and the allocators was reviewed in the
 same way from the specification and the interface alone, which gave findings
 R3-1 to R3-10. Each of these has a directed case in ``tests/`` that replays
-its failing case at the ports (``make -C tests review-cases``).
+its failing case at the ports (``make -C tests review-cases``). The next
+rework of the input queue (front registers, ring, shared front gate, grant
+copies, buffer read on every switch request) was reviewed the same way, again
+from the specification and the interface alone, which gave findings R4-1 to
+R4-9. An R4 finding has a directed case of its own where its failing case
+shows at the ports and no earlier case or bench run covers it.
 
 1. Findings
 ===========
@@ -108,4 +113,47 @@ R3-9   minor     The end of withheld injection credits differs   The specificati
                  between the specification and the interface                                                      done in 31 cycles
 R3-10  minor     The idle code of the injection credit VC can    To be stated: the credit signals use the codes   ``review-r3-10``: passes, code 7
                  be read as 7 or 1                               of the link credits                              in 84 idle cycles
+R4-1   serious   A router's core reset while its neighbour       Open. It is the fault of R3-6 in a pair of       ``review-r3-6`` replays it at one
+                 holds 3 of its flits on one VC that the         routers and shares the open fix of R3-6          router's pins: fails, 16 flits in
+                 neighbour cannot send: the router loads 8                                                        a region of 8
+                 credits when it sees ready and sends 8 more
+                 flits, so the neighbour's region must hold 11
+R4-2   serious   A VA winner refused for its tail's credit set   Busy and handed-over bits take an early winner   ``review-r4-2``: passes, G leaves
+                 a busy bit, or on a keep request a handed-over  only with its input's credit test, the pointer   in 6 cycles and ahead of H2 on the
+                 bit, with no owner: an early request from xn    moves on the unmasked winner, and a dropped      kept VC. ``review-r4-2-claim``:
+                 for the free zp VC 4, behind a tail that waits  head's request names no port (specification      fails, G not granted in 200 cycles
+                 for a credit of yp VC 0, left zp VC 4 busy for  3.3). Open: a refused early request still        while the tail waits
+                 good                                            claims a busy output VC, which then waits for
+                                                                 the tail's credit
+R4-3   minor     Interface 5 passes a freed VC to the next head  Interface 5 states claims, and a self-handoff    ``review-r4-3``: passes, the
+                 of the same input VC when no other input asks   yields to a claim                                claimant first in 6 of 6 rounds
+                 in that cycle, though another input claimed
+                 the VC two cycles before the tail
+R4-4   minor     Read literally, the VA order took early         The VA order takes the early request of a VA     ``review-r3-8``: passes, 1,000
+                 requests only from the SA pick, so one-flit     pick whose head wins VA (specification 3.3)      packets per 1,000 cycles
+                 packets on one VC would leave every second
+                 cycle, against the example in the
+                 specification
+R4-5   minor     Reset cleared each select's no-grant choice,    Reset sets the head position to the ring's       Text. The position is not seen at
+                 and a cleared one-hot ring head position names  first place, and the read pointer is not reset   the pins and the bench binds no
+                 no place, so ring writes would be lost          (specification 3.3)                              assertions. With the position
+                                                                                                                  reset to no place, 8 of the 12
+                                                                                                                  bench runs fail, ``stress`` and
+                                                                                                                  ``reset_core`` among them
+R4-6   minor     Allocation fields loaded in every cycle         Loaded only while the VC holds or takes a flit,  Text only; idle power not yet
+                 without a valid allocation would clock the      and specification 6.3 lists the gated pick,      measured
+                 field flops of every VC at idle, against the    request and credit return registers and the
+                 clock gating of the specification               macro clock pins
+R4-7   minor     The credit input flops named among the idle     Stated: the tx credit pins drive the counters    ``review-r3-8``: passes, 1,000
+                 clock loads suggested a register at the tx      and flags directly, within the cycle less the    packets per 1,000 cycles on one VC
+                 credit pins, which would make the loop 9 edges  port's input delay (specification 4)
+                 and let one VC carry 8/9 flit per cycle
+R4-8   minor     A consumed flit has no credit test, so read     Stated: a consumed flit makes no switch request  ``review-r4-8``: passes, D
+                 literally it marked its VC credit-blocked, and  and never marks its VC (specification 3.3)       consumed 4 cycles after its tail
+                 beside a streaming VC a dropped packet then
+                 waited without bound
+R4-9   minor     The popped state was prepared from the picked   Stated: the popped state includes the same       ``review-r3-8``: passes, with a
+                 VC's state, so read literally a write to that   edge's write and VA grant, and a table gives     write and a pop on one VC in every
+                 VC at the same edge was lost                    the written flit's place (specification 3.2,     cycle
+                                                                 3.3)
 =====  ========  ==============================================  ===============================================  ==================================
