@@ -118,13 +118,12 @@ R4-1   serious   A router's core reset while its neighbour       Open. It is the
                  neighbour cannot send: the router loads 8                                                        a region of 8
                  credits when it sees ready and sends 8 more
                  flits, so the neighbour's region must hold 11
-R4-2   serious   A VA winner refused for its tail's credit set   Busy and handed-over bits take an early winner   ``review-r4-2``: passes, G leaves
-                 a busy bit, or on a keep request a handed-over  only with its input's credit test, the pointer   in 6 cycles and ahead of H2 on the
-                 bit, with no owner: an early request from xn    moves on the unmasked winner, and a dropped      kept VC. ``review-r4-2-claim``:
-                 for the free zp VC 4, behind a tail that waits  head's request names no port (specification      fails, G not granted in 200 cycles
-                 for a credit of yp VC 0, left zp VC 4 busy for  3.3). Open: a refused early request still        while the tail waits
-                 good                                            claims a busy output VC, which then waits for
-                                                                 the tail's credit
+R4-2   serious   A VA winner refused for its tail's credit set   Busy and handed-over bits and claims take an     ``review-r4-2``: passes, G leaves
+                 a busy bit, or on a keep request a handed-over  early winner only with its input's credit test,  in 6 cycles and ahead of H2 on the
+                 bit, with no owner: an early request from xn    the pointer moves on the unmasked winner, and a  kept VC. ``review-r4-2-claim``:
+                 for the free zp VC 4, behind a tail that waits  dropped head's request names no port             passes, G granted in 6 cycles
+                 for a credit of yp VC 0, left zp VC 4 busy for  (specification 3.3). The RTL's claim took no     (failed before the RTL fix: not
+                 good                                            credit test and was changed to take it           granted in 200 cycles)
 R4-3   minor     Interface 5 passes a freed VC to the next head  Interface 5 states claims, and a self-handoff    ``review-r4-3``: passes, the
                  of the same input VC when no other input asks   yields to a claim                                claimant first in 6 of 6 rounds
                  in that cycle, though another input claimed

@@ -286,10 +286,9 @@ of the port would make, and it needs no OR across the ports. Each port's
 pointer moves on these winners. A winner's busy or handed-over bit is set only
 if its input takes the grant, which for an early request needs the input's
 switch credit test (section 3.2), so a winner refused for lack of credit
-leaves its output VC as it was. Claims take no credit test, so an early
-request without its credit still claims a busy output VC, and once that VC
-is freed no other input can take it until the tail has its credit. This is
-open (Denmark-RTR design review, finding R4-2).
+leaves its output VC as it was. A claim takes the same test, so an early
+request refused for its credit claims nothing, and a VC that it found busy
+stays open to the other inputs' claims.
 
 Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
 move one per cycle: P2 is written at the edge at which P1 is allocated, P2

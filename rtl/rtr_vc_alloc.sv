@@ -156,7 +156,9 @@ module rtr_vc_alloc
     logic [PORT_W-1:0]   claim_input;
 
     // A plain winner takes a free VC. A keep winner leaves its VC busy and
-    // sets only the handover flag.
+    // sets only the handover flag. An early request that its tail's credit
+    // test refuses takes, keeps and claims nothing, because its input will
+    // not use the VC before that credit returns.
     always_comb begin
       free_asked  = 1'b0;
       free_winner = '0;
@@ -169,8 +171,8 @@ module rtr_vc_alloc
         free_winner = free_winner | ({PORT_W{port_request[p][i] & free_won[i]}} & PORT_W'(i));
         taken       = taken | ({PORT_VCS{port_request[p][i] & free_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
         kept        = kept | ({PORT_VCS{port_request[p][i] & keep_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        claim_set   = claim_set | ({PORT_VCS{port_request[p][i] & claim_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        claim_input = claim_input | ({PORT_W{port_request[p][i] & claim_won[i]}} & PORT_W'(i));
+        claim_set   = claim_set | ({PORT_VCS{port_request[p][i] & claim_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        claim_input = claim_input | ({PORT_W{port_request[p][i] & claim_won[i] & credit_ok[i]}} & PORT_W'(i));
       end
     end
 
