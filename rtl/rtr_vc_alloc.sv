@@ -210,21 +210,18 @@ module rtr_vc_alloc
       end
     end
 
-    // The claimant needs no reset, because it is read only under its claim
+    // The claimant needs no reset, because it is read only under its claim.
+    // It is loaded through a select on the port's gated clock, not through a
+    // clock gate of its own, because the claim is decided late in the cycle
+    // and a gate's enable is due a setup time ahead of an early gate clock.
     for (genvar v = 0; v < PORT_VCS; v++) begin : g_claimant
 
-      logic              claim_clk;
       logic [PORT_W-1:0] input_number;
 
-      rtr_clock_gate u_claim_gate (
-        .clk         (clk),
-        .enable      (claim_set[v]),
-        .test_enable (scan_en),
-        .gated_clk   (claim_clk)
-      );
-
-      always_ff @(posedge claim_clk) begin
-        input_number <= claim_input;
+      always_ff @(posedge state_clk) begin
+        if (claim_set[v]) begin
+          input_number <= claim_input;
+        end
       end
 
       assign claimant[v] = input_number;
