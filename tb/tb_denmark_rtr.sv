@@ -2444,17 +2444,19 @@ module tb_denmark_rtr;
   // Every link input has a packet on one lane that stops after its head and
   // one body flit, as when the upstream router resets, and a new head then
   // arrives on that lane. The head must take its own route, and the output
-  // VC of the cut packet must be freed for a packet from another input. In
-  // the last wave the cut packets are dropped ones, for the failed X+
-  // neighbour, and are only counted.
+  // VC of the cut packet must be freed for a packet from another input. The
+  // waves move the lane on by one, so that every lane of every input is cut
+  // once with a routed packet and then once with a dropped one, for the
+  // failed X+ neighbour, which is only counted.
   task automatic cut_packets();
     configure(STANDARD_NODE, STANDARD_RINGS);
-    for (int wave = 0; wave < 3; wave++) begin
+    for (int wave = 0; wave < 2 * NUM_VC; wave++) begin
+      bit dropped = (wave >= NUM_VC);
       int cut [NUM_LINKS];
       int after [$];
       bit held [NUM_PORTS][NUM_VC];
 
-      if (wave == 2)
+      if (wave == NUM_VC)
         configure(STANDARD_NODE, STANDARD_RINGS, 32'h10);
       for (int out = 0; out < NUM_PORTS; out++)
         for (int vc = 0; vc < NUM_VC; vc++)
@@ -2462,10 +2464,10 @@ module tb_denmark_rtr;
 
       // Cut packets, each holding an output VC of its own
       for (int port = 0; port < NUM_LINKS; port++) begin
-        int          lane = (port + 3 * wave) % NUM_VC;
+        int          lane = (port + wave) % NUM_VC;
         logic [63:0] head;
         cut[port] = 0;
-        if (wave == 2) begin
+        if (dropped) begin
           if (find_drop(config_regs, port, lane, head))
             cut[port] = create(port, lane, head, 4);
         end else begin
@@ -2486,7 +2488,7 @@ module tb_denmark_rtr;
       wait_cycles(16);
       for (int port = 0; port < NUM_LINKS; port++)
         if (cut[port] != 0) begin
-          if (wave < 2 && packets[cut[port]].delivered != 2)
+          if (!dropped && packets[cut[port]].delivered != 2)
             fail($sformatf("%s delivered %0d of the 2 flits sent before its cut",
                            packet_text(packets[cut[port]]), packets[cut[port]].delivered));
           cut_packet(cut[port]);
@@ -2505,7 +2507,7 @@ module tb_denmark_rtr;
         end
       wait_cycles(4);
       for (int port = 0; port < NUM_LINKS; port++)
-        if (cut[port] != 0 && wave < 2) begin
+        if (cut[port] != 0 && !dropped) begin
           packet_c packet = packets[cut[port]];
           int      id     = blocker_for(port, packet.out_port, packet.out_vc, port,
                                         packet.in_vc);
