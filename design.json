@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 18,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=latency",
