@@ -193,8 +193,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Coverage joined at the RTL freeze
 ci-function:
-	signoff run signoff/denmark_rtr.toml --only lock,design,bench,mutants \
+	signoff run signoff/denmark_rtr.toml --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_OUT)/ci_function -j $(NUM_CORES)
 
 ci-flow:

@@ -28,8 +28,9 @@ cells and 158,540 placed cells (run T3). With the allocation loops
 shortened and the findings of design review R3 fixed, it had 137,551
 synthesized and 137,465 placed cells (run T7i). With the VC queue reduced to
 two front registers and a ring per VC and the popped state prepared once
-per input, it has 129,228 synthesized and 130,432 placed cells (run T8d).
-The planned size is therefore not met. The ten link queues carry about
+per input, it had 129,228 synthesized and 130,432 placed cells (run T8d),
+and the frozen RTL has 130,059 synthesized cells (run T9). The planned size
+is therefore not met. The ten link queues carry about
 73,000 cells with their kept selects and grant copies, the VC allocator
 about 12,000 and the crossbar about 6,500.
 
@@ -38,6 +39,28 @@ two message classes, each with a dateline pair of ordinary channels and a
 dateline pair of detour channels. Fewer channels would need the detour and
 ordinary channels to share a dateline pair, which the message model shows
 to deadlock (section 9).
+
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit ``da26f97``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test. The following
+table gives the frozen RTL's measured size and the outline that it sets.
+
+=====================================================  ===================  ======
+Figure                                                 Value                Run
+=====================================================  ===================  ======
+Synthesized cells                                      130,059              T9
+Standard-cell area after synthesis, before scan        15,270 um2           T9
+Scan flop swap (16,536 flops)                          +1,929 um2           T9
+Macro area, 10 buffers and 3 maps                      2,604 um2            T9
+Core at 46% utilization once routed                    224.64 x 224.64 um   T9
+Standard-cell area after the trees and hold repair     19,953 um2 (45.03%)  R5
+=====================================================  ===================  ======
+
+The last row comes from run R5, whose RTL (commit ``18fef84``) differs from
+the frozen RTL only in the VC allocator's claims, which take the credit
+test and load the claimant through a select instead of a clock gate.
 
 2. Units
 ========
