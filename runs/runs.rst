@@ -37,6 +37,8 @@ T8a    ebc0b36  gpl    -58.4     -21.3       --      --        --      138,660, 
 T8b    cc49bc4  gpl    -78.1     -53.0       --      --        --      125,712, 17,118 um2  placement_t8
 T8c    0c64942  gpl    -57.6     -18.8       --      --        --      126,007, 17,184 um2  placement_t8
 T8d    00c631c  gpl    -48.8     -16.9       --      --        --      130,432, 17,573 um2  placement_t8
+R5     18fef84  final  -208.7    -388.8      -0.4    0         48,760  144,502, 19,953 um2  route_r5
+T9     da26f97  gpl    -46.4     --          --      --        --      130,059 synthesized  route_r5
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -54,3 +56,8 @@ routing pass; it was stopped in the second. Run T8a places the RTL of commit
 ``ebc0b36`` again with the flow of runs T8b to T8d, whose SDC keeps the scan
 paths on the shift budget, so from run T8a on the WNS is that of the
 allocation loops.
+
+Run R5's timing comes from sign-off on extracted parasitics at SS (setup)
+and FF (hold), and its DRC count from the router's single pass; its area
+is that of the standard cells without fill. Run T9 places the frozen RTL,
+and its WNS is the VA loop's (SA loop -34.7 ps).
