@@ -58,6 +58,7 @@ Core at 46% utilization once routed                    224.64 x 224.64 um   T9
 Standard-cell area after the trees and hold repair     19,953 um2 (45.03%)  R5
 =====================================================  ===================  ======
 
+The cell count is Yosys's; sign-off's size check counts 130,046 of them.
 The last row comes from run R5, whose RTL (commit ``18fef84``) differs from
 the frozen RTL only in the VC allocator's claims, which take the credit
 test and load the claimant through a select instead of a clock gate.
