@@ -30,7 +30,10 @@ def power_of(path):
     if check.get("status") != "pass":
         fail(f"{path}: the power check did not pass ({check.get('status')})")
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+
+    # A check's own figures carry their value in a table of their own
+    for key, entry in check.get("figures", {}).items():
+        figures[key] = entry.get("value") if isinstance(entry, dict) else entry
     missing = [key for key in ("power_mw", "macro_power_mw") if key not in figures]
     if missing:
         fail(f"{path} lacks {', '.join(missing)}")

@@ -10,109 +10,103 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R4 after global routing: macros orange, cells blue](runs/route_r4.png)
+![Run R5, routed: macros orange, cells blue](runs/route_r5.png)
 
-The design is **not signed off**, and the RTL is **not frozen**. This
-checkout holds the full-size RTL, the testbench, the protocol models, the
-constraints, the flow to GDS with its own clock, scan and repair hooks, the
-project's own sign-off scripts and the run records. No layout has been
-routed in detail to the end yet, so no GDS and no sign-off run of a layout
-exist. Run R4 (RTL `ebc0b36`) reached global routing with hold repair and
-finished one detailed routing pass (2 h 3 min, 48,808 violations), and was
-stopped in the second. The input queues have since been reworked again
-(run T8d), which brings both allocation loops within the placement goal and
-the placed cells to 130,432; that RTL has not been routed.
+The design is **not signed off**. The RTL is frozen at commit `da26f97`
+(specification 1.1). Run R5 took the queue rework (RTL of commit `18fef84`)
+to GDS on 8 threads, 3 h 44 min from global placement, with setup repair
+off and one detailed routing pass, and the full sign-off ran on that GDS in
+both modes at SS, TT and FF. It fails on setup (-208.7 ps), one hold
+endpoint at FF (-0.4 ps), data and clock slew, scan-output buffers, DRC and
+LVS shorts from the 48,760 violations that one routing pass leaves, and IR
+drop at the maps; every miss is listed in `signoff/pending`. The frozen RTL differs
+from run R5's only in the VC allocator's claims (design review R4-2 and
+the worst path of run R5) and has not been routed.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
-from `signoff run` (design, bench, coverage, mutants) on the RTL of commit
-`00c631c` unless noted; layout figures name their run.
+from `signoff run` (design, bench, coverage, mutants) on the frozen RTL and
+its bench; layout figures come from the sign-off run of run R5 unless
+noted.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL | all | 16 of 16 | signoff `bench` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; 24 of 24 gate-level items on R5 | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
-| Design review R3 directed cases | all pass | 9 of 10 (R3-6 open) | `make review-cases` |
-| Line and branch coverage | >= 90% | 100% of 1,082 lines, 99.7% of 302 branches | signoff `coverage` on `00c631c` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | signoff `mutants` on the merged RTL of `00c631c` |
-| Placed cells | about 50,000 (ceiling 100,000) | 130,432 after global placement | T8d |
-| Setup WNS at SS, 980 ps, global placement | >= -49 ps (trial goal) | VA loop -48.8 ps, SA loop -33.8 ps | T8d |
-| Routing overflow | 0 | 0 | R4 |
-| Detailed routing violations | 0 | 48,808 after the first pass (stopped in the second) | R4 |
-| SLVT share of cells | <= 28% | 19.1% after global routing and hold repair | R4 |
-| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 47.5 ps at slow, 46.9 ps at fast; axi_clk 26.4 ps at slow; gap 7.9 ps (the balance hook's reading, placement estimate) | R4 |
-| Utilization after routing | 46% (44% to 48%) | 45.60% after global routing and hold repair | R4 |
-| Static IR drop per rail | <= 3% | not measured | |
-| Idle power against full load | <= 15% | not measured | |
-| Setup and hold at 980 ps, global-route estimate | >= 0 ps | setup -199.5 ps (setup repair off), hold +17.8 ps slow, +2.3 ps fast | R4 |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not run on a layout | |
+| Design review R3 and R4 directed cases | all pass | 13 of 14 (R3-6 open) | `make review-cases` |
+| Line and branch coverage | >= 90% | 100% of 1,083 lines, 99.7% of 304 branches | signoff `coverage` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (open), 14 of 20 (70%) | signoff `mutants` |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 130,059; size check passed | T9, R5 |
+| Cells after routing | | 144,502 without fill | R5 |
+| Routing overflow | 0 | 0 | R5 |
+| Detailed routing violations | 0 | 48,760 after the one pass | R5 |
+| DRC, rules that stock blocks do not break | none | 17 rules, 106 of 529 windows checked | R5 sign-off |
+| LVS | clean | 2,415 shorts; opens, ports and wells pass | R5 sign-off |
+| Setup at 980 ps, SS, extracted | >= 0 ps | -208.7 ps, 5,765 endpoints, -388.8 ns (setup repair off) | R5 sign-off |
+| Hold, every corner | >= 0 ps | -0.4 ps at FF on one scan input; SS and TT met | R5 sign-off |
+| Slew, data and clock | <= 320 ps, <= 60 ps | 337 ps at FF on 30 pins; clock 60.9 ps at TT on 4 pins | R5 sign-off |
+| SLVT share of cells | <= 28% | 21.9% | R5, `make own-slvt` |
+| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | no figure on extracted parasitics (the check stops on clock nets without parasitics); the balance hook read core_clk 46.6 ps slow, 48.9 ps fast, axi_clk 34.6 ps, gap 8.8 ps on the placement estimate | R5, `make own-clock-tree` |
+| Utilization after routing | 46% (44% to 48%) | 45.03% | R5, `make own-utilization` |
+| Static IR drop per rail | <= 3% | VDD 8.36%, VSS 9.08%, worst at the maps | R5 sign-off |
+| Idle power against full load, standard cells | <= 15% | 25.8% (8.28 of 32.06 mW; clock power 7.71 mW of the idle figure) | R5, `make own-idle-power` |
+| Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R5, `make own-scan-shift` |
+| No unknown control output after reset (four-state) | none | 41 outputs known, passed | R5, `make own-reset-x` |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: 19 checks pass, 7 fail, mutants open; routing, levels, goals, faults and record had not finished after 2 h 20 min | R5 |
 | Timing ECO to 943 ps | SIGNOFF PASS | not started | |
 
 ## Open items
 
-- Detailed routing: the first pass takes about two hours on 8 threads and
-  leaves about 50,000 violations, two thirds of them on M2 (run R2: 2 h
-  9 min, 58,850, 39 GB; run R4: 2 h 3 min, 48,808, 47 GB at 152,580
-  cells). The even placement of run R4 lowered the violations per cell
-  from 0.51 to 0.32, but not their share on M2, where end-of-line
-  keep-outs dominate. Run R4's second pass took about 15 minutes a tenth
-  and was stopped (`runs/route_r4.rst`). The flow now stops after the
-  first pass so that a GDS can be reached, and the size of the queues is
-  the main lever left on routing time and memory.
-- Setup timing at 980 ps: each input now forms its grants in kept copies,
-  one for each group of loads, and no grant reaches a clock gate enable, so
-  both allocation loops meet the trial goal at placement (run T8d, VA
-  -48.8 ps, SA -33.8 ps; -58.4 and -38.4 ps on the RTL of `ebc0b36`, run
-  T8a). The loops after the clock tree are not yet measured. The flow SDC
-  (`constraints/flow.sdc`) gives the paths from `scan_en` and into
-  `scan_out` the shift budget, so they no longer fail in the flow (record
-  "Repair trials on run R2", section 1). See the records "Run T7: the VA
-  and SA loops at global placement" and "Run T8: queue cells and the
-  allocation loops".
-- Size: 130,432 placed cells against the ceiling of 100,000 (run T8d,
-  138,660 in run T8a). The ten link queues with their kept selects and
-  grant copies hold about 73,000 cells, the VC allocator about 12,000. The
-  shared gate of the front registers costs about 4,400 of them. The size
-  also sets detailed routing's time and memory.
-- Design review R3-6: the router's own core reset reloads 8 credits into
-  receivers that still hold its flits. At the pins such receivers look like
-  the empty ready receivers of bench run `reset_core`, which must get
-  traffic after the reset, so the link start of the interface must change
-  before the RTL can pass both.
-- Clock trees (run R4): the branch balance gives `core_clk` 47.5 ps of
-  skew at the slow corner and 46.9 ps at the fast one (balance hook's
-  reading, placement estimate), and puts the buffer macros' clock pins 71
-  to 86 ps and the maps' 93 to 108 ps before the register mean. The skew
-  on extracted parasitics and the port-register window were not measured,
-  because no layout was finished.
-- Timing repair runs once, after global routing. Hold repair (the scan
-  inputs first, in one batch of HB delay cells) met the 10 ps margin at
-  both corners in run R4 with 5,959 batch cells and 1,618 buffers, after a
-  fix for the stale-net mark that odb edits leave (EST-0104). Setup repair
-  is off: run R3 had 3,843 failing endpoints on the global-route estimate,
-  hours at the trial's rate, and run R4 left setup at -199.5 ps. Setup is
-  to be closed by the loops in the RTL and by a scripted repair on the
-  routed database.
+- Setup: -208.7 ps with extracted parasitics in run R5, 5,765 failing
+  endpoints. The worst paths enter the VC allocator's claimant gates,
+  whose clock arrives 159 ps before the launching flops'; the frozen RTL
+  loads the claimants through a select instead (VA loop -46.4 ps, SA loop
+  -34.7 ps at global placement, run T9). The next worst run from the input
+  registers through a hold cell that hold repair put ahead of the branch to
+  the setup path. Setup repair is off in the flow, and the scripted repair
+  on the routed database is not yet written.
+- Detailed routing: one pass takes 1 h 49 min and 47.6 GB on 8 threads and
+  leaves 48,760 violations, two thirds on M2, spread over the core at wire
+  usage no tile fills beyond 69% (`runs/route_r5.rst`). They give the DRC
+  and LVS misses. More passes need either more memory or fewer cells.
+- IR drop: 8.36% on VDD and 9.08% on VSS at the maps on the west edge,
+  against 3%. The maps' supply straps and the feed points near them are
+  the first things to check.
+- Size: 130,059 synthesized cells against the planned 50,000. The size
+  check passes under its ceiling, but the size sets routing time and
+  memory.
+- Design review R3-6 (and R4-1, the same fault from a neighbour that
+  resets): the router's own core reset reloads 8 credits into receivers
+  that still hold its flits. The link start of the interface must change
+  before the RTL can pass both the case and bench run `reset_core`.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants: 24 of 30 caught over all modules against 26, on the reworked
-  queues. Three survivors cannot show at the pins under the interface (a
-  counter carry at 262,144 flits, a clock-gate enable of the ejection VC
-  state, a class bit that is always 0). Three sit in the reworked queue's
-  pop and state logic, and whether a bench input can reach them is not yet
-  worked out. `signoff/pending` lists them.
-- The project's own netlist simulations (scan shift through all 16 chains,
-  four-state reset) passed on run R2's global-routed netlist, and the
-  utilization and SLVT checks on run R4's global-routed database; the
-  checks that need a final database (clock trees on extracted parasitics,
-  idle power) have not run on a layout.
+- Mutants: 25 of 30 over all modules against 26. The five survivors cannot
+  show at the pins within the interface and the bench's time
+  (`signoff/pending` gives each reason).
+- Electrical: the 16 `scan_out` ports are driven from logic without a port
+  buffer, and 30 pins at FF are up to 17 ps over the slew limit.
+- Clock trees: the project's clock tree check gave no figure on run R5.
+  Sign-off's SPEF has no parasitics for a clone of input xp's control gate
+  made in placement, whose flat net name holds a `/`, and OpenROAD's own
+  extraction of the final database left 4,786 clock nets without any. The
+  skew on extracted parasitics and the port-register window are therefore
+  still unmeasured.
+- Idle power: the standard cells draw 25.8% of their full-load power at
+  idle against 15%, almost all of it in the clock trunks to the 883 clock
+  gates and in the macros' clock branches, which are not gated.
+- The sign-off run of run R5 had not finished its routing check (DRT's
+  checker on sampled tiles, about 15 minutes a tile) and the levels, goals,
+  faults and record checks after 2 h 20 min, so it gave no verdict line.
+  The frozen RTL's size and bench figures were recorded by a partial run.
+- Hand-off views (`make views`) were not written from run R5's database.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
@@ -126,7 +120,7 @@ the protocol models only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record`, the idle power run, the project's own checks and the staged-link test |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
