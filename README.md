@@ -57,7 +57,7 @@ noted.
 | Idle power against full load, standard cells | <= 15% | 25.8% (8.28 of 32.06 mW; clock power 7.71 mW of the idle figure) | R5, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R5, `make own-scan-shift` |
 | No unknown control output after reset (four-state) | none | 41 outputs known, passed | R5, `make own-reset-x` |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: 19 checks pass, 7 fail, mutants open; routing, levels, goals, faults and record had not finished after 2 h 20 min | R5 |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: 19 checks pass, 6 fail, mutants open, 3 N/A; routing, levels, goals, faults and record had not finished after 2 h 20 min | R5 |
 | Timing ECO to 943 ps | SIGNOFF PASS | not started | |
 
 ## Open items
