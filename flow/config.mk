@@ -139,7 +139,11 @@ export SKIP_HOLD_REPAIR    = 1
 export SETUP_REPAIR_TNS    = 100
 export GRT_SETUP_REPAIR_PASSES = 0
 export GRT_HOLD_REPAIR     = 1
-export HOLD_SLACK_MARGIN   = 10
+
+# Hold is repaired to this margin on the global-route estimate. In run R5
+# extraction after detailed routing took 10.4 ps from a scan input that the
+# repair had left at 10 ps, so it failed by 0.4 ps at the fast corner.
+export HOLD_SLACK_MARGIN   = 14
 
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 

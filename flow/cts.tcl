@@ -753,3 +753,27 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Names of the tree's clones
+# ----------------------------------------------------------------------------
+
+# Clock net repair clones a clock gate under the name of its original with
+# a prefix, so 'clonenet_1_u_input_xp/control_clk' holds a '/' that no
+# hierarchy stands behind. In run R5 sign-off's SPEF had no parasitics for
+# the two clock nets of such a clone, and the clock tree check stopped on
+# them. Its nets, gates and the tree's buffers after it, which hold an
+# escaped '\/', take '_' instead.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string match *clone* $name] && [string first / $name] >= 0} {
+        set new [string map {\\/ _ / _} $name]
+        if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL" || ![$object rename $new]} {
+            utl::error FLW 941 "$name cannot take the name $new"
+        }
+        incr renamed
+    }
+}
+puts "Clock: $renamed names of clones without '/'"

@@ -6,8 +6,11 @@
 # and setup as far as SETUP_REPAIR_TNS and GRT_SETUP_REPAIR_PASSES allow. Each
 # repair is followed by legalization and an incremental global route, so the
 # guides that detailed routing reads stay complete.
+# With a margin of 10%: in run R5, 30 pins of the VC allocator reached
+# 337 ps at the fast corner against 320 ps on the extracted wires, which
+# the global-route estimate had kept within the limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement

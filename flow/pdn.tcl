@@ -37,7 +37,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
 # Cut pitches from the deck: V6 needs 45 nm of spacing and V8 74 nm, more
 # than pdngen's default arrays give. Where M5 crosses M8 only four rows of
 # cuts are stacked, so the M6 and M7 pads stay short and leave those layers
-# to the signals; over the macros the stacks fill the crossing.
+# to the signals, over the macros too.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
@@ -48,8 +48,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The macros' M4 supply stripes run horizontally and the core's M5 straps
-# cross them; the halo matches the rows' halo around macros.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x28} \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# cross them. The macro grid connects M5 to M8 only where an M8 strap lies
+# wholly over a macro, and the core grid connects nowhere inside a macro
+# grid's area. With a halo as wide as the rows', a strap in the 1.08 um gap
+# between two maps, or across a macro's edge, was joined to M5 by neither
+# grid: in run R5 maps x and y had no stack on VDD within 1 um and the
+# drop reached 8.36% of VDD at their pins. Without a halo the core grid
+# joins every strap up to the macro's edge (3 stacks per map on each net in
+# a trial pdngen on the frozen RTL's floorplan, where x and y had none on
+# VDD). Stacks over a macro keep the core's four rows, since the full
+# crossing made 1.5 um M6 pads that broke M6.W.2 in run R5.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x28}
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4

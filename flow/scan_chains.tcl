@@ -195,7 +195,20 @@ proc port_net {block name} {
     return $net
 }
 
+# The lower left corner of a cell of MASTER inside the core, nearest to the
+# pin of BTERM
+proc near_port {block bterm master} {
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    return [list $x $y]
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_[lindex [split $::env(TAP_CELL_NAME) _] end]]
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -230,9 +243,20 @@ foreach chain [lsort -integer -index 0 $chains] {
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect $gate_net
-    $bterm connect $gate_net
     $gate setLocation {*}[[lindex $order end] getLocation]
     $gate setPlacementStatus PLACED
+
+    # Every other output has the port buffer that global placement's
+    # buffer_ports gave it before the chains existed. scan_out gets its own
+    # here, of the same cell, at the port's edge of the core: in run R5 the
+    # sign-off found the 16 scan outputs driven by the gates without one.
+    set buffer     [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+    set buffer_net [odb::dbNet_create $block scan_out_buffered_$index]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $buffer_net
+    $bterm connect $buffer_net
+    $buffer setLocation {*}[near_port $block $bterm $port_buffer_master]
+    $buffer setPlacementStatus PLACED
 
     puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     puts "Scan: chain $index on $clock, [llength $order] flops"
