@@ -26,13 +26,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) CORE_PERIOD=$(CORE_PERIOD) DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place detail-place cts grt route finish
+.PHONY: synth floorplan place detail-place cts grt droute route finish
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_floorplan.odb
 place:        $(RESULTS)/3_3_place_gp.odb
 detail-place: $(RESULTS)/3_place.odb
 cts:          $(RESULTS)/4_cts.odb
 grt:          $(RESULTS)/5_1_grt.odb
+droute:       $(RESULTS)/5_2_droute.odb
 route:        $(RESULTS)/5_route.odb
 finish:       $(RESULTS)/6_final.gds
 
@@ -53,6 +54,10 @@ $(OBJECTS)/variables.txt: FORCE
 
 STAMP = python3 flow/stamp.py
 
+# The ECO script, named in flow/config.mk so that its content counts in the
+# ECO stage's stamp
+ECO_TCL := $(shell sed -n 's/^export ECO_TCL *= *//p' flow/config.mk)
+
 $(STAMPS)/synth: $(OBJECTS)/variables.txt FORCE
 	@$(STAMP) $@ $< - synth
 $(STAMPS)/floorplan: $(OBJECTS)/variables.txt $(STAMPS)/synth FORCE
@@ -67,8 +72,10 @@ $(STAMPS)/grt: $(OBJECTS)/variables.txt $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< $(STAMPS)/cts grt
 $(STAMPS)/route: $(OBJECTS)/variables.txt $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $< $(STAMPS)/grt route
-$(STAMPS)/final: $(OBJECTS)/variables.txt $(STAMPS)/route FORCE
-	@$(STAMP) $@ $< $(STAMPS)/route final
+$(STAMPS)/eco: $(OBJECTS)/variables.txt $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< $(STAMPS)/route eco
+$(STAMPS)/final: $(OBJECTS)/variables.txt $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $< $(STAMPS)/eco final
 
 # ORFS writes the clock period for ABC only when the SDC is newer than it
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -90,8 +97,17 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed router's database is kept as 5_2_droute.odb. The timing ECO
+# (flow/eco.tcl) reads it and writes 5_2_route.odb, where ORFS's fill
+# stage takes over, so that a change to the ECO redoes no routing.
+$(RESULTS)/5_2_droute.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
+	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \
+		$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish do-gds

@@ -83,8 +83,18 @@ set_propagated_clock [all_clocks]
 
 switch -glob -- $parasitics {
     extract {
+        # As in flow/eco.tcl: the cuts get the platform's via resistance,
+        # and the SPEF is read back, since extract_parasitics alone leaves
+        # the timer without parasitics on part of the nets (4,786 clock
+        # nets on run R5)
+        foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set spef [file rootname $::env(CLOCK_RESULT)].spef
+        write_spef $spef
+        read_spef $spef
         set source "extract_parasitics with the platform's rules"
     }
     estimate {

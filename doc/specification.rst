@@ -459,7 +459,8 @@ chains are stitched from the global placement, one clock domain per chain:
 15 chains of about 1,000 flops on ``core_clk`` and one of about 60 on
 ``axi_clk``. A synchronizer's first stage is always followed on its chain by
 its own second stage. Each ``scan_out`` is driven through an AND with
-``scan_en``, so that it stays low in functional operation. Clock gates are
+``scan_en``, so that it stays low in functional operation, and a port
+buffer at the pin, as every other output has. Clock gates are
 ICG cells behind ``rtr_clock_gate``, with ``scan_en`` on their test input.
 
 Every register group whose contents change only with traffic or configuration
@@ -538,7 +539,10 @@ macros for the crossbar and the allocators.
 The grid has the M1 and M2 rails, vertical M5 straps every 5.4 um that
 join them, and an M8 and M9 mesh of 1.6 um straps at a 10 um pitch, with
 VDD and VSS straps 5 um apart. The macros' M4 supply pins are joined to the
-M5 straps above them. Signals are routed on M2 to M7. The supply is fed at
+M5 straps above them. Wherever an M8 strap crosses an M5 strap of its net,
+over the rows or over a macro and up to its edge, four rows of cuts join
+them, so that every macro has stacks of both nets over or beside it.
+Signals are routed on M2 to M7. The supply is fed at
 bumps on a 50 um pitch for each rail, VSS offset from VDD by half a pitch
 in both directions, and the drop is judged from those bumps.
 
@@ -565,6 +569,21 @@ mean arrival of ``core_clk``, because the two clocks' edges are aligned at
 the pins. A copied path follows the corner as the core tree does, which a
 chain of root buffers does not. The SDC is read again once the trees exist,
 so that port delays count from the measured mean arrival.
+
+7.5 Timing ECO of the base revision
+-----------------------------------
+
+Setup repair is left out of placement, the tree and global routing, and the
+base revision's setup misses are repaired on the detailed router's database
+by a stage of its own (``flow/eco.tcl``, between detailed routing and fill).
+It extracts the routed wires with the platform's rules and via
+resistances, times them with the SDC's derates on launch and capture
+clocks, and then swaps the slowest cells of the worst paths for the same
+cell at a lower threshold voltage, in rounds, within the SLVT share of the
+limits. Such a cell has the same outline and pins, so no wire changes; the
+stage checks that for every swap and stops on any other change, and lists
+each swapped instance in its report. Flops, latches, clock gates and the
+tree's buffers are not swapped.
 
 8. Verification
 ===============

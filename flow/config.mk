@@ -165,6 +165,22 @@ export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# flow/eco.tcl on the detailed router's database: threshold-voltage swaps
+# on failing setup paths, to this margin (ps) and within the
+# specification's SLVT share, with no cell moved, resized, added or
+# removed. Each of up to ECO_PASSES rounds takes the worst path to each of
+# up to ECO_ENDPOINTS endpoints and swaps its ECO_PER_PATH slowest cells.
+export ECO_TCL             = flow/eco.tcl
+export ECO_SETUP_MARGIN    = 5
+export ECO_PASSES          = 10
+export ECO_ENDPOINTS       = 1000
+export ECO_PER_PATH        = 3
+export ECO_MAX_SLVT        = 28
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 

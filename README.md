@@ -121,7 +121,7 @@ the protocol models only, the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make droute`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes. `make route` runs the timing ECO (`flow/eco.tcl`: threshold-voltage swaps on the detailed router's database) and fill |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record`, the idle power run, the project's own checks and the staged-link test |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
 | `make -C tests link-stages` | the directed test of a link with register stages (fails, listed) |
