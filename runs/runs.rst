@@ -39,6 +39,7 @@ T8c    0c64942  gpl    -57.6     -18.8       --      --        --      126,007, 
 T8d    00c631c  gpl    -48.8     -16.9       --      --        --      130,432, 17,573 um2  placement_t8
 R5     18fef84  final  -208.7    -388.8      -0.4    0         48,760  144,502, 19,953 um2  route_r5
 T9     da26f97  gpl    -46.4     --          --      --        --      130,059 synthesized  route_r5
+E1     18fef84  eco    -87.0     -6.2        -0.4    0         48,760  144,502, 19,953 um2  eco_e1
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -61,3 +62,7 @@ Run R5's timing comes from sign-off on extracted parasitics at SS (setup)
 and FF (hold), and its DRC count from the router's single pass; its area
 is that of the standard cells without fill. Run T9 places the frozen RTL,
 and its WNS is the VA loop's (SA loop -34.7 ps).
+
+Run E1 is the timing ECO on a copy of run R5's routed database, timed by
+the ECO stage's own extraction, which equals sign-off's on R5 before the
+swaps.
