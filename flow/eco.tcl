@@ -90,6 +90,8 @@ foreach inst [$block getInsts] {
 }
 set slvt_cap [expr {int($cells * $::env(ECO_MAX_SLVT) / 100.0)}]
 
+# replace_cell on a routed database stops in the global router's callback
+# unless an incremental global route is open
 remove_fillers
 global_route -start_incremental
 
@@ -250,4 +252,38 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $::env(REPORTS_DIR)/eco_hold.rpt
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+# ----------------------------------------------------------------------------
+# Output database
+# ----------------------------------------------------------------------------
+
+# global_route -end_incremental drops the detailed wires of every net on a
+# swapped cell, so the database timed above is not written. The swaps go
+# instead into a fresh copy of the input, which has no router callbacks,
+# and no signal net may lose its wires there.
+proc unwired_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set output_db    [odb::dbDatabase_create]
+odb::read_db $output_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set output_block [[$output_db getChip] getBlock]
+set unwired      [unwired_nets $output_block]
+foreach inst [$block getInsts] {
+    set new [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $new} {
+        [$output_block findInst [$inst getName]] swapMaster [$output_db findMaster $new]
+    }
+}
+set lost [expr {[unwired_nets $output_block] - $unwired}]
+if {$lost != 0} {
+    utl::error FLW 954 "$lost signal nets lost their wires in the swaps"
+}
+puts "ECO: $count swaps applied to $::env(ECO_INPUT), no net lost its wires"
+odb::write_db $output_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
