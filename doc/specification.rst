@@ -583,7 +583,10 @@ cell at a lower threshold voltage, in rounds, within the SLVT share of the
 limits. Such a cell has the same outline and pins, so no wire changes; the
 stage checks that for every swap and stops on any other change, and lists
 each swapped instance in its report. Flops, latches, clock gates and the
-tree's buffers are not swapped.
+tree's buffers are not swapped. The swaps are timed inside an incremental
+global route, which drops the detailed wires of every net on a swapped
+cell when it ends, so they are applied to a fresh copy of the router's
+database, and the stage stops if any signal net has lost its wires.
 
 8. Verification
 ===============

@@ -83,3 +83,7 @@ only and were lost with the build machine, so this record gives the
 figures of its log and no excerpts or picture. Swaps move no wire, so the
 layout picture of run R5 stands for it. No sign-off ran on the result, and
 the stage first runs inside the flow in run R6.
+The stage's output database then also lost the detailed wires of every net
+on a swapped cell, a fault that run R6's sign-off found and the stage now
+avoids; the timing figures above are those of the stage's own session,
+where the wires were still extracted.
