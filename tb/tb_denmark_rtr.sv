@@ -1201,6 +1201,30 @@ module tb_denmark_rtr;
       for (int out = 0; out < NUM_PORTS; out++)
         if (out != source || source == LOCAL)
           claimed_stream(source, out);
+
+    // The same on every output VC, at the nodes where plus and where minus
+    // hops wrap, and with no packet sent back out of the link it came in on.
+    // Each VC keeps a claimant register of its own, and the streams above
+    // reach only the VC of the first lane that finds a route.
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        tested[out][vc] = 0;
+    for (int setting = 1; setting <= 2; setting++) begin
+      configure(node[setting], STANDARD_RINGS);
+      for (int out = 0; out < NUM_PORTS; out++)
+        for (int vc = 0; vc < port_vcs(out); vc++) begin
+          if (tested[out][vc])
+            continue;
+          reaching(out, vc, inputs);
+          foreach (inputs[index])
+            if (inputs[index] != out || out == LOCAL) begin
+              claimed_stream(inputs[index], out, vc, 0);
+              tested[out][vc] = stream_waited;
+              break;
+            end
+        end
+    end
+    configure(STANDARD_NODE, STANDARD_RINGS);
   endtask
 
   // One input streams one-flit packets into output VC W, which passes from
@@ -1210,8 +1234,9 @@ module tb_denmark_rtr;
   // latency plus two cycles for each input that the port's round-robin may
   // put ahead of it.
   bit streaming;
+  bit stream_waited;
 
-  task automatic claimed_stream(int source, int out);
+  task automatic claimed_stream(int source, int out, int out_vc = -1, bit turn_back = 1);
     logic [63:0] stream_head;
     logic [63:0] q_head;
     logic [63:0] r_head;
@@ -1224,8 +1249,9 @@ module tb_denmark_rtr;
     int          q_id;
     int          limit;
 
+    stream_waited = 0;
     for (int lane = 0; lane < port_vcs(source) && stream_lane < 0; lane++)
-      if (find_any(config_regs, source, lane, out, -1, stream_head))
+      if (find_any(config_regs, source, lane, out, out_vc, stream_head))
         stream_lane = lane;
     if (stream_lane < 0)
       return;
@@ -1234,17 +1260,23 @@ module tb_denmark_rtr;
     // Waiter, its two lanes and the blocker of R's VC
     for (int step = 1; step < NUM_PORTS && blocker == 0; step++) begin
       int port = (source + step) % NUM_PORTS;
+      if (port == out && out != LOCAL && !turn_back)
+        continue;
       for (int lane = 0; lane < port_vcs(port) && blocker == 0; lane++) begin
         if (!find_any(config_regs, port, lane, out, stream_vc, q_head))
           continue;
         for (int other = 0; other < port_vcs(port) && blocker == 0; other++) begin
           route_t held;
-          if (other == lane || !find_any(config_regs, port, other,
-                                         (out + random_range(1, NUM_PORTS - 1)) % NUM_PORTS,
-                                         -1, r_head))
+          int     r_out;
+          if (other == lane)
+            continue;
+          r_out = (out + random_range(1, NUM_PORTS - 1)) % NUM_PORTS;
+          if ((r_out == port && port != LOCAL && !turn_back) ||
+              !find_any(config_regs, port, other, r_out, -1, r_head))
             continue;
           held    = expect_route(port, other, r_head);
-          blocker = blocker_for(port, int'(held.port), int'(held.vc), source, stream_lane);
+          blocker = blocker_for(port, int'(held.port), int'(held.vc), source, stream_lane,
+                                turn_back);
           waiter  = port;
           q_lane  = lane;
           r_lane  = other;
@@ -1256,6 +1288,7 @@ module tb_denmark_rtr;
                      stream_vc, port_name(source)));
       return;
     end
+    stream_waited = 1;
 
     send(blocker, 2);
     wait_delivered(blocker, 2, 100, "blocker");
@@ -1457,12 +1490,13 @@ module tb_denmark_rtr;
 
   // A blocker packet from an input other than the port, on any lane but one
   function automatic int blocker_for(int port, int out, int out_vc, int skip_port,
-                                     int skip_lane);
+                                     int skip_lane, bit turn_back = 1);
     for (int step = 1; step < NUM_PORTS; step++) begin
       int source = (port + step) % NUM_PORTS;
       for (int lane = 0; lane < port_vcs(source); lane++) begin
         int id;
-        if (source == skip_port && lane == skip_lane)
+        if ((source == skip_port && lane == skip_lane) ||
+            (source == out && out != LOCAL && !turn_back))
           continue;
         id = packet_on(source, lane, out, out_vc, 3);
         if (id != 0)
