@@ -40,7 +40,7 @@ noted.
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 and R4 directed cases | all pass | 13 of 14 (R3-6 open) | `make review-cases` |
 | Line and branch coverage | >= 90% | 100% of 1,083 lines, 99.7% of 304 branches | signoff `coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (open), 14 of 20 (70%) | signoff `mutants` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (open), 15 of 20 (75%) | signoff `mutants` |
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 130,059; size check passed | T9, R5 |
 | Cells after routing | | 144,502 without fill | R5 |
 | Routing overflow | 0 | 0 | R5 |
@@ -88,8 +88,10 @@ noted.
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants: 25 of 30 over all modules against 26. The five survivors cannot
-  show at the pins within the interface and the bench's time
+- Mutants: 25 of 30 over all modules against 26. None of the five
+  survivors can show at the pins within the interface and the bench's
+  time: three are equivalent there, one needs 33,554,432 flits on one
+  port and one a head whose class does not match its VC
   (`signoff/pending` gives each reason).
 - Electrical: the 16 `scan_out` ports are driven from logic without a port
   buffer, and 30 pins at FF are up to 17 ps over the slew limit.
