@@ -199,3 +199,104 @@ check. Its other results are unchanged. The sign-off run was stopped, the
 ECO stage and the later stages were rebuilt from the same detailed routing,
 and sign-off ran again on the result. Run E1's database had the same fault,
 which its record could not show, since no layout check ran on it.
+
+7. Sign-off
+===========
+
+``signoff run signoff/denmark_rtr.toml --record -j 10`` ran on the GDS of
+the corrected ECO stage from 17:41, beside the idle power run. It was
+stopped after about 40 minutes, before the routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record checks had
+reported, so it gave no verdict and recorded no figures. The checks that
+reported:
+
+===========  =======  ======================================================
+Check        Verdict  Items
+===========  =======  ======================================================
+frozen       N/A      the configuration freezes nothing
+rebuilt      N/A      no [[rebuilt]] view is listed
+lock         PASS     2 of 2 items passed
+antenna      N/A      the kit has no antenna rules
+placement    PASS     4 of 4 items passed
+size         PASS     2 of 2 items passed
+design       PASS     14 of 14 items passed
+structure    PASS     7 of 7 items passed
+bench        PASS     16 of 16 items passed
+grid         PASS     7 of 7 items passed
+equiv        PASS     6 of 6 items passed
+crossings    PASS     4 of 4 items passed
+coverage     PASS     3 of 3 items passed
+rtl          PASS     6 of 6 items passed
+lvs          OPEN     6 of 7 items passed
+macros       PASS     11 of 11 items passed
+gatesim      PASS     24 of 24 items passed
+electrical   FAIL     13 of 15 items passed
+parasitics   PASS     3 of 3 items passed
+slack        FAIL     47 of 49 items passed
+corners      PASS     11 of 11 items passed
+power        PASS     4 of 4 items passed
+drc          OPEN     3 of 18 items passed
+mutants      OPEN     1 of 2 items passed
+ir           OPEN     0 of 2 items passed
+===========  =======  ======================================================
+
+Electrical and slack failed only on their pending rows, for misses of run
+R5 that this run no longer has: hold is met at every corner, no pin
+exceeds the slew limit, and every ``scan_out`` has its port buffer. Those
+rows are removed. Setup misses as the ECO stage predicted, to the
+picosecond:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.052695 ns (at least 0), u_input_c/ir_vc[0]$_SDFF_PN0_/QN to u_input_c/u_queue/va_vc[4]$_DFF_P_/D; 259 of 34763 endpoints miss, by 2.972 ns in all
+
+LVS finds every net connected and 2,446 shorts (R5: 2,415). The DRC deck
+fails 15 rules in the routing's spacing, end-of-line and bend families on
+M2 to M7 and V3; the wires check and M6.W.2, which run R5 failed at the
+macro grid's pads, now pass:
+
+.. code-block:: text
+
+   fail rule/M4.AUX.3: 218 of 'M4 may not bend' at (126.61, 124.73) in denmark_rtr, ...
+   fail rule/M4.S.1: 182 of 'Min. vertical spacing between M4 : 24nm' at (126.66, 127.42) in denmark_rtr, ...
+   fail rule/M4.S.2: 164 of 'Min. horizontal spacing between M4 : 40nm' at (123.58, 128.12) in denmark_rtr, ...
+
+The static drop moved. The macro grid's new stacks took the maps off the
+worst list, and the worst points are now two buffer macros on the north
+edge; VSS rose:
+
+=====  ==========================  ===================================
+Rail   Run R5                      Run R6
+=====  ==========================  ===================================
+VDD    8.36%, u_map_x (west edge)  6.97% (48.8 mV), u_input_xn/u_buffer
+VSS    9.08%, u_map_z (west edge)  10.55% (73.9 mV), u_input_a/u_buffer
+=====  ==========================  ===================================
+
+The supply path to the north-edge macros is the next thing to trace. The
+drop map was not drawn, because the run was stopped before it wrote its
+report.
+
+8. The project's own checks
+===========================
+
+.. code-block:: text
+
+   PASS utilization: utilization 45.30% (cells 20088, taps 168, macros 2604 of core 50463 um2), core 224.64 x 224.64 um, aspect 1.000
+   PASS slvt share: 22.7% SLVT (33371 of 146882 cells, fill and taps left out)
+   PASS scan shift: 16 chains, 15 on core_clk (1098 to 1099 flops), 1 on axi_clk (60 to 60 flops), 16536 scan flops, 1355 shift cycles
+   PASS reset x: 41 control outputs (80 bits) over 64 core cycles after a reset of 16 axi_clk cycles, all 0 or 1
+   FAIL clock tree: slow: core_clk 467 ps mean, 63 ps skew, axi_clk 463 ps mean, 25 ps skew, gap +4.4 ps; fast: core_clk 299 ps mean, 38 ps skew, axi_clk 290 ps mean, 15 ps skew, gap +9.5 ps; core_clk skew above 49 ps at slow
+
+The clock tree check gave its first figure: with the clones renamed, every
+clock net in sign-off's SPEF has parasitics. ``core_clk`` spreads 63 ps at
+the slow corner against 49 ps, where the balance hook read 51.8 ps on its
+own estimate. The idle power run drew 100.59 mW (R5: 101.09 mW); the
+idle share was not computed, because it needs the full run's report.
+
+9. Not done
+===========
+
+No sign-off run has finished every check. Only one detailed routing pass
+ran, so the DRC and LVS misses are the router's. Setup is 52.7 ps short,
+with no swap left on the worst path. The hand-off views were not written
+from this database.

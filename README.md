@@ -28,55 +28,60 @@ the worst path of run R5) and has not been routed.
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the frozen RTL and
-its bench; layout figures come from the sign-off run of run R5 unless
-noted.
+its bench; layout figures come from the sign-off run of run R6 (the
+frozen RTL with the timing ECO) unless noted.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; 24 of 24 gate-level items on R5 | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; 24 of 24 gate-level items on R6 | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 and R4 directed cases | all pass | 13 of 14 (R3-6 open) | `make review-cases` |
 | Line and branch coverage | >= 90% | 100% of 1,083 lines, 99.7% of 304 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (open), 15 of 20 (75%) | signoff `mutants` |
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 130,059; size check passed | T9, R5 |
-| Cells after routing | | 144,502 without fill | R5 |
-| Routing overflow | 0 | 0 | R5 |
-| Detailed routing violations | 0 | 48,760 after the one pass | R5 |
-| DRC, rules that stock blocks do not break | none | 17 rules, 106 of 529 windows checked | R5 sign-off |
-| LVS | clean | 2,415 shorts; opens, ports and wells pass | R5 sign-off |
-| Setup at 980 ps, SS, extracted | >= 0 ps | -208.7 ps, 5,765 endpoints, -388.8 ns (setup repair off) | R5 sign-off |
-| Hold, every corner | >= 0 ps | -0.4 ps at FF on one scan input; SS and TT met | R5 sign-off |
-| Slew, data and clock | <= 320 ps, <= 60 ps | 337 ps at FF on 30 pins; clock 60.9 ps at TT on 4 pins | R5 sign-off |
-| SLVT share of cells | <= 28% | 21.9% | R5, `make own-slvt` |
+| Cells after routing | | 146,882 without fill, taps or macros | R6 |
+| Routing overflow | 0 | 0 | R6 |
+| Detailed routing violations | 0 | 49,407 after the one pass | R6 |
+| DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
+| LVS | clean | 2,446 shorts; opens, ports and wells pass | R6 sign-off |
+| Setup at 980 ps, SS, extracted | >= 0 ps | -52.7 ps, 259 endpoints, -2.97 ns after the timing ECO (-170.5 ps before it) | R6 sign-off |
+| Hold, every corner | >= 0 ps | met | R6 sign-off |
+| Slew, data and clock | <= 320 ps, <= 60 ps | data met on R6; clock 60.9 ps at TT on 4 pins on R5, not yet reported on R6 | R6 and R5 sign-off |
+| SLVT share of cells | <= 28% | 22.7% after the ECO | R6, `make own-slvt` |
 | Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | no figure on extracted parasitics (the check stops on clock nets without parasitics); the balance hook read core_clk 46.6 ps slow, 48.9 ps fast, axi_clk 34.6 ps, gap 8.8 ps on the placement estimate | R5, `make own-clock-tree` |
-| Utilization after routing | 46% (44% to 48%) | 45.03% | R5, `make own-utilization` |
-| Static IR drop per rail | <= 3% | VDD 8.36%, VSS 9.08%, worst at the maps | R5 sign-off |
+| Utilization after routing | 46% (44% to 48%) | 45.30% | R6, `make own-utilization` |
+| Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55%, worst at the buffer macros on the north edge | R6 sign-off |
 | Idle power against full load, standard cells | <= 15% | 25.8% (8.28 of 32.06 mW; clock power 7.71 mW of the idle figure) | R5, `make own-idle-power` |
-| Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R5, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 41 outputs known, passed | R5, `make own-reset-x` |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: 19 checks pass, 6 fail, mutants open, 3 N/A; routing, levels, goals, faults and record had not finished after 2 h 20 min | R5 |
-| Timing ECO to 943 ps | SIGNOFF PASS | not started | |
+| Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
+| No unknown control output after reset (four-state) | none | 41 outputs known, passed | R6, `make own-reset-x` |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: on R6, 16 checks pass, lvs, drc, ir and mutants are open, 3 are N/A, and slack and electrical failed only on pending rows for the hold, slew and port-buffer misses that R6 no longer has (rows removed; setup stays open); routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported when the run was stopped | R6 |
+| Timing ECO to 943 ps | SIGNOFF PASS | not started; the ECO stage of the base revision exists (threshold-voltage swaps) | |
 
 ## Open items
 
-- Setup: -208.7 ps with extracted parasitics in run R5, 5,765 failing
-  endpoints. The worst paths enter the VC allocator's claimant gates,
-  whose clock arrives 159 ps before the launching flops'; the frozen RTL
-  loads the claimants through a select instead (VA loop -46.4 ps, SA loop
-  -34.7 ps at global placement, run T9). The next worst run from the input
-  registers through a hold cell that hold repair put ahead of the branch to
-  the setup path. Setup repair is off in the flow, and the scripted repair
-  on the routed database is not yet written.
-- Detailed routing: one pass takes 1 h 49 min and 47.6 GB on 8 threads and
-  leaves 48,760 violations, two thirds on M2, spread over the core at wire
-  usage no tile fills beyond 69% (`runs/route_r5.rst`). They give the DRC
-  and LVS misses. More passes need either more memory or fewer cells.
-- IR drop: 8.36% on VDD and 9.08% on VSS at the maps on the west edge,
-  against 3%. The maps' supply straps and the feed points near them are
-  the first things to check.
+- Setup: -52.7 ps at SS on run R6, 259 failing endpoints, -2.97 ns, after
+  the timing ECO's threshold-voltage swaps took it from -170.5 ps. The
+  worst path runs from an input register's VC field through the queue's
+  write and the VA pick into the pick copy, and its 25 cells are already
+  SLVT. Closing it needs sizing or buffering on the routed database with
+  detailed routing of the changed nets, which the ECO stage does not yet
+  do.
+- Detailed routing: one pass takes 47 minutes and 47.8 GB on 8 threads and
+  leaves 49,407 violations, two thirds on M2 (`runs/route_r6.rst`). They
+  give the 15 DRC rules and 2,446 LVS shorts. More passes are not yet run.
+- IR drop: VDD 6.97% and VSS 10.55% against 3% on run R6. The macro grid's
+  stacks moved the worst point off the maps to the buffer macros on the
+  north edge, whose supply path is not yet traced.
+- Clock skew: the project's clock tree check reads 63 ps on `core_clk` at
+  the slow corner against 49 ps on run R6 (38 ps fast).
+- Idle power: the standard cells drew 25.8% of their full-load power at
+  idle against 15% on run R5, almost all of it in the clock trunks to the
+  883 clock gates and in the macros' clock branches, which are not gated.
+  Run R6's idle run draws 100.6 mW in all (R5: 101.1 mW); its share was
+  not computed, because the full run had not written its report.
 - Size: 130,059 synthesized cells against the planned 50,000. The size
   check passes under its ceiling, but the size sets routing time and
   memory.
@@ -88,27 +93,15 @@ noted.
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants: 25 of 30 over all modules against 26. None of the five
-  survivors can show at the pins within the interface and the bench's
-  time: three are equivalent there, one needs 33,554,432 flits on one
-  port and one a head whose class does not match its VC
+- Mutants: 25 of 30 over all modules against 26. The five survivors cannot
+  show at the pins within the interface and the bench's time
   (`signoff/pending` gives each reason).
-- Electrical: the 16 `scan_out` ports are driven from logic without a port
-  buffer, and 30 pins at FF are up to 17 ps over the slew limit.
-- Clock trees: the project's clock tree check gave no figure on run R5.
-  Sign-off's SPEF has no parasitics for a clone of input xp's control gate
-  made in placement, whose flat net name holds a `/`, and OpenROAD's own
-  extraction of the final database left 4,786 clock nets without any. The
-  skew on extracted parasitics and the port-register window are therefore
-  still unmeasured.
-- Idle power: the standard cells draw 25.8% of their full-load power at
-  idle against 15%, almost all of it in the clock trunks to the 883 clock
-  gates and in the macros' clock branches, which are not gated.
-- The sign-off run of run R5 had not finished its routing check (DRT's
-  checker on sampled tiles, about 15 minutes a tile) and the levels, goals,
-  faults and record checks after 2 h 20 min, so it gave no verdict line.
-  The frozen RTL's size and bench figures were recorded by a partial run.
-- Hand-off views (`make views`) were not written from run R5's database.
+- The full sign-off of run R6 was stopped after about 40 minutes, before its
+  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+  record checks reported, so it has no verdict line and recorded no
+  figures. No sign-off run has yet finished every check.
+- Hand-off views were written from run R5's database only (`make views`).
+- `make signoff` has not been run end to end from a clean checkout.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
