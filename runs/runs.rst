@@ -40,6 +40,7 @@ T8d    00c631c  gpl    -48.8     -16.9       --      --        --      130,432, 
 R5     18fef84  final  -208.7    -388.8      -0.4    0         48,760  144,502, 19,953 um2  route_r5
 T9     da26f97  gpl    -46.4     --          --      --        --      130,059 synthesized  route_r5
 E1     18fef84  eco    -87.0     -6.2        -0.4    0         48,760  144,502, 19,953 um2  eco_e1
+R6     da26f97  final  -52.7     -3.0        +2.1    0         49,407  146,882, 20,088 um2  route_r6
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -66,3 +67,8 @@ and its WNS is the VA loop's (SA loop -34.7 ps).
 Run E1 is the timing ECO on a copy of run R5's routed database, timed by
 the ECO stage's own extraction, which equals sign-off's on R5 before the
 swaps.
+
+Run R6 is the frozen RTL through the timing ECO to GDS. Its setup and TNS
+come from sign-off at SS after the ECO, its hold from the ECO stage's
+extraction at the fast corner (sign-off found no hold miss), and its area
+is that of the standard cells without fill or taps.
