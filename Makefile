@@ -232,9 +232,9 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 include checks/checks.mk
 include flow/views.mk
 
-SIGNOFF_STEPS = bumps-check signoff-run own-idle-signoff own-checks link-stages review-cases
+SIGNOFF_STEPS = bumps-check signoff-runs own-checks link-stages review-cases
 
-.PHONY: signoff signoff-run link-stages review-cases
+.PHONY: signoff signoff-runs signoff-run link-stages review-cases
 signoff: $(RESULTS)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -246,6 +246,16 @@ signoff: $(RESULTS)/6_final.gds
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The idle power run needs none of the full run's results, so it runs beside
+# it on CHECKS_CORES threads
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	$(MAKE) --no-print-directory own-idle-signoff > $(SIGNOFF_OUT)/idle_run.log 2>&1 & idle=$$!; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	wait $$idle || { echo "own-idle-signoff: failed"; status=1; }; \
+	tail -n 3 $(SIGNOFF_OUT)/idle_run.log; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/denmark_rtr.toml --out $(SIGNOFF_OUT)/denmark_rtr -j $(NUM_CORES) --record

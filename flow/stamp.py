@@ -17,9 +17,10 @@ import sys
 
 import yaml
 
-# Threads, shells, tool paths and make's own bookkeeping
+# Threads, shells, tool paths and make's own bookkeeping. Settings of the
+# checks given on make's command line reach ORFS's variables too.
 RUN_SETTINGS = re.compile(
-    r"^(CURDIR|MAKE\w*|NUM_CORES|SHELL|QT_QPA_PLATFORM|UNSET_VARIABLES_NAMES|RUN_LOG_NAME_STEM"
+    r"^(CURDIR|MAKE\w*|NUM_CORES|CHECKS_CORES|OWN_\w+|VIEWS_\w+|SHELL|QT_QPA_PLATFORM|UNSET_VARIABLES_NAMES|RUN_LOG_NAME_STEM"
     r"|TIME_\w+|OPENROAD_ARGS|RESULTS_\w+|\w+_CMD|\w+_EXE|\w+_IS_VALID)$"
 )
 
