@@ -170,6 +170,15 @@ PATHS_STAGE ?= 5_1_grt
 path-groups:
 	PATHS_STAGE=$(PATHS_STAGE) $(RUN)=flow/path_groups.tcl RUN_LOG_NAME_STEM=path_groups_$(PATHS_STAGE)
 
+# Earliest and latest core_clk registers and leaf nets at the slow corner,
+# on sign-off's parasitics of the final database
+SPREAD_DB   ?= $(RESULTS)/6_final.odb
+SPREAD_SPEF ?= $(SIGNOFF_OUT)/denmark_rtr/parasitics/SS.spef
+
+.PHONY: clock-spread
+clock-spread:
+	SPREAD_DB=$(SPREAD_DB) SPREAD_SPEF=$(SPREAD_SPEF) $(RUN)=flow/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread
+
 # The feed points are committed for sign-off; bumps-check fails when the
 # floorplan has moved them
 POWER_SOURCES = signoff/power_sources.toml

@@ -55,11 +55,11 @@ DR-09  serious   A reset of one domain cleared one end of a      Four-phase leve
                  request toggle pair, so an access was           a level; a pending access at a core reset is     ``reset_axi``
                  repeated or invented                            answered with SLVERR (specification 5)
 DR-10  serious   M2 rails and M8 straps both horizontal, so      Vertical straps join the rails, with an M8/M9    Flow check at global placement;
-                 almost no rail reached the grid                 mesh above (specification 8)                     sign-off grid passes on run R5;
-                                                                                                                  ir fails there (8.4% VDD, 9.1% VSS
-                                                                                                                  at the maps)
+                 almost no rail reached the grid                 mesh above (specification 8)                     sign-off grid passes on run R6;
+                                                                                                                  ir fails there (7.0% VDD, 10.6%
+                                                                                                                  VSS at the buffer macros)
 DR-11  minor     Macro view is typical only; a 10% derate        SDC derates the macros by 1.5 at the slow        Placement timing report (run T6);
-                 understates the slow read                       corner and 10% elsewhere                         sign-off timing of run R5, paths
+                 understates the slow read                       corner and 10% elsewhere                         sign-off timing of run R6, paths
                                                                                                                   through macros marked estimates
 DR-12  minor     Die-crossing lengths for XB and SA were short   XB and SA budgeted at 230 um and 95 um; trial    Placement timing report (runs T6
                                                                  run names the worst pairs                        and T7i)

@@ -189,8 +189,8 @@ def drop(out_png, csv_path, supply, tile):
     with open(csv_path, newline="") as file:
         reader = csv.DictReader(file)
         fields = {name.lower(): name for name in reader.fieldnames}
-        x_name = next((fields[key] for key in ("x", "x_um") if key in fields), None)
-        y_name = next((fields[key] for key in ("y", "y_um") if key in fields), None)
+        x_name = next((fields[key] for key in ("x", "x_um", "x location") if key in fields), None)
+        y_name = next((fields[key] for key in ("y", "y_um", "y location") if key in fields), None)
         v_name = next((fields[key] for key in ("voltage", "v", "voltage_v") if key in fields), None)
         if not (x_name and y_name and v_name):
             sys.exit(f"{csv_path}: no x, y and voltage columns in {reader.fieldnames}")
