@@ -72,3 +72,7 @@ Run R6 is the frozen RTL through the timing ECO to GDS. Its setup and TNS
 come from sign-off at SS after the ECO, its hold from the ECO stage's
 extraction at the fast corner (sign-off found no hold miss), and its area
 is that of the standard cells without fill or taps.
+
+Run R6 was rebuilt on another machine from an empty build folder and gave
+the same figures at every stage. The full sign-off of that rebuild is
+recorded in ``signoff_r6``.

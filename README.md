@@ -10,25 +10,28 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R5, routed: macros orange, cells blue](runs/route_r5.png)
+![Run R6, routed: macros orange, cells blue](runs/route_r6.png)
 
 The design is **not signed off**. The RTL is frozen at commit `da26f97`
-(specification 1.1). Run R5 took the queue rework (RTL of commit `18fef84`)
-to GDS on 8 threads, 3 h 44 min from global placement, with setup repair
-off and one detailed routing pass, and the full sign-off ran on that GDS in
-both modes at SS, TT and FF. It fails on setup (-208.7 ps), one hold
-endpoint at FF (-0.4 ps), data and clock slew, scan-output buffers, DRC and
-LVS shorts from the 48,760 violations that one routing pass leaves, and IR
-drop at the maps; every miss is listed in `signoff/pending`. The frozen RTL differs
-from run R5's only in the VC allocator's claims (design review R4-2 and
-the worst path of run R5) and has not been routed.
+(specification 1.1). Run R6 took the frozen RTL to GDS on 8 threads, with
+setup repair after global routing off, one detailed routing pass, and a
+timing ECO of threshold-voltage swaps on the routed database
+(`runs/route_r6.rst`). It was rebuilt from an empty build folder with
+identical figures, and `make signoff` then ran the full sign-off on it in
+both modes at SS, TT and FF (`runs/signoff_r6.rst`). That run was stopped
+at the end of the session, after more than 90 minutes, before its routing, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record checks reported, so it has no verdict. The
+checks that reported fail on setup (-52.7 ps), DRC and LVS shorts from the
+49,407 violations that one routing pass leaves, IR drop at the macros and
+the VSS rim, and mutants (25 of 30); every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the frozen RTL and
-its bench; layout figures come from the sign-off run of run R6 (the
+its bench; layout figures come from the full sign-off run of run R6 (the
 frozen RTL with the timing ECO) unless noted.
 
 | Target | Limit | Measured | Run |
@@ -49,15 +52,15 @@ frozen RTL with the timing ECO) unless noted.
 | LVS | clean | 2,446 shorts; opens, ports and wells pass | R6 sign-off |
 | Setup at 980 ps, SS, extracted | >= 0 ps | -52.7 ps, 259 endpoints, -2.97 ns after the timing ECO (-170.5 ps before it) | R6 sign-off |
 | Hold, every corner | >= 0 ps | met | R6 sign-off |
-| Slew, data and clock | <= 320 ps, <= 60 ps | data met on R6; clock 60.9 ps at TT on 4 pins on R5, not yet reported on R6 | R6 and R5 sign-off |
+| Slew, data and clock | <= 320 ps, <= 60 ps | data met on R6 (electrical passes); clock 60.9 ps at TT on 4 pins on R5, not reported on R6 (the clocks check had not finished) | R6 and R5 sign-off |
 | SLVT share of cells | <= 28% | 22.7% after the ECO | R6, `make own-slvt` |
-| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | no figure on extracted parasitics (the check stops on clock nets without parasitics); the balance hook read core_clk 46.6 ps slow, 48.9 ps fast, axi_clk 34.6 ps, gap 8.8 ps on the placement estimate | R5, `make own-clock-tree` |
+| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF | R6, `make own-clock-tree` |
 | Utilization after routing | 46% (44% to 48%) | 45.30% | R6, `make own-utilization` |
-| Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55%, worst at the buffer macros on the north edge | R6 sign-off |
-| Idle power against full load, standard cells | <= 15% | 25.8% (8.28 of 32.06 mW; clock power 7.71 mW of the idle figure) | R5, `make own-idle-power` |
+| Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55%, worst at the buffer macros on the north edge; on VDD only macro pins exceed 3%, on VSS also 1.9% of cell pins along the core's rim | R6 sign-off |
+| Idle power against full load, standard cells | <= 15% | 23.9% (7.81 of 32.63 mW) summed from the power check's instance tables on R6, since the check itself needs the unfinished run's report; 25.8% by the check on R5 | R6 and R5, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
 | No unknown control output after reset (four-state) | none | 41 outputs known, passed | R6, `make own-reset-x` |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: on R6, 16 checks pass, lvs, drc, ir and mutants are open, 3 are N/A, and slack and electrical failed only on pending rows for the hold, slew and port-buffer misses that R6 no longer has (rows removed; setup stays open); routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported when the run was stopped | R6 |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: on R6, 17 checks pass, lvs, drc, ir, slack (setup) and mutants are open, 3 are N/A; routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported when the run was stopped after more than 90 minutes | R6 |
 | Timing ECO to 943 ps | SIGNOFF PASS | not started; the ECO stage of the base revision exists (threshold-voltage swaps) | |
 
 ## Open items
@@ -69,19 +72,27 @@ frozen RTL with the timing ECO) unless noted.
   SLVT. Closing it needs sizing or buffering on the routed database with
   detailed routing of the changed nets, which the ECO stage does not yet
   do.
-- Detailed routing: one pass takes 47 minutes and 47.8 GB on 8 threads and
-  leaves 49,407 violations, two thirds on M2 (`runs/route_r6.rst`). They
-  give the 15 DRC rules and 2,446 LVS shorts. More passes are not yet run.
-- IR drop: VDD 6.97% and VSS 10.55% against 3% on run R6. The macro grid's
-  stacks moved the worst point off the maps to the buffer macros on the
-  north edge, whose supply path is not yet traced.
+- Detailed routing: one pass takes 47 minutes (1 h 37 min on the slower
+  machine of the rebuild) and 47.8 GB on 8 threads and leaves 49,407
+  violations, two thirds on M2 (`runs/route_r6.rst`). They give the 15
+  DRC rules and 2,446 LVS shorts. More passes are not yet run.
+- IR drop: VDD 6.97% and VSS 10.55% against 3% on run R6. On VDD every
+  point above the limit is a macro's own supply pin, so the path from the
+  macro grid into the macros carries the miss. On VSS the rim of the core
+  also fails, because the 4 by 4 VSS bump grid leaves no feed point within
+  30 um of an edge (`runs/signoff_r6.rst`, with the drop maps). Both fixes
+  change the floorplan's grid.
 - Clock skew: the project's clock tree check reads 63 ps on `core_clk` at
-  the slow corner against 49 ps on run R6 (38 ps fast).
+  the slow corner against 49 ps on run R6 (38 ps fast). One gated branch
+  (the control registers of u_input_yn) arrives 10 ps before the rest, and
+  the other leaves spread over 49.5 ps, which the tree stage cannot see on
+  its placement estimate (`make clock-spread`).
 - Idle power: the standard cells drew 25.8% of their full-load power at
   idle against 15% on run R5, almost all of it in the clock trunks to the
   883 clock gates and in the macros' clock branches, which are not gated.
-  Run R6's idle run draws 100.6 mW in all (R5: 101.1 mW); its share was
-  not computed, because the full run had not written its report.
+  On run R6 the share summed from the power check's instance tables is
+  23.9%; the check itself could not run, because the full run had not
+  written its report.
 - Size: 130,059 synthesized cells against the planned 50,000. The size
   check passes under its ceiling, but the size sets routing time and
   memory.
@@ -96,12 +107,15 @@ frozen RTL with the timing ECO) unless noted.
 - Mutants: 25 of 30 over all modules against 26. The five survivors cannot
   show at the pins within the interface and the bench's time
   (`signoff/pending` gives each reason).
-- The full sign-off of run R6 was stopped after about 40 minutes, before its
-  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-  record checks reported, so it has no verdict line and recorded no
-  figures. No sign-off run has yet finished every check.
+- No sign-off run has yet finished every check. On run R6 the timing
+  audits of the sdc, constrained and exceptions checks run on one thread
+  for each mode and had covered 871 of 1,786 port bits after 65 minutes,
+  and the routing check's second pass waits for them, so a full run takes
+  more than three hours on the machine of the rebuild, after a flow of
+  3 h 48 min. Both fit one session only if the build folder is kept.
 - Hand-off views were written from run R5's database only (`make views`).
-- `make signoff` has not been run end to end from a clean checkout.
+- `make signoff` has not been run end to end: on the rebuild it ran the
+  bumps check and both sign-off runs and was stopped with them.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
@@ -117,7 +131,8 @@ the protocol models only, the Debian package `rumur`.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make droute`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes. `make route` runs the timing ECO (`flow/eco.tcl`: threshold-voltage swaps on the detailed router's database) and fill |
-| `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record`, the idle power run, the project's own checks and the staged-link test |
+| `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record` beside the idle power run, the project's own checks, the staged-link test and the review cases |
+| `make clock-spread` | the earliest and latest `core_clk` registers and leaf nets on sign-off's slow SPEF |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
 | `make -C tests link-stages` | the directed test of a link with register stages (fails, listed) |
 | `make review-cases` | the directed cases of design review R3, one run each (R3-6 fails, listed) |
