@@ -18,13 +18,14 @@ setup repair after global routing off, one detailed routing pass, and a
 timing ECO of threshold-voltage swaps on the routed database
 (`runs/route_r6.rst`). It was rebuilt from an empty build folder with
 identical figures, and `make signoff` then ran the full sign-off on it in
-both modes at SS, TT and FF (`runs/signoff_r6.rst`). That run was stopped
-at the end of the session, after more than 90 minutes, before its routing, clocks, sdc, constrained, exceptions,
-levels, goals, faults and record checks reported, so it has no verdict. The
-checks that reported fail on setup (-52.7 ps), DRC and LVS shorts from the
-49,407 violations that one routing pass leaves, IR drop at the macros and
-the VSS rim, and mutants (25 of 30); every miss is listed in
-`signoff/pending`.
+both modes at SS, TT and FF to the end, in 4 h 43 min
+(`runs/signoff_r6.rst`). Its verdict is SIGNOFF FAIL: 21 checks pass, and
+setup (-52.7 ps), DRC, LVS shorts, IR drop and mutants are open on their
+pending rows. The routing check fails on the 39 rule classes and 4,152
+shorts that the single detailed routing pass leaves, which had no row
+then, and the clocks check on a row for clock slew under which nothing
+failed any more. Both are now put right in `signoff/pending`, where every
+miss is listed, but no later full run has confirmed it.
 
 ## Targets and results
 
@@ -47,20 +48,21 @@ frozen RTL with the timing ECO) unless noted.
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 130,059; size check passed | T9, R5 |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
 | Routing overflow | 0 | 0 | R6 |
-| Detailed routing violations | 0 | 49,407 after the one pass | R6 |
+| Detailed routing violations | 0 | 49,407 after the one pass (router); 33,759 in 39 rule classes and 4,152 shorts, no open (sign-off `routing`) | R6, R6 sign-off |
 | DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
 | LVS | clean | 2,446 shorts; opens, ports and wells pass | R6 sign-off |
 | Setup at 980 ps, SS, extracted | >= 0 ps | -52.7 ps, 259 endpoints, -2.97 ns after the timing ECO (-170.5 ps before it) | R6 sign-off |
 | Hold, every corner | >= 0 ps | met | R6 sign-off |
-| Slew, data and clock | <= 320 ps, <= 60 ps | data met on R6 (electrical passes); clock 60.9 ps at TT on 4 pins on R5, not reported on R6 (the clocks check had not finished) | R6 and R5 sign-off |
+| Slew, data and clock | <= 320 ps, <= 60 ps | data met (electrical passes); clock 53.1 ps at TT | R6 sign-off |
 | SLVT share of cells | <= 28% | 22.7% after the ECO | R6, `make own-slvt` |
+| Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
 | Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF | R6, `make own-clock-tree` |
 | Utilization after routing | 46% (44% to 48%) | 45.30% | R6, `make own-utilization` |
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55%, worst at the buffer macros on the north edge; on VDD only macro pins exceed 3%, on VSS also 1.9% of cell pins along the core's rim | R6 sign-off |
-| Idle power against full load, standard cells | <= 15% | 23.9% (7.81 of 32.63 mW) summed from the power check's instance tables on R6, since the check itself needs the unfinished run's report; 25.8% by the check on R5 | R6 and R5, `make own-idle-power` |
+| Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
 | No unknown control output after reset (four-state) | none | 41 outputs known, passed | R6, `make own-reset-x` |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | not signed off: on R6, 17 checks pass, lvs, drc, ir, slack (setup) and mutants are open, 3 are N/A; routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported when the run was stopped after more than 90 minutes | R6 |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | not started; the ECO stage of the base revision exists (threshold-voltage swaps) | |
 
 ## Open items
@@ -75,7 +77,8 @@ frozen RTL with the timing ECO) unless noted.
 - Detailed routing: one pass takes 47 minutes (1 h 37 min on the slower
   machine of the rebuild) and 47.8 GB on 8 threads and leaves 49,407
   violations, two thirds on M2 (`runs/route_r6.rst`). They give the 15
-  DRC rules and 2,446 LVS shorts. More passes are not yet run.
+  DRC rules, the 2,446 LVS shorts, and sign-off's routing check's 39 rule
+  classes and 4,152 shorts. More passes are not yet run.
 - IR drop: VDD 6.97% and VSS 10.55% against 3% on run R6. On VDD every
   point above the limit is a macro's own supply pin, so the path from the
   macro grid into the macros carries the miss. On VSS the rim of the core
@@ -87,12 +90,10 @@ frozen RTL with the timing ECO) unless noted.
   (the control registers of u_input_yn) arrives 10 ps before the rest, and
   the other leaves spread over 49.5 ps, which the tree stage cannot see on
   its placement estimate (`make clock-spread`).
-- Idle power: the standard cells drew 25.8% of their full-load power at
-  idle against 15% on run R5, almost all of it in the clock trunks to the
-  883 clock gates and in the macros' clock branches, which are not gated.
-  On run R6 the share summed from the power check's instance tables is
-  23.9%; the check itself could not run, because the full run had not
-  written its report.
+- Idle power: the standard cells draw 23.9% of their full-load power at
+  idle on run R6 (25.8% on run R5) against 15%; on run R5 almost all of it
+  was in the clock trunks to the 883 clock gates and in the macros' clock
+  branches, which are not gated.
 - Size: 130,059 synthesized cells against the planned 50,000. The size
   check passes under its ceiling, but the size sets routing time and
   memory.
@@ -107,15 +108,14 @@ frozen RTL with the timing ECO) unless noted.
 - Mutants: 25 of 30 over all modules against 26. The five survivors cannot
   show at the pins within the interface and the bench's time
   (`signoff/pending` gives each reason).
-- No sign-off run has yet finished every check. On run R6 the timing
-  audits of the sdc, constrained and exceptions checks run on one thread
-  for each mode and had covered 871 of 1,786 port bits after 65 minutes,
-  and the routing check's second pass waits for them, so a full run takes
-  more than three hours on the machine of the rebuild, after a flow of
-  3 h 48 min. Both fit one session only if the build folder is kept.
-- Hand-off views were written from run R5's database only (`make views`).
-- `make signoff` has not been run end to end: on the rebuild it ran the
-  bumps check and both sign-off runs and was stopped with them.
+- Sign-off time: the full run of run R6 took 4 h 43 min, most of it in
+  the timing audits of the sdc, constrained and exceptions checks, one
+  thread for each mode over 1,786 port bits, and the routing check's later
+  passes wait for them. With a flow of 3 h 48 min, `make signoff` from an
+  empty folder takes about 9 hours on this machine.
+- The pending rows for the routing check were added after the full run,
+  and the stale row for clock slew removed; no full run has read them
+  yet.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
