@@ -39,21 +39,27 @@ date, and ``make signoff`` ran from 23:07.
 2. Sign-off
 ===========
 
-``make signoff`` ran ``signoff run signoff/denmark_rtr.toml --out
-build/signoff/denmark_rtr -j 12 --record`` beside the idle power run on
-2 threads. The checks, in the order in which they reported:
+``make signoff NUM_CORES=12 CHECKS_CORES=2`` ran twice on this database.
+The first run, from 23:07 on the day of the rebuild, was stopped at the
+end of that session before its timing audits ended. The second ran on the
+kept build folder, in which ``make finish`` found every stage up to date,
+from 01:49 the next day: ``signoff run signoff/denmark_rtr.toml --out
+build/signoff/denmark_rtr -j 12 --record`` beside the idle power run on 2
+threads, then the project's own checks, the staged-link test and the
+review cases. Every check reported, in 4 h 43 min (16,968 s to the routing
+check, the last). The checks, in the order in which they reported:
 
 ===========  =======  ======================================================
 Check        Verdict  Items
 ===========  =======  ======================================================
-rebuilt      N/A      no [[rebuilt]] view is listed
 lock         PASS     2 of 2 items passed
+rebuilt      N/A      no [[rebuilt]] view is listed
 frozen       N/A      the configuration freezes nothing
 antenna      N/A      the kit has no antenna rules
 size         PASS     2 of 2 items passed
 structure    PASS     7 of 7 items passed
-placement    PASS     4 of 4 items passed
 design       PASS     14 of 14 items passed
+placement    PASS     4 of 4 items passed
 bench        PASS     16 of 16 items passed
 grid         PASS     7 of 7 items passed
 equiv        PASS     6 of 6 items passed
@@ -71,31 +77,77 @@ parasitics   PASS     3 of 3 items passed
 slack        OPEN     47 of 48 items passed
 corners      PASS     11 of 11 items passed
 ir           OPEN     0 of 2 items passed
+exceptions   PASS     3 of 3 items passed
+constrained  PASS     19 of 19 items passed
+clocks       FAIL     16 of 17 items passed; the failed item is the pending
+                      row for clock slew, under which nothing failed
+sdc          PASS     21 of 21 items passed
+routing      FAIL     4 of 43 items passed
+levels       N/A      no macro is a hardened block with a gds and no netlist
+goals        PASS     3 of 3 items passed
+faults       N/A      no [[fault]] is listed for this run
+record       N/A      17 figures were written to runs/signoff.csv, not
+                      compared
 ===========  =======  ======================================================
 
-The run had not finished when it was stopped at the end of the session, so it gave no verdict
-and recorded no figures in ``runs/signoff.csv``. At 00:40, after 93
-minutes, the sdc, constrained and exceptions checks were still in their
-timing audits, one OpenROAD session on one thread for each mode, and
-routing, clocks, levels, goals, faults and record had not reported. The
-audit of the func mode at SS had written its facts for 871 of the block's
-1,786 port bits, at 24 a minute between 00:18 and 00:23 and 11.5 a minute
-between 00:23 and 00:39, so it would have needed more than another hour.
-The routing check's first pass over 17 um tiles, written at 23:13, waited
-until the mutant run ended at 23:32 and ran to 23:35 (4,108 markers); its
-second pass, written at 23:35, had not started by 00:40, so it appears to
-wait for the audits in the same way. A full run of this database
-therefore takes more than three hours on this machine, after a flow of
-3 h 48 min.
+.. code-block:: text
 
-Every failed item was already listed, and each still stands with the
-figures of the first R6 sign-off to the last digit: setup -52.695 ps at SS
-in func on u_input_c/ir_vc[0] to u_queue/va_vc[4] (259 endpoints, -2.972
-ns), 2,446 LVS shorts with opens clean, 15 DRC rules, VDD 6.966% and VSS
-10.554% of drop, and mutants 25 of 30 (control 15 of 20).
+   SIGNOFF FAIL denmark_rtr (not signed off): 21 passed; failed: routing, clocks;
+   open: mutants, ir, drc, lvs, slack; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
 
-No check that reported failed outside its pending row, and electrical
-now passes with no row.
+The verdict is FAIL for two reasons. The routing check, which had never
+reported before, fails on 39 rule classes and on shorts, and had no
+pending row. The clocks check passes every figure (clock slew 53.1 ps
+against 60 ps at TT, port registers within 33.5 ps of the mean against
+49 ps at SS, 22.2 ps at TT, 18.3 ps at FF; axi_clk within 18.2 ps), but
+fails on its pending row for the clock slew of run R5, which nothing
+failed under any more. The row is now removed, and the routing check's
+misses now stand in two rows. The other five failing checks were on their
+rows, each with the same figures as the first R6 sign-off to the last
+digit: setup -52.695 ps at SS in func on u_input_c/ir_vc[0] to
+u_queue/va_vc[4] (259 of 34,763 endpoints, -2.972 ns), 2,446 LVS shorts
+with opens clean, 15 DRC rules, VDD 6.966% and VSS 10.554% of drop, and
+mutants 25 of 30 (control 15 of 20). Hold is met at every corner (5.7 ps
+the least).
+
+The recorded figures (``runs/signoff.csv``): die 52,423 um2, core 50,463
+um2, standard cells 20,088 um2, wire 1,172,102 um, power 125.5 mW at the
+workload, setup -52.695 ps, hold +5.746 ps, 71,260 timed endpoints, 4
+exceptions with no endpoint excepted, and the bench figures.
+
+The routing check's items (sign-off's router check counts 33,759
+violations, the detailed router itself 49,407 after its single pass):
+
+.. code-block:: text
+
+   pass inside      0 signal nets have a wire or pin wholly outside the die
+   pass opens       0 of 147390 signal nets open
+   fail shorts      4152 shorts, the most on M2 and V2
+   pass top_layer   0 nets above M7
+   pass top_supply_layer  0 nets above M9
+   fail rules       Lef58EolKeepOut M2 17253, M3 1294, M4 1270, M5 123, M6 47, M7 3
+                    Short M2 3069, M3 776, M4 757, M5 322, M6 36, M7 3
+                    Lef58SpacingEndOfLine M2 2764, M3 384, M4 277, M5 25, M6 8
+                    Metal_Spacing M1 450, M2 1005, M3 2097, M4 500, M5 38, M6 66, M7 2
+                    Lef58CutSpacingTable V3 516, V4 438, V5 20, V6 12
+                    Cut_Short V1 1, V2 122, V3 12, V4 3, V5 3, V6 1
+                    Corner_Spacing M2 21, M3 20, M4 4; Min_Area M4 17
+
+Many of the cut and upper-layer markers pair a clock net with VDD or VSS
+at the straps, and the note of the check says that nets with a
+non-default rule (the clock roots) were held to the LEF's spacing. They
+are the residue of the single detailed routing pass, like the DRC rules
+and the LVS shorts.
+
+Why the run is long: the sdc, constrained and exceptions checks share one
+timing audit for each mode, an OpenROAD session on one thread that lists
+the paths of every one of the 1,786 port bits before and after the SDC's
+exceptions. Here the audits ran from 02:24 to about 06:10, at 6 to 28
+port bits a minute. The routing check ran two passes over 17 um tiles by
+02:26, and the rest from 06:00, as the audits ended: three more over 17 um
+tiles and five each over 21 and 13 um tiles, about 2 minutes a pass on 4
+threads, to 06:32.
 
 3. Static drop
 ==============
@@ -162,35 +214,67 @@ tree stage with extracted clock wires, and is not made here.
 5. Own checks and idle power
 ============================
 
-``make own-checks CHECKS_CORES=4 OWN_WORK=build/checks_early`` ran on the
-final database while sign-off was running, with sign-off's SPEF for the
-clock tree check:
+``make signoff`` ran the own checks on the final database after both
+sign-off runs, with sign-off's SPEF for the clock tree check and the full
+run's report for the idle power check:
 
 .. code-block:: text
 
    PASS utilization: utilization 45.30% (cells 20088, taps 168, macros 2604 of core 50463 um2), core 224.64 x 224.64 um, aspect 1.000
    FAIL clock tree: slow: core_clk 467 ps mean, 63 ps skew, axi_clk 463 ps mean, 25 ps skew, gap +4.4 ps; fast: core_clk 299 ps mean, 38 ps skew, axi_clk 290 ps mean, 15 ps skew, gap +9.5 ps; core_clk skew above 49 ps at slow
    PASS slvt share: 22.7% SLVT (33371 of 146882 cells, fill and taps left out)
-   FAIL idle power: build/signoff/denmark_rtr/report.json is missing
+   FAIL idle power: idle standard-cell power 7.812 mW is 23.9% of full load 32.627 mW, above 15%
    PASS scan shift: 16 chains, 15 on core_clk (1098 to 1099 flops), 1 on axi_clk (60 to 60 flops), 16536 scan flops, 1355 shift cycles
    PASS reset x: 41 control outputs (80 bits) over 64 core cycles after a reset of 16 axi_clk cycles, all 0 or 1
+   own checks: 4 passed, 2 failed
 
-The idle power check failed because it reads the full run's
-``report.json``, which sign-off writes only at the end. The idle run
-passed (100.62 mW, of which 92.81 mW macros). Summed from the power
-check's ``power/instances.tsv`` of both runs instead, the standard cells
-draw 7.81 mW at idle and 32.63 mW under the workload, 23.9% (run R5: 25.8%
-by the check itself). The idle sum equals the idle report's standard-cell
-figure, but the full-load figure is not the check's own reading.
+``make signoff`` then ran the staged-link test, which fails as listed
+(``FIGURE link_stage_flits_per_kcycle 800``, 1,000 required), and the
+review cases, of which R3-6 fails as listed and the other 13 pass. Its
+summary line was ``1 passed, 4 failed``: the bumps check passed, and the
+sign-off runs (verdict FAIL), the own checks, the staged-link test and
+the review cases failed. This is the first time ``make signoff`` has run
+every one of its steps, here on a kept build folder, so its flow step
+found every stage up to date.
+
+The idle power figure now comes from the check itself and equals the sum
+from the power check's instance tables that was made by hand on the
+stopped run (7.81 of 32.63 mW, 23.9%). The clock tree figures are those of
+the separate own-check run on the same database and SPEF.
 
 6. Not done
 ===========
 
-The full run has still not reported routing, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record, so there is no verdict line
-and no recorded figure. ``make signoff`` ran its bumps check and the two
-sign-off runs, and was stopped with them, so the own checks above come
-from a separate ``make own-checks``, and the staged-link test and review
-cases were not run again. The hand-off views were started beside sign-off
-and stopped after the GDS copy to leave the memory to sign-off, so they
-still come from run R5.
+No detailed routing pass was added, so the routing, DRC and LVS misses
+stand as the single pass left them. ``make signoff`` has not run from an
+empty build folder, which takes about 9 hours here. The hand-off views are now written
+from this database (``make views``; the mode SDCs were the two views left
+after the first attempt), and their read-back is in section 7.
+
+7. Hand-off views
+=================
+
+``make views VIEWS_CORES=2`` ran beside the sign-off run. The GDS, LEF,
+netlist, both SPEFs and both timing models had been written from this
+database on the day of the rebuild, and make found them up to date; it
+wrote the two mode SDCs. ``make views-check`` then read them back, one
+corner a session:
+
+.. code-block:: text
+
+   lef:slow:func: LEF: denmark_rtr 228.960 x 228.960 um, 1786 signal pins, supplies VDD VSS
+   timing:slow:func: Parasitics: 1143 drivers unannotated, 0 of them with loads
+   timing:slow:func: worst slack max -52.69
+   timing:slow:func: worst slack min 20.89
+   timing:fast:func: worst slack max 243.87
+   timing:fast:func: worst slack min 5.75
+   timing:slow:shift: Warning: There are 24053 unconstrained endpoints.
+   timing:slow:shift: worst slack max 1373.37
+   timing:slow:shift: worst slack min 51.83
+   views-check: 4 passed, 0 failed
+
+The read-back's setup at the slow corner and hold at the fast corner equal
+sign-off's (-52.695 ps and +5.746 ps). The shift view leaves 24,053
+endpoints unconstrained, as its mode times only the chains; this was not
+compared with sign-off's shift mode endpoint by endpoint.
+
