@@ -103,7 +103,13 @@ against 60 ps at TT, port registers within 33.5 ps of the mean against
 49 ps at SS, 22.2 ps at TT, 18.3 ps at FF; axi_clk within 18.2 ps), but
 fails on its pending row for the clock slew of run R5, which nothing
 failed under any more. The row is now removed, and the routing check's
-misses now stand in two rows. The other five failing checks were on their
+misses now stand in two rows. ``signoff run signoff/denmark_rtr.toml
+--only routing --out build/signoff/only_routing -j 8`` then read them:
+``SIGNOFF PARTIAL denmark_rtr (not signed off): 0 passed; open: routing``,
+with the same counts. The same run of the clocks check alone was stopped
+after 27 minutes, because it waits for the func mode's timing audit of
+about three and a half hours, so the removal of the clock slew row has not
+been read by a run. The other five failing checks were on their
 rows, each with the same figures as the first R6 sign-off to the last
 digit: setup -52.695 ps at SS in func on u_input_c/ir_vc[0] to
 u_queue/va_vc[4] (259 of 34,763 endpoints, -2.972 ns), 2,446 LVS shorts

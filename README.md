@@ -114,8 +114,9 @@ frozen RTL with the timing ECO) unless noted.
   passes wait for them. With a flow of 3 h 48 min, `make signoff` from an
   empty folder takes about 9 hours on this machine.
 - The pending rows for the routing check were added after the full run,
-  and the stale row for clock slew removed; no full run has read them
-  yet.
+  and the stale row for clock slew removed. A run of the routing check
+  alone reads the routing rows as open; no run has read the clocks check
+  without the removed row, and no full run has read either.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
