@@ -124,6 +124,9 @@ export POST_RESIZE_TCL     = flow/place_repair.tcl
 export PLACE_SETUP_REPAIR_PASSES ?= 5
 export PLACE_SETUP_MARGIN  ?= 0
 
+# Site padding on two AO masters in every legalization (flow/cell_padding.tcl)
+export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------

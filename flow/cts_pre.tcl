@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_units.tcl]
+source [file join [file dirname [info script]] cell_padding.tcl]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
