@@ -40,12 +40,12 @@ set m9_offset [expr {fmod(fmod($vdd_x + $m9_pitch / 2.0, $m9_pitch) + $m9_pitch,
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The strap pair sits 0.216 um apart (six M3 pitches) and 15 nm left of
+# The strap pair sits 0.216 um apart (six M3 pitches) and 3 nm left of
 # the stock position, so that the M3 pads of its via stacks are centred on
 # M3 tracks. Off the grid, they overlapped the wire on one neighbouring
 # track and stood 3 nm from the other, which gave 76.7% of run R6's M3
 # spacing markers within 0.2 um of a strap.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 5.4 -offset 0.285
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] \
     -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
