@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) CORE_PERIOD=$(CORE_PERIOD) DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place detail-place cts grt droute route finish
+.PHONY: synth floorplan place detail-place cts grt droute-first droute route finish
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_floorplan.odb
 place:        $(RESULTS)/3_3_place_gp.odb
@@ -36,6 +36,7 @@ detail-place: $(RESULTS)/3_place.odb
 cts:          $(RESULTS)/4_cts.odb
 grt:          $(RESULTS)/5_1_grt.odb
 droute:       $(RESULTS)/5_2_droute.odb
+droute-first: $(RESULTS)/5_2_droute_a.odb
 route:        $(RESULTS)/5_route.odb
 finish:       $(RESULTS)/6_final.gds
 
@@ -99,12 +100,26 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
+# Detailed routing runs in two calls of flow/droute_steps.tcl, each in a
+# session of its own, so that the first call's database can be resumed if
+# the second is stopped. The first call routes from the guides through the
+# router's full rip-up iterations, the second repairs to the end.
+#
+# glibc gives each router thread its own heap arena, and freed worker memory
+# stays in them. Run R6's single call grew from 5.4 GB to 46.4 GB on 8
+# threads. Four arenas are set to bound that growth.
+DROUTE = MALLOC_ARENA_MAX=4 $(ORFS) run RUN_SCRIPT=flow/droute_steps.tcl
+
+$(RESULTS)/5_2_droute_a.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
+	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/droute_steps.txt
+	DROUTE_INPUT=5_1_grt.odb DROUTE_STEP=a $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_a
+
 # The detailed router's database is kept as 5_2_droute.odb. The timing ECO
 # (flow/eco.tcl) reads it and writes 5_2_route.odb, where ORFS's fill
 # stage takes over, so that a change to the ECO redoes no routing.
-$(RESULTS)/5_2_droute.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
-	$(ORFS) do-5_2_route
-	cp $(RESULTS)/5_2_route.odb $@
+$(RESULTS)/5_2_droute.odb: $(RESULTS)/5_2_droute_a.odb
+	DROUTE_INPUT=5_2_droute_a.odb DROUTE_STEP=b $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_b
+	cp $(RESULTS)/5_2_droute_b.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
 	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \

@@ -167,14 +167,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# One detailed routing pass. The first pass took 2 h 9 min in run R2 and
-# 2 h 3 min in run R4, with 58,850 and 48,808 violations, and the second
-# took about 15 minutes for each tenth, so further passes wait until
-# placement gives fewer violations. The last pass is counted from 0: run R4
-# set 1 here and began a second pass. Antennas are repaired with diodes
-# after global routing only, because each repair after detailed routing
-# runs the router again.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing (flow/droute_steps.tcl). The first call ends after the
+# router's full rip-up iterations 0 to 2, which clear the work-unit seams
+# that held 19,000 of run R6's 49,407 first-pass markers. The second runs
+# to the stock end. Antennas are repaired with diodes after global routing
+# only, because each repair after detailed routing runs the router again.
+export DROUTE_FIRST_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------

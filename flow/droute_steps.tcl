@@ -17,7 +17,7 @@ set table $::env(REPORTS_DIR)/droute_steps.txt
 # A database with detailed wires is a resumed call. The router keeps those
 # wires as initial routing, runs its iterations 0 to 2 without ripping up
 # any routed net and repairs from iteration 3 on, counting from 0 again in
-# every call. A resumed call therefore needs DROUTE_END_ITERATION of 3 or
+# every call. A resumed call therefore needs an end iteration of 3 or
 # more to change a wire. It reuses the access points that the first call
 # wrote, which saves the 9 minutes of pin access.
 set resumed 0
@@ -28,10 +28,15 @@ foreach net [$block getNets] {
     }
 }
 
+set end_iteration $::env(DROUTE_FIRST_END_ITERATION)
+if {$resumed} {
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
 set arguments [list \
     -output_drc  $::env(REPORTS_DIR)/5_route_drc_$step.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_$step.log \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) \
+    -droute_end_iter $end_iteration \
     -verbose 1]
 if {$resumed} {
     lappend arguments -no_pin_access
@@ -71,12 +76,12 @@ if {$new} {
         step input resumed end_iter violations minutes peak_gb]
 }
 puts $out [format "%-8s %-24s %-8s %-7d %10d %9.1f %8.1f" \
-    $step $::env(DROUTE_INPUT) $resumed $::env(DROUTE_END_ITERATION) \
+    $step $::env(DROUTE_INPUT) $resumed $end_iteration \
     $violations $minutes [expr {$peak_kb / 1048576.0}]]
 close $out
 
 puts [format "Droute: step %s, %d violations after iteration %d, %.1f min, peak %.1f GB" \
-    $step $violations $::env(DROUTE_END_ITERATION) $minutes [expr {$peak_kb / 1048576.0}]]
+    $step $violations $end_iteration $minutes [expr {$peak_kb / 1048576.0}]]
 
 if {![design_is_routed]} {
     utl::warn FLW 941 "step $step leaves unrouted nets"
