@@ -7,4 +7,4 @@
 # 2.2% of the cell area. One free site on each side gives the router room
 # for the via landings. The setting is made in every session that
 # legalizes, since it is not kept in the database.
-set_placement_padding -masters [get_lib_cells {AO222x2_ASAP7_75t_* AO32x1_ASAP7_75t_*}] -left 1 -right 1
+set_placement_padding -masters {AO222x2_ASAP7_75t_* AO32x1_ASAP7_75t_*} -left 1 -right 1
