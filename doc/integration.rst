@@ -8,7 +8,7 @@ Denmark-RTR integration notes
 
 Denmark-RTR is delivered as one hard block, ``denmark_rtr``, with its GDS,
 LEF, Liberty views and SPEF at the slow and fast corners, netlist, and SDC
-for each mode (section 6). This page states what the chip around it must provide.
+for each mode (section 8). This page states what the chip around it must provide.
 
 1. Clocks
 =========
@@ -58,7 +58,61 @@ The network interface on the injection and ejection ports must follow the
 same credit and ready rules as a neighbouring router, with 8 credits per
 class in each direction.
 
-4. Power
+4. Pins
+=======
+
+Every port's pins form one contiguous group on one edge. Pins lie on M7 on
+the north and south edges and on M6 on the east and west edges, on the
+layer's tracks, 0.192 um deep from the die edge. Groups run west to east on
+the north and south edges and north to south on the east and west edges,
+with bus bits in index order. The following table gives each group's span
+along its edge, in um from the die's lower left corner, on run R8's die of
+230.04 um square.
+
+======  ==========================================  =====  =====  ===============
+Edge    Group                                       Layer  Pins   Span
+======  ==========================================  =====  =====  ===============
+north   ``xp_*``                                    M7     148    1.10 to 76.69
+north   ``xn_*``                                    M7     148    77.20 to 152.85
+north   ``yp_*``                                    M7     148    153.36 to 228.94
+south   ``yn_*``                                    M7     148    1.10 to 76.69
+south   ``zp_*``                                    M7     148    77.20 to 152.85
+south   ``zn_*``                                    M7     148    153.36 to 228.94
+east    ``a_*``                                     M6     148    228.94 to 172.30
+east    ``bp_*``                                    M6     148    171.86 to 115.22
+east    ``bn_*``                                    M6     148    114.83 to 58.19
+east    ``c_*``                                     M6     148    57.74 to 1.10
+west    ``inj_*``                                   M6     74     228.94 to 174.42
+west    ``ej_*``                                    M6     74     173.65 to 119.12
+west    ``s_axi_*``                                 M6     120    118.42 to 29.52
+west    clocks, resets, ``test_mode``, ``scan_*``   M6     38     28.75 to 1.10
+======  ==========================================  =====  =====  ===============
+
+Both ports of the X ring are on the north edge and both of the Z ring on the
+south edge, while Y has one port on each. The cables of one ring therefore
+leave the die on the edges that this table gives, whatever the node's place
+in the ring.
+
+5. Port budgets
+===============
+
+Each port is timed with the share of its clock's period in the following
+table outside the block, as input delay before the block and as output delay
+after it. The chip must deliver inputs and take outputs within these
+figures. They count from the mean clock arrival at the block's registers,
+which the views' SDC gives as the reference pin of each delay.
+
+==========================  =======  ==============  ==============
+Ports                       Share    Base, 980 ps    Final, 943 ps
+==========================  =======  ==============  ==============
+cabled links                40.3%    395 ps          380 ps
+group links, inj, ej        45.1%    442 ps          425 ps
+AXI4-Lite (``axi_clk``)     50.1%    982 ps          945 ps
+scan, test, resets          40.0%    392 ps          377 ps
+every port in shift         40.0%    4000 ps         4000 ps
+==========================  =======  ==============  ==============
+
+6. Power
 ========
 
 The block has one supply, VDD at 0.7 V (0.63 V at the slow corner), and VSS.
@@ -82,7 +136,7 @@ the die's margin. Such a bump feeds only the straps inside the core. The
 chip's own grid and package drop come on top of the block's share of the 3%
 limit.
 
-5. Test
+7. Test
 =======
 
 The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, each in
@@ -94,7 +148,7 @@ also in capture. The reset synchronizers are not on the chains. While
 Every flop of a chain inverts, because the kit's scan flops have only an
 inverted output. ``scan_out`` is low whenever ``scan_en`` is low.
 
-6. Hand-off views
+8. Hand-off views
 =================
 
 The views of the block are written from the routed database by ``make
