@@ -228,3 +228,17 @@ link, when a driver with loads has no parasitics, or when the model's pins
 differ from the netlist's ports. After ``VIEWS_DB`` has been pointed at an
 older database, ``build/views`` must be removed so that every view is written
 again.
+
+9. Final revision
+=================
+
+The final revision runs ``core_clk`` at 943 ps and ``axi_clk`` at 1886 ps.
+It is the base revision's routed database after timing ECO rounds, which
+resize cells, swap their threshold voltage and insert buffers on the paths
+that fail at 943 ps. The rounds change no RTL logic, port, pin, macro,
+floorplan or clock tree cell, touch at most 5% of the base's instances and
+move none by more than 5 um. The two revisions therefore have the same
+outline, pins, LEF abstract, supply grid, scan chains and reset behaviour,
+and the chip can take either GDS into the same place. Their timing views,
+SPEF, netlists and port budgets differ, and each revision's views must be
+used with its own clock periods (section 5).
