@@ -46,9 +46,10 @@ ROUND_WIRE_DELAY  ?= 15
 ROUND_SLACK_GAP   ?= 20
 ROUND_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
 
-# The base revision's routing runs one pass, and so does a round's: further
-# passes would work on every violation in the block, not on the round's nets
-ROUND_ROUTE_END_ITERATION ?= 0
+# On a routed database the router's iterations 0 to 2 route only the nets
+# without wires, and the later ones repair where markers remain. The base
+# ends without markers, so the repair iterations work on the round's nets.
+ROUND_ROUTE_END_ITERATION ?= 64
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) \
