@@ -633,7 +633,8 @@ that the macro inputs need for hold. The centre of the core is kept free of
 macros for the crossbar and the allocators.
 
 The grid has the M1 and M2 rails, vertical M5 straps every 5.4 um that
-join them, and a mesh of M8 and M9 straps 1.4 um wide with a strap of each
+join them (each VDD and VSS pair 0.216 um apart, six M3 pitches, so that
+the M3 pads of their via stacks lie centred on M3 tracks), and a mesh of M8 and M9 straps 1.4 um wide with a strap of each
 net every 5 um, VDD and VSS alternating. Wherever an M5 strap crosses an M8
 strap of its net, four rows of cuts join them. Each macro has a grid of its
 own, which lays pairs of M5 straps across the macro's M4 supply pins, every
@@ -641,6 +642,14 @@ own, which lays pairs of M5 straps across the macro's M4 supply pins, every
 the pins below and to every M8 strap of their net above. M8 runs on over
 the macros, so the mesh carries a macro's current from the bumps along the
 edge. Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
+
+Detailed routing runs in two calls of the router, each of which saves its
+database. The first ends after the full rip-up iterations 0 to 2, whose
+shifted work units clear the markers that iteration 0 leaves on its unit
+seams, and the second repairs from there to the router's last iteration.
+AO221x1 and AO33x2 are not used, and AO222x2 and AO32x1 get one site of
+padding on each side, because their five or six input pins share three M2
+tracks and held most of the M2 end-of-line markers of run R6.
 
 The supply is fed at bumps on a 50 um pitch for each rail, VSS offset from
 VDD by half a pitch in both directions, and the drop is judged from those

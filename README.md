@@ -137,7 +137,7 @@ the protocol models only, the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make droute`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes. `make route` runs the timing ECO (`flow/eco.tcl`: threshold-voltage swaps on the detailed router's database) and fill |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make droute-first`, `make droute`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes. `make droute-first` is the router's first call (iterations 0 to 2, `5_2_droute_a.odb`), which `make droute` resumes to the end. `make route` runs the timing ECO (`flow/eco.tcl`: threshold-voltage swaps on the detailed router's database) and fill |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record` beside the idle power run, the project's own checks, the staged-link test and the review cases |
 | `make clock-spread` | the earliest and latest `core_clk` registers and leaf nets on sign-off's slow SPEF |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
