@@ -9,9 +9,16 @@ set step   $::env(VIEWS_STEP)
 set corner $::env(VIEWS_CORNER)
 set output $::env(VIEWS_OUTPUT)
 
-# Only this corner's Liberty is loaded. With both corners in one session the
-# fast model gets the slow clock-to-output, which hides hold misses at the top.
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+# Only this corner's Liberty is loaded. With several corners in one session
+# the fast model gets the slow clock-to-output, which hides hold misses at
+# the top. VIEWS_LIBRARY_CORNER plants that fault for the read-back.
+source flow/views_corners.tcl
+if {[info exists ::env(VIEWS_LIBRARY_CORNER)] && $::env(VIEWS_LIBRARY_CORNER) ne ""} {
+    set library_corner $::env(VIEWS_LIBRARY_CORNER)
+} else {
+    set library_corner $corner
+}
+foreach library [corner_libraries $library_corner] {
     read_liberty $library
 }
 log_cmd read_db $::env(VIEWS_DB)
@@ -34,8 +41,8 @@ if {$step eq "netlist"} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's extraction rules hold one process corner, so both corners
-# get the same wire RC. A database before detailed routing has no wires to
+# The platform's extraction rules hold one process corner, so every corner
+# gets the same wire RC. A database before detailed routing has no wires to
 # extract and takes the global-route estimate instead.
 if {$step eq "spef"} {
     switch $::env(VIEWS_PARASITICS) {
@@ -83,7 +90,7 @@ set_propagated_clock [all_clocks]
 
 switch $step {
     lib {
-        log_cmd write_timing_model -library_name denmark_rtr_$corner -cell_name denmark_rtr $output
+        log_cmd write_timing_model -library_name denmark_rtr_$::env(VIEWS_REVISION)_$corner -cell_name denmark_rtr $output
     }
     sdc {
         log_cmd write_sdc -no_timestamp $output
