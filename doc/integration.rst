@@ -6,9 +6,10 @@
 Denmark-RTR integration notes
 =========================================
 
-Denmark-RTR is delivered as one hard block, ``denmark_rtr``, with its GDS,
-LEF, Liberty views and SPEF at the slow and fast corners, netlist, and SDC
-for each mode (section 6). This page states what the chip around it must provide.
+Denmark-RTR is delivered as one hard block, ``denmark_rtr``, in two
+revisions. Each comes with its GDS, LEF, netlist, Liberty views and SPEF at
+the slow, typical and fast corners, and SDC for each mode (section 6). This
+page states what the chip around it must provide.
 
 1. Clocks
 =========
@@ -97,80 +98,186 @@ inverted output. ``scan_out`` is low whenever ``scan_en`` is low.
 6. Hand-off views
 =================
 
-The views of the block are written from the routed database by ``make
-views`` into ``build/views``, each in an OpenROAD session of its own with its
-log in ``build/views/logs``. A view is written again whenever the database is
-newer than it. The following table lists them.
+6.1 Views
+---------
 
-=========================  ==============================================================
-View                       Content
-=========================  ==============================================================
-``denmark_rtr.gds``        layout, copied from the flow's ``6_final.gds``
-``denmark_rtr.lef``        abstract by ``write_abstract_lef -bloat_occupied_layers``
-``denmark_rtr.v``          netlist by ``write_verilog``, without taps, fillers and decaps
-``denmark_rtr_slow.spef``  parasitics for the slow corner
-``denmark_rtr_fast.spef``  parasitics for the fast corner
-``denmark_rtr_slow.lib``   timing model at the slow corner
-``denmark_rtr_fast.lib``   timing model at the fast corner
-``denmark_rtr_func.sdc``   constraints of the functional mode
-``denmark_rtr_shift.sdc``  constraints of scan shift
-=========================  ==============================================================
+The views of a revision are written from its routed database, each in an
+OpenROAD session of its own with its log in the revision's ``logs`` folder.
+``make views-base`` reads the flow's ``base/6_final.odb`` and writes
+``build/views/base``. ``make views-final`` reads ``final/6_final.odb``,
+which ``make eco-finish`` writes from the last ECO round, and writes
+``build/views/final``. ``make views REVISION=base`` and ``REVISION=final``
+are the same targets. A view is written again whenever its database is
+newer than it. The following table lists the views of one revision, where
+``<rev>`` is ``base`` or ``final``.
 
-The corners are those of the standard cell Liberty given in the next table.
-The macros have only a typical view, which the SDC derates.
+=====================================  =================================================================
+View                                   Content
+=====================================  =================================================================
+``denmark_rtr_<rev>.gds``              layout, copied from the database's ``6_final.gds``
+``denmark_rtr_<rev>.lef``              abstract by ``write_abstract_lef -bloat_occupied_layers``
+``denmark_rtr_<rev>.v``                netlist by ``write_verilog``, without taps, fillers and decaps
+``denmark_rtr_<rev>_<corner>.spef``    parasitics at the corner (``slow``, ``typical`` or ``fast``)
+``denmark_rtr_<rev>_<corner>.lib``     timing model at the corner, library ``denmark_rtr_<rev>_<corner>``
+``denmark_rtr_<rev>_func.sdc``         constraints of the functional mode
+``denmark_rtr_<rev>_shift.sdc``        constraints of scan shift
+=====================================  =================================================================
 
-======  =======  ======  ===========
-Corner  Library  Supply  Temperature
-======  =======  ======  ===========
-slow    SS       0.63 V  100 C
-fast    FF       0.77 V  0 C
-======  =======  ======  ===========
+The two revisions differ in the core period of their constraints and
+models (980 ps and 943 ps, section 1). The corners are those of the
+standard cell Liberty given in the next table. The macros have only a
+typical view, which the SDC derates.
+
+=======  =======  ======  ===========  =============================
+Corner   Library  Supply  Temperature  Macro derate, late and early
+=======  =======  ======  ===========  =============================
+slow     SS       0.63 V  100 C        1.5 and 0.9
+typical  TT       0.70 V  25 C         1.1 and 0.9
+fast     FF       0.77 V  0 C          1.1 and 0.9
+=======  =======  ======  ===========  =============================
+
+The macro derates apply to delays, and to checks with 1.1 early. The SDC
+takes the corner from ``FLOW_ROLE`` or ``SIGNOFF_ROLE``, and every role
+other than ``slow`` gets the 10% derate, so the typical corner uses the
+role ``typical`` without a change to the constraints.
+
+6.2 What the views model
+------------------------
 
 The SPEF is extracted by OpenRCX with the platform's rules. These hold a
-single process corner, so both files carry the same wire RC and the corners
-differ only in their cell models. A database before detailed routing has no
-wires to extract, and ``VIEWS_PARASITICS=estimate`` then writes the
-global-route estimate instead.
+single process corner, so the three files carry the same wire RC and the
+corners differ only in their cell models. A database before detailed
+routing has no wires to extract, and ``VIEWS_PARASITICS=estimate`` then
+writes the global-route estimate instead.
 
 Each timing model is written by ``write_timing_model`` with only its own
-corner's Liberty loaded, because with both corners in one session the fast
-model takes the slow clock-to-output and hides hold misses at the top. The
-functional constraints (``func.sdc`` with ``func_scan_off.sdc``) are read
-without their driving cells, since ``write_timing_model`` would otherwise
-add the driver of the clock port to every arc. The clock pins carry the
-insertion delay as minimum and maximum clock tree paths. Note that
-``write_timing_model`` sets every derate of the SDC aside while it works, so
-the arcs are nominal and the top must derate the block as one of its own
-cells. No port path passes through a macro, so the macros' own derates do not
-enter the models. The pins that the functional mode holds constant
-(``scan_en``, ``test_mode``) have no arcs, so scan shift at the top must be
-timed with the netlist, the SPEF and the shift SDC.
+corner's Liberty loaded, because with several corners in one session the
+fast model takes the slow clock-to-output and hides hold misses at the top.
+The functional constraints (``func.sdc`` with ``func_scan_off.sdc``) are
+read without their driving cells, since ``write_timing_model`` would
+otherwise add the driver of the clock port to every arc. The clock pins
+carry the insertion delay as minimum and maximum clock tree paths. Note
+that ``write_timing_model`` sets every derate of the SDC aside while it
+works, so the arcs are nominal and the top must derate the block as one of
+its own cells. No port path passes through a macro, so the macros' own
+derates do not enter the models. The pins that the functional mode holds
+constant (``scan_en``, ``test_mode``) have no arcs, so scan shift at the
+top must be timed with the netlist, the SPEF and the shift SDC. The models
+hold no power, noise or signal integrity data.
 
-The mode SDCs are written by ``write_sdc`` after the mode's constraints have
-been read on the routed database with propagated clocks. Their port delays
-refer to the clock pin of a register near the mean clock arrival, and their
-macro derates are those of the slow corner (1.5 late), which is pessimistic
-for setup through the macros at the fast corner. OpenSTA passes no clock
-edge through a clock gate whose test input is held at 1, so with the shift
-SDC it leaves the registers behind the gates untimed. Sign-off times them.
+The output arcs of a model carry the latest clock-to-output of each output
+only. Its earliest arrivals are therefore later than the netlist's, by the
+amounts in the following table (run V1, base revision on run R6), which
+include the driving cell's offset of 7 to 10 ps (section 6.3). Hold at the
+top on paths that start at the block's outputs is optimistic by nearly as
+much. Such paths must be timed with the netlist and SPEF, or with the
+table's margin added to their hold requirement.
 
-The target takes the variables in the following table.
+=======  ===========================  ===========================
+Corner   Outputs on ``core_clk``      Outputs on ``axi_clk``
+=======  ===========================  ===========================
+slow     33.1 to 42.6 ps later        31.8 to 171.9 ps later
+typical  25.8 to 32.3 ps later        24.3 to 117.1 ps later
+fast     20.8 to 25.8 ps later        19.6 to 93.4 ps later
+=======  ===========================  ===========================
 
-====================  =========================================================  ====================================
-Variable              Default                                                    Use
-====================  =========================================================  ====================================
-``VIEWS_DB``          ``build/flow/results/asap7/denmark_rtr/base/6_final.odb``  routed database
-``VIEWS_GDS``         ``VIEWS_DB`` with the extension ``.gds``                   layout to copy
-``VIEWS_OUT``         ``build/views``                                            output folder
-``VIEWS_PARASITICS``  ``extract``                                                ``estimate`` before detailed routing
-``VIEWS_CORES``       2                                                          threads of each session
-``CORE_PERIOD``       980                                                        core clock period in ps
-====================  =========================================================  ====================================
 
-``make views-check`` reads every view back: the LEF in OpenROAD, and in
-OpenSTA the netlist, SPEF, functional SDC and timing model at each corner,
-and the shift SDC at the slow corner. It fails when the netlist does not
-link, when a driver with loads has no parasitics, or when the model's pins
-differ from the netlist's ports. After ``VIEWS_DB`` has been pointed at an
-older database, ``build/views`` must be removed so that every view is written
-again.
+The mode SDCs are written by ``write_sdc`` at the slow corner after the
+mode's constraints have been read on the routed database with propagated
+clocks. Their port delays refer to the clock pin of a register near the
+mean clock arrival at the slow corner, and their macro derates are those of
+the slow corner. At the other corners the constraints of the source would
+choose a neighbouring register, whose clock arrives up to 3 ps apart (run
+V1), so the port budgets of the views are that much off at those corners.
+At the typical and fast corners the top must set the macros' late derate
+to 1.1 after reading them:
+
+.. code-block:: tcl
+
+   set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x28}]
+   set_timing_derate -late -cell_delay 1.1 $macros
+   set_timing_derate -late -cell_check 1.1 $macros
+
+In scan shift the clock gates' test inputs are held at 1. OpenSTA then
+passes only the falling clock edge through a gate, so the rising-edge
+registers behind the gates neither launch nor capture, and the shift SDC
+leaves their pins and everything that only they reach unconstrained. A top
+level timed in OpenSTA with the shift SDC leaves them untimed in the same
+way.
+
+6.3 Read-back
+-------------
+
+``make views-check-base`` and ``make views-check-final`` (or
+``make views-check REVISION=...``) read the views of a revision back, one
+corner and mode a session, and compare them with the database. The
+following table lists the runs. Each ends in ``PASS`` or ``FAIL`` in its
+log, with a ``Problem:`` line for every miss.
+
+================  ==========================  ==================================================================
+Run               Reads                       Fails when
+================  ==========================  ==================================================================
+``lef``           LEF with the technology     the abstract has no macro ``denmark_rtr``
+``database``      database, its own SPEF and  a figure cannot be read
+                  the mode's source SDC
+``timing``        netlist, SPEF and mode SDC  the netlist does not link, a driver with loads has no parasitics,
+                  of the views                check_setup warns of anything but unconstrained endpoints, setup,
+                                              hold or setup TNS differ from the database's by more than 0.5 ps
+                                              beyond the move of the reference registers,
+                                              the unconstrained endpoints differ from the database's, one of
+                                              them is not explained (below), or the model's pins differ from
+                                              the netlist's ports
+``model``         timing model alone, under   the latest arrivals of one clock's outputs sit more than 15 ps from
+                  the functional SDC's        the netlist's as a group (median), one of them more than 3 ps from
+                  clocks, drivers and loads   the median, an earliest arrival is more than 15 ps before the
+                                              netlist's, or one side has an arrival that the other has not
+================  ==========================  ==================================================================
+
+The ``database`` and ``timing`` runs cover every corner in both modes, and
+the ``model`` run every corner in the functional mode. The ``database``
+run reads ``VIEWS_DB_SPEF``, by default the ``6_final.spef`` that ORFS
+extracted beside the database. For the ``model`` run the ``timing`` run
+keeps the netlist's arrival at every output without derates, and the model
+is timed under the same clocks, driving cells, loads and output clocks. The
+model's clock tree paths are scalars taken with an ideal clock at the port,
+so the driving cell moves every output of a clock alike (7 to 10 ps on run
+V1). Corners differ by 20% or more of arrivals of about 600 ps, so a model
+of another corner fails the group bound. The input arcs of the models are
+not compared.
+
+When the database's SDC chooses another reference register than the view's,
+the ``timing`` run prints both and the difference of their clock arrivals,
+and widens the setup and hold bound by that difference.
+
+An unconstrained endpoint of the shift mode is explained when its register
+is clocked through a clock gate whose output has no rising clock edge, or
+when no launch reaches it at all. Every other unconstrained endpoint fails
+the run, for example an output that has lost its output delay. The
+functional mode must have none.
+
+``make views-check-faults REVISION=...`` writes a fast model with the slow
+Liberty loaded into the ``check/fault`` folder, then runs the fast ``model``
+check on the real model and on that one. It passes only when the real
+model passes and the planted one fails for a reason that the real one does
+not give. It needs the fast ``timing`` run of ``make views-check``.
+
+6.4 Settings
+------------
+
+The targets take the variables in the following table.
+
+====================  =============================================================  ====================================
+Variable              Default                                                        Use
+====================  =============================================================  ====================================
+``REVISION``          ``base``                                                       ``base`` or ``final``
+``VIEWS_DB``          ``build/flow/results/asap7/denmark_rtr/<rev>/6_final.odb``     routed database
+``VIEWS_GDS``         ``VIEWS_DB`` with the extension ``.gds``                       layout to copy
+``VIEWS_DB_SPEF``     ``VIEWS_DB`` with the extension ``.spef``                      the database's parasitics
+``VIEWS_PERIOD``      980 (base), 943 (final)                                        core clock period in ps
+``VIEWS_OUT``         ``build/views/<rev>``                                          output folder
+``VIEWS_PARASITICS``  ``extract``                                                    ``estimate`` before detailed routing
+``VIEWS_CORES``       2                                                              threads of each session
+====================  =============================================================  ====================================
+
+After ``VIEWS_DB`` has been pointed at an older database, the output folder
+must be removed so that every view is written again.

@@ -144,7 +144,8 @@ the protocol models only, the Debian package `rumur`.
 | `make -C tests link-stages` | the directed test of a link with register stages (fails, listed) |
 | `make review-cases` | the directed cases of design review R3, one run each (R3-6 fails, listed) |
 | `make eco-round ROUND=N ROUND_KIND=size\|buffer` | one timing ECO round of the final revision at 943 ps on round N-1's database (round 0 is the base's `6_final.odb`), with `make eco-check`, `eco-check-faults`, `eco-netlist` and `eco-logic` (sign-off's equivalence and frozen checks) on its database, and `make eco-finish ROUND_LAST=N` for the final revision's `6_final.odb` and GDS |
-| `make views`, `make views-check` | the hand-off views of the routed block (GDS, LEF, netlist, SPEF and Liberty per corner, mode SDCs), and their read-back |
+| `make views-base`, `make views-final` | the hand-off views of each revision in `build/views/base` and `build/views/final` (GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, SDC per mode), also `make views REVISION=base\|final` |
+| `make views-check-base`, `make views-check-final`, `make views-check-faults` | the read-back of a revision's views against its database at every corner in both modes, and the check seen to fail on a fast model written with the slow Liberty |
 | `make model`, `make model-mutant` | the three Murphi models, and each deliberately broken rule (outside CI) |
 
 `build/` may be a link to a folder outside the checkout; every result is
