@@ -110,8 +110,8 @@ link budgets 425.293 ps). The three models equal the base revision's but
 for their library names, since a model's arcs do not depend on the period,
 and the netlist, LEF and SPEF are those of the same database.
 
-``make views-check-final`` was still running when this record was written.
-The following table gives the runs that had finished.
+``make views-check-final`` passed all 16 runs. The following table gives
+their worst slacks.
 
 =======  =====  ==================  ==================  ==================  ==================
 Corner   Mode   Setup, views        Setup, database     Hold, views         Hold, database
@@ -121,22 +121,21 @@ slow     shift  +1373.370 ps        +1373.370 ps        +51.832 ps          +51.
 typical  func   +142.194 ps         +142.492 ps         +15.008 ps          +15.008 ps
 typical  shift  +1478.253 ps        +1478.253 ps        +29.378 ps          +29.378 ps
 fast     func   +223.552 ps         +225.374 ps         +5.746 ps           +5.746 ps
+fast     shift  +1536.562 ps        +1536.562 ps        +11.135 ps          +11.135 ps
 =======  =====  ==================  ==================  ==================  ==================
 
 Setup TNS at the slow corner was -71,610.617 ps on both sides, and the slow
-setup equals the -89.7 ps of run E2 before its round. The slow and typical
-``model`` runs passed with the base revision's figures, and every shift
+setup equals the -89.7 ps of run E2 before its round. The three ``model``
+runs passed with the base revision's figures, and every shift
 endpoint was explained as in section 2. The fast corner's setup gap is again
-the 1.822 ps between its reference registers. The fast shift runs and the
-fast ``model`` run had not finished. At the typical corner the view's
+the 1.822 ps between its reference registers. At the typical corner the view's
 ``core_clk`` reference register and the database's were 0.298 ps apart,
 which is the setup gap.
 
 5. Not done
 ===========
 
-The final revision's fast shift and fast ``model`` runs had not finished,
-and ``make views-check-faults`` was run for the base revision only. The
+``make views-check-faults`` was run for the base revision only. The
 models' input arcs were not compared with the netlist. No view was
 read into a chip-level netlist, and the GDS was only copied. The final
 revision's views were written from R6, not from an ECO round, so their
