@@ -130,6 +130,101 @@ proc iterm_location {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf clusters
+# ----------------------------------------------------------------------------
+
+# Halves {iterm x y} entries at the median of their longer side until each
+# part spans at most diameter um (half perimeter)
+proc register_clusters {entries diameter} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] < 2 || $width + $height <= $diameter} {
+        return [list $entries]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [register_clusters [lrange $sorted 0 $half-1] $diameter] \
+        [register_clusters [lrange $sorted $half end] $diameter]]
+}
+
+proc place_at_centre {inst entries} {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The tree builder clusters sinks only on nets of over 200 of them, and
+# otherwise splits a gate's region in halves down to 15 sinks. A gate whose
+# registers are scattered therefore got leaf nets of up to 270 um, on which
+# extraction of run R6 moved arrivals by up to 12.7 ps against the estimate.
+# Each leaf buffer's registers are halved until every part spans at most
+# diameter um. The leaf buffer is moved to the centre of the first part,
+# and every other part gets a copy of it at its own centre, on the same
+# input, so that no register changes its depth in the tree.
+proc split_leaf_nets {root diameter} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+
+    set split 0
+    set added 0
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        set entries {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+                lappend entries [list $term {*}[iterm_location $term]]
+            }
+        }
+        if {[llength $entries] < 2} {
+            continue
+        }
+        set clusters [register_clusters $entries $diameter]
+        if {[llength $clusters] < 2} {
+            continue
+        }
+        set input [[$buffer findITerm A] getNet]
+        foreach cluster [lrange $clusters 1 end] {
+            set name [unique_name clock_leaf]
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            place_at_centre $copy $cluster
+            set leaf [odb::dbNet_create $block ${name}_net]
+            $leaf setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $leaf
+            foreach entry $cluster {
+                set term [lindex $entry 0]
+                $term disconnect
+                $term connect $leaf
+            }
+            incr added
+        }
+        place_at_centre $buffer [lindex $clusters 0]
+        incr split
+    }
+    puts "Clock: $split leaf nets over $diameter um split, $added leaf buffers added"
+}
+
+# ----------------------------------------------------------------------------
 # Arrivals by wire model and corner
 # ----------------------------------------------------------------------------
 
@@ -164,8 +259,92 @@ proc scenario_arrivals {clock pins} {
 # Branch moves
 # ----------------------------------------------------------------------------
 
+# Delay buffers, with their delay in ps into 1 fF at the slow and fast
+# corners (the platform's liberty, 30 and 15 ps input slew). A chain is
+# built of the first one and ends in any of them, which gives steps of 1 to
+# 4 ps from 20 ps up where whole BUFx4 stages gave 28 ps. RVT buffers slow
+# down more from the fast to the slow corner than LVT ones, which also
+# helps a branch fit both corners. No SLVT buffer is used, to keep out of
+# the SLVT share.
+set ::delay_buffers {
+    BUFx6f_ASAP7_75t_L   20.5   10.7
+    BUFx4f_ASAP7_75t_L   21.9   11.3
+    BUFx3_ASAP7_75t_L    22.5   11.5
+    BUFx2_ASAP7_75t_L    24.4   12.4
+    BUFx6f_ASAP7_75t_R   26.9   12.9
+    BUFx5_ASAP7_75t_L    27.0   14.5
+    BUFx4f_ASAP7_75t_R   28.7   13.7
+    BUFx3_ASAP7_75t_R    29.3   14.0
+    BUFx4_ASAP7_75t_L    30.5   16.5
+    BUFx2_ASAP7_75t_R    31.7   15.0
+    BUFx5_ASAP7_75t_R    34.6   17.0
+    BUFx4_ASAP7_75t_R    38.8   19.3
+}
+
+# Delay of each delay buffer by scenario: the mean measured on the chains of
+# earlier passes, else the table's figure scaled by what was measured
+proc delay_model {arrivals scenarios buffers} {
+    set sums {}
+    foreach buffer $buffers {
+        set name [$buffer getName]
+        if {![string match clock_delay* $name] || ![dict exists $arrivals $name/A]} {
+            continue
+        }
+        set master [[$buffer getMaster] getName]
+        foreach scenario $scenarios {
+            dict lappend sums $master $scenario \
+                [expr {[dict get $arrivals $name/Y $scenario] - [dict get $arrivals $name/A $scenario]}]
+        }
+    }
+    set model {}
+    foreach scenario $scenarios {
+        set column [expr {[lindex [split $scenario /] 1] eq "fast" ? 2 : 1}]
+        set measured 0.0
+        set listed 0.0
+        dict for {master values} $sums {
+            set index [lsearch -exact $::delay_buffers $master]
+            if {$index >= 0} {
+                set measured [expr {$measured + [tcl::mathop::+ {*}[dict get $values $scenario]]}]
+                set listed [expr {$listed + [llength [dict get $values $scenario]] * [lindex $::delay_buffers $index+$column]}]
+            }
+        }
+        set scale [expr {$listed > 0 ? $measured / $listed : 1.0}]
+        foreach {master slow fast} $::delay_buffers {
+            if {[dict exists $sums $master $scenario]} {
+                set values [dict get $sums $master $scenario]
+                dict set model $master $scenario [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            } else {
+                dict set model $master $scenario [expr {$scale * ($column == 1 ? $slow : $fast)}]
+            }
+        }
+    }
+    return $model
+}
+
+# Chains up to a length, as {length last_master {scenario ps}}, sorted by
+# their slow delay
+proc chain_options {model scenarios longest} {
+    set base [lindex $::delay_buffers 0]
+    set keyed {}
+    foreach scenario $scenarios {
+        dict set zero $scenario 0.0
+    }
+    lappend keyed [list 0.0 0 "" $zero]
+    for {set length 1} {$length <= $longest} {incr length} {
+        foreach {master slow fast} $::delay_buffers {
+            set delays {}
+            foreach scenario $scenarios {
+                dict set delays $scenario [expr {($length - 1) * [dict get $model $base $scenario] \
+                    + [dict get $model $master $scenario]}]
+            }
+            lappend keyed [list [dict get $delays [lindex $scenarios 0]] $length $master $delays]
+        }
+    }
+    return [lmap entry [lsort -real -index 0 $keyed] {lrange $entry 1 end}]
+}
+
 # Moves each branch below the root nets to a net of its own root's tree,
-# behind a number of delay buffers, so that its registers' predicted
+# behind a chain of delay buffers, so that its registers' predicted
 # arrival lies nearest the targets, {scenario ps}, in every scenario. A
 # branch never leaves its root's tree. Without targets, the first pass's
 # mean register arrivals are the targets; with -own, each root's own mean
@@ -174,11 +353,10 @@ proc scenario_arrivals {clock pins} {
 proc balance_branches {clock roots targets args} {
     array set option {
         -reach 40.0 -tolerance {8.0 8.0 10.0 18.0} -passes 3 -max_branches 10 -max_new 2 -max_chain 6
-        -window 0.0 -samples 8 -own 0 -delay_buffer BUFx4_ASAP7_75t_L
+        -window 0.0 -samples 8 -own 0
     }
     array set option $args
     set block [ord::get_db_block]
-    set delay_master [[ord::get_db] findMaster $option(-delay_buffer)]
     set label [expr {[llength $roots] == 1 ? [[lindex $roots 0] getName] : "[llength $roots] subtrees"}]
     set given $targets
 
@@ -290,6 +468,7 @@ proc balance_branches {clock roots targets args} {
         set driver_of {}
         set anchor_of {}
         set length_of {}
+        set masters_of {}
         foreach branch $branches {
             set name [$branch getName]
             foreach term [[$branch getNet] getITerms] {
@@ -302,8 +481,10 @@ proc balance_branches {clock roots targets args} {
             }
             set anchor [dict get $driver_of $name]
             set length 0
+            set masters {}
             while {$anchor ne "" && [string match clock_delay* [$anchor getName]]} {
                 incr length
+                lappend masters [[$anchor getMaster] getName]
                 set input [[$anchor findITerm A] getNet]
                 set anchor ""
                 foreach term [$input getITerms] {
@@ -313,6 +494,7 @@ proc balance_branches {clock roots targets args} {
                 }
             }
             dict set length_of $name $length
+            dict set masters_of $name $masters
             if {$anchor ne ""} {
                 dict set anchor_of $name $anchor
             }
@@ -339,27 +521,10 @@ proc balance_branches {clock roots targets args} {
             dict set slope $scenario [expr {$distance_sum > 0 ? max(0.0, $delay_sum / $distance_sum) : 0.1}]
         }
 
-        # Delay of one chain buffer: measured on the chains of earlier
-        # passes, else 22 ps at the slow corner scaled by corner as the
-        # tree scales (a chain has almost no wire)
-        set chain {}
-        set first [lindex [dict keys $targets] 0]
-        foreach scenario $scenarios {
-            set sum 0.0
-            set count 0
-            foreach buffer $buffers {
-                if {[string match clock_delay* [$buffer getName]] && [dict exists $arrivals [$buffer getName]/A]} {
-                    set sum [expr {$sum + [dict get $arrivals [$buffer getName]/Y $scenario] - [dict get $arrivals [$buffer getName]/A $scenario]}]
-                    incr count
-                }
-            }
-            if {$count} {
-                dict set chain $scenario [expr {$sum / $count}]
-            } else {
-                set corner [lindex [split $scenario /] 1]
-                dict set chain $scenario [expr {22.0 * [dict get $targets $first flow/$corner] / [dict get $targets $first flow/slow]}]
-            }
-        }
+        # Delay buffers, measured where earlier passes placed them, and the
+        # chains that a branch may take
+        set model [delay_model $arrivals $scenarios $buffers]
+        set options [chain_options $model $scenarios $option(-max_chain)]
 
         # Range of the registers of each root in each scenario, against its targets
         set range {}
@@ -447,10 +612,14 @@ proc balance_branches {clock roots targets args} {
                 set error [expr {max($error, $low - $start - $earliest, $start + $latest - $high)}]
                 set weighted [expr {max($weighted, $low - $start - $earliest, 3.0 * ($start + $latest - $high))}]
             }
-            set worst [expr {max($worst, $error)}]
+            if {$error > $worst} {
+                set worst $error
+                set worst_name $name
+            }
             lappend ranked [list $error $branch $weighted]
         }
-        puts [format "Clock: %s pass %d worst error %.1f ps" $label $pass $worst]
+        puts [format "Clock: %s pass %d worst error %.1f ps%s" $label $pass $worst \
+            [expr {$worst > 0 && [dict exists $length_of $worst_name] ? " on $worst_name, chain of [dict get $length_of $worst_name]" : ""}]]
         if {$pass == $option(-passes)} {
             break
         }
@@ -502,22 +671,31 @@ proc balance_branches {clock roots targets args} {
             set group [dict get $group_of $name]
             lassign [iterm_location $branch] x y
 
-            # A windowed pass only changes the branch's own delay chain, and
-            # counts from its present arrival
-            # A windowed pass weighs the branch's own delay chain, counted
-            # from its present arrival, against the other nets of its root
-            # with their own chains. Whole chain buffers (28 ps at the slow
-            # corner) are too coarse for a window of 30 ps.
+            # A windowed pass weighs a new delay chain for the branch on its
+            # own net, counted from its present arrival, against the other
+            # nets of its root with their own chains
             set pool [lmap candidate [dict get $candidates $group] {linsert $candidate end 0}]
             set length 0
+            set present {}
+            foreach scenario $scenarios {
+                dict set present $scenario 0.0
+            }
             if {$windowed && [dict exists $anchor_of $name]} {
                 set anchor [dict get $anchor_of $name]
                 set length [dict get $length_of $name]
+                foreach master [dict get $masters_of $name] {
+                    foreach scenario $scenarios {
+                        if {[dict exists $model $master $scenario]} {
+                            dict set present $scenario [expr {[dict get $present $scenario] + [dict get $model $master $scenario]}]
+                        }
+                    }
+                }
                 if {[dict exists $arrivals [$anchor getName]/Y]} {
                     set output [$anchor findITerm Y]
                     lappend pool [list $anchor [$output getName] {*}[iterm_location $output] 1]
                 }
             }
+            set last [expr {[dict exists $masters_of $name] ? [lindex [dict get $masters_of $name] 0] : ""}]
 
             # In a windowed pass a branch that cannot fit the window stays
             # at its top rather than past it, since the latest registers set
@@ -531,19 +709,20 @@ proc balance_branches {clock roots targets args} {
                 if {!$own && ($distance > $option(-reach) || [dict get $room [$buffer getName]] <= 0)} {
                     continue
                 }
-                for {set count 0} {$count <= $option(-max_chain)} {incr count} {
-                    if {$own && $count == $length} {
+                foreach choice $options {
+                    lassign $choice count master delays
+                    if {$own && $count == $length && $master eq $last} {
                         continue
                     }
                     set cost 0.0
                     set late 1
                     foreach scenario $scenarios {
                         if {$own} {
-                            set start [expr {[dict get $arrivals $name $scenario] \
-                                + ($count - $length) * [dict get $chain $scenario] - [dict get $targets $group $scenario]}]
+                            set start [expr {[dict get $arrivals $name $scenario] + [dict get $delays $scenario] \
+                                - [dict get $present $scenario] - [dict get $targets $group $scenario]}]
                         } else {
                             set start [expr {[dict get $arrivals $output $scenario] \
-                                + [dict get $slope $scenario] * $distance + $count * [dict get $chain $scenario] \
+                                + [dict get $slope $scenario] * $distance + [dict get $delays $scenario] \
                                 - [dict get $targets $group $scenario]}]
                         }
                         lassign [dict get $spread $name $scenario] earliest latest
@@ -558,7 +737,7 @@ proc balance_branches {clock roots targets args} {
                     # net a branch pays only for the change to its chain, and a
                     # windowed pass pays 2 ps more for leaving it.
                     if {$own} {
-                        set cost [expr {$cost + 1.0 * abs($count - $length)}]
+                        set cost [expr {$cost + 1.0 * abs($count - $length) + ($master ne $last ? 0.5 : 0.0)}]
                         set gain 2.0
                     } elseif {$windowed} {
                         set cost [expr {$cost + 2.0 + 2.0 * $count + 0.02 * $distance}]
@@ -568,7 +747,7 @@ proc balance_branches {clock roots targets args} {
                         set gain 4.0
                     }
                     if {$cost < $best_cost - $gain} {
-                        set best [list $buffer $count]
+                        set best [list $buffer $count $master]
                         set best_cost $cost
                     }
                     if {$late} {
@@ -579,16 +758,20 @@ proc balance_branches {clock roots targets args} {
             if {$best eq ""} {
                 continue
             }
-            lassign $best buffer count
+
+            # The chain is built from the net down, so its last buffer, the
+            # one chosen for the fine step, drives the branch
+            lassign $best buffer count master
             set net [[$buffer findITerm Y] getNet]
             $branch disconnect
             $branch connect $net
             if {[dict exists $room [$buffer getName]]} {
                 dict incr room [$buffer getName] -1
             }
-            for {set link 0} {$link < $count} {incr link} {
+            for {set link 1} {$link <= $count} {incr link} {
+                set chain_master [expr {$link == $count ? $master : [lindex $::delay_buffers 0]}]
                 set chain_name [unique_name clock_delay]
-                set inst [odb::dbInst_create $block $delay_master $chain_name]
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $chain_master] $chain_name]
                 $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
                 $inst setPlacementStatus PLACED
                 set chain_net [odb::dbNet_create $block ${chain_name}_net]
@@ -715,9 +898,18 @@ proc sampled_arrivals {corner step} {
 
 # Slow-corner arrival of a rising clock edge at one pin
 proc pin_arrival {name} {
-    set corners [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise] core_clk]
+    return [vertex_arrival [get_pins $name]]
+}
+
+proc vertex_arrival {pin} {
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
     return [sta::time_sta_ui [dict get $corners slow]]
 }
+
+# Leaf nets of at most 40 um: in run R6 the estimate's leaf error was
+# 0.15 ps below 10 um, 1.5 ps from 40 to 80 um and 2.6 ps beyond
+split_leaf_nets [port_net core_clk] 40.0
+estimate_parasitics -placement
 
 puts "Clock: measuring at [clock format [clock seconds] -format %T]"
 set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
@@ -732,8 +924,14 @@ puts [format "Clock: mean arrival core_clk %.1f ps" $core_arrival]
 # and the read data more time to the launch register, and takes it from the
 # read address path, which has the most slack of the SA stage. Each parked
 # macro gate (or macro, without one) goes on the ungated tree buffer within
-# 40 um whose output arrival, plus 1.2 ps a micron of wire and pin load and
-# the delay from the tap to the macro pin, is nearest that target. One tap
+# reach whose output arrival, plus the wire, the delay from the tap to the
+# macro pin and a chain of up to three delay buffers at the gate, is
+# nearest that target, and nearer buffers are preferred by 0.05 ps a
+# micron. The wire's delay a micron is fitted on the root tree's gates
+# (the 1.2 ps a micron of earlier runs was three times too high at 70 um).
+# Run C4 had no chains and left the leads from 11.7 to 128.7 ps, since no
+# buffer in reach of some gates was late or early enough. Where every
+# buffer in reach misses by more than 10 ps, the reach is doubled. One tap
 # a net, because in run R2 three macros on one net were clocked from 10 ps
 # before to 5 ps after the register mean.
 proc tap_macros {taps target delays reach} {
@@ -745,6 +943,42 @@ proc tap_macros {taps target delays reach} {
         lassign [$inst getLocation] buffer_x buffer_y
         lappend candidates [list $inst [[$inst findITerm Y] getNet] $buffer_x $buffer_y [pin_arrival [$inst getName]/Y]]
     }
+    # Wire delay a micron from a tree buffer to a gate, fitted on the gates
+    # of the root tree
+    set pins [pin_index]
+    set delay_sum 0.0
+    set distance_sum 0.0
+    foreach branch [lindex [clock_tree [port_net core_clk]] 2] {
+        if {![string match ICG* [[[$branch getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach term [[$branch getNet] getITerms] {
+            if {[$term isOutputSignal] && [dict exists $pins [pin_key $term]] && [dict exists $pins [pin_key $branch]]} {
+                lassign [iterm_location $branch] x y
+                lassign [iterm_location $term] driver_x driver_y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                set delay [expr {[vertex_arrival [dict get $pins [pin_key $branch]]] \
+                    - [vertex_arrival [dict get $pins [pin_key $term]]]}]
+                set delay_sum [expr {$delay_sum + $delay * $distance}]
+                set distance_sum [expr {$distance_sum + $distance * $distance}]
+            }
+        }
+    }
+    set slope [expr {$distance_sum > 0 ? max(0.1, $delay_sum / $distance_sum) : 1.2}]
+    set ::macro_wire_slope $slope
+    puts [format "Clock: wire to the macro gates taken as %.2f ps a micron" $slope]
+
+    set chains [list {0.0 0 {}}]
+    set base [lindex $::delay_buffers 0]
+    set base_delay [lindex $::delay_buffers 1]
+    for {set length 1} {$length <= 3} {incr length} {
+        foreach {master slow fast} $::delay_buffers {
+            lappend chains [list [expr {($length - 1) * $base_delay + $slow}] $length \
+                [concat [lrepeat [expr {$length - 1}] $base] $master]]
+        }
+    }
+
+    set block [ord::get_db_block]
     set taken {}
     set placed {}
     foreach {name iterms} $taps {
@@ -753,40 +987,64 @@ proc tap_macros {taps target delays reach} {
         set y   [expr {([$box yMin] + [$box yMax]) / 2}]
         set delay [dict get $delays $name]
         set best ""
-        set nearest ""
-        foreach candidate $candidates {
-            lassign $candidate inst net buffer_x buffer_y arrival
-            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $candidate
-                set nearest_distance $distance
+        foreach limit [list $reach [expr {2 * $reach}]] {
+            foreach candidate $candidates {
+                lassign $candidate inst net buffer_x buffer_y arrival
+                set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+                if {$distance > $limit || [dict exists $taken [$net getName]]} {
+                    continue
+                }
+                set early [expr {$target - $arrival - $slope * $distance / 1000.0 - $delay}]
+                foreach chain $chains {
+                    set miss [expr {abs($early - [lindex $chain 0])}]
+                    set cost [expr {$miss + 0.05 * $distance / 1000.0}]
+                    if {$best eq "" || $cost < $best_cost} {
+                        set best [list {*}$candidate $chain]
+                        set best_cost $cost
+                        set best_miss $miss
+                        set best_distance $distance
+                    }
+                }
             }
-            if {$distance > $reach || [dict exists $taken [$net getName]]} {
-                continue
-            }
-            set cost [expr {abs($arrival + 1.2 * $distance / 1000.0 + $delay - $target)}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $candidate
-                set best_cost $cost
-                set best_distance $distance
+            if {$best ne "" && $best_miss <= 10.0} {
+                break
             }
         }
 
-        # A tap with no tree buffer in reach takes the nearest one
+        # A tap with no free tree buffer in reach takes the nearest one
         if {$best eq ""} {
-            set best $nearest
-            set best_distance $nearest_distance
+            foreach candidate $candidates {
+                lassign $candidate inst net buffer_x buffer_y arrival
+                set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list {*}$candidate {0.0 0 {}}]
+                    set best_distance $distance
+                }
+            }
         }
-        lassign $best inst net buffer_x buffer_y arrival
+        lassign $best inst net buffer_x buffer_y arrival chain
+        lassign $chain chain_delay length masters
         dict set taken [$net getName] $name
+        foreach master $masters {
+            set chain_name [unique_name clock_delay]
+            set link [odb::dbInst_create $block [[ord::get_db] findMaster $master] $chain_name]
+            $link setLocation $x $y
+            $link setPlacementStatus PLACED
+            set chain_net [odb::dbNet_create $block ${chain_name}_net]
+            $chain_net setSigType CLOCK
+            [$link findITerm A] connect $net
+            [$link findITerm Y] connect $chain_net
+            set net $chain_net
+        }
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $net
         }
         dict set placed $name [list $inst [expr {$best_distance / 1000.0}] $arrival]
-        puts [format "Clock: %s on %s, %.1f um away, buffer output at %.1f ps, %.1f ps to the macro assumed" \
-            $name [$net getName] [expr {$best_distance / 1000.0}] $arrival $delay]
+        puts [format "Clock: %s on %s, %.1f um away, buffer output at %.1f ps, chain of %d (%.1f ps), %.1f ps to the macro assumed" \
+            $name [[[$inst findITerm Y] getNet] getName] [expr {$best_distance / 1000.0}] $arrival $length $chain_delay $delay]
     }
+    remove_idle_buffers [port_net core_clk]
     estimate_parasitics -placement
     return $placed
 }
@@ -847,17 +1105,21 @@ odb::dbNet_destroy $parked
 # clock the registers from that unit's enable. The unit gates, the gates
 # on the root branch and the ungated registers are then balanced as one
 # level of the root tree to the registers' mean. Each balance moves a
-# branch once, to the tree net and up to six delay buffers that bring its
-# registers nearest the target at both corners, and then only lengthens
-# the delay chains of branches that fall before the window below the
+# branch once, to the tree net and the chain of up to six delay buffers
+# that bring its registers nearest the target at both corners, and then
+# mostly changes the chains of branches outside the window below the
 # latest registers.
 #
 # The windows are tighter than the 49 ps limit because the placement
 # estimate's leaf arrivals erred against sign-off's extraction by 3.2 ps
 # (standard deviation, up to 12.7 ps) on run R6, which took its 52.0 ps in
-# the flow's view to 63.2 ps extracted.
-set unit_window 30.0
-set core_window 36.0
+# the flow's view to 63.2 ps extracted. A unit subtree enters the root
+# level as one branch with its own spread, so the unit window lies 10 ps
+# inside the root window. In run C4 the unit subtrees kept 36 to 40 ps at
+# a unit window of 30 ps and filled the root window.
+set gate_window 10.0
+set unit_window 18.0
+set core_window 28.0
 
 set units [unit_gates]
 puts "Clock: [llength $units] unit gates"
@@ -877,11 +1139,11 @@ foreach branch [lindex [clock_tree [port_net core_clk]] 2] {
         }
     }
 }
-balance_branches core_clk $gate_roots {} -own 1 -passes 3 -tolerance {8.0 4.0} -window 16.0
+balance_branches core_clk $gate_roots {} -own 1 -passes 3 -tolerance {6.0 3.0} -window $gate_window
 
 if {[llength $units]} {
     set unit_roots [lmap gate $units {[$gate findITerm GCLK] getNet}]
-    balance_branches core_clk $unit_roots {} -own 1 -passes 5 -tolerance {6.0 2.0} -window $unit_window
+    balance_branches core_clk $unit_roots {} -own 1 -passes 6 -tolerance {6.0 2.0} -window $unit_window
 }
 set core_means [balance_branches core_clk [list [port_net core_clk]] {} -passes 6 -tolerance {8.0 2.0} \
     -window $core_window]
@@ -904,7 +1166,7 @@ foreach {name iterms} $taps {
     set box [[lindex $iterms 0] getBBox]
     lassign [$driver getLocation] buffer_x buffer_y
     set distance [expr {(abs($buffer_x - ([$box xMin] + [$box xMax]) / 2) + abs($buffer_y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
-    dict set delays $name [expr {$sum / [llength $pins] - [pin_arrival [$driver getName]/Y] - 1.2 * $distance}]
+    dict set delays $name [expr {$sum / [llength $pins] - [pin_arrival [$driver getName]/Y] - $::macro_wire_slope * $distance}]
 }
 tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach
 
