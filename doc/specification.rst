@@ -694,12 +694,21 @@ Core, 100 um square      M7     86 of 1,562     86 of 1,562
 ---------------
 
 ``core_clk`` gets one tree from the tree builder, with the clock wires
-estimated at M5's resistance. The 23 macro clock gates (ICGx4) are kept off
-it while it is built and are then connected, one gate to a net, to the
-tree buffer at which the macro pin is clocked nearest 60 ps before the
-registers' mean arrival. The delay from the gate's clock input to its
-macro pin is taken as 40 ps for a first tap, measured there, and every
-gate is tapped again with its own figure once the branches are balanced.
+estimated at M5's resistance. The builder clusters sinks only on nets of
+over 200 of them, so a gate whose registers are scattered gets leaf nets
+of up to 270 um. Every leaf buffer's registers are therefore halved until
+each part spans at most 40 um (half perimeter), and each part gets a copy
+of the leaf buffer at its centre on the same input net, so that no
+register changes its depth in the tree. The 23 macro clock gates (ICGx4)
+are kept off the tree while it is built and are then connected, one gate
+to a net, to the tree buffer at which the macro pin is clocked nearest
+60 ps before the registers' mean arrival, behind up to three delay
+buffers at the gate. The tree buffer is sought within 40 um, then 80 um
+and 160 um where none comes within 10 ps of the target, and the wire's
+delay is fitted on the root tree's gates. The delay from the gate's clock
+input to its macro pin is taken as 40 ps for a first tap, measured there,
+and every gate is tapped again with its own figure once the branches are
+balanced.
 The early clock gives the about 800 macro inputs hold margin and the read
 data more time to the launch register, and costs the read address path,
 which has the most slack in the SA stage.
@@ -711,26 +720,30 @@ three levels and from the leaves up:
 =====  ======================================  ==============================  ======
 Level  Branches                                Moved among the nets of         Window
 =====  ======================================  ==============================  ======
-1      registers of one gate                   that gate's own subtree         16 ps
-2      register gates and plain flops of a     that unit gate's own subtree    30 ps
+1      registers of one gate                   that gate's own subtree         10 ps
+2      register gates and plain flops of a     that unit gate's own subtree    18 ps
        unit gate
-3      unit gates, gates on the root branch,   the root tree                   36 ps
+3      unit gates, gates on the root branch,   the root tree                   28 ps
        ungated registers
 =====  ======================================  ==============================  ======
 
 A gate or register below a unit gate is never moved onto another unit's
 branch, because it would then be clocked from that unit's enable. Levels 1
 and 2 aim each subtree at its own mean, and level 3 aims every branch at
-the mean of all registers. At each level a branch is first moved to the
-tree net, behind up to six delay buffers, that brings its registers
-nearest the target at both corners. Later passes change only the branch's
-own delay chain: early branches are lengthened into the window, and late
-branches with a chain are shortened, since the window ends at the latest
-branch without one. The balance reads the flow's clock wire alone. On run
+the mean of all registers. A unit subtree enters level 3 as one branch
+with its own spread, so the unit window lies 10 ps inside the root window.
+At each level a branch is first moved to the tree net, behind a chain of
+up to six delay buffers (eight at level 3), that brings its registers
+nearest the target at both corners. A chain is built of BUFx6f (LVT) and
+ends in one of twelve LVT and RVT buffers of 20.5 to 38.8 ps at the slow
+corner, which gives steps of 1 to 4 ps. Later passes mostly change the
+branch's own chain: early branches are lengthened into the window, and
+late branches with a chain are shortened, since the window ends at the
+latest branch without one. The balance reads the flow's clock wire alone. On run
 R6 the flow's estimate missed sign-off's extracted leaf arrivals by 3.2 ps
 (standard deviation, 12.7 ps at most, on the longest leaf nets), which
 widened the skew from 52.0 ps in the estimate to 63.2 ps extracted, so the
-root window lies 13 ps below the limit of 49 ps. The platform's clock wire
+root window lies 21 ps below the limit of 49 ps. The platform's clock wire
 missed by 8.0 ps and is not used. After the tree is built, the stage
 checks that every gate and register is still clocked below the gate and
 the unit gate that it had at placement, and stops if one is not.
@@ -740,7 +753,8 @@ tree's path to the register gate on the root branch nearest the AXI gate,
 and its branches are balanced in the same way to the mean arrival of
 ``core_clk``, because the two clocks' edges are aligned at the pins. A
 copied path follows the corner as the core tree does, which a chain of
-root buffers does not. The SDC is read again once the trees exist, so that
+root buffers does not. Its branches may take a net of the copied path
+within 200 um. The SDC is read again once the trees exist, so that
 port delays count from the measured mean arrival.
 
 7.5 Timing repair and ECO of the base revision

@@ -931,9 +931,9 @@ puts [format "Clock: mean arrival core_clk %.1f ps" $core_arrival]
 # (the 1.2 ps a micron of earlier runs was three times too high at 70 um).
 # Run C4 had no chains and left the leads from 11.7 to 128.7 ps, since no
 # buffer in reach of some gates was late or early enough. Where every
-# buffer in reach misses by more than 10 ps, the reach is doubled. One tap
-# a net, because in run R2 three macros on one net were clocked from 10 ps
-# before to 5 ps after the register mean.
+# buffer in reach misses by more than 10 ps, the reach is doubled, and
+# doubled again. One tap a net, because in run R2 three macros on one net
+# were clocked from 10 ps before to 5 ps after the register mean.
 proc tap_macros {taps target delays reach} {
     set candidates {}
     foreach inst [lindex [clock_tree [port_net core_clk]] 1] {
@@ -987,7 +987,7 @@ proc tap_macros {taps target delays reach} {
         set y   [expr {([$box yMin] + [$box yMax]) / 2}]
         set delay [dict get $delays $name]
         set best ""
-        foreach limit [list $reach [expr {2 * $reach}]] {
+        foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
             foreach candidate $candidates {
                 lassign $candidate inst net buffer_x buffer_y arrival
                 set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
@@ -1139,14 +1139,16 @@ foreach branch [lindex [clock_tree [port_net core_clk]] 2] {
         }
     }
 }
-balance_branches core_clk $gate_roots {} -own 1 -passes 3 -tolerance {6.0 3.0} -window $gate_window
+balance_branches core_clk $gate_roots {} -own 1 -passes 5 -tolerance {6.0 3.0} -window $gate_window
 
 if {[llength $units]} {
     set unit_roots [lmap gate $units {[$gate findITerm GCLK] getNet}]
-    balance_branches core_clk $unit_roots {} -own 1 -passes 6 -tolerance {6.0 2.0} -window $unit_window
+    balance_branches core_clk $unit_roots {} -own 1 -passes 8 -tolerance {6.0 2.0} -window $unit_window
 }
+# Ungated registers near the root need the longest chains, and one of run
+# C5's first trial stopped 14.4 ps early at six buffers
 set core_means [balance_branches core_clk [list [port_net core_clk]] {} -passes 6 -tolerance {8.0 2.0} \
-    -window $core_window]
+    -window $core_window -max_chain 8]
 
 # Every tap again, with the measured delay from tap to macro pin and the
 # balanced mean
@@ -1180,7 +1182,9 @@ tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach
 # AXI gate: the same buffers at the same places, so that the delay scales
 # with the corner and the wire as the core tree's does. A unit gate is not
 # taken, because its registers lie a gate and a subtree further down. The
-# branches are then balanced to core_clk's means.
+# branches are then balanced to core_clk's means, within 200 um, because
+# the reset synchronizer's flop in run C5's first trial lay more than 80 um
+# from every late net of the copied path and stayed 285 ps early.
 foreach branch [lindex [clock_tree [port_net axi_clk]] 2] {
     if {[string match ICG* [[[$branch getInst] getMaster] getName]]} {
         set axi_gate $branch
@@ -1226,7 +1230,7 @@ foreach inst $path {
 puts [format "Clock: axi_clk copies %d buffers of the path to %s, %.1f um from the AXI gate" \
     [llength $path] [[$reference getInst] getName] $reference_distance]
 
-balance_branches axi_clk [list [port_net axi_clk]] $core_means -reach 80.0
+balance_branches axi_clk [list [port_net axi_clk]] $core_means -reach 200.0
 estimate_parasitics -placement
 
 set means [sampled_arrivals slow 16]

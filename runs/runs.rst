@@ -46,6 +46,7 @@ T10b   da26f97  dpl    +0.2      0.0         --      --        --      134,328 (
 T11    da26f97  dpl    -40.6     -4.2        --      --        --      142,632              placement_t10
 G1     da26f97  cts    --        --          --      --        --      R6's tree            grid_g1
 C4     0a2c1dc  cts    -252.9    --          -113.1  --        --      156,952              cts_c4
+C5     182bd83  cts    -326.8    --          -106.9  --        --      --                   cts_c5
 R7a    0a2c1dc  dpl    +0.2      0.0         --      --        --      134,550              route_r7
 R7     182bd83  dpl    +0.2      0.0         --      --        --      --                   route_r7
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
@@ -58,7 +59,9 @@ in run T7e. Run T7g leaves the queue state selects to synthesis and is not
 kept: its register D pins fail by up to -184.0 ps. In run T7i they are at
 -68.4 ps. The DRC count of run R2 is that of its first detailed routing
 pass; the run was stopped in the second. Runs C1 to C3 rebuilt the clock
-trees on run R2's placement, and run C4 reports no setup TNS. Run R3's overflow is that of its global
+trees on run R2's placement, and run C4 reports no setup TNS. Run C5 is
+the tree stage alone on run R8's placement, with its setup repair held off
+as in run C4, and counts no cells. Run R3's overflow is that of its global
 routing, before repair. Run R4's timing is that of global routing after hold
 repair (setup repair off), and its DRC count that of its first detailed
 routing pass; it was stopped in the second. Run T8a places the RTL of commit

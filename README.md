@@ -96,7 +96,8 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 - Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
   49 ps. The tree stage now balances within each unit gate's subtree on the
   flow's clock wire model, which read R6's leaf arrivals within 3.2 ps; on
-  the new RTL it reaches 55.9 ps (run C4).
+  the new RTL it reaches 55.9 ps (run C4), and with fine delay steps and
+  leaf nets of at most 40 um 46.9 ps, about 58 ps extracted (run C5).
 - Idle power: 23.9% on run R6 against 15%. The unit and macro clock gates
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
