@@ -104,11 +104,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 # session of its own, so that the first call's database can be resumed if
 # the second is stopped. The first call routes from the guides through the
 # router's full rip-up iterations, the second repairs to the end.
-#
-# glibc gives each router thread its own heap arena, and freed worker memory
-# stays in them. Run R6's single call grew from 5.4 GB to 46.4 GB on 8
-# threads. Four arenas are set to bound that growth.
-DROUTE = MALLOC_ARENA_MAX=4 $(ORFS) run RUN_SCRIPT=flow/droute_steps.tcl
+DROUTE = $(ORFS) run RUN_SCRIPT=flow/droute_steps.tcl
 
 $(RESULTS)/5_2_droute_a.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/droute_steps.txt
