@@ -26,9 +26,11 @@ The bench (16 of 16), the review cases (18 of 18), coverage and the link
 model pass on it. The flow has a new supply grid (G1), setup repair at
 placement, after the tree and after global routing, a clock tree stage
 balanced within each unit gate's subtree, and ECO round scripts for the
-final revision, but this RTL has not yet been routed or signed off: the
-table below gives R6's layout figures and marks what the new RTL has been
-measured on.
+final revision, but this RTL has not yet been signed off. Its routing
+trial (run R8) reached detailed routing with the tree stage unrepaired,
+because setup after the tree was -324 ps, most of it on the unit clock
+gates' enables (`runs/route_r8.rst`). The table below gives R6's layout
+figures and marks what the new RTL has been measured on.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Slew, data and clock | <= 320 ps, <= 60 ps | data met (electrical passes); clock 53.1 ps at TT | R6 sign-off |
 | SLVT share of cells | <= 28% | 22.7% after the ECO | R6, `make own-slvt` |
 | Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
-| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF | R6, `make own-clock-tree` |
+| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF. New RTL's tree stage: 46.9 ps slow on the flow's estimate, about 58 ps extracted by the calibrated estimate | R6, `make own-clock-tree`; C5 |
 | Utilization after routing | 46% (44% to 48%) | 45.30% | R6, `make own-utilization` |
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
@@ -71,12 +73,24 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
+| Hand-off views of both revisions, read back against the database | every corner (SS, TT, FF) and mode | read-back passes at every corner in both modes on R6, with R6 standing in for the final revision; the models' earliest output arrivals are 20 to 172 ps late, so hold from the block's outputs needs the netlist (`runs/views_v1.rst`) | V1 |
 
 ## Open items
 
-- The RTL frozen at `182bd83` has been placed but not yet taken through the
-  tree, routing and sign-off. Every layout figure in the table is run R6's,
-  on the earlier RTL and grid.
+- The RTL frozen at `182bd83` has been taken to detailed routing only as a
+  routing trial (run R8), without timing repair after placement, and has
+  not been signed off. Every sign-off figure in the table is run R6's, on
+  the earlier RTL and grid.
+- Unit gate enables: after the tree, setup is -324 ps at slow on the flow's
+  estimate, with 4,904 failing endpoints (run R8; -326.8 ps in run C5). The
+  worst are the 13 unit gates' enables. Each is a full-cycle path from
+  registers at the leaves to a gate near the root, so it loses the depth of
+  the gate's subtree (332 ps on the worst), and the worst also carries
+  900 ps of logic and wire from the configuration's route fields through
+  each input unit's route copy comparison. The tree stage's setup repair
+  had not finished its first iteration after 50 minutes. Closing this needs
+  the unit gates placed later in the tree, or a change to the enable logic,
+  which the frozen RTL does not allow without another RTL round.
 - Setup: -52.7 ps at SS on run R6 after the threshold-voltage swaps. The
   flow now repairs setup at placement, after the tree and after global
   routing (run T10 met 980 and 943 ps at placement), and the ECO round
