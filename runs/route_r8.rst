@@ -102,6 +102,28 @@ and six balance buffers (clock at 614 ps) while the unit gate is clocked at
    -55.2 1199.4   library setup time
   -324.0   slack (VIOLATED)
 
+The following table gives every unit gate's worst enable path on the same
+database: the gate's clock arrival, the launching register's and the slack.
+
+==========================  ====================================  ==========  ==========  ==========
+Unit gate                   Worst startpoint                      Gate clock  Launch      Slack
+==========================  ====================================  ==========  ==========  ==========
+``u_input_yp``              ``u_config/node_x[1]``                282.2 ps    614.0 ps    -324.0 ps
+``u_input_xn``              ``u_config/node_z[1]``                256.4 ps    614.8 ps    -318.8 ps
+``u_input_a``               ``u_config/node_x[1]``                284.2 ps    614.0 ps    -311.8 ps
+``u_input_c``               ``u_config/node_y[2]``                280.8 ps    614.3 ps    -309.7 ps
+``u_input_bn``              ``u_config/node_y[2]``                318.5 ps    614.3 ps    -303.5 ps
+``u_input_bp``              ``u_config/node_x[1]``                320.6 ps    614.0 ps    -301.3 ps
+``u_input_zp``              ``u_config/node_z[1]``                287.3 ps    614.8 ps    -298.2 ps
+``u_input_zn``              ``u_config/node_z[1]``                307.0 ps    614.8 ps    -290.9 ps
+``u_input_xp``              ``u_config/node_y[2]``                285.4 ps    614.3 ps    -234.8 ps
+``u_input_yn``              ``u_config/node_y[2]``                268.7 ps    614.3 ps    -226.6 ps
+``u_inj``                   ``u_config/node_x[1]``                309.9 ps    614.0 ps    -194.3 ps
+``u_vc_alloc``              ``u_input_a/u_queue/sa_pick[2]``      351.2 ps    623.8 ps    -156.3 ps
+``u_config``                ``u_core_reset_sync.stage2``          338.5 ps    612.9 ps    -26.4 ps
+``u_sw_alloc``              ``u_core_reset_sync.stage2``          377.0 ps    612.9 ps    +76.9 ps
+==========================  ====================================  ==========  ==========  ==========
+
 Every unit gate enable is a full-cycle path from registers at the leaves to
 a gate near the root, so each loses the depth of the gate's own subtree
 (about 300 ps at slow). The register gates inside a unit lose less (the slot
