@@ -163,6 +163,24 @@ a 95th percentile of 53.1% and a highest tile of 64.5%.
 4. Detailed routing
 ===================
 
+The first call started with four malloc arenas for the router, meant to
+bound the memory growth of run R6. It left the growth as it was and slowed
+the router, so it was stopped in iteration 0 and started again without
+them:
+
+==========================  ===========  ====================  ===================
+Step                        Run R6       R8, four arenas       R8, stock malloc
+==========================  ===========  ====================  ===================
+pin access                  9 min 11 s   22 min 47 s           9 min 27 s
+iteration 0, 10%            3 min 9 s    6 min 16 s, 16.3 GB   5 min 19 s, 16.3 GB
+iteration 0, 20%            6 min 51 s   --                    10 min 33 s, 30.3 GB
+iteration 0, 30%            10 min 57 s  --                    18 min 8 s, 35.9 GB
+violations at 30%           10,742       --                    9,560
+==========================  ===========  ====================  ===================
+
+The router's memory therefore grows with the routed work and not with
+freed heap. The stock call shared the machine with the flow's placement
+checks and a sign-off run of two threads each while it reached 30%.
 Detailed routing was still running when this record was written, and its
 figures are given as far as they reached.
 
