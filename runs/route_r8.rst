@@ -176,13 +176,19 @@ iteration 0, 10%            3 min 9 s    6 min 16 s, 16.3 GB   5 min 19 s, 16.3 
 iteration 0, 20%            6 min 51 s   --                    10 min 33 s, 30.3 GB
 iteration 0, 30%            10 min 57 s  --                    18 min 8 s, 35.9 GB
 violations at 30%           10,742       --                    9,560
+iteration 0, 60%            34 min 7 s   --                    54 min 46 s, 39.9 GB
+violations at 60%           20,285       --                    18,724
+iteration 0, 70%            44 min 49 s  --                    1 h 12 min, 40.5 GB
 ==========================  ===========  ====================  ===================
 
 The router's memory therefore grows with the routed work and not with
 freed heap. The stock call shared the machine with the flow's placement
 checks and a sign-off run of two threads each while it reached 30%.
-Detailed routing was still running when this record was written, and its
-figures are given as far as they reached.
+At 70% of iteration 0 the stock call had 8% fewer violations than run R6
+at the same point, and ran 1.6 times as long. Detailed routing was still
+running in iteration 0 when this record was written, so iterations 1 and 2,
+the marker classes and the violation map are not yet known, and neither the
+strap nor the padding change has been judged on its own markers.
 
 5. Not done
 ===========
