@@ -184,15 +184,50 @@ iteration 0, 70%            44 min 49 s  --                    1 h 12 min, 40.5 
 The router's memory therefore grows with the routed work and not with
 freed heap. The stock call shared the machine with the flow's placement
 checks and a sign-off run of two threads each while it reached 30%.
-At 70% of iteration 0 the stock call had 8% fewer violations than run R6
-at the same point, and ran 1.6 times as long. Detailed routing was still
-running in iteration 0 when this record was written, so iterations 1 and 2,
-the marker classes and the violation map are not yet known, and neither the
-strap nor the padding change has been judged on its own markers.
+Iteration 0 of the stock call ended with 46,144 violations (R6 49,407)
+after 2 h 10 min, with a peak of 47.8 GB, the same as R6's:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46144.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    548      0    525      0     12      0     10      0
+   EOL                  0   2741      0    374      0    256      0     25      0      9      0      1
+   Metal Spacing      464   1127      0    901      0    996      0    305      0     89      0      5
+   Recheck             22   7254      0   4405      0   1282      0    254      0     13      0      1
+   Short                0   2881     95    464     28    772     57    356      4     31      2      4
+   eolKeepOut           0  17061      0   1313      0   1326      0     94      0     30      0      7
+   [INFO DRT-0267] cpu time = 16:53:33, elapsed time = 02:10:28, memory = 45912.59 (MB), peak = 47775.54 (MB)
+
+The following table compares the classes that the two changes were meant
+to move with run R6's first pass.
+
+=========================  ======  ======  ======
+Class                      R6      R8      Change
+=========================  ======  ======  ======
+M3 metal spacing           2,557   901     -65%
+M3 shorts                  835     464     -44%
+M4 metal spacing           976     996     +2%
+V3 cut spacing             533     548     +3%
+M2 end-of-line keep-out    17,376  17,061  -2%
+M2 EOL                     2,794   2,741   -2%
+all                        49,407  46,144  -7%
+=========================  ======  ======  ======
+
+The strap pads on the M3 grid removed two thirds of the M3 spacing markers,
+as the study predicted for M3. M4 and V3 did not move, because the M4 pads
+cannot be put on the M4 grid. The M2 end-of-line keep-out markers hardly
+changed, although AO221x1 and AO33x2 are barred and AO222x2 and AO32x1 are
+padded, so the study's attribution of 44% of them to those masters does
+not hold on this netlist. Where they sit now has not been read, because the
+router writes its marker report only at the end of the call.
+
+The session ended in iteration 1, so the call saved no database, and the
+convergence of iterations 1 and 2 is still not known.
 
 5. Not done
 ===========
 
 No extraction, sign-off, idle power or gate-level simulation was run on R8,
-and its timing is not repaired after placement. The strap and padding
-changes have not been judged on markers yet.
+and its timing is not repaired after placement. The markers of iteration 0
+were counted by class only, not mapped.

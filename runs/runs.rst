@@ -49,7 +49,7 @@ C4     0a2c1dc  cts    -252.9    --          -113.1  --        --      156,952  
 C5     182bd83  cts    -326.8    --          -106.9  --        --      --                   cts_c5
 R7a    0a2c1dc  dpl    +0.2      0.0         --      --        --      134,550              route_r7
 R7     182bd83  dpl    +0.2      0.0         --      --        --      --                   route_r7
-R8     182bd83  grt    -365.7    --          -200.9  0         --      139,890, 19,891 um2  route_r8
+R8     182bd83  drt    -365.7    --          -200.9  0         46,144  139,890, 19,891 um2  route_r8
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -93,4 +93,5 @@ Run G1 rebuilds only the supply grid and bumps on run R6's clock tree
 database. Its figures are the flow's drop estimate, recorded in
 ``grid_g1``.
 Run R8 is a routing trial: its tree stage and global routing ran without
-setup or hold repair, so its timing is the unrepaired estimate.
+setup or hold repair, so its timing is the unrepaired estimate at global
+routing, and its DRC count is the router's after iteration 0.
