@@ -263,6 +263,7 @@ module denmark_rtr
 
   // Configuration
   route_config_t                         route_config;
+  logic                                  route_update;
   logic                                  request;
   logic                                  request_write;
   logic [15:0]                           request_address;
@@ -320,6 +321,7 @@ module denmark_rtr
     .rx_credit_vc           (xp_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[0]),
     .va_port                (va_port[0]),
@@ -364,6 +366,7 @@ module denmark_rtr
     .rx_credit_vc           (xn_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[1]),
     .va_port                (va_port[1]),
@@ -408,6 +411,7 @@ module denmark_rtr
     .rx_credit_vc           (yp_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[2]),
     .va_port                (va_port[2]),
@@ -452,6 +456,7 @@ module denmark_rtr
     .rx_credit_vc           (yn_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[3]),
     .va_port                (va_port[3]),
@@ -496,6 +501,7 @@ module denmark_rtr
     .rx_credit_vc           (zp_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[4]),
     .va_port                (va_port[4]),
@@ -540,6 +546,7 @@ module denmark_rtr
     .rx_credit_vc           (zn_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[5]),
     .va_port                (va_port[5]),
@@ -584,6 +591,7 @@ module denmark_rtr
     .rx_credit_vc           (a_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[6]),
     .va_port                (va_port[6]),
@@ -628,6 +636,7 @@ module denmark_rtr
     .rx_credit_vc           (bp_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[7]),
     .va_port                (va_port[7]),
@@ -672,6 +681,7 @@ module denmark_rtr
     .rx_credit_vc           (bn_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[8]),
     .va_port                (va_port[8]),
@@ -716,6 +726,7 @@ module denmark_rtr
     .rx_credit_vc           (c_rx_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[9]),
     .va_port                (va_port[9]),
@@ -758,6 +769,7 @@ module denmark_rtr
     .inj_credit_vc          (inj_credit_vc),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .va_request             (va_request[10]),
     .va_port                (va_port[10]),
@@ -1178,6 +1190,7 @@ module denmark_rtr
     .acknowledge_response   (acknowledge_response),
 
     .route_config           (route_config),
+    .route_update           (route_update),
 
     .map_request            (map_request),
     .map_write              (map_write),

@@ -23,6 +23,7 @@ module rtr_config
 
   // Routing configuration
   output route_config_t route_config,
+  output logic          route_update,
 
   // Map access
   output logic          map_request,
@@ -263,6 +264,16 @@ module rtr_config
 
   always_ff @(posedge clk) begin
     register_under_unit: assert (!register_enable || unit_enable);
+  end
+
+  // Marks the cycle after each load of these registers, the only cycle in
+  // which route_config can change. The units open their route copies from
+  // this flop rather than by comparing copy and configuration, a path
+  // through the fault lookup and across the die that is too long for gates
+  // near the clock root. It runs on the ungated clock so that it always
+  // falls again.
+  always_ff @(posedge clk) begin
+    route_update <= register_enable;
   end
 
   always_ff @(posedge register_clk) begin

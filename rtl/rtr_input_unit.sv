@@ -20,6 +20,7 @@ module rtr_input_unit
   output logic [VC_W-1:0]             rx_credit_vc,
 
   input  route_config_t               route_config,
+  input  logic                        route_update,
 
   output logic                        va_request,
   output logic [PORT_W-1:0]           va_port,
@@ -109,15 +110,13 @@ module rtr_input_unit
   // clocked from the unit gate. Its terms are all registered, so that no
   // grant and no pin reaches a gate this near the clock root.
   route_config_t route_copy;
-  logic          copy_stale;
   logic          busy;
   logic          launch_valid;
   logic          credit_active;
   logic          unit_enable;
   logic          unit_clk;
 
-  assign copy_stale  = route_copy != route_config;
-  assign unit_enable = ir_valid | busy | launch_valid | credit_active | copy_stale | !reset_n;
+  assign unit_enable = ir_valid | busy | launch_valid | credit_active | route_update | !reset_n;
 
   rtr_clock_gate u_unit_gate (
     .clk         (clk),
@@ -137,7 +136,7 @@ module rtr_input_unit
   logic          copy_clk;
   logic          copy_enable;
 
-  assign copy_enable = copy_stale | !reset_n;
+  assign copy_enable = route_update | !reset_n;
 
   rtr_clock_gate u_copy_gate (
     .clk         (unit_clk),
@@ -149,6 +148,12 @@ module rtr_input_unit
   // Loaded during reset as well, so it needs no reset of its own
   always_ff @(posedge copy_clk) begin
     route_copy <= route_config;
+  end
+
+  // The configuration changes only in the cycle that route_update marks,
+  // so outside it the copy must already hold the configuration.
+  always_ff @(posedge clk) begin
+    copy_current: assert (!reset_n || route_update || route_copy == route_config);
   end
 
   rtr_route #(
