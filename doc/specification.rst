@@ -371,6 +371,15 @@ configuration's fan-out across the block would otherwise start the RC stage
 late. A write therefore reaches route computation one cycle later than the
 registers, which is within the delay that the interface allows.
 
+The copies load, and the unit gates open, in the cycle after each load of
+the configuration registers, which ``rtr_config`` marks with a flop of its
+own (``route_update``). Only in that cycle can the configuration change.
+The gates were first opened by comparing each copy with the configuration,
+and that comparison ran through the fault lookup and across the die into
+gates near the clock root, 324 ps short of setup after the tree (run R8).
+An assertion in each unit (``copy_current``) requires the copy to equal the
+configuration in every other cycle out of reset.
+
 3.5 Injection
 -------------
 
@@ -524,8 +533,8 @@ Gate                    Open while
 link input unit         the input register holds a flit, the queue, bypass, RD or launch
                         stage holds one, the sender-state flop shows the sender ready and
                         an owed count is above zero, the credit register holds a credit or
-                        the not-ready code, the sender-state flop changes, the route copy
-                        differs from the configuration, reset
+                        the not-ready code, the sender-state flop changes, the
+                        configuration's load mark is set, reset
 injection unit          as a link input unit, and while a map access waits or is made
 VC allocator            a registered VA request, a registered switch request for a tail, a
                         release, reset

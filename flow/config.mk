@@ -119,10 +119,13 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = flow/place.tcl
 
 # Setup repair on the placement estimate, after the resize step's slew and
-# capacitance repair (flow/place_repair.tcl)
+# capacitance repair (flow/place_repair.tcl). With no margin, run R8 met
+# 980 ps at placement and then lost 92 ps on 4,488 register endpoints to the
+# tree's skew and latencies, more than the tree stage's repair could take on.
+# The margin keeps most of that away from the tree stage.
 export POST_RESIZE_TCL     = flow/place_repair.tcl
 export PLACE_SETUP_REPAIR_PASSES ?= 5
-export PLACE_SETUP_MARGIN  ?= 0
+export PLACE_SETUP_MARGIN  ?= 40
 
 # Site padding on two AO masters in every legalization (flow/cell_padding.tcl)
 export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
