@@ -110,6 +110,13 @@ $(RESULTS)/5_2_droute_a.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/droute_steps.txt
 	DROUTE_INPUT=5_1_grt.odb DROUTE_STEP=a $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_a
 
+# A first call that was stopped resumes from the snapshot of the last
+# iteration that it finished (SNAPSHOT, 0 or 1)
+.PHONY: droute-first-resume
+droute-first-resume:
+	DROUTE_INPUT=droute_snapshots/drt_iter$(SNAPSHOT).odb DROUTE_SNAPSHOT_ITERATION=$(SNAPSHOT) \
+		DROUTE_STEP=a $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_a_resumed
+
 # The detailed router's database is kept as 5_2_droute.odb. The timing ECO
 # (flow/eco.tcl) reads it and writes 5_2_route.odb, where ORFS's fill
 # stage takes over, so that a change to the ECO redoes no routing.

@@ -64,9 +64,14 @@ to deadlock (section 8).
 1.1 RTL freeze
 --------------
 
-The RTL is frozen at commit ``182bd83``. After the freeze an RTL change
-needs a reason from a report, a review or a failing test. The following
-table gives the frozen RTL's measured size and the outline that it sets.
+The RTL is frozen at commit ``34acecf``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test. The only change
+since the freeze of the RTL round (commit ``182bd83``) is the route copy's
+load mark (section 3.4), for the unit gates' setup after the tree. It
+synthesizes to 134,860 cells and 19,348 um2 with the macros (run R9),
+against 134,510 cells and 19,370 um2 at ``182bd83``. The following table
+gives the size measured at ``182bd83`` and the outline that it sets, which
+the change leaves as it is.
 
 =====================================================  ===================  ======
 Figure                                                 Value                Run

@@ -33,6 +33,25 @@ if {$resumed} {
     set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
+# A first call stopped after iteration DROUTE_SNAPSHOT_ITERATION resumes
+# from that iteration's snapshot. A plain resumed call would run the
+# remaining full rip-up iterations as incremental ones, which route only
+# open nets, so they are stepped here one by one with the router's own
+# arguments for them (size, offset, maze iterations, DRC, marker and fixed
+# shape costs, marker decay, rip-up mode 1 for all nets, follow guides).
+set rip_up_steps {
+    1 {7 -2 3 8 8 8 0.95 1 1}
+    2 {7 -5 3 8 8 8 0.95 1 1}
+}
+set snapshot_iteration ""
+if {[info exists ::env(DROUTE_SNAPSHOT_ITERATION)] && $::env(DROUTE_SNAPSHOT_ITERATION) ne ""} {
+    set snapshot_iteration $::env(DROUTE_SNAPSHOT_ITERATION)
+    if {!$resumed || $snapshot_iteration >= $::env(DROUTE_FIRST_END_ITERATION)} {
+        utl::error FLW 942 "snapshot of iteration $snapshot_iteration needs a routed input before iteration $::env(DROUTE_FIRST_END_ITERATION)"
+    }
+    set end_iteration $::env(DROUTE_FIRST_END_ITERATION)
+}
+
 set arguments [list \
     -output_drc  $::env(REPORTS_DIR)/5_route_drc_$step.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_$step.log \
@@ -45,12 +64,33 @@ if {[env_var_exists_and_non_empty DROUTE_ARGS]} {
     lappend arguments {*}$::env(DROUTE_ARGS)
 }
 
+# Iteration snapshots
+# In the first call the router writes its database after each of the full
+# rip-up iterations, about two hours apart, so that a call stopped by the
+# end of a session still leaves the iterations it finished. The second
+# call's up to 64 iterations would fill the disk.
+if {!$resumed} {
+    set snapshots $::env(RESULTS_DIR)/droute_snapshots
+    file mkdir $snapshots
+    detailed_route_debug -snapshot_dir $snapshots
+    set_debug_level DRT snapshot 1
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set started [clock seconds]
-log_cmd detailed_route {*}$arguments
+if {$snapshot_iteration eq ""} {
+    log_cmd detailed_route {*}$arguments
+} else {
+    log_cmd detailed_route -single_step_dr {*}$arguments
+    for {set iteration [expr {$snapshot_iteration + 1}]} {$iteration <= $end_iteration} {incr iteration} {
+        puts "Droute: iteration $iteration stepped from the snapshot of iteration $snapshot_iteration"
+        drt::step_dr {*}[dict get $rip_up_steps $iteration]
+    }
+    drt::step_end
+}
 set minutes [expr {([clock seconds] - $started) / 60.0}]
 
 # The router's report and the database keep at most 10,000 markers of one
