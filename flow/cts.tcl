@@ -1233,6 +1233,58 @@ puts [format "Clock: axi_clk copies %d buffers of the path to %s, %.1f um from t
 balance_branches axi_clk [list [port_net axi_clk]] $core_means -reach 200.0
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Ungated registers
+# ----------------------------------------------------------------------------
+
+# The registers that no gate clocks (the sender-state and input flops of
+# each link input unit, the reset synchronizers, the configuration's load
+# mark) hang on root nets. In run R9 the root balance's chains of at most
+# eight buffers left the earliest 113 ps before the gated registers, which
+# failed hold on their paths into the queues. Each early one now gets a
+# chain of its own at its clock pin, sized on its measured arrival, so that
+# no other branch moves. The counts round down, and up to three passes
+# take up what the first leaves.
+set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
+set chain_master [[ord::get_db] findMaster [lindex $::delay_buffers 0]]
+set chain_step [lindex $::delay_buffers 1]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set pin_by_name [pin_index]
+    set added 0
+    set latest -1e9
+    set earliest 1e9
+    foreach branch [lindex [clock_tree [port_net core_clk]] 2] {
+        set register [$branch getInst]
+        if {[string match ICG* [[$register getMaster] getName]]} {
+            continue
+        }
+        set arrival [vertex_arrival [dict get $pin_by_name [pin_key $branch]]]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        set count [expr {int(($core_arrival - $arrival) / $chain_step)}]
+        for {set index 0} {$index < $count} {incr index} {
+            set name [unique_name clock_register_delay]
+            set buffer [odb::dbInst_create $block $chain_master $name]
+            $buffer setLocation {*}[$register getLocation]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set input [$branch getNet]
+            $branch disconnect
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $net
+            $branch connect $net
+        }
+        incr added $count
+    }
+    puts [format "Clock: ungated registers pass %d, %.1f to %.1f ps against the mean %.1f ps, %d delay buffers added" \
+        $pass $earliest $latest $core_arrival $added]
+    if {!$added} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
 set means [sampled_arrivals slow 16]
 puts [format "Clock: mean arrival core_clk %.1f ps, axi_clk %.1f ps at the slow corner" \
     [dict get $means core_clk] [dict get $means axi_clk]]
