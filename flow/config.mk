@@ -139,6 +139,12 @@ export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL         = flow/cts_pre.tcl
 export POST_CTS_TCL        = flow/cts.tcl
+
+# The tree builder's own latency balance is off. It padded every gated
+# subtree up to the deepest one with BUFx24 delay buffers at one corner,
+# 183 ps of the gated registers' 693 ps in run R9, and the branch balance
+# of flow/cts.tcl then added its chains on top of that.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
 # Setup is repaired after the tree too (flow/cts.tcl), since the tree's skew

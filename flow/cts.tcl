@@ -1145,10 +1145,11 @@ if {[llength $units]} {
     set unit_roots [lmap gate $units {[$gate findITerm GCLK] getNet}]
     balance_branches core_clk $unit_roots {} -own 1 -passes 8 -tolerance {6.0 2.0} -window $unit_window
 }
-# Ungated registers near the root need the longest chains, and one of run
-# C5's first trial stopped 14.4 ps early at six buffers
+# Without the tree builder's delay buffers the gates on the root branch sit
+# about 175 ps above the unit subtrees' registers (run R9's paths), so the
+# root level takes chains of up to twelve buffers
 set core_means [balance_branches core_clk [list [port_net core_clk]] {} -passes 6 -tolerance {8.0 2.0} \
-    -window $core_window -max_chain 8]
+    -window $core_window -max_chain 12]
 
 # Every tap again, with the measured delay from tap to macro pin and the
 # balanced mean
@@ -1249,6 +1250,9 @@ set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
 set chain_master [[ord::get_db] findMaster [lindex $::delay_buffers 0]]
 set chain_step [lindex $::delay_buffers 1]
 for {set pass 1} {$pass <= 3} {incr pass} {
+    # The arrivals are read pin by pin, so timing is brought up to date
+    # after the last pass's buffers first
+    sta::worst_slack_cmd max
     set pin_by_name [pin_index]
     set added 0
     set latest -1e9

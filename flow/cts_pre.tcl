@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : macro clocks held off the tree, unit gates recorded
+# cts_pre.tcl : macro clocks parked, gates sized, units recorded
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_units.tcl]
@@ -62,3 +62,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock: $count macro clock inputs parked"
+
+# ----------------------------------------------------------------------------
+# Clock gate drive
+# ----------------------------------------------------------------------------
+
+# The register and unit gates come from the RTL as ICGx1 (RVT), which took
+# 37 to 42 ps from clock to gated clock in run R9 on each of the two gate
+# levels. ICGx4 (LVT) has the same clock and enable pin capacitance. The
+# macro gates keep their ICGx4 (RVT) from above.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr sized
+    }
+}
+puts "Clock: $sized clock gates sized to [$gate_master getName]"
