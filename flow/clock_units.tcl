@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_units.tcl : unit gate of every clock gate and register
+# clock_units.tcl : unit gates and sink clusters of the clock tree
 # ============================================================================
 
 # A gate is named by its enable net, which a clone of the gate shares and
@@ -78,4 +78,38 @@ proc compare_clock_units {before after} {
         }
     }
     return $problems
+}
+
+# ----------------------------------------------------------------------------
+# Sink clusters
+# ----------------------------------------------------------------------------
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Halves {iterm x y} entries at the median of their longer side until each
+# part spans at most diameter um (half perimeter) and holds at most most
+# entries
+proc register_clusters {entries diameter {most 1000000}} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] < 2 || ($width + $height <= $diameter && [llength $entries] <= $most)} {
+        return [list $entries]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [register_clusters [lrange $sorted 0 $half-1] $diameter $most] \
+        [register_clusters [lrange $sorted $half end] $diameter $most]]
+}
+
+proc place_at_centre {inst entries} {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
 }

@@ -43,6 +43,21 @@ proc port_net {port} {
     return [[[ord::get_db_block] findBTerm $port] getNet]
 }
 
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# Clock output of a tree buffer or a gate
+proc clock_output {inst} {
+    set output [$inst findITerm Y]
+    return [expr {$output eq "NULL" ? [$inst findITerm GCLK] : $output}]
+}
+
 # A gate whose output clocks a macro pin
 proc macro_gate {inst} {
     set net [[$inst findITerm GCLK] getNet]
@@ -124,38 +139,9 @@ proc pin_key {iterm} {
     return [string map {\\ {}} [$iterm getName]]
 }
 
-proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
-
 # ----------------------------------------------------------------------------
 # Leaf clusters
 # ----------------------------------------------------------------------------
-
-# Halves {iterm x y} entries at the median of their longer side until each
-# part spans at most diameter um (half perimeter)
-proc register_clusters {entries diameter} {
-    set xs [lmap entry $entries {lindex $entry 1}]
-    set ys [lmap entry $entries {lindex $entry 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $entries] < 2 || $width + $height <= $diameter} {
-        return [list $entries]
-    }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [register_clusters [lrange $sorted 0 $half-1] $diameter] \
-        [register_clusters [lrange $sorted $half end] $diameter]]
-}
-
-proc place_at_centre {inst entries} {
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
-    set master [$inst getMaster]
-    $inst setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
-}
 
 # The tree builder clusters sinks only on nets of over 200 of them, and
 # otherwise splits a gate's region in halves down to 15 sinks. A gate whose
@@ -410,6 +396,13 @@ proc balance_branches {clock roots targets args} {
                 dict set pins [$buffer getName]/A [dict get $pin_by_name [pin_key [$buffer findITerm A]]]
             }
         }
+        foreach root $roots {
+            set driver [net_driver $root]
+            if {$driver ne ""} {
+                set output [clock_output $driver]
+                dict set pins [$output getName] [dict get $pin_by_name [pin_key $output]]
+            }
+        }
         set arrivals [scenario_arrivals $clock $pins]
         set scenarios [dict keys [dict get $arrivals [[lindex $branches 0] getName]]]
 
@@ -507,14 +500,14 @@ proc balance_branches {clock roots targets args} {
             set distance_sum 0.0
             foreach branch $branches {
                 set name [$branch getName]
-                if {![dict exists $driver_of $name] || ![dict exists $arrivals [[dict get $driver_of $name] getName]/Y]} {
+                if {![dict exists $driver_of $name] || ![dict exists $arrivals [[clock_output [dict get $driver_of $name]] getName]]} {
                     continue
                 }
-                set driver [dict get $driver_of $name]
+                set output [clock_output [dict get $driver_of $name]]
                 lassign [iterm_location $branch] x y
-                lassign [iterm_location [$driver findITerm Y]] driver_x driver_y
+                lassign [iterm_location $output] driver_x driver_y
                 set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-                set delay [expr {[dict get $arrivals $name $scenario] - [dict get $arrivals [$driver getName]/Y $scenario]}]
+                set delay [expr {[dict get $arrivals $name $scenario] - [dict get $arrivals [$output getName] $scenario]}]
                 set delay_sum [expr {$delay_sum + $delay * $distance}]
                 set distance_sum [expr {$distance_sum + $distance * $distance}]
             }
@@ -628,13 +621,18 @@ proc balance_branches {clock roots targets args} {
         # net's own arrival is taken as fixed, so it takes only a few new
         # loads a pass, and the delay chains stay private. Nets that clock
         # a macro or a macro gate are left out: the pin slows the edge, and
-        # the tap was chosen for the macro.
+        # the tap was chosen for the macro. A gate that drives its loads
+        # without a tree offers its own output net.
         set candidates {}
         set room {}
         dict for {group tree_buffers} $group_buffers {
             dict set candidates $group {}
+            set driver [net_driver [lindex $roots $group]]
+            if {$driver ne ""} {
+                set tree_buffers [linsert $tree_buffers 0 $driver]
+            }
             foreach buffer $tree_buffers {
-                set output [$buffer findITerm Y]
+                set output [clock_output $buffer]
                 if {![dict exists $arrivals [$output getName]] || [string match clock_delay* [$buffer getName]]} {
                     continue
                 }
@@ -690,8 +688,8 @@ proc balance_branches {clock roots targets args} {
                         }
                     }
                 }
-                if {[dict exists $arrivals [$anchor getName]/Y]} {
-                    set output [$anchor findITerm Y]
+                set output [clock_output $anchor]
+                if {[dict exists $arrivals [$output getName]]} {
                     lappend pool [list $anchor [$output getName] {*}[iterm_location $output] 1]
                 }
             }
@@ -699,14 +697,16 @@ proc balance_branches {clock roots targets args} {
 
             # In a windowed pass a branch that cannot fit the window stays
             # at its top rather than past it, since the latest registers set
-            # the next pass's window
+            # the next pass's window. A chain on the branch's own net takes
+            # no room there, because its first buffer takes the branch's pin.
             set over [expr {$windowed ? 3.0 : 1.0}]
             set best ""
             set best_cost [expr {$windowed ? $weighted : $error}]
+            set current [expr {[dict exists $driver_of $name] ? [dict get $driver_of $name] : ""}]
             foreach candidate $pool {
                 lassign $candidate buffer output buffer_x buffer_y own
                 set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-                if {!$own && ($distance > $option(-reach) || [dict get $room [$buffer getName]] <= 0)} {
+                if {!$own && $buffer ne $current && ($distance > $option(-reach) || [dict get $room [$buffer getName]] <= 0)} {
                     continue
                 }
                 foreach choice $options {
@@ -762,7 +762,7 @@ proc balance_branches {clock roots targets args} {
             # The chain is built from the net down, so its last buffer, the
             # one chosen for the fine step, drives the branch
             lassign $best buffer count master
-            set net [[$buffer findITerm Y] getNet]
+            set net [[clock_output $buffer] getNet]
             $branch disconnect
             $branch connect $net
             if {[dict exists $room [$buffer getName]]} {
@@ -854,6 +854,55 @@ proc remove_idle_buffers {root} {
 }
 
 # ----------------------------------------------------------------------------
+# Gate nets
+# ----------------------------------------------------------------------------
+
+# Every register gate below a unit gate was given a bounded cluster of
+# flops (cts_pre.tcl) and drives it directly, so the buffers and dummy
+# loads that the tree builder put below it are taken out and its flops go
+# back on its own output. The unit gates and the register gates on the
+# root branch keep their trees.
+set gates [lmap name $::direct_gates {$block findInst $name}]
+set removed 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set nets [list $output]
+    set buffers {}
+    set loads {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach term [[lindex $nets $index] getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                if {[[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            } elseif {$index > 0} {
+                lappend loads $term
+            }
+        }
+    }
+    foreach term $loads {
+        $term disconnect
+        $term connect $output
+    }
+    foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+    }
+    foreach net [lrange $nets 1 end] {
+        odb::dbNet_destroy $net
+    }
+    incr removed [llength $buffers]
+}
+puts "Clock: $removed buffers below the register gates removed"
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
@@ -925,7 +974,7 @@ puts [format "Clock: mean arrival core_clk %.1f ps" $core_arrival]
 # read address path, which has the most slack of the SA stage. Each parked
 # macro gate (or macro, without one) goes on the ungated tree buffer within
 # reach whose output arrival, plus the wire, the delay from the tap to the
-# macro pin and a chain of up to three delay buffers at the gate, is
+# macro pin and a chain of up to six delay buffers at the gate, is
 # nearest that target, and nearer buffers are preferred by 0.05 ps a
 # micron. The wire's delay a micron is fitted on the root tree's gates
 # (the 1.2 ps a micron of earlier runs was three times too high at 70 um).
@@ -934,7 +983,7 @@ puts [format "Clock: mean arrival core_clk %.1f ps" $core_arrival]
 # buffer in reach misses by more than 10 ps, the reach is doubled, and
 # doubled again. One tap a net, because in run R2 three macros on one net
 # were clocked from 10 ps before to 5 ps after the register mean.
-proc tap_macros {taps target delays reach} {
+proc tap_macros {taps target delays reach {kept {}}} {
     set candidates {}
     foreach inst [lindex [clock_tree [port_net core_clk]] 1] {
         if {[string match clock_delay* [$inst getName]]} {
@@ -971,7 +1020,7 @@ proc tap_macros {taps target delays reach} {
     set chains [list {0.0 0 {}}]
     set base [lindex $::delay_buffers 0]
     set base_delay [lindex $::delay_buffers 1]
-    for {set length 1} {$length <= 3} {incr length} {
+    for {set length 1} {$length <= 6} {incr length} {
         foreach {master slow fast} $::delay_buffers {
             lappend chains [list [expr {($length - 1) * $base_delay + $slow}] $length \
                 [concat [lrepeat [expr {$length - 1}] $base] $master]]
@@ -991,7 +1040,11 @@ proc tap_macros {taps target delays reach} {
             foreach candidate $candidates {
                 lassign $candidate inst net buffer_x buffer_y arrival
                 set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-                if {$distance > $limit || [dict exists $taken [$net getName]]} {
+                if {[dict exists $kept $name]} {
+                    if {$inst ne [lindex [dict get $kept $name] 0]} {
+                        continue
+                    }
+                } elseif {$distance > $limit || [dict exists $taken [$net getName]]} {
                     continue
                 }
                 set early [expr {$target - $arrival - $slope * $distance / 1000.0 - $delay}]
@@ -1086,7 +1139,7 @@ set delays {}
 dict for {name iterms} $taps {
     dict set delays $name [expr {[[[$block findInst $name] getMaster] isBlock] ? 0.0 : 40.0}]
 }
-tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach
+set tapped [tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach]
 odb::dbNet_destroy $parked
 
 # ----------------------------------------------------------------------------
@@ -1145,14 +1198,20 @@ if {[llength $units]} {
     set unit_roots [lmap gate $units {[$gate findITerm GCLK] getNet}]
     balance_branches core_clk $unit_roots {} -own 1 -passes 8 -tolerance {6.0 2.0} -window $unit_window
 }
-# Without the tree builder's delay buffers the gates on the root branch sit
-# about 175 ps above the unit subtrees' registers (run R9's paths), so the
-# root level takes chains of up to twelve buffers
+# Without the tree builder's delay buffers the ungated registers and the
+# register gates on the root branch sit up to 190 ps above the unit
+# subtrees' registers (trial 3 of run C6), so the root level takes chains
+# of up to sixteen buffers
 set core_means [balance_branches core_clk [list [port_net core_clk]] {} -passes 6 -tolerance {8.0 2.0} \
-    -window $core_window -max_chain 12]
+    -window $core_window -max_chain 16]
 
 # Every tap again, with the measured delay from tap to macro pin and the
-# balanced mean
+# balanced mean. Each keeps the tree net of its first tap and changes only
+# its chain: in trial 2 of run C6 new taps after the balance put up to
+# 93 um of wire on upper tree nets and made the registers below them 26 ps
+# later than the balance had left them. The balance raised the mean by
+# 63 ps after the first taps in trial 3, which left the macros 70 to 125 ps
+# early at three chain buffers, so a chain takes up to six.
 set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
 foreach {name iterms} $taps {
     set pins [macro_pins $name]
@@ -1171,7 +1230,7 @@ foreach {name iterms} $taps {
     set distance [expr {(abs($buffer_x - ([$box xMin] + [$box xMax]) / 2) + abs($buffer_y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
     dict set delays $name [expr {$sum / [llength $pins] - [pin_arrival [$driver getName]/Y] - $::macro_wire_slope * $distance}]
 }
-tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach
+tap_macros $taps [expr {$core_arrival - $macro_lead}] $delays $macro_reach $tapped
 
 # ----------------------------------------------------------------------------
 # One insertion delay for both clocks
