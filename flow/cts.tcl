@@ -1303,8 +1303,11 @@ estimate_parasitics -placement
 # eight buffers left the earliest 113 ps before the gated registers, which
 # failed hold on their paths into the queues. Each early one now gets a
 # chain of its own at its clock pin, sized on its measured arrival, so that
-# no other branch moves. The counts round down, and up to three passes
-# take up what the first leaves.
+# no other branch moves. A late one loses buffers of its own chain: in
+# trial 4 of run C6 the sender-state and input flops of u_input_yn ended 22
+# and 18 ps after the mean behind fifteen chain buffers, the latest
+# registers of the block. The counts are rounded to whole buffers, and up
+# to three passes take up what the first leaves.
 set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
 set chain_master [[ord::get_db] findMaster [lindex $::delay_buffers 0]]
 set chain_step [lindex $::delay_buffers 1]
@@ -1314,6 +1317,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     sta::worst_slack_cmd max
     set pin_by_name [pin_index]
     set added 0
+    set taken 0
     set latest -1e9
     set earliest 1e9
     foreach branch [lindex [clock_tree [port_net core_clk]] 2] {
@@ -1324,7 +1328,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set arrival [vertex_arrival [dict get $pin_by_name [pin_key $branch]]]
         set earliest [expr {min($earliest, $arrival)}]
         set latest [expr {max($latest, $arrival)}]
-        set count [expr {int(($core_arrival - $arrival) / $chain_step)}]
+        set count [expr {round(($core_arrival - $arrival) / $chain_step)}]
+        for {set index $count} {$index < 0} {incr index} {
+            set driver [net_driver [$branch getNet]]
+            if {$driver eq "" || ![regexp {^clock_(register_)?delay_} [$driver getName]]
+                || [llength [[$branch getNet] getITerms]] != 2} {
+                break
+            }
+            set net [$branch getNet]
+            set input [[$driver findITerm A] getNet]
+            $branch disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $branch connect $input
+            incr taken
+        }
         for {set index 0} {$index < $count} {incr index} {
             set name [unique_name clock_register_delay]
             set buffer [odb::dbInst_create $block $chain_master $name]
@@ -1338,11 +1356,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             [$buffer findITerm Y] connect $net
             $branch connect $net
         }
-        incr added $count
+        incr added [expr {max($count, 0)}]
     }
-    puts [format "Clock: ungated registers pass %d, %.1f to %.1f ps against the mean %.1f ps, %d delay buffers added" \
-        $pass $earliest $latest $core_arrival $added]
-    if {!$added} {
+    puts [format "Clock: ungated registers pass %d, %.1f to %.1f ps against the mean %.1f ps, %d delay buffers added, %d taken out" \
+        $pass $earliest $latest $core_arrival $added $taken]
+    if {!$added && !$taken} {
         break
     }
     estimate_parasitics -placement
