@@ -708,7 +708,27 @@ Core, 100 um square      M7     86 of 1,562     86 of 1,562
 ---------------
 
 ``core_clk`` gets one tree from the tree builder, with the clock wires
-estimated at M5's resistance. The builder clusters sinks only on nets of
+estimated at M5's resistance and without the builder's own latency
+balance. Its BUFx24 delay buffers padded every gated subtree to the
+deepest one and gave 183 ps of the 693 ps mean insertion delay of run R9.
+The register and unit gates are ICGx4 (LVT), which has the clock and
+enable pin capacitance of the RTL's ICGx1.
+
+Each register gate below a unit gate drives its flops directly. Its flops
+are split into clusters of at most 24 within 35 um, and every cluster
+after the first gets a copy of the gate at its centre, on the same clock,
+enable and scan enable nets. Each of these gates is sized from ICGx1 to
+ICGx5 by its number of flops, so that it takes 39 to 50 ps at the slow
+corner, and the builder's buffers below it are taken out after the tree.
+An enable path of a gate loses the depth below the gate, which was 284 ps
+below a unit gate in run R9. The unit gates are not copied, because the
+copies' pins and wire on a unit's enable net cost more than the depth
+they save. The register gates on the root branch keep the builder's tree,
+so that their registers need no longer chains than a unit subtree's
+depth, since a chain speeds up more than a tree from the slow to the fast
+corner.
+
+The builder clusters sinks only on nets of
 over 200 of them, so a gate whose registers are scattered gets leaf nets
 of up to 270 um. Every leaf buffer's registers are therefore halved until
 each part spans at most 40 um (half perimeter), and each part gets a copy
@@ -716,13 +736,13 @@ of the leaf buffer at its centre on the same input net, so that no
 register changes its depth in the tree. The 23 macro clock gates (ICGx4)
 are kept off the tree while it is built and are then connected, one gate
 to a net, to the tree buffer at which the macro pin is clocked nearest
-60 ps before the registers' mean arrival, behind up to three delay
+60 ps before the registers' mean arrival, behind up to six delay
 buffers at the gate. The tree buffer is sought within 40 um, then 80 um
 and 160 um where none comes within 10 ps of the target, and the wire's
 delay is fitted on the root tree's gates. The delay from the gate's clock
 input to its macro pin is taken as 40 ps for a first tap, measured there,
-and every gate is tapped again with its own figure once the branches are
-balanced.
+and every gate is tapped again with its own figure on the same tree net
+once the branches are balanced.
 The early clock gives the about 800 macro inputs hold margin and the read
 data more time to the launch register, and costs the read address path,
 which has the most slack in the SA stage.
@@ -747,13 +767,15 @@ and 2 aim each subtree at its own mean, and level 3 aims every branch at
 the mean of all registers. A unit subtree enters level 3 as one branch
 with its own spread, so the unit window lies 10 ps inside the root window.
 At each level a branch is first moved to the tree net, behind a chain of
-up to six delay buffers (eight at level 3), that brings its registers
+up to six delay buffers (sixteen at level 3), that brings its registers
 nearest the target at both corners. A chain is built of BUFx6f (LVT) and
 ends in one of twelve LVT and RVT buffers of 20.5 to 38.8 ps at the slow
 corner, which gives steps of 1 to 4 ps. Later passes mostly change the
 branch's own chain: early branches are lengthened into the window, and
 late branches with a chain are shortened, since the window ends at the
-latest branch without one. The balance reads the flow's clock wire alone. On run
+latest branch without one. A gate that drives its flops directly offers
+its own output net for a chain. The balance reads the flow's clock wire
+alone. On run
 R6 the flow's estimate missed sign-off's extracted leaf arrivals by 3.2 ps
 (standard deviation, 12.7 ps at most, on the longest leaf nets), which
 widened the skew from 52.0 ps in the estimate to 63.2 ps extracted, so the

@@ -50,6 +50,7 @@ C5     182bd83  cts    -326.8    --          -106.9  --        --      --       
 R7a    0a2c1dc  dpl    +0.2      0.0         --      --        --      134,550              route_r7
 R7     182bd83  dpl    +0.2      0.0         --      --        --      --                   route_r7
 R8     182bd83  drt    -365.7    --          -200.9  0         46,144  139,890, 19,891 um2  route_r8
+C6     34acecf  cts    -137.1    -27.4       -71.3   --        --      137,899              cts_c6
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -95,3 +96,6 @@ database. Its figures are the flow's drop estimate, recorded in
 Run R8 is a routing trial: its tree stage and global routing ran without
 setup or hold repair, so its timing is the unrepaired estimate at global
 routing, and its DRC count is the router's after iteration 0.
+
+Run C6 is the tree stage alone on run R9's placement, with its setup
+repair held off, so its timing is that of the tree before repair.

@@ -90,7 +90,13 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   each input unit's route copy comparison. The tree stage's setup repair
   had not finished its first iteration after 50 minutes. Closing this needs
   the unit gates placed later in the tree, or a change to the enable logic,
-  which the frozen RTL does not allow without another RTL round.
+  which the frozen RTL does not allow without another RTL round. Run C6
+  takes the tree builder's delay buffers out and drives every register gate
+  below a unit gate without a tree, through copies of the gate near its
+  flops: on run R9's placement the mean insertion delay falls from 692 to
+  538 ps and the worst unit gate enable from -177.5 to -96.7 ps before
+  repair, with 1,894 failing register endpoints against 4,269 (run record
+  C6).
 - Setup: -52.7 ps at SS on run R6 after the threshold-voltage swaps. The
   flow now repairs setup at placement, after the tree and after global
   routing (run T10 met 980 and 943 ps at placement), and the ECO round
@@ -111,7 +117,8 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   49 ps. The tree stage now balances within each unit gate's subtree on the
   flow's clock wire model, which read R6's leaf arrivals within 3.2 ps; on
   the new RTL it reaches 55.9 ps (run C4), and with fine delay steps and
-  leaf nets of at most 40 um 46.9 ps, about 58 ps extracted (run C5).
+  leaf nets of at most 40 um 46.9 ps, about 58 ps extracted (run C5). Run
+  C6 reads 36.6 ps at slow and 39.2 ps at fast on the flow's estimate.
 - Idle power: 23.9% on run R6 against 15%. The unit and macro clock gates
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
