@@ -181,6 +181,29 @@ both gates, the delay chains and the axi_clk copy's buffers apart, and the
 clock gates count the macro gates. The macro leads are the stage's own
 figures against its sampled mean.
 
+The clock path of the registers below two gates splits as the following
+table shows, against R9's from section 1 (every fourth register, slow
+corner, SDC derates):
+
+==============================================  ==================  ==================
+Segment                                         R9                  C6, trial 5
+==============================================  ==================  ==================
+Port and its repair buffers                     92.0 ps, 1.4 cells  81.3 ps, 1.0 cells
+Root tree buffers and leaf copies               124.8 ps, 2.6       218.8 ps, 3.9
+Delay buffers and chains above the unit gate    189.7 ps, 6.9       33.6 ps, 1.2
+Unit gate                                       37.0 ps             34.3 ps
+Unit gate's tree                                91.0 ps, 2.6        113.3 ps, 3.1
+Delay buffers and chains below the unit gate    44.5 ps, 1.5        12.6 ps, 0.4
+Register gate                                   41.8 ps             43.3 ps
+Register gate's tree and leaf wire              72.1 ps, 2.0        1.1 ps, none
+Mean arrival                                    692.9 ps            538.4 ps
+==============================================  ==================  ==================
+
+The root tree now takes 94 ps more than R9's, with 3.9 levels against 2.6,
+so part of what the builder's delay buffers had given is back in its own
+tree. A register below a unit gate now lies 205 ps below it, against
+286 ps.
+
 The mean register insertion delay falls from 692.5 to 538.2 ps at the
 slow corner with the SDC's derates, and the unit gates are clocked 102 to
 235 ps before their registers, where R9 clocked them 213 to 316 ps before.
@@ -220,6 +243,9 @@ copied register gates and the flops beside them, up to 658 ps on
   shortened the ungated registers' chains, and the root level's chains of
   up to sixteen buffers still speed up more than the trees at the fast
   corner.
+* The root tree took 218.8 ps to the unit gates' chains in trial 5,
+  against 124.8 ps in R9, with a level more. The builder's root tree
+  without its latency balance was not studied further.
 * The unit subtrees are the builder's trees. In trial 4 they started the
   unit level 54.6 ps wide, and the chains that closed them raised their
   mean by about 30 ps. The unit gates are clocked 102 to 235 ps before
