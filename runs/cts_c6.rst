@@ -244,8 +244,12 @@ copied register gates and the flops beside them, up to 658 ps on
   up to sixteen buffers still speed up more than the trees at the fast
   corner.
 * The root tree took 218.8 ps to the unit gates' chains in trial 5,
-  against 124.8 ps in R9, with a level more. The builder's root tree
-  without its latency balance was not studied further.
+  against 124.8 ps in R9, with a level more. Without its latency balance
+  the builder puts the 72 root sinks (gates and ungated registers) in one
+  tree of three levels over the die, where R9's build gave the 47 gates a
+  tree of their own, clustered to 22 sinks in groups of up to 4 within
+  56 um, and the 25 registers another. The builder's clustering settings
+  for this root tree were not tried.
 * The unit subtrees are the builder's trees. In trial 4 they started the
   unit level 54.6 ps wide, and the chains that closed them raised their
   mean by about 30 ps. The unit gates are clocked 102 to 235 ps before
