@@ -1245,10 +1245,10 @@ estimate_parasitics -placement
 # chain of its own at its clock pin, sized on its measured arrival, so that
 # no other branch moves. The counts round down, and up to three passes
 # take up what the first leaves.
-set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
 set chain_master [[ord::get_db] findMaster [lindex $::delay_buffers 0]]
 set chain_step [lindex $::delay_buffers 1]
 for {set pass 1} {$pass <= 3} {incr pass} {
+    set core_arrival [dict get [sampled_arrivals slow 16] core_clk]
     set pin_by_name [pin_index]
     set added 0
     set latest -1e9
