@@ -20,6 +20,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Setup
 # ----------------------------------------------------------------------------
 
+# Clock reconvergence pessimism removal stays off for every repair here, as
+# in the tree stage (flow/cts.tcl), and is back on for the report
+sta::set_crpr_enabled 0
 estimate_parasitics -global_routing
 if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
@@ -63,6 +66,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Report
 # ----------------------------------------------------------------------------
 
+sta::set_crpr_enabled 1
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts [format "Repair: %s corner, setup %.1f ps, hold %.1f ps" $corner \
