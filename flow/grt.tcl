@@ -20,8 +20,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Setup
 # ----------------------------------------------------------------------------
 
-# Clock reconvergence pessimism removal stays off for every repair here, as
-# in the tree stage (flow/cts.tcl), and is back on for the report
+# Clock reconvergence pessimism removal is off for the setup repair, as in
+# the tree stage (flow/cts.tcl). Hold keeps it: without it every scan shift
+# path between neighbouring flops loses the derate of some 600 ps of shared
+# clock path, and in run R9 all 16,892 scan inputs were delayed and 18,486
+# endpoints still failed hold.
 sta::set_crpr_enabled 0
 estimate_parasitics -global_routing
 if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
@@ -38,6 +41,7 @@ if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
 # 1.4 times its area.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+sta::set_crpr_enabled 1
 source flow/scan_hold.tcl
 
 # The tree stage leaves hold alone (SKIP_HOLD_REPAIR), so it is repaired
@@ -66,7 +70,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Report
 # ----------------------------------------------------------------------------
 
-sta::set_crpr_enabled 1
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts [format "Repair: %s corner, setup %.1f ps, hold %.1f ps" $corner \
