@@ -777,8 +777,20 @@ port delays count from the measured mean arrival.
 Setup is repaired at three stages: on the placement estimate after the
 resize step (``flow/place_repair.tcl``), after the tree once the SDC has
 been read again with the measured clock arrivals (``flow/cts.tcl``), and on
-the global-route estimate (``flow/grt.tcl``), five passes each and with no
-margin. Hold is repaired once, on the global-route estimate. Synthesis maps
+the global-route estimate (``flow/grt.tcl``), five passes each. The
+placement repair works to a margin of 40 ps, which is what the tree's skew
+and derated clock paths took from the registers in run R8, and the later
+two to none. Hold is repaired once, on the global-route estimate.
+
+The setup repairs after the tree run with clock reconvergence pessimism
+removal off, because with it on each timing update after a move takes
+about 40 s on this design against 0.2 s off (run R9). Without the removal
+a path also pays the derate on its common clock path, so the repair works
+to a slightly stricter slack than sign-off's. Hold repair keeps the
+removal, since a shift path between neighbouring flops shares most of its
+clock path and would otherwise be repaired by about 60 ps too much.
+
+Synthesis maps
 to all three threshold voltages, which gave 24% SLVT cells at placement in
 run T10, and a trial without SLVT in synthesis (run T11) missed 980 ps by
 40.6 ps with 11,040 more placed cells. The SLVT share is therefore watched

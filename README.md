@@ -17,27 +17,31 @@ is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
 SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
 routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
 skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL has since gone
-through one reviewed round (design review R5) and is frozen again at commit
-`182bd83` (specification 1.1): senders start every link with zero credits
+through one reviewed round (design review R5) and is frozen at commit
+`34acecf` (specification 1.1): senders start every link with zero credits
 and receivers return their free slots once they see the sender ready,
 which fixes review cases R3-6 and R4-1, and a unit clock gate at the root of
 each unit's branch and a gate at each macro clock pin stop the idle clock.
-The bench (16 of 16), the review cases (18 of 18), coverage and the link
-model pass on it. The flow has a new supply grid (G1), setup repair at
-placement, after the tree and after global routing, a clock tree stage
-balanced within each unit gate's subtree, and ECO round scripts for the
-final revision, but this RTL has not yet been signed off. Its routing
-trial (run R8) reached detailed routing with the tree stage unrepaired,
-because setup after the tree was -324 ps, most of it on the unit clock
-gates' enables (`runs/route_r8.rst`). The table below gives R6's layout
-figures and marks what the new RTL has been measured on.
+The one change after the round's freeze at `182bd83` opens the units'
+route copies and unit gates from a registered load mark, because their
+comparison of copy and configuration missed setup by 324 ps after the tree
+(run R8). The bench (16 of 16), the review cases (18 of 18), coverage and
+the link model pass on it. The flow has a new supply grid (G1), setup
+repair at placement, after the tree and after global routing, a clock tree
+stage balanced within each unit gate's subtree, and ECO round scripts for
+the final revision, but this RTL has not yet been routed or signed off.
+Run R9 took it to global routing with every repair on: after the tree,
+setup is -21.9 ps with 314 failing endpoints at slow on the flow's
+estimate, against -324 ps unrepaired in run R8 (`runs/route_r9.rst`). The
+table below gives R6's layout figures and marks what the new RTL has been
+measured on.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
-`182bd83` and its bench; layout figures come from the full sign-off run of
+`34acecf` and its bench; layout figures come from the full sign-off run of
 run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 | Target | Limit | Measured | Run |
@@ -45,14 +49,14 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; gate-level not yet run on `182bd83` (24 of 24 on R6) | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; gate-level not yet run on `34acecf` (24 of 24 on R6) | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages | no violation | passes; 5 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 134,510 (130,059 at `da26f97`) | R7 (T9) |
-| Placed cells, RTL round against the previous freeze | not raised | 134,550 against 131,592 at placement (open) | R7a, T10a |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 134,860 (134,510 at `182bd83`, 130,059 at `da26f97`) | R9 (R7, T9) |
+| Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
 | Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
 | Routing overflow | 0 | 0 | R6 |
@@ -77,34 +81,36 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 ## Open items
 
-- The RTL frozen at `182bd83` has been taken to detailed routing only as a
-  routing trial (run R8), without timing repair after placement, and has
-  not been signed off. Every sign-off figure in the table is run R6's, on
-  the earlier RTL and grid.
-- Unit gate enables: after the tree, setup is -324 ps at slow on the flow's
-  estimate, with 4,904 failing endpoints (run R8; -326.8 ps in run C5). The
-  worst are the 13 unit gates' enables. Each is a full-cycle path from
-  registers at the leaves to a gate near the root, so it loses the depth of
-  the gate's subtree (332 ps on the worst), and the worst also carries
-  900 ps of logic and wire from the configuration's route fields through
-  each input unit's route copy comparison. The tree stage's setup repair
-  had not finished its first iteration after 50 minutes. Closing this needs
-  the unit gates placed later in the tree, or a change to the enable logic,
-  which the frozen RTL does not allow without another RTL round.
+- The RTL frozen at `34acecf` has been taken to global routing (run R9)
+  and not yet to detailed routing or sign-off. Every sign-off figure in
+  the table is run R6's, on the earlier RTL and grid.
+- Clock tree depth: in run R9 the gated registers arrive about 690 ps
+  after the clock port at slow, and the constraints' 5% derate on both
+  clock paths costs each path between units some 45 ps that placement does
+  not see. The unit gates sit at 340 to 460 ps, so their enables lose the
+  rest of that depth. The tree stage's repair closes most of it (setup
+  -21.9 ps after the tree), but with 2,430 threshold-voltage swaps, and the
+  SLVT share reaches 26.3% after the tree against the 28% that the final
+  revision's rounds also need. A shallower tree (run C6, in progress) is
+  the fix at the cause.
+- Timing repair: with clock reconvergence pessimism removal on, each timing
+  update after a move takes about 40 s on this design, so the repairs after
+  the tree run with it off (0.2 s), which makes them slightly pessimistic.
+  The ECO rounds in `eco/` and `flow/eco.tcl` still time with it on.
 - Setup: -52.7 ps at SS on run R6 after the threshold-voltage swaps. The
   flow now repairs setup at placement, after the tree and after global
   routing (run T10 met 980 and 943 ps at placement), and the ECO round
   scripts in `eco/` size and buffer with incremental routing; neither has
   run on a routed database of the new RTL.
-- Detailed routing: run R6 stopped after iteration 0, which leaves most of
-  its markers on the seams between that iteration's work units; iterations
-  1 and 2 exist to clear them. A resumed router call repeats iterations 0 to
-  2 without changing wires, so the base must route at least to iteration 2
-  in one call (`flow/droute_steps.tcl` saves and resumes after that). One
-  R6 pass took up to 1 h 37 min and 47.8 GB on 8 threads. AO221x1 and
-  AO33x2, which held about 29% of R6's M2 end-of-line keep-out markers, are
-  now barred; padding of AO222x2 and AO32x1 and the M3 pads of the strap
-  stacks are the next causes in line.
+- Detailed routing: run R6 stopped after iteration 0 (49,407 violations,
+  1 h 37 min, 47.8 GB on 8 threads), run R8 after the same iteration
+  (46,144, 2 h 10 min). The router's first call now writes a database
+  after each of its full rip-up iterations 0 to 2, and `make
+  droute-first-resume SNAPSHOT=N` continues from the last one with the
+  router's own arguments, since a plain resumed call would run them as
+  incremental iterations. Neither has run yet. M2 end-of-line keep-out
+  markers (17,061 in R8) are still the largest class, and their cause has
+  not been mapped.
 - IR drop: VDD 6.97% and VSS 10.55% on run R6. Grid G1 reads 2.35% and
   2.53% by the flow's estimate (`runs/grid_g1.rst`), not yet by sign-off.
 - Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
@@ -116,11 +122,13 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
   on the new RTL.
-- Size: the RTL round added 4,451 synthesized cells (134,510) and 2,958
-  placed cells at placement, against the rule that it add none. The flow's
-  merged macro tie cells (630 fewer) are counted in that figure. The SLVT
-  share is 25.5% at placement, most of it from synthesis; a synthesis
-  without SLVT (run T11) missed 980 ps and placed 11,040 more cells.
+- Size: the RTL round and the load mark added 4,801 synthesized cells
+  (134,860, run R9) and 3,375 placed cells at placement (134,967 against
+  131,592 in run T10a), against the rule that the round add none. The
+  flow's merged macro tie cells (630 fewer) are counted in that figure.
+  The SLVT share is 25.6% at placement, most of it from synthesis and the
+  rest from the 40 ps margin's 1,672 swaps; a synthesis without SLVT (run
+  T11) missed 980 ps and placed 11,040 more cells.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
