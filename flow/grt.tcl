@@ -20,6 +20,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Setup
 # ----------------------------------------------------------------------------
 
+# Clock reconvergence pessimism removal is off for the setup repair, as in
+# the tree stage (flow/cts.tcl). Hold keeps it: without it every scan shift
+# path between neighbouring flops loses the derate of some 600 ps of shared
+# clock path, and in run R9 all 16,892 scan inputs were delayed and 18,486
+# endpoints still failed hold.
+sta::set_crpr_enabled 0
 estimate_parasitics -global_routing
 if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
@@ -35,6 +41,7 @@ if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
 # 1.4 times its area.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+sta::set_crpr_enabled 1
 source flow/scan_hold.tcl
 
 # The tree stage leaves hold alone (SKIP_HOLD_REPAIR), so it is repaired
