@@ -173,13 +173,33 @@ Cells without taps             --                   141,318, 26.3% SLVT
 3. Global routing
 =================
 
-(pending)
+Global routing found no overflow (M2 49.8%, M3 49.3%). On its estimate
+the setup repair, again without the pessimism removal, went from -86.8 to
+-38.5 ps with 610 endpoints left:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -86.812 |   -55332.7 |   -80896.0 |   3886 | u_vc_alloc/g_port\[9\].claimed\[4\]$_SDFF_PN0_/D
+    final |       8 |    3363 |      821 |     18 |   172 |    +0.4% |  -38.494 |   -21312.2 |    -4988.5 |    610 | u_vc_alloc/g_port\[7\].claimed\[6\]$_SDFF_PN0_/D
+   [INFO RSZ-0051] Resized 3363 instances: 649 up, 0 up match, 0 down, 2714 VT
+
+The stage's first run kept the removal off for hold as well. Its scan
+input pass then delayed every one of the 16,892 scan inputs, and the hold
+repair still found 18,486 failing endpoints, because a shift path between
+neighbouring flops pays the derate of the clock path that both share (some
+600 ps). That run was stopped, and hold now keeps the removal. The second
+run delayed 9,308 scan inputs and found 1,544 hold endpoints, but every
+buffer that the hold repair inserts is followed by an incremental global
+route and a timing update with the removal on (about 50 s each). After
+65 minutes it had not reported its first pass, and it was stopped, so R9
+saved no global-route database. The setup figures above are the repair's
+own, without the removal.
 
 4. Not done
 ===========
 
-No detailed routing, extraction or sign-off was run on R9, because its
-timing after global routing is not yet near enough to start detailed
-routing. The tree's skew was not measured against the specification's
+No detailed routing, extraction or sign-off was run on R9, and its global
+routing stage did not finish its hold repair. The tree of run C6 replaced
+R9's in the flow, and run R10 continued on it. The tree's skew was not measured against the specification's
 limit on extracted parasitics. The SLVT share (26.3% after the tree) leaves
 little of the specification's 28% to the final revision's swaps.

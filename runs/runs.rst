@@ -50,6 +50,7 @@ C5     182bd83  cts    -326.8    --          -106.9  --        --      --       
 R7a    0a2c1dc  dpl    +0.2      0.0         --      --        --      134,550              route_r7
 R7     182bd83  dpl    +0.2      0.0         --      --        --      --                   route_r7
 R8     182bd83  drt    -365.7    --          -200.9  0         46,144  139,890, 19,891 um2  route_r8
+R9     34acecf  cts    -21.9     -2.1        -92.4   0         --      141,318, 20,012 um2  route_r9
 C6     34acecf  cts    -137.1    -27.4       -71.3   --        --      137,899              cts_c6
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
@@ -75,6 +76,11 @@ Run R5's timing comes from sign-off on extracted parasitics at SS (setup)
 and FF (hold), and its DRC count from the router's single pass; its area
 is that of the standard cells without fill. Run T9 places the frozen RTL,
 and its WNS is the VA loop's (SA loop -34.7 ps).
+
+Run R9's figures are those of its tree stage after repair, on the flow's
+estimate. Its global routing found no overflow, but its hold repair was
+stopped, so it saved no global-route database (the record gives the setup
+repair's figures).
 
 Run E1 is the timing ECO on a copy of run R5's routed database, timed by
 the ECO stage's own extraction, which equals sign-off's on R5 before the
