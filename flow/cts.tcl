@@ -1392,21 +1392,22 @@ foreach name [dict keys $taps] {
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Clock reconvergence pessimism removal is off for the repairs. With it on,
-# each timing update after a move took 42 s on run R9's tree (0.2 s with it
-# off), and the stage's setup repair had not finished its first pass after
-# 50 minutes in run R8. Off, the repair also counts the common clock path's
-# derate, 9 ps on R9's worst setup path and up to 25 ps on hold, so it
-# repairs a little more than sign-off needs and never less.
+# Clock reconvergence pessimism removal is off for the setup repair. With
+# it on, each timing update after a move took 42 s on run R9's tree (0.2 s
+# with it off), and the stage's setup repair had not finished its first
+# pass after 50 minutes in run R8. Off, the repair also counts the common
+# clock path's derate (9 ps on R9's worst setup path), so it repairs a
+# little more than sign-off needs and never less. Hold keeps the removal,
+# because paths between neighbouring flops share most of their clock path.
 sta::set_crpr_enabled 0
 if {$::env(SETUP_REPAIR_PASSES) > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
         -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 }
+sta::set_crpr_enabled 1
 if {!$::env(SKIP_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 }
-sta::set_crpr_enabled 1
 
 detailed_placement
 check_placement -verbose
