@@ -52,6 +52,7 @@ R7     182bd83  dpl    +0.2      0.0         --      --        --      --       
 R8     182bd83  drt    -365.7    --          -200.9  0         46,144  139,890, 19,891 um2  route_r8
 R9     34acecf  cts    -21.9     -2.1        -92.4   0         --      141,318, 20,012 um2  route_r9
 C6     34acecf  cts    -137.1    -27.4       -71.3   --        --      137,899              cts_c6
+R10    34acecf  grt    +5.0      0.0         -76.5   0         --      138,894, 18,925 um2  route_r10
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -81,6 +82,9 @@ Run R9's figures are those of its tree stage after repair, on the flow's
 estimate. Its global routing found no overflow, but its hold repair was
 stopped, so it saved no global-route database (the record gives the setup
 repair's figures).
+
+Run R10 continues R9's placement with run C6's tree and its repair. Its
+figures are those of global routing, whose hold repair was held off.
 
 Run E1 is the timing ECO on a copy of run R5's routed database, timed by
 the ECO stage's own extraction, which equals sign-off's on R5 before the

@@ -30,11 +30,13 @@ the link model pass on it. The flow has a new supply grid (G1), setup
 repair at placement, after the tree and after global routing, a clock tree
 stage balanced within each unit gate's subtree, and ECO round scripts for
 the final revision, but this RTL has not yet been routed or signed off.
-Run R9 took it to global routing with every repair on: after the tree,
-setup is -21.9 ps with 314 failing endpoints at slow on the flow's
-estimate, against -324 ps unrepaired in run R8 (`runs/route_r9.rst`). The
-table below gives R6's layout figures and marks what the new RTL has been
-measured on.
+With the shallower tree of run C6 and setup repair after the tree and
+after global routing, run R10 meets setup at 980 ps on the global-route
+estimate (+5.0 ps at slow, no overflow), against -324 ps unrepaired after
+the tree in run R8. Hold (-76.5 ps) is not yet repaired there, because
+the hold repair did not finish in run R9, and the SLVT share has reached
+27.3% (`runs/route_r10.rst`). The table below gives R6's layout figures
+and marks what the new RTL has been measured on.
 
 ## Targets and results
 
@@ -76,22 +78,31 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | No unknown control output after reset (four-state) | none | 41 outputs known, passed | R6, `make own-reset-x` |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
+| Setup at 980 ps on the global-route estimate, new RTL | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
 | Hand-off views of both revisions, read back against the database | every corner (SS, TT, FF) and mode | read-back passes at every corner in both modes on R6, with R6 standing in for the final revision; the models' earliest output arrivals are 20 to 172 ps late, so hold from the block's outputs needs the netlist (`runs/views_v1.rst`) | V1 |
 
 ## Open items
 
-- The RTL frozen at `34acecf` has been taken to global routing (run R9)
-  and not yet to detailed routing or sign-off. Every sign-off figure in
-  the table is run R6's, on the earlier RTL and grid.
+- The RTL frozen at `34acecf` has been taken to global routing (runs R9
+  and R10) and not yet to detailed routing or sign-off. Every sign-off
+  figure in the table is run R6's, on the earlier RTL and grid.
+- Hold repair on the global-route estimate: with clock reconvergence
+  pessimism removal on, every buffer that it inserts costs an incremental
+  route and a timing update of about 50 s, and in run R9 it had not
+  finished its first pass after 65 minutes. Run R10 ran global routing
+  without it and ends at -76.5 ps of hold. Detailed routing waits for a
+  hold repair that finishes.
+- SLVT share: 27.3% after global routing in run R10, against the 28% that
+  the base and the final revision's rounds share. The setup repairs swap
+  threshold voltage first (1,672, 1,501 and 1,916 cells at placement,
+  after the tree and after global routing).
 - Clock tree depth: in run R9 the gated registers arrive about 690 ps
   after the clock port at slow, and the constraints' 5% derate on both
   clock paths costs each path between units some 45 ps that placement does
   not see. The unit gates sit at 340 to 460 ps, so their enables lose the
-  rest of that depth. The tree stage's repair closes most of it (setup
-  -21.9 ps after the tree), but with 2,430 threshold-voltage swaps, and the
-  SLVT share reaches 26.3% after the tree against the 28% that the final
-  revision's rounds also need. Run C6 takes the tree builder's delay
+  rest of that depth. The tree stage's repair closed most of it (setup
+  -21.9 ps after the tree), but with 2,430 threshold-voltage swaps. Run C6 takes the tree builder's delay
   buffers out and drives every register gate below a unit gate without a
   tree, through copies of the gate near its flops: on run R9's placement
   the mean insertion delay falls from 692 to 538 ps, `core_clk` skew to
