@@ -108,15 +108,17 @@ The picture shows the cell density after global routing (macros orange).
 
 A trial of the hold repair alone on R10's tree database (placement
 estimate, removal on, margin 14 ps, HB delay cells allowed, 8 threads)
-found 9,368 failing endpoints and inserted one buffer every 6 s or so:
+found 9,368 failing endpoints and inserted 107 buffers in its first four
+minutes, on 80 of them:
 
 .. code-block:: text
 
    [INFO RSZ-0046] Found 9368 endpoints with hold violations.
            0 |       0 |       0 |            0 |    +0.0% | -68.896 | -36068.719 | u_core_reset_sync.stage1$_DFF_PN0_/RESETN
           30 |       0 |      28 |            0 |    +0.0% | -40.272 | -35144.164 | u_input_xn/launch_word[11]$_SDFF_PN0_/SI
+          80 |       0 |     107 |            0 |    +0.1% | -35.645 | -33441.469 | u_input_xn/launch_word[21]$_SDFF_PN0_/SI
 
-At that rate the repair would take many hours, so it was stopped. Most of
+At that rate the repair would take about eight hours, so it was stopped. Most of
 the endpoints are scan inputs, which the global-route stage delays in one
 pass before its hold repair (``flow/scan_hold.tcl``), and how far that
 pass brings the count on this tree was not measured.
