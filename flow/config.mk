@@ -147,12 +147,14 @@ export POST_CTS_TCL        = flow/cts.tcl
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
-# Setup is repaired after the tree too (flow/cts.tcl), since the tree's skew
-# is what the placement estimate leaves out. Hold waits for global routing:
-# on run R2 the tree stage's hold repair placed 4,958 buffers in 40 minutes
-# and stalled with 4.5 ns of hold TNS left, most of it on scan inputs.
+# Setup and hold are repaired after the tree (flow/cts.tcl), since the
+# tree's skew is what the placement estimate leaves out. Hold starts with
+# one batch of delay cells on the scan inputs and on the register inputs
+# behind ports (flow/scan_hold.tcl), which took the endpoints under the
+# margin from 9,368 to 91 in 147 s on the tree of R10's flow, so that
+# repair_timing is left with a few dozen.
 export SETUP_REPAIR_PASSES = 5
-export SKIP_HOLD_REPAIR    = 1
+export SKIP_HOLD_REPAIR    = 0
 
 # Global-route repair. Run T10 met 980 ps at placement after 66 s of repair
 # on 1,142 endpoints, and met 943 ps after 173 s, so the loops no longer

@@ -1406,7 +1406,17 @@ if {$::env(SETUP_REPAIR_PASSES) > 0} {
 }
 sta::set_crpr_enabled 1
 if {!$::env(SKIP_HOLD_REPAIR)} {
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    source flow/scan_hold.tcl
+    puts "Repair: [delay_scan_inputs $::env(HOLD_SLACK_MARGIN)] scan inputs delayed"
+    puts "Repair: [delay_port_inputs $::env(HOLD_SLACK_MARGIN)] register inputs behind ports delayed"
+    detailed_placement
+
+    # Nets edited through odb stay marked stale until the estimate runs again
+    estimate_parasitics -placement
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+    set_dont_use $delay_cells
 }
 
 detailed_placement

@@ -44,12 +44,13 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 sta::set_crpr_enabled 1
 source flow/scan_hold.tcl
 
-# The tree stage leaves hold alone (SKIP_HOLD_REPAIR), so it is repaired
-# here once, on the routed estimate
+# The tree stage repaired hold on the placement estimate, so here only
+# what the routed estimate adds is left
 if {$::env(GRT_HOLD_REPAIR)} {
     unset_dont_use $delay_cells
     global_route -start_incremental
     puts "Repair: [delay_scan_inputs $::env(HOLD_SLACK_MARGIN)] scan inputs delayed"
+    puts "Repair: [delay_port_inputs $::env(HOLD_SLACK_MARGIN)] register inputs behind ports delayed"
     detailed_placement
     global_route -end_incremental
 

@@ -1,47 +1,99 @@
 # ============================================================================
-# scan_hold.tcl : delay cells on the scan inputs for hold
+# scan_hold.tcl : batch delay cells for scan and port hold
 # ============================================================================
 
-# Each SI pin under the margin gets one delay cell sized to its shortfall at
-# the worst corner, all in one batch. Scan inputs were 4,415 of the 6,134
-# hold endpoints of run R2, and repair_timing updates timing after each one.
+# Two classes of hold endpoint are delayed in one batch each, because
+# repair_timing updates timing after every buffer and takes about 2 s a
+# buffer on the tree database with pessimism removal on:
+#   scan inputs, whose shift paths run between neighbouring flops of
+#   different leaf clusters (8,421 of the 9,368 endpoints under the margin
+#   on the tree database of R10's flow), and
+#   register inputs fed straight from an input port, whose minimum input
+#   delay is 0 ps against the mean clock arrival while their own clock
+#   arrives up to 45 ps later (the rx flit registers and the AXI request
+#   registers, 943 endpoints there).
 # The cells are added through odb, because insert_buffer on the global-route
 # database stopped with a floating point exception in the legalizer. The
 # caller legalizes them and routes their nets.
-proc delay_scan_inputs {margin} {
+
+# HB1 to HB4 (RVT) give about 12, 18, 26 and 34 ps at the fast corner. A
+# shortfall above 34 ps takes a chain of cells.
+proc hold_delay_cells {shortfall} {
+    set cells {}
+    while {$shortfall > 34.0} {
+        lappend cells HB4xp67_ASAP7_75t_R
+        set shortfall [expr {$shortfall - 34.0}]
+    }
+    if {$shortfall <= 10.0} {
+        lappend cells HB1xp67_ASAP7_75t_R
+    } elseif {$shortfall <= 17.0} {
+        lappend cells HB2xp67_ASAP7_75t_R
+    } elseif {$shortfall <= 24.0} {
+        lappend cells HB3xp67_ASAP7_75t_R
+    } else {
+        lappend cells HB4xp67_ASAP7_75t_R
+    }
+    return $cells
+}
+
+# Each pin gets its chain between its net and the pin, placed at its cell
+proc delay_hold_pins {shortfalls} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
-    set shortfalls {}
-    foreach end [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] \
-                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-        lappend shortfalls [$end pin] [expr {$margin - [sta::time_sta_ui [$end slack]]}]
-    }
-
-    # HB1 to HB4 (RVT) give about 12, 18, 26 and 34 ps at the fast corner
     set index 0
     foreach {pin shortfall} $shortfalls {
-        if {$shortfall <= 10.0} {
-            set cell HB1xp67_ASAP7_75t_R
-        } elseif {$shortfall <= 17.0} {
-            set cell HB2xp67_ASAP7_75t_R
-        } elseif {$shortfall <= 24.0} {
-            set cell HB3xp67_ASAP7_75t_R
-        } else {
-            set cell HB4xp67_ASAP7_75t_R
-        }
-        while {[$block findInst scan_hold_$index] ne "NULL"} {
-            incr index
-        }
         set input [sta::sta_to_db_pin $pin]
         set net   [$input getNet]
-        set delay [odb::dbInst_create $block [$db findMaster $cell] scan_hold_$index]
-        set delayed_net [odb::dbNet_create $block scan_hold_net_$index]
         $input disconnect
-        [$delay findITerm A] connect $net
-        [$delay findITerm Y] connect $delayed_net
-        $input connect $delayed_net
-        $delay setLocation {*}[[$input getInst] getLocation]
-        $delay setPlacementStatus PLACED
+        foreach cell [hold_delay_cells $shortfall] {
+            while {[$block findInst scan_hold_$index] ne "NULL"} {
+                incr index
+            }
+            set delay [odb::dbInst_create $block [$db findMaster $cell] scan_hold_$index]
+            set delayed_net [odb::dbNet_create $block scan_hold_net_$index]
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $delayed_net
+            $delay setLocation {*}[[$input getInst] getLocation]
+            $delay setPlacementStatus PLACED
+            set net $delayed_net
+        }
+        $input connect $net
     }
     return [expr {[llength $shortfalls] / 2}]
+}
+
+# Shortfall against the margin of every hold endpoint that a path query
+# returns, instance pins only
+proc hold_shortfalls {ends margin} {
+    set shortfalls {}
+    foreach end $ends {
+        set pin [$end pin]
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        lappend shortfalls $pin [expr {$margin - [sta::time_sta_ui [$end slack]]}]
+    }
+    return $shortfalls
+}
+
+proc delay_scan_inputs {margin} {
+    set ends [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    return [delay_hold_pins [hold_shortfalls $ends $margin]]
+}
+
+# Macro pins are left to repair_timing
+proc delay_port_inputs {margin} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -from [all_inputs] \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        if {[string first / [get_full_name [$end pin]]] < 0} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin [$end pin]] getInst]
+        if {![[$inst getMaster] isBlock]} {
+            lappend ends $end
+        }
+    }
+    return [delay_hold_pins [hold_shortfalls $ends $margin]]
 }

@@ -44,6 +44,21 @@ def fingerprint(path, root):
     return f"{status.st_size}:{status.st_mtime_ns}"
 
 
+def sourced(path, root, seen):
+    """Project Tcl files that PATH sources, directly or through others."""
+    full = os.path.realpath(path)
+    if not full.startswith(root + os.sep) or not full.endswith(".tcl") or full in seen:
+        return []
+    seen.add(full)
+    found = []
+    with open(full) as file:
+        for name in re.findall(r"^\s*source\s+(flow/\S+\.tcl)\s*$", file.read(), re.MULTILINE):
+            if os.path.isfile(name):
+                found.append(name)
+                found.extend(sourced(name, root, seen))
+    return found
+
+
 def main():
     stamp, variables, previous, wanted = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
     root = os.path.realpath(os.getcwd())
@@ -61,7 +76,8 @@ def main():
     # A variable counts for the stages that ORFS's variables.yaml or
     # flow/variables.yaml give it, or for all when neither names it. Files
     # that a value names count by content inside the project and by size and
-    # date outside it (the installed kit). Values inside the build folder
+    # date outside it (the installed kit), with the project's Tcl files that
+    # they source. Values inside the build folder
     # are left out, so file dates after a fresh checkout change nothing.
     digest = hashlib.sha256()
     for name in sorted(values):
@@ -76,6 +92,8 @@ def main():
         for word in words:
             if os.path.isfile(word):
                 digest.update(f"  {word} {fingerprint(word, root)}\n".encode())
+                for name in sourced(word, root, set()):
+                    digest.update(f"  {name} {fingerprint(name, root)}\n".encode())
 
     # The tools themselves, and ORFS's stage scripts
     tools = os.path.join(flow_home, "..", "tools", "install")
