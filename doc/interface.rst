@@ -449,8 +449,10 @@ input VC wants the same output VC                cycle, unless another input req
                                                  VC in the same cycle or has claimed it; then it
                                                  is freed and arbitrated in the next cycle.
 Flit on a VC whose credit was never given        Undefined; a sender never does this.
-AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
-                                                 is answered with SLVERR.
+AXI access while the core domain is in reset     Accepted at the first two ``axi_clk`` edges after
+                                                 ``core_rst_n`` falls, then not accepted (ready
+                                                 low). Accepted accesses are answered as section
+                                                 6.1 states.
 AXI access in the first cycle after a reset      Accepted and performed normally.
 ends
 ===============================================  ======================================================
@@ -472,9 +474,15 @@ return their initial credits once they see their sender ready, and each tx
 and the ejection port count the credits that their receivers return
 (section 1.4).
 
-During a core reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready`` low, and answers an access that was accepted before
-with SLVERR (read data 0). The access may or may not have been performed.
+The AXI slave learns of a core reset through a two-stage synchronizer, so a
+handshake can still complete at the first two ``axi_clk`` edges after
+``core_rst_n`` falls. Such an access is not performed. From the third edge
+the slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+low, and at that edge it answers with SLVERR (read data 0) every accepted
+access whose response has not yet risen. An access accepted before
+``core_rst_n`` fell may or may not have been performed. Its response can
+still rise at the first edge with the answer that the core domain gave
+before its reset, OKAY included, and no response rises at the second edge.
 Accesses are accepted again from the third ``axi_clk`` edge after
 ``core_rst_n`` rises.
 
