@@ -211,3 +211,24 @@ R5-15  minor     The gate table breaks its own rule on where     Terms are regis
                  terms come from and has no terms for the AXI    the unit's own pins and are never a grant; the   pass
                  slave's gate                                    AXI slave's terms are given (specification 6.3)
 =====  ========  ==============================================  ===============================================  ==================================
+
+2. Requirements met with a stated exception
+===========================================
+
+The following table gives each case in which the ports depart from the
+plain wording of a requirement, and how the requirement is still met.
+
+===========================  ==============================================  ===============================================  ==================================
+Requirement                  Case at the ports                               How it is met                                    Covered by
+===========================  ==============================================  ===============================================  ==================================
+No port accepts a transfer   The AXI slave sees ``core_rst_n`` through a     The slave behind the AXI port is out of reset    None. Bench run ``reset_core``
+while the logic behind it    two-stage synchronizer, so a handshake can      and answers the access at the third edge with    covers a map read accepted before
+is in reset                  complete at the first two ``axi_clk`` edges     SLVERR (read data 0). The register logic never   the reset (SLVERR) and ready held
+                             after ``core_rst_n`` falls, while the register  performs it, because the request falls at that   low later in the reset, but no
+                             logic is already in reset                       edge and a core reset lasts at least 8           run presents an access at the
+                                                                             ``axi_clk`` cycles (interface 6.1). Ready is     first two edges
+                                                                             not dropped by the asynchronous reset itself,
+                                                                             because master and slave could then see the
+                                                                             handshake differently, and an access could be
+                                                                             lost without an answer
+===========================  ==============================================  ===============================================  ==================================
