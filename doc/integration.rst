@@ -59,6 +59,13 @@ The network interface on the injection and ejection ports must follow the
 same credit and ready rules as a neighbouring router, with 8 credits per
 class in each direction.
 
+To carry one flit per cycle on one class, the network interface must drive
+a flit on the ``inj_`` pins no later than the second cycle after its credit
+appears on ``inj_credit``. The credit of an injected flit leaves the router
+two edges later than on a link, so with a router's four cycles from credit
+to flit one class carries 8 flits in 10 cycles (8 in 9 for body flits,
+which skip VC allocation).
+
 4. Pins
 =======
 

@@ -421,7 +421,11 @@ credit registered at the rx credit pins, the upstream counter incremented at
 5, and the next upstream grant on that credit at 6. The loop is 8 edges for a
 head and 7 for a body flit, so a region of 8 entries carries one flit per
 cycle on a single VC. No stage may be added to this loop. The injection loop
-is the same length.
+is the same length for a network interface that drives a flit in the second
+cycle after its credit appears on ``inj_credit``. Behind an output unit,
+which takes four cycles from credit to flit, it is 10 edges for a head and 9
+for a body flit, because an injected flit's credit leaves at SA two edges
+later than a link flit's (section 3.5).
 
 The loop assumes that a link joins two routers' pins within one cycle each
 way. A link with its own register stages adds two edges per stage pair, and a
