@@ -345,9 +345,7 @@ entries are written whole and ignore it.
 A write to a register is performed at the first ``core_clk`` edge after the
 ``axi_clk`` edge at which its handshake completes, and ``s_axi_bvalid``
 rises at the next ``axi_clk`` edge. The following table gives these edges,
-counted in ``core_clk`` edges from the handshake. A write to a map entry
-can wait for a cycle without a head read (section 5), so it can be
-performed and answered later.
+counted in ``core_clk`` edges from the handshake.
 
 ====  ==================================================================================
 Edge  Event
@@ -357,6 +355,13 @@ Edge  Event
 1     the write is performed
 2     ``s_axi_bvalid`` rises
 ====  ==================================================================================
+
+A register read takes the value that the register holds in the cycle
+before edge 1, and ``s_axi_rvalid`` rises at edge 2, as for a write. A map
+read or write is performed at edge 2 and answered at edge 4 when no
+injected head reads the maps at edge 2. Otherwise it waits for a cycle
+without a head read as section 5 states, and it is answered by edge 32 at
+the latest.
 
 An access to an address that the map below does not list returns SLVERR (2)
 and read data 0, and changes nothing. A write to a read-only register is
