@@ -398,6 +398,12 @@ numbered 0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``, 6 ``a``,
 7 ``bp``, 8 ``bn``, 9 ``c``, 10 ejection. Input ports use the same numbers,
 with 10 for injection. A ring size outside its range gives undefined routes.
 
+``FLITS_OUT[p]`` counts a flit at the edge that ends the cycle in which the
+flit is on the port's tx pins (the ``ej_`` pins for port 10).
+``DROPPED_PACKETS`` and ``ORPHAN_FLITS`` count a flit at the second edge
+after it is consumed at the front of its VC, so one queued behind a waiting
+packet is counted only once it reaches the front.
+
 4.3 Fault maps
 --------------
 
