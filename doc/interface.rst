@@ -345,9 +345,7 @@ entries are written whole and ignore it.
 A write to a register is performed at the first ``core_clk`` edge after the
 ``axi_clk`` edge at which its handshake completes, and ``s_axi_bvalid``
 rises at the next ``axi_clk`` edge. The following table gives these edges,
-counted in ``core_clk`` edges from the handshake. A write to a map entry
-can wait for a cycle without a head read (section 5), so it can be
-performed and answered later.
+counted in ``core_clk`` edges from the handshake.
 
 ====  ==================================================================================
 Edge  Event
@@ -357,6 +355,13 @@ Edge  Event
 1     the write is performed
 2     ``s_axi_bvalid`` rises
 ====  ==================================================================================
+
+A register read takes the value that the register holds in the cycle
+before edge 1, and ``s_axi_rvalid`` rises at edge 2, as for a write. A map
+read or write is performed at edge 2 and answered at edge 4 when no
+injected head reads the maps at edge 2. Otherwise it waits for a cycle
+without a head read as section 5 states, and it is answered by edge 32 at
+the latest.
 
 An access to an address that the map below does not list returns SLVERR (2)
 and read data 0, and changes nothing. A write to a read-only register is
@@ -392,6 +397,12 @@ Unused bits of the RW registers read 0 and ignore writes. Output ports are
 numbered 0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``, 6 ``a``,
 7 ``bp``, 8 ``bn``, 9 ``c``, 10 ejection. Input ports use the same numbers,
 with 10 for injection. A ring size outside its range gives undefined routes.
+
+``FLITS_OUT[p]`` counts a flit at the edge that ends the cycle in which the
+flit is on the port's tx pins (the ``ej_`` pins for port 10).
+``DROPPED_PACKETS`` and ``ORPHAN_FLITS`` count a flit at the second edge
+after it is consumed at the front of its VC, so one queued behind a waiting
+packet is counted only once it reaches the front.
 
 4.3 Fault maps
 --------------
@@ -449,8 +460,10 @@ input VC wants the same output VC                cycle, unless another input req
                                                  VC in the same cycle or has claimed it; then it
                                                  is freed and arbitrated in the next cycle.
 Flit on a VC whose credit was never given        Undefined; a sender never does this.
-AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
-                                                 is answered with SLVERR.
+AXI access while the core domain is in reset     Accepted at the first two ``axi_clk`` edges after
+                                                 ``core_rst_n`` falls, then not accepted (ready
+                                                 low). Accepted accesses are answered as section
+                                                 6.1 states.
 AXI access in the first cycle after a reset      Accepted and performed normally.
 ends
 ===============================================  ======================================================
@@ -472,9 +485,15 @@ return their initial credits once they see their sender ready, and each tx
 and the ejection port count the credits that their receivers return
 (section 1.4).
 
-During a core reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready`` low, and answers an access that was accepted before
-with SLVERR (read data 0). The access may or may not have been performed.
+The AXI slave learns of a core reset through a two-stage synchronizer, so a
+handshake can still complete at the first two ``axi_clk`` edges after
+``core_rst_n`` falls. Such an access is not performed. From the third edge
+the slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+low, and at that edge it answers with SLVERR (read data 0) every accepted
+access whose response has not yet risen. An access accepted before
+``core_rst_n`` fell may or may not have been performed. Its response can
+still rise at the first edge with the answer that the core domain gave
+before its reset, OKAY included, and no response rises at the second edge.
 Accesses are accepted again from the third ``axi_clk`` edge after
 ``core_rst_n`` rises.
 
