@@ -57,7 +57,8 @@ DR-08  serious   Power-up with the output unit's clock gate      Every gate's en
                  closed: output registers saw no edge in reset   synchronized reset                               bench run ``reset_core``
 DR-09  serious   A reset of one domain cleared one end of a      Four-phase level handshake; a reset only lowers  Bench runs ``reset_core`` and
                  request toggle pair, so an access was           a level; a pending access at a core reset is     ``reset_axi``
-                 repeated or invented                            answered with SLVERR (specification 5)
+                 repeated or invented                            answered once, with SLVERR unless its response
+                                                                 rose at the first edge (interface 6.1)
 DR-10  serious   M2 rails and M8 straps both horizontal, so      Vertical straps join the rails, with an M8/M9    Flow check at global placement;
                  almost no rail reached the grid                 mesh above (specification 8)                     sign-off grid passes on run R6;
                                                                                                                   ir fails there (7.0% VDD, 10.6%

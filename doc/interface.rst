@@ -403,6 +403,9 @@ flit is on the port's tx pins (the ``ej_`` pins for port 10).
 ``DROPPED_PACKETS`` and ``ORPHAN_FLITS`` count a flit at the second edge
 after it is consumed at the front of its VC, so one queued behind a waiting
 packet is counted only once it reaches the front.
+A write of 1 to ``CONTROL`` bit 0 clears the counters at edge 2 of its
+write (section 4.1), one edge after other register writes take effect, and
+the increments due at that edge are lost.
 
 4.3 Fault maps
 --------------

@@ -481,7 +481,7 @@ either side cannot create or repeat an access: a reset only lowers a level.
 The slave learns of a core reset from ``core_rst_n`` synchronized into
 ``axi_clk`` by a two-stage ``rtr_sync`` (both edges synchronized, plain
 flops), answers a pending access with SLVERR and holds its ready outputs low
-until that signal falls.
+while the synchronized reset is asserted.
 
 ``rtr_config`` holds the registers of the interface's section 4. Map accesses
 go to ``rtr_inj_unit``. The counters count flits sent on each output port,
