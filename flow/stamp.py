@@ -52,10 +52,14 @@ def sourced(path, root, seen):
     seen.add(full)
     found = []
     with open(full) as file:
-        for name in re.findall(r"^\s*source\s+(flow/\S+\.tcl)\s*$", file.read(), re.MULTILINE):
-            if os.path.isfile(name):
-                found.append(name)
-                found.extend(sourced(name, root, seen))
+        text = file.read()
+    names = re.findall(r"^\s*source\s+(flow/\S+\.tcl)\s*$", text, re.MULTILINE)
+    for name in re.findall(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+\.tcl)\]", text, re.MULTILINE):
+        names.append(os.path.join(os.path.dirname(path), name))
+    for name in names:
+        if os.path.isfile(name):
+            found.append(name)
+            found.extend(sourced(name, root, seen))
     return found
 
 
