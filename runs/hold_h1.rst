@@ -69,6 +69,24 @@ Delay cells and buffers added   --                   9,365
 Cells with taps                 --                   148,601
 ==============================  ===================  ===================
 
+Global routing then ran on the repaired tree database (flow of commit
+``82b0420``, 8 threads, 41 min 3 s, peak 9.6 GB). It found no overflow
+(M2 51.3%, M3 50.6%). Its setup repair went from -74.0 to -16.9 ps with
+the removal off, and its hold pass had little left:
+
+.. code-block:: text
+
+   Repair: 218 scan inputs delayed
+   Repair: 12 register inputs behind ports delayed
+   [INFO RSZ-0046] Found 73 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   Repair: slow corner, setup -4.1 ps, hold 15.2 ps
+   Repair: fast corner, setup 221.1 ps, hold 14.0 ps
+
+The global-route database holds 149,197 standard cells without taps
+(19,651 um2), 25.4% of them SLVT (R10: 138,894, 18,925 um2, 27.3%, hold
+unrepaired).
+
 .. image:: hold_h1.png
 
 The picture shows the cell density of the repaired tree database (macros
@@ -83,5 +101,6 @@ short (HB1), since a scan hop between neighbouring flops has 20 to 30 ps
 of data path against the 8 ps hold uncertainty and the flow's 14 ps
 margin. Ordering the chains by leaf cluster after the tree would remove
 the skew part of the shortfall and was not tried. Setup lost 3.1 ps on 31
-endpoints, which the global-route stage's setup repair has to take back.
-The database was not routed.
+endpoints at the tree stage, and after global routing setup misses by
+4.1 ps at slow on the estimate with the removal on. The database was not
+detail-routed.

@@ -53,7 +53,7 @@ R8     182bd83  drt    -365.7    --          -200.9  0         46,144  139,890, 
 R9     34acecf  cts    -21.9     -2.1        -92.4   0         --      141,318, 20,012 um2  route_r9
 C6     34acecf  cts    -137.1    -27.4       -71.3   --        --      137,899              cts_c6
 R10    34acecf  grt    +5.0      0.0         -76.5   0         --      138,894, 18,925 um2  route_r10
-H1     34acecf  cts    -10.0     --          +14.0   --        --      148,601 with taps    hold_h1
+H1     34acecf  grt    -4.1      --          +14.0   0         --      149,197, 19,651 um2  hold_h1
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
