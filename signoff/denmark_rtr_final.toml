@@ -85,11 +85,6 @@ reason = "asserted asynchronously and released through the AXI reset synchronize
 # Inputs that the function does not read
 [[allow]]
 what   = "unread_input"
-names  = ["inj_vc[1]", "inj_vc[2]"]
-reason = "the injection VC field carries only the message class in bit 0"
-
-[[allow]]
-what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
