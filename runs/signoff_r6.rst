@@ -97,7 +97,7 @@ record       N/A      17 figures were written to runs/signoff.csv, not
    levels, faults, record
 
 The verdict is FAIL for two reasons. The routing check, which had never
-reported before, fails on 39 rule classes and on shorts, and had no
+reported before, fails on 38 rule and layer items and on shorts, and had no
 pending row. The clocks check passes every figure (clock slew 53.1 ps
 against 60 ps at TT, port registers within 33.5 ps of the mean against
 49 ps at SS, 22.2 ps at TT, 18.3 ps at FF; axi_clk within 18.2 ps), but

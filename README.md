@@ -62,7 +62,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
 | Routing overflow | 0 | 0 | R6 |
-| Detailed routing violations | 0 | 49,407 after the one pass (router); 33,759 in 39 rule classes and 4,152 shorts, no open (sign-off `routing`). New RTL: 46,144 after iteration 0, M3 spacing 65% fewer, iterations 1 and 2 not reached | R6, R6 sign-off; R8 |
+| Detailed routing violations | 0 | 49,407 after the one pass (router); 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`). New RTL: 46,144 after iteration 0, M3 spacing 65% fewer, iterations 1 and 2 not reached | R6, R6 sign-off; R8 |
 | DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
 | LVS | clean | 2,446 shorts; opens, ports and wells pass | R6 sign-off |
 | Setup at 980 ps, SS, extracted | >= 0 ps | -52.7 ps, 259 endpoints, -2.97 ns after the timing ECO (-170.5 ps before it) | R6 sign-off |
