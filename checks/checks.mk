@@ -121,7 +121,8 @@ own-reset-x: $(OWN_MODELS)
 # Each check runs clean, then with its fault in a work folder of its own.
 # The fault must make the check fail for a reason that the clean run lacks.
 OWN_FAULTS = utilization:cells_added slvt:slvt_swap clock-tree:axi_tree_slow \
-	idle-power:full_as_idle scan-shift:se_tied scan-shift:si_open reset-x:core_reset_open
+	idle-power:full_as_idle scan-shift:se_tied scan-shift:si_open reset-x:core_reset_open \
+	reset-x:tx_vc_reset_lost
 
 check-own-faults: $(OWN_MODELS)
 	@mkdir -p $(OWN_WORK)/faults; \

@@ -16,7 +16,7 @@ The following table lists each make target with its figure and limit.
 | `own-slvt` | SLVT cells among standard cells, fill and taps left out | 28% |
 | `own-idle-power` | standard-cell power (total less macros) of the idle run against the workload run | 15% |
 | `own-scan-shift` | every chain traced from `scan_in` to `scan_out` in the netlist and shifted in Icarus | every bit as expected |
-| `own-reset-x` | valid, credit, AXI handshake and response and `scan_out` after reset, four-state | never X or Z |
+| `own-reset-x` | valid, VC and credit outputs of every link, injection and ejection port, AXI handshake and response, and `scan_out` after reset, four-state | never X or Z, and every rx and injection credit output returns credits |
 
 `make own-checks` runs all six and fails if any fails.
 
@@ -45,9 +45,17 @@ clock edge, because the clock buffers have no delay and a flop deep in the
 tree would otherwise take the new value of its neighbour. The scan shift holds
 `scan_en` and `test_mode` at 1 with both resets released and both clocks at
 10 ns, and checks 256 bits at each `scan_out` after the longest chain has
-filled. The reset simulation starts from X, holds both resets for 16
-`axi_clk` cycles with the clocks running, and samples the outputs at every
-`core_clk` cycle for 64 cycles after release.
+filled.
+
+The reset simulation starts from X and holds both resets for 16 `axi_clk`
+cycles with the clocks running and every input at 0, which is the not-ready
+code of every partner. At release every partner drives its ready code (valid
+or credit 0, VC 7) on the rx, injection, tx credit and ejection credit
+inputs, so the router starts its links and returns its initial credits. The
+outputs are sampled at every `core_clk` cycle for 96 cycles after release,
+long enough for a link's 64 initial credits. A credit output that stays
+known but returns no credit fails the check too, since link start then did
+not run.
 
 ## 2. Inputs
 
@@ -78,7 +86,7 @@ that the clean run does not give.
 | SLVT share | every cell swapped for its SLVT twin |
 | idle power | the workload report read as the idle report |
 | scan shift | SE of one scan flop tied low; SI of one scan flop tied low |
-| reset X | the core reset synchronizer's reset input tied high |
+| reset X | the core reset synchronizer's reset input tied high; the flop of `xp_tx_vc[0]` loading its own output, so it keeps its unknown start |
 | ECO limits | one `core_clk` tree buffer given a stronger drive; one logic cell moved 6 um east |
 
 `make eco-check-faults ROUND=N` plants the two ECO faults in round N's
