@@ -75,7 +75,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 22 of 52 outputs (113 bits) unknown, every rx and injection credit output from the first credit on (open) | `make own-reset-x` at commit 48b8e3e, on the netlist synthesized from `34acecf` |
+| No unknown control output after reset (four-state) | none | 22 of 52 outputs (113 bits) unknown, every rx and injection credit output from the first credit on (open). With the credit pointer reset (`bdd7179`): 52 of 52 known, all 656 initial credits returned, passed | `make own-reset-x` at commit 48b8e3e, on the netlists synthesized from `34acecf` and `bdd7179` |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, new RTL | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
@@ -150,7 +150,9 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   release, every rx and injection credit output of the netlist
   synthesized from `34acecf` is unknown from the first credit on (22 of
   52 outputs), because the credit round-robin pointer `credit_last` in
-  `rtr_vc_queue` has no reset. The routed netlist has not been simulated.
+  `rtr_vc_queue` has no reset. Commit `bdd7179` resets it, and its
+  synthesized netlist passes with all 52 outputs known. The routed
+  netlist has not been simulated.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
