@@ -69,8 +69,9 @@ The injection port uses the rx signal names with prefix ``inj_`` (``inj_valid``,
 ``inj_head``, ``inj_tail``, ``inj_flit``, ``inj_vc`` in, ``inj_credit``,
 ``inj_credit_vc`` out). The ejection port uses the tx names with prefix
 ``ej_`` (``ej_valid``, ``ej_head``, ``ej_tail``, ``ej_flit``, ``ej_vc`` out,
-``ej_credit``, ``ej_credit_vc`` in). On both, the VC field carries the
-message class, 0 or 1, and bits 2:1 of a flit's VC field are zero.
+``ej_credit``, ``ej_credit_vc`` in). On both, a flit's or a credit's VC
+field carries its message class, 0 or 1, with bits 2:1 zero. In other
+cycles the whole field carries the ready code of section 1.4.
 
 All link, injection and ejection signals are sampled and driven at rising
 edges of ``core_clk``. Every output of these ports comes straight from a
