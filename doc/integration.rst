@@ -38,11 +38,12 @@ block are balanced to one insertion delay. In scan shift both clocks run at
 be held low for at least 8 ``axi_clk`` cycles with its clock running. Either
 may be asserted alone. The interface document (Denmark-RTR interface,
 section 6) states the behaviour of each. A reset of one router alone in a
-running network loses the packets in flight through it. Orphan flits that
-reach it afterwards are consumed and counted, but a packet whose tail was
-lost keeps its output VCs at the downstream routers, so a reset of one
-router in mid-traffic must be followed by a reset of the routers that it was
-sending to, or done only on a drained network.
+running network loses the packets in flight through it. The routers that it
+was sending to see its not-ready code and close the packets that it had
+begun with cut marks, which free the output VCs of those packets along the
+rest of their paths (Denmark-RTR interface, section 3.4). Flits of cut
+packets that reach the reset router afterwards are consumed and counted as
+orphans.
 
 3. Links
 ========
@@ -58,6 +59,15 @@ with traffic on two or more VCs keeps one flit per cycle.
 The network interface on the injection and ejection ports must follow the
 same credit and ready rules as a neighbouring router, with 8 credits per
 class in each direction.
+
+A packet on the ejection port can end in a cut mark in place of its tail
+(Denmark-RTR interface, section 3.4). Such a packet was cut on its way, and
+the flits before the mark are all of it that will arrive. The mark takes one
+of the interface's credits like any flit. When the network interface shows
+its not-ready code on injection, the router closes each packet that the
+interface had begun with a cut mark of its own. The rest of such a packet
+would be consumed as orphans, so after its not-ready code the interface
+must begin every packet again from its head.
 
 4. Pins
 =======

@@ -136,24 +136,31 @@ not yet returned. While the receiver sees its sender's not-ready code, and
 in its own reset, it returns no credit, and the credits owed on each VC are
 the VC's free slots: its initial credits (section 1.5) less the flits that
 it holds on that VC after the current edge, so that a slot freed at that
-edge is owed too. Once it sees the sender ready it returns one credit in
-every cycle in which it owes any, a freed slot's credit included, except
-while injection credits are withheld (section 5). If the
-sender's ready code is at the receiver's pins in cycle c, and the receiver
-is out of reset, the first credit is at its credit pins in cycle c + 2.
-After the receiver's own reset, with its sender already ready, the first
-credit comes in the first cycle after its not-ready code, with no idle
-cycle between. A
-link receiver returns a freed slot's credit ahead of owed ones. Otherwise
-the order of the returned VCs is free.
+edge is owed too. A cut mark counts as a held flit (section 3.4). Once it
+sees the sender ready it returns one credit in every cycle in which it owes
+any, a freed slot's credit included, except while injection credits are
+withheld (section 5). If the sender's ready code is at the receiver's pins
+in cycle c, and the receiver is out of reset, the first credit is at its
+credit pins in cycle c + 2. After the receiver's own reset, with its sender
+already ready, the first credit comes in the first cycle after its
+not-ready code, with no idle cycle between.
+
+While a receiver owes no credit, the credit of a freed slot is registered
+at its credit pins at the edge that frees the slot. While it owes any, a
+freed slot is owed as well, and the owed credits are returned round-robin
+over the VCs that owe them. A VC that owes credits therefore gets one back
+at least once in every 8 cycles on a link and in every 2 on injection,
+while credits are not withheld. A VC whose cut mark waits for a slot
+(section 5) returns none until the mark is placed.
 
 So, whichever side resets, and however long either waits, the sender's
 counter, the credits and flits on their way and the flits that the receiver
 holds on a VC never add up to more than the VC's initial credits. Flits that
 a sender has already sent into a receiver that then resets are lost. Flits
-that a receiver holds when its sender resets are forwarded as usual
-(section 3.4 covers the packets that the reset cut), and their slots are
-owed and returned after link start.
+that a receiver holds when its sender resets are forwarded as usual, and
+their slots are owed and returned after link start. Every packet that the
+sender had not finished when the receiver sees its not-ready code is cut,
+and the receiver closes it with a cut mark (section 3.4).
 
 A credit on its way when the sender enters reset must reach the sender
 before it leaves reset, and a flit on its way when the receiver enters
@@ -313,19 +320,59 @@ A dropped packet is consumed at the input unit: each of its flits frees its
 slot and returns its credit, and nothing is sent. ``DROPPED_PACKETS``
 counts dropped heads.
 
-3.4 Orphan flits
-----------------
+3.4 Cut packets and orphan flits
+--------------------------------
 
-A body or tail flit that arrives on a VC of an input port with no open packet
-on that VC (the last flit accepted on the VC was a tail, or none was accepted
-since reset) is an orphan. It is consumed like a dropped flit and counted in
-``ORPHAN_FLITS``. A head that arrives on a VC with an open packet starts a
-new packet, and the earlier packet is cut: it is closed without its tail,
-the output VC that it holds is freed once the new head reaches the front of
-its VC, and its missing flits are never sent. The next router sees the cut
-on its own input VC when a later head arrives there, and closes it in the
-same way. Orphans and cut packets occur only after a reset of one router,
-because a sender always sends whole packets.
+A packet is open on an input VC from the acceptance of its head until its
+tail or a cut mark is accepted or placed. When an input (a link rx or the injection port) sees its sender's
+not-ready code, every packet open on that input is cut, and its missing
+flits are never sent. The input closes each cut packet with a cut mark,
+which it places on the packet's VC behind the flits of that packet that it
+holds. The mark takes a slot of the VC without a credit. Flits that the
+sender sends after its not-ready code therefore always follow the mark.
+
+A cut mark leaves the router as the tail of its packet would: on the
+packet's output VC, behind every flit of the packet that the router holds,
+on one credit of that VC, and it frees the output VC. If the packet's head
+was dropped (section 3.3), the mark is consumed instead. On the tx pins and
+at the ejection port a cut mark has the values in the following table, and
+its other flit bits are undefined.
+
+===================  =====
+Signal               Value
+===================  =====
+``head``             1
+``tail``             1
+flit bit 26 (st)     0
+flit bit 25 (dt)     1
+flit bit 24 (dl)     0
+``vc``               the output VC of the cut packet
+===================  =====
+
+No head that a router sends has ``dt`` = 1 with ``st`` = 0, since only a
+mesh step sets ``dt``, and it sets ``st`` as well. A cut mark counts in
+``FLITS_OUT`` of its port like any flit.
+
+A cut mark that arrives on a link rx on a VC with an open packet closes that
+packet in the same way. It is held as the packet's last flit and forwarded
+behind the rest, so every router on the packet's path frees its output VC,
+and the network interface receives the packet's flits up to the cut
+followed by the mark. The injection port takes no cut marks. An injected
+head ignores bits 26:18 (section 2.2), so a one-flit injected packet is a
+packet whatever those bits hold.
+
+A body flit, tail or cut mark that arrives on a VC with no open packet is an
+orphan. It is consumed like a dropped flit and counted in
+``ORPHAN_FLITS``. Orphans occur after a reset of the router itself, when a
+neighbour goes on with a packet that the reset cut.
+
+A head that arrives on a VC with an open packet also cuts that packet. This
+is a guard only, since a sender that follows section 1.4 closes its packets
+with its not-ready code before it sends a new head. The earlier
+packet is closed without a cut mark, the output VC that it holds is freed
+once the new head reaches the front of its VC, and its missing flits are
+never sent. The next router sees that cut only when a later head arrives on
+its own input VC.
 
 4. AXI4-Lite registers
 ======================
@@ -432,6 +479,9 @@ in one cycle                                     cycle without a head read. If i
 AXI write and read presented together            The write is performed first.
 Two AXI accesses to one register                 In the order accepted; one access at a time.
 Counter increment and CONTROL clear together     The clear wins; that cycle's increment is lost.
+Sender's not-ready code while the VC of an open  The cut mark takes the first slot that is freed,
+packet holds 8 flits                             and that slot's credit is not returned. The VC
+                                                 returns no credit until the mark is placed.
 Credit returned and a grant on one VC counter    Both apply: the counter is unchanged.
 in one cycle
 Receiver's not-ready code and a grant on one     The clear wins. The granted flit is sent and lost
