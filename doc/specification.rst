@@ -893,7 +893,10 @@ direction, so every run keeps the margin of a 6-stage link. The model checks
 that a VC's counter, flits and credits on their way and held flits never
 exceed its credits, that no flit is accepted past credit, that flits
 reaching the receiver keep their order per VC, and that a drained link
-leaves the sender with all its credits. A liveness property requires that
+leaves the sender with all its credits. A credit on its way to a sender in
+reset is left out of the first sum, because the sender drops it and a cut
+mark can take its slot, and the model asserts that no such credit is ever
+counted. A liveness property requires that
 every state can lead back to a sender with all its credits, which also
 stands for the deadlock check, because the clock rule never leaves a state
 without a successor. The rule of section 1.4 of the interface holds in every
@@ -901,10 +904,28 @@ run. The 6-stage run passes with a reset of 15 cycles as well, so the reset
 has one cycle of margin there. It is set by the last flit that the sender
 grants as the receiver's not-ready code reaches it. Five mutants must fail:
 the old link start and a receiver that returns owed credits while it sees
-the sender not ready (overflow), a reset 2 cycles short on the 6-stage link
-(a flit accepted past credit), owed counts loaded from the held count before
-that cycle's pop (a lost credit), and an owed-credit pointer held on VC 0
-(liveness).
+the sender not ready (a credit from before the sender's reset counted after
+it), a reset 2 cycles short on the 6-stage link (a flit accepted past
+credit), owed counts loaded from the held count before that cycle's pop (a
+lost credit), and an owed-credit pointer held on VC 0 (liveness).
+
+Two runs add packets of three flits and the cut marks of section 3.2: one
+VC over one register stage each way, and two VCs over a direct link, each
+VC with two slots, so that a packet fills its VC. The sender's reset loses
+the rest of its open packets. The receiver keeps each VC's entries in
+order, its open flags, the VCs whose mark waits for a slot, and the output
+VC that each VC's packet holds, which a forwarded head takes and a
+forwarded tail or mark frees. The next router is one flag per VC that the
+forwarded head sets and the forwarded tail or mark clears. These runs also
+check that no head arrives on a VC with an open packet, that no flit arrives
+on a VC whose mark waits or at the edge that places it, so that no flit
+passes a mark, that a mark finds a slot whose credit is owed, and that a
+drained link with no packet open at the sender leaves no open flag, waiting
+mark or output VC held, here or at the next router. Every run must place a
+mark, make one wait for a slot, forward one and consume an orphan. Two more
+mutants must fail: a receiver that places no mark (an output VC held) and
+one that returns the credit of the slot that a waiting mark takes (a mark on
+a returned slot).
 
 A flit is numbered for the order check when it enters the sender's output
 register, because a sender's reset drops the flits in its SA and RD
@@ -915,10 +936,18 @@ receiver's reset, and the receiver may pop a flit from the cycle after its
 arrival, which is earlier than the pipeline allows and only adds behaviour.
 One run lets the receiver withhold credits in any cycle, as the injection
 unit does during a map access (section 5 of the interface), with the network
-interface sending as a link output unit does. Packets, cut packets, the
-other six VCs and the receiver's pipeline behind its input register are left
-out, and the 64-cycle bound on owed credits is not checked, only that they
-are returned.
+interface sending as a link output unit does. The owed credit returned is
+any VC that owes one, which covers the round-robin pointer, so the bound of
+section 1.4 of the interface on an owed credit's wait is not checked, only
+that the credits are returned.
+
+In the packet runs the next router's own marks, which close its packets
+when this receiver resets, are taken to act at once, and the output never
+lacks a credit, so a head never waits for its output VC. The sender sends
+no cut marks, so a mark arriving on a link is covered only by the next
+router's flag. Dropped packets, the guard's release, injection's MR and MX
+stages, the other six VCs and the receiver's pipeline behind its input
+register are left out.
 
 The top-level testbench is self-checking and written from the interface and
 this document, with a reference model (``tb/rtr_reference_model.sv``) for

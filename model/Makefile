@@ -34,6 +34,8 @@ SET_link-staged-2        := STAGES=2 SLOTS=2 RESETS=3
 SET_link-deep            := STAGES=2 SLOTS=3 RESETS=3
 SET_link-full            := STAGES=6 SLOTS=2 RESETS=2
 SET_link-inject          := STAGES=0 SLOTS=2 RESETS=3 WITHHOLD=1
+SET_link-cut             := VCS=1 STAGES=1 SLOTS=2 RESETS=3 PACKET=3
+SET_link-cut-2           := VCS=2 STAGES=0 SLOTS=2 RESETS=2 PACKET=3
 
 # Mutants must be caught with the message given.
 SET_message-early-no-credit       := $(SET_message-early) MUTANT=NO_CREDIT_RULE
@@ -47,6 +49,8 @@ SET_link-staged-early-return      := $(SET_link-staged) MUTANT=EARLY_RETURN
 SET_link-staged-load-before-pop   := $(SET_link-staged) MUTANT=LOAD_BEFORE_POP
 SET_link-staged-stuck-pointer     := $(SET_link-staged) MUTANT=STUCK_POINTER
 SET_link-full-short-reset         := $(SET_link-full) MUTANT=SHORT_RESET
+SET_link-cut-no-mark              := $(SET_link-cut) MUTANT=NO_CUT_MARK
+SET_link-cut-mark-credit          := $(SET_link-cut) MUTANT=MARK_CREDIT
 
 EXPECT_message-early-no-credit       := deadlock
 EXPECT_message-dr06-old-detour       := deadlock
@@ -59,17 +63,20 @@ EXPECT_link-staged-early-return      := VC overflow
 EXPECT_link-staged-load-before-pop   := credit lost
 EXPECT_link-staged-stuck-pointer     := liveness property
 EXPECT_link-full-short-reset         := VC overflow
+EXPECT_link-cut-no-mark              := output VC held
+EXPECT_link-cut-mark-credit          := VC overflow
 
 PASSING := message-faults message-dependency message-dependency-c message-dr06 \
            message-dr07 message-pairs message-wire message-early \
            pipeline-random pipeline-stream pipeline-drain \
-           link-direct link-staged link-staged-2 link-deep link-full link-inject
+           link-direct link-staged link-staged-2 link-deep link-full link-inject \
+           link-cut link-cut-2
 MUTANTS := message-early-no-credit message-dr06-old-detour \
            message-dependency-old-detour message-dr07-step-a-first \
            pipeline-stream-no-handoff pipeline-stream-late-credit \
            link-staged-old-start link-staged-early-return \
            link-staged-load-before-pop link-staged-stuck-pointer \
-           link-full-short-reset
+           link-full-short-reset link-cut-no-mark link-cut-mark-credit
 
 # ---- Targets ---------------------------------------------------------------
 
