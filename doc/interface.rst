@@ -155,12 +155,14 @@ while credits are not withheld. A VC whose cut mark waits for a slot
 
 So, whichever side resets, and however long either waits, the sender's
 counter, the credits and flits on their way and the flits that the receiver
-holds on a VC never add up to more than the VC's initial credits. Flits that
-a sender has already sent into a receiver that then resets are lost. Flits
-that a receiver holds when its sender resets are forwarded as usual, and
-their slots are owed and returned after link start. Every packet that the
-sender had not finished when the receiver sees its not-ready code is cut,
-and the receiver closes it with a cut mark (section 3.4).
+holds on a VC never add up to more than the VC's initial credits. Credits on
+their way to a sender in reset are left out of that sum, since the sender
+drops them and a cut mark can take their slots. Flits that a sender has
+already sent into a receiver that then resets are lost. Flits that a
+receiver holds when its sender resets are forwarded as usual, and their
+slots are owed and returned after link start. Every packet that the sender
+had not finished when the receiver sees its not-ready code is cut, and the
+receiver closes it with a cut mark (section 3.4).
 
 A credit on its way when the sender enters reset must reach the sender
 before it leaves reset, and a flit on its way when the receiver enters
