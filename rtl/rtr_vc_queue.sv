@@ -1333,12 +1333,21 @@ module rtr_vc_queue
     .gated_clk   (credit_clk)
   );
 
-  // The pointer and the seen copy of the sender state may start anywhere
+  // The seen copy of the sender state may start anywhere
   always_ff @(posedge credit_clk) begin
     credit      <= credit_next.valid;
     credit_vc   <= credit_next.vc;
-    credit_last <= (|credit_pick) ? encode(credit_pick) : credit_last;
     sender_seen <= sender_ready;
+  end
+
+  // The pointer is reset, since an unknown one would make every credit
+  // after reset unknown
+  always_ff @(posedge credit_clk) begin
+    if (!reset_n) begin
+      credit_last <= '0;
+    end else begin
+      credit_last <= (|credit_pick) ? encode(credit_pick) : credit_last;
+    end
   end
 
   // ==========================================================================
