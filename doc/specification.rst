@@ -228,12 +228,14 @@ A sender-state flop beside the input register's valid flop registers the
 sender's ready code in every cycle. Each VC has an owed-credit count of 4
 bits. While the flop shows the sender not ready, and in reset, each count is
 loaded with 8 less the flits that the VC holds after the edge (its count
-with that edge's write and pop applied), and no credit is returned.
-While it shows the sender ready, the credit register takes the credit of a
-pop when there is one, and otherwise one owed credit, of the VC that a
-round-robin pointer picks among those with a count above zero, and that
-count is decremented. A pop always has the credit register, so the credit
-loop of section 3.6 does not change. The injection unit keeps the same
+with that edge's write and pop applied), and no credit is returned. While it
+shows the sender ready, the credit register takes one owed credit in every
+cycle in which a count is above zero, of the VC that a round-robin pointer
+picks among those counts, and that count is decremented. A pop's credit goes
+straight to the credit register only while every count is zero, which keeps
+the credit loop of section 3.6 in steady traffic. Otherwise the pop's credit
+is added to its VC's count and waits for its turn, so that a VC that pops in
+every cycle cannot hold back the others. The injection unit keeps the same
 counts for its two class FIFOs. Its withheld credits (section 3.5) are owed
 credits of the same kind, which are not returned while withholding lasts.
 

@@ -338,12 +338,10 @@ module rtr_inj_unit
   logic              withhold;
 
   // The class FIFOs keep their data in flops and need no emptiness flags,
-  // and their credits are returned inside the queue. A freed entry's credit
-  // joins the owed ones while any are owed, so that classes alternate.
+  // and their credits are returned inside the queue.
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_vc_queue #(
-    .QUEUES      (NUM_CLASS),
-    .FREED_FIRST (1'b0)
+    .QUEUES (NUM_CLASS)
   ) u_queue (
     .clk              (unit_clk),
     .reset_n          (reset_n),

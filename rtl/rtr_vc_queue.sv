@@ -5,11 +5,10 @@
 module rtr_vc_queue
   import rtr_pkg::*;
 #(
-  parameter  int QUEUES      = NUM_VC,
-  parameter  bit FREED_FIRST = 1'b1,
-  localparam int QUEUE_W     = $clog2(QUEUES),
-  localparam int SLOT_W      = $clog2(VC_DEPTH),
-  localparam int RING        = VC_DEPTH - 2
+  parameter  int QUEUES  = NUM_VC,
+  localparam int QUEUE_W = $clog2(QUEUES),
+  localparam int SLOT_W  = $clog2(VC_DEPTH),
+  localparam int RING    = VC_DEPTH - 2
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
@@ -1273,10 +1272,10 @@ module rtr_vc_queue
   // Credit return
   // ==========================================================================
 
-  // While the sender is ready, the credit register takes a pop's credit and
-  // otherwise one owed credit, round-robin over the owing queues. With
-  // FREED_FIRST low (injection), a pop's credit joins the owed ones while
-  // any are owed or withheld, so that owed classes alternate.
+  // While the sender is ready, the credit register takes one owed credit,
+  // round-robin over the owing queues, and a pop's credit only while none
+  // is owed. Otherwise the pop's credit joins the owed ones, so that a
+  // streaming VC cannot hold back the others.
   typedef struct packed {
     logic            valid;
     logic [VC_W-1:0] vc;
@@ -1291,7 +1290,7 @@ module rtr_vc_queue
   assign owed_any    = |owing;
   assign credit_load = !reset_n | !sender_ready;
   assign credit_pick = round_robin(owing & {QUEUES{sender_ready & !credit_withhold}}, credit_last);
-  assign pop_owed    = !FREED_FIRST & (credit_withhold | owed_any);
+  assign pop_owed    = credit_withhold | owed_any;
 
   // The register holds the not-ready code in reset, so that the first edge
   // after it loads the idle code or a credit
