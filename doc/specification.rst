@@ -227,26 +227,49 @@ the next allocation (if any) becomes current.
 A sender-state flop beside the input register's valid flop registers the
 sender's ready code in every cycle. Each VC has an owed-credit count of 4
 bits. While the flop shows the sender not ready, and in reset, each count is
-loaded with 8 less the flits that the VC holds after the edge (its count
-with that edge's write and pop applied), and no credit is returned. While it
-shows the sender ready, the credit register takes one owed credit in every
-cycle in which a count is above zero, of the VC that a round-robin pointer
-picks among those counts, and that count is decremented. A pop's credit goes
-straight to the credit register only while every count is zero, which keeps
-the credit loop of section 3.6 in steady traffic. Otherwise the pop's credit
-is added to its VC's count and waits for its turn, so that a VC that pops in
-every cycle cannot hold back the others. The injection unit keeps the same
-counts for its two class FIFOs. Its withheld credits (section 3.5) are owed
-credits of the same kind, which are not returned while withholding lasts.
+loaded with 8 less the entries that the VC holds after the edge (its count
+with that edge's write, cut mark and pop applied), and no credit is
+returned. While it shows the sender ready, the credit register takes one
+owed credit in every cycle in which a count is above zero, of the VC that a
+round-robin pointer picks among those counts, and that count is decremented.
+A pop's credit goes straight to the credit register only while every count
+is zero, which keeps the credit loop of section 3.6 in steady traffic.
+Otherwise the pop's credit is added to its VC's count and waits for its
+turn, so that a VC that pops in every cycle cannot hold back the others. The
+injection unit keeps the same counts for its two class FIFOs. Its withheld
+credits (section 3.5) are owed credits of the same kind, which are not
+returned while withholding lasts.
+
+A cut mark (section 3.4 of the interface) is an entry without a buffer
+word. While the sender-state flop shows the sender not ready, every VC whose
+open flag is set (the last entry written was not a tail) is due a mark. One
+due VC per cycle, the lowest first, gets its mark at the edge if it held
+fewer than 8 entries before that edge. A due bit per VC keeps a VC due
+after the sender is ready again. The mark's entry has head 0, tail 1 and
+route state 010, so the picks, the switch request and the VC allocator treat
+it as the packet's tail. The RD stage sets the head mark of a non-head
+entry whose dt bit is set, and the output unit then writes st 0, dt 1 and
+dl 0 into bits 26:24. Entries other than heads therefore keep only the dt
+bit of their route state. A mark that arrives on the rx pins is written
+like a flit, with its head mark cleared, or as an orphan if its VC has no
+open packet. The picks see a placed mark one cycle late, which keeps the
+placement off the pick logic.
+
+A due VC takes no part in the owed-credit round-robin, and its pops'
+credits go to its count, so that its sender gets no credit of the VC before
+the mark is placed. A mark placed while the sender is ready takes one of
+the slots that its count owes. The injection unit places its marks only
+once MR and MX hold no flit, so that every flit sent before the network
+interface's not-ready code is written ahead of them.
 
 A head that reaches the front while the current allocation is valid and
-started has cut the packet ahead of it (section 3.4 of the interface). The
-VC then requests neither VA nor SA until its allocation is cleared. One cut
-VC per input is cleared per cycle, the lowest first, and at the same edge
-its output port and output VC are registered as a release, which frees that
-output VC in the VC allocator at the next edge without a tail. The head
-then requests VA like any other. A cut packet of a dropped allocation only
-clears the allocation.
+started has cut the packet ahead of it without a mark (the guard of section
+3.4 of the interface). The VC then requests neither VA nor SA until its
+allocation is cleared. One cut VC per input is cleared per cycle, the
+lowest first, and at the same edge its output port and output VC are
+registered as a release, which frees that output VC in the VC allocator at
+the next edge without a tail. The head then requests VA like any other. A
+cut packet of a dropped allocation only clears the allocation.
 
 3.3 Picks and allocation
 ------------------------
@@ -539,9 +562,9 @@ Gate                    Open while
 ======================  ===================================================================
 link input unit         the input register holds a flit, the queue, bypass, RD or launch
                         stage holds one, the sender-state flop shows the sender ready and
-                        an owed count is above zero, the credit register holds a credit or
-                        the not-ready code, the sender-state flop changes, the
-                        configuration's load mark is set, reset
+                        an owed count is above zero, a VC is due a cut mark, the credit
+                        register holds a credit or the not-ready code, the sender-state
+                        flop changes, the configuration's load mark is set, reset
 injection unit          as a link input unit, and while a map access waits or is made
 VC allocator            a registered VA request, a registered switch request for a tail, a
                         release, reset

@@ -338,7 +338,9 @@ module rtr_inj_unit
   logic              withhold;
 
   // The class FIFOs keep their data in flops and need no emptiness flags,
-  // and their credits are returned inside the queue.
+  // and their credits are returned inside the queue. A packet left open at
+  // the interface's not-ready code gets its cut mark once the flits sent
+  // before the code have passed MR and MX. No injected flit is a cut mark.
   /* verilator lint_off PINCONNECTEMPTY */
   rtr_vc_queue #(
     .QUEUES (NUM_CLASS)
@@ -351,6 +353,7 @@ module rtr_inj_unit
     .write_queue      (mx_class),
     .write_head       (mx_head),
     .write_tail       (mx_tail),
+    .write_cut        (1'b0),
     .write_route      (route),
     .write_slot       (write_slot),
     .queue_empty      (),
@@ -387,6 +390,7 @@ module rtr_inj_unit
     .drop_event       (drop_event),
     .orphan_event     (orphan_event),
     .sender_ready     (sender_ready),
+    .sender_cut       (!sender_ready & !mr_valid & !mx_valid),
     .credit_withhold  (withhold),
     .credit           (inj_credit),
     .credit_vc        (inj_credit_vc),

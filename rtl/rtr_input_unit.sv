@@ -164,6 +164,12 @@ module rtr_input_unit
     .route        (route)
   );
 
+  // A head with dt 1 and st 0 is a cut mark, which no router sends as a
+  // head of a packet
+  logic ir_cut;
+
+  assign ir_cut = ir_head & ir_tail & ir_flit[25] & !ir_flit[26];
+
   // VC queues and allocation
   logic [SLOT_W-1:0] write_slot;
   logic [NUM_VC-1:0] queue_empty;
@@ -187,6 +193,7 @@ module rtr_input_unit
     .write_queue      (ir_vc),
     .write_head       (ir_head),
     .write_tail       (ir_tail),
+    .write_cut        (ir_cut),
     .write_route      (route),
     .write_slot       (write_slot),
     .queue_empty      (queue_empty),
@@ -223,6 +230,7 @@ module rtr_input_unit
     .drop_event       (drop_event),
     .orphan_event     (orphan_event),
     .sender_ready     (sender_ready),
+    .sender_cut       (!sender_ready),
     .credit_withhold  (1'b0),
     .credit           (rx_credit),
     .credit_vc        (rx_credit_vc),

@@ -19,6 +19,7 @@ module rtr_vc_queue
   input  logic [QUEUE_W-1:0]          write_queue,
   input  logic                        write_head,
   input  logic                        write_tail,
+  input  logic                        write_cut,
   input  route_t                      write_route,
   output logic [SLOT_W-1:0]           write_slot,
   output logic [QUEUES-1:0]           queue_empty,
@@ -61,6 +62,7 @@ module rtr_vc_queue
   output logic                        orphan_event,
 
   input  logic                        sender_ready,
+  input  logic                        sender_cut,
   input  logic                        credit_withhold,
   output logic                        credit,
   output logic [VC_W-1:0]             credit_vc,
@@ -461,6 +463,7 @@ module rtr_vc_queue
   // ==========================================================================
 
   logic    write_queue_open;
+  logic    write_opens;
   logic    write_open;
   logic    write_orphan;
   entry_t  write_entry;
@@ -495,18 +498,23 @@ module rtr_vc_queue
 
   assign write_slot = write_read_pointer + write_count[SLOT_W-1:0];
 
-  assign write_orphan = !write_head & !write_queue_open;
-  assign write_open   = !write_tail & (write_head | write_queue_open);
+  // A cut mark arrives with head and tail set, but is held as its packet's
+  // tail
+  assign write_opens  = write_head & !write_cut;
+  assign write_orphan = !write_opens & !write_queue_open;
+  assign write_open   = !write_tail & (write_opens | write_queue_open);
 
   // A body or tail flit on a queue with no open packet is an orphan, and
-  // its entry carries the drop mark in place of a route.
+  // its entry carries the drop mark in place of a route. Only a head keeps
+  // its route state. Other entries hold the dt bit of a cut mark alone,
+  // which RD turns back into a head with st 0, dt 1 and dl 0.
   always_comb begin
-    write_entry.head  = write_head;
+    write_entry.head  = write_opens;
     write_entry.tail  = write_tail;
     write_entry.port  = write_route.port;
     write_entry.cls   = (write_route.port == PORT_W'(PORT_LOCAL)) ? write_route.vc[0] : write_route.vc[2];
-    write_entry.state = write_route.state;
-    if (write_head ? write_route.drop : write_orphan) begin
+    write_entry.state = write_opens ? write_route.state : {1'b0, write_cut, 1'b0};
+    if (write_opens ? write_route.drop : write_orphan) begin
       write_entry.port = DROP_PORT;
     end
   end
@@ -514,9 +522,55 @@ module rtr_vc_queue
   // The picks take a new head as routed, which keeps route computation off
   // the pick logic. A head that it drops makes one request that no arbiter
   // grants, and is consumed from the next cycle on.
-  assign write_marks = '{head: write_head, tail: write_tail, drop: write_orphan};
+  assign write_marks = '{head: write_opens, tail: write_tail, drop: write_orphan};
 
   assign write_target = target(write_entry);
+
+  // ==========================================================================
+  // Cut marks
+  // ==========================================================================
+
+  // At the sender's not-ready code every open packet is closed by a cut
+  // mark behind its flits, placed without a buffer write. One mark is
+  // placed per cycle, the lowest VC first, once the VC has a free slot. A
+  // VC whose mark waits returns no credit, so no flit that the sender sends
+  // later can pass the mark.
+  localparam entry_t CUT_MARK = '{head: 1'b0, tail: 1'b1, port: '0, cls: 1'b0, state: 3'b010};
+
+  logic [QUEUES-1:0] cut_due;
+  logic [QUEUES-1:0] cut_open;
+  logic [QUEUES-1:0] cut_room;
+  logic [QUEUES-1:0] mark_pick;
+  logic [SLOT_W:0]   mark_count;
+  logic [RING-1:0]   mark_ring_head;
+  logic [RING-1:0]   mark_ring_tail;
+
+  assign cut_open  = (cut_due | ({QUEUES{sender_cut}} & open)) & {QUEUES{reset_n}};
+  assign mark_pick = (cut_open & cut_room) & ~((cut_open & cut_room) - QUEUES'(1));
+
+  always_comb begin
+    mark_count     = '0;
+    mark_ring_head = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      cut_room[q]    = !queue_state[q].count[SLOT_W];
+      mark_count     = mark_count | ({(SLOT_W+1){mark_pick[q]}} & queue_state[q].count);
+      mark_ring_head = mark_ring_head | ({RING{mark_pick[q]}} & ring_heads[q]);
+    end
+    mark_ring_tail = '0;
+    for (int n = 2; n < VC_DEPTH; n++) begin
+      if (mark_count == (SLOT_W+1)'(n)) begin
+        mark_ring_tail = ring_step(mark_ring_head, n - 2);
+      end
+    end
+  end
+
+  always_ff @(posedge credit_clk) begin
+    if (!reset_n) begin
+      cut_due <= '0;
+    end else begin
+      cut_due <= cut_open & ~mark_pick;
+    end
+  end
 
   // ==========================================================================
   // Queues
@@ -546,7 +600,7 @@ module rtr_vc_queue
       picked_front  = picked_front | ({$bits(entry_t){sa_pick[q]}} & front[q]);
       picked_second = picked_second | ({$bits(entry_t){sa_pick[q]}} & second[q]);
       picked_ring   = picked_ring | ({RING{sa_pick[q]}} & ring_heads[q]);
-      picked_write  = picked_write | (sa_pick[q] & write_valid & (write_queue == QUEUE_W'(q)));
+      picked_write  = picked_write | (sa_pick[q] & ((write_valid & (write_queue == QUEUE_W'(q))) | mark_pick[q]));
       picked_clear  = picked_clear | (sa_pick[q] & release_pick[q]);
     end
     popped         = advance(picked, picked_front, picked_second, 1'b1, 1'b0, picked_write, write_open, picked_clear);
@@ -571,6 +625,9 @@ module rtr_vc_queue
 
     logic                  queue_clk;
     logic                  write_here;
+    logic                  fill_here;
+    logic                  fill_open;
+    entry_t                fill_entry;
     logic                  pop_taken;
     logic                  grant_taken;
     queue_state_t          state;
@@ -585,6 +642,15 @@ module rtr_vc_queue
     assign write_here  = write_valid & (write_queue == QUEUE_W'(q));
     assign pop_taken   = state_pop & sa_pick[q];
     assign grant_taken = va_grant & va_pick[q];
+
+    // An entry is filled by a written flit or a cut mark, never both
+    assign fill_here  = write_here | mark_pick[q];
+    assign fill_open  = write_open & !mark_pick[q];
+    assign fill_entry = mark_pick[q] ? CUT_MARK : write_entry;
+
+    always_comb begin
+      mark_alone: assert final (!(write_here & mark_pick[q]));
+    end
 
     // Marks and route of every entry. The front and second entries are
     // registers that a pop moves up by one, and the entries behind them sit
@@ -605,7 +671,7 @@ module rtr_vc_queue
     logic front_enable;
     logic front_taken;
 
-    assign front_enable = sa_pick[q] | (write_here & (state.count <= (SLOT_W+1)'(2)));
+    assign front_enable = sa_pick[q] | (fill_here & (state.count <= (SLOT_W+1)'(2)));
 
     rtr_clock_gate u_front_gate (
       .clk         (clk),
@@ -629,10 +695,10 @@ module rtr_vc_queue
         entry_t [1:0]    front_if;
         entry_t          front_next;
 
-        assign fill_kept   = write_here & (state.count == (SLOT_W+1)'(s));
-        assign fill_popped = write_here & (state.count == (SLOT_W+1)'(s + 1));
-        assign front_if[0] = fill_kept ? write_entry : stored;
-        assign front_if[1] = fill_popped ? write_entry : ((s == 0) ? slots[1] : ring_front);
+        assign fill_kept   = fill_here & (state.count == (SLOT_W+1)'(s));
+        assign fill_popped = fill_here & (state.count == (SLOT_W+1)'(s + 1));
+        assign front_if[0] = fill_kept ? fill_entry : stored;
+        assign front_if[1] = fill_popped ? fill_entry : ((s == 0) ? slots[1] : ring_front);
 
         rtr_grant_select #(
           .WIDTH  ($bits(entry_t)),
@@ -652,7 +718,7 @@ module rtr_vc_queue
         logic slot_clk;
         logic slot_enable;
 
-        assign slot_enable = write_here & write_ring_tail[s-2];
+        assign slot_enable = (write_here & write_ring_tail[s-2]) | (mark_pick[q] & mark_ring_tail[s-2]);
 
         rtr_clock_gate u_slot_gate (
           .clk         (clk),
@@ -666,7 +732,7 @@ module rtr_vc_queue
         end
 
         always_ff @(posedge slot_clk) begin
-          stored <= write_entry;
+          stored <= fill_entry;
         end
 
       end
@@ -705,7 +771,7 @@ module rtr_vc_queue
 
     logic queue_enable;
 
-    assign queue_enable = write_here | !queue_empty[q] | !reset_n;
+    assign queue_enable = fill_here | !queue_empty[q] | !reset_n;
 
     rtr_clock_gate u_queue_gate (
       .clk         (clk),
@@ -735,8 +801,8 @@ module rtr_vc_queue
     queue_state_t kept;
     queue_state_t granted;
 
-    assign kept    = advance(state, slots[0], slots[1], 1'b0, 1'b0, write_here, write_open, release_pick[q]);
-    assign granted = advance(state, slots[0], slots[1], 1'b0, 1'b1, write_here, write_open, release_pick[q]);
+    assign kept    = advance(state, slots[0], slots[1], 1'b0, 1'b0, fill_here, fill_open, release_pick[q]);
+    assign granted = advance(state, slots[0], slots[1], 1'b0, 1'b1, fill_here, fill_open, release_pick[q]);
 
     assign grant_if[0] = '{current_valid: reset_n & kept.current_valid,
                            current_drop:  kept.current_drop,
@@ -788,16 +854,19 @@ module rtr_vc_queue
 
     // Settled slots, 8 less the credits that the queue owes. Counting them
     // this way makes the not-ready load the queue's count after the edge,
-    // and a queue owes credits while the count's top bit is low.
+    // and a queue owes credits while the count's top bit is low. A cut mark
+    // placed while the sender is ready takes an owed slot.
     logic [SLOT_W:0]       settled;
     logic [1:0][SLOT_W:0]  settled_if;
     logic [SLOT_W:0]       settled_next;
     logic [SLOT_W:0]       held_popped;
 
     assign held_popped   = sa_pick[q] ? popped_if.count : pop_if[0].count;
-    assign settled_if[0] = credit_load ? pop_if[0].count : settled + (SLOT_W+1)'(credit_pick[q]);
+    assign settled_if[0] = credit_load ? pop_if[0].count :
+                           settled + (SLOT_W+1)'(credit_pick[q]) + (SLOT_W+1)'(mark_pick[q]);
     assign settled_if[1] = credit_load ? held_popped :
-                           settled + (SLOT_W+1)'(pop_owed & credit_pick[q]) - (SLOT_W+1)'(pop_owed & sa_pick[q]);
+                           settled + (SLOT_W+1)'(pop_owed & credit_pick[q]) - (SLOT_W+1)'(pop_owed & sa_pick[q]) +
+                           (SLOT_W+1)'(mark_pick[q]);
 
     rtr_grant_select #(
       .WIDTH  (SLOT_W + 1),
@@ -816,8 +885,10 @@ module rtr_vc_queue
 
   end
 
-  // Anything held in the queues, the picks or the RD stage
-  assign busy = !(&queue_empty) | (|sa_pick) | (|va_pick) | rd_valid | drop_event | orphan_event | release_valid;
+  // Anything held in the queues, the picks or the RD stage, or a cut mark
+  // due
+  assign busy = !(&queue_empty) | (|sa_pick) | (|va_pick) | rd_valid | drop_event | orphan_event | release_valid |
+                (|cut_open);
 
   // One cut packet per cycle gives up its allocation, the lowest VC first
   assign release_pick = cut & ~(cut - QUEUES'(1));
@@ -1255,7 +1326,7 @@ module rtr_vc_queue
                                        (blocked & ~sa_pick & ~(check_pick & {QUEUES{check_credited}})));
       check_last   <= (|blocked) ? encode(check_pick) : check_last;
       rd_valid     <= sa_taken;
-      rd_head      <= select_head;
+      rd_head      <= select_head | select_state[1];
       rd_tail      <= sa_tail;
       rd_vc        <= vc_index(sa_vc);
       rd_state     <= select_state;
@@ -1275,7 +1346,8 @@ module rtr_vc_queue
   // While the sender is ready, the credit register takes one owed credit,
   // round-robin over the owing queues, and a pop's credit only while none
   // is owed. Otherwise the pop's credit joins the owed ones, so that a
-  // streaming VC cannot hold back the others.
+  // streaming VC cannot hold back the others. The pop that frees the slot
+  // of a waiting cut mark returns nothing.
   typedef struct packed {
     logic            valid;
     logic [VC_W-1:0] vc;
@@ -1287,10 +1359,10 @@ module rtr_vc_queue
   credit_t [1:0]      credit_if;
   credit_t            credit_next;
 
-  assign owed_any    = |owing;
+  assign owed_any    = |(owing & ~cut_due);
   assign credit_load = !reset_n | !sender_ready;
-  assign credit_pick = round_robin(owing & {QUEUES{sender_ready & !credit_withhold}}, credit_last);
-  assign pop_owed    = credit_withhold | owed_any;
+  assign credit_pick = round_robin(owing & ~cut_due & {QUEUES{sender_ready & !credit_withhold}}, credit_last);
+  assign pop_owed    = credit_withhold | owed_any | (|(sa_pick & cut_due));
 
   // The register holds the not-ready code in reset, so that the first edge
   // after it loads the idle code or a credit
@@ -1320,10 +1392,10 @@ module rtr_vc_queue
     .selected (credit_next)
   );
 
-  // Credit gate, also opened by a write or a pop while the settled counts
-  // follow the queues
+  // Credit gate, also opened by a write, a pop or a cut mark while the
+  // settled counts follow the queues
   assign credit_active = (sender_ready & owed_any) | credit | (credit_vc == '0) | (sender_ready != sender_seen);
-  assign credit_enable = write_valid | sa_request | sa_consume | credit_active | !reset_n;
+  assign credit_enable = write_valid | sa_request | sa_consume | credit_active | (|cut_open) | !reset_n;
 
   rtr_clock_gate u_credit_gate (
     .clk         (clk),

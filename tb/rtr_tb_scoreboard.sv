@@ -53,6 +53,8 @@ package rtr_tb_scoreboard;
   id_queue_c stream [NUM_PORTS][NUM_VC];
   int        last_of_stream [NUM_PORTS][NUM_VC];
   int        open_out [NUM_PORTS][NUM_VC];
+  id_queue_c mark_due [NUM_PORTS][NUM_VC];
+  longint    mark_slot_from [NUM_PORTS][NUM_VC];
   int        outstanding;
   int        arrivals [$];
   int        race_state [int];
@@ -81,6 +83,8 @@ package rtr_tb_scoreboard;
         stream[port][vc]         = new;
         last_of_stream[port][vc] = 0;
         open_out[port][vc]       = 0;
+        mark_due[port][vc]       = new;
+        mark_slot_from[port][vc] = -1;
       end
   endfunction
 
@@ -245,17 +249,41 @@ package rtr_tb_scoreboard;
     // A flit on an output pin was popped from its input two edges before.
     // On a link input a credit must be at the rx credit pins at the same
     // edge unless the sender showed not ready: the pop's own, or an owed
-    // one while any is owed.
+    // one while any is owed. The pop that frees the slot of a cut mark
+    // waiting behind a full VC returns none.
     static function void note_pop(packet_c packet, int out_port);
-      longint popped = cycle - link_stages[out_port] - POP_TO_PINS;
-      int     port   = packet.in_port;
-      int     slot   = int'(popped % HISTORY);
-      int     armed  = int'((popped - FIRST_CREDIT) % HISTORY);
+      longint popped   = cycle - link_stages[out_port] - POP_TO_PINS;
+      int     port     = packet.in_port;
+      int     slot     = int'(popped % HISTORY);
+      int     armed    = int'((popped - FIRST_CREDIT) % HISTORY);
+      bit     for_mark = mark_slot_from[port][packet.in_vc] >= 0 &&
+                         popped >= mark_slot_from[port][packet.in_vc];
       pop_log[port][packet.in_vc].push(popped);
-      if (port != LOCAL && link_stages[port] == 0 && link_stages[out_port] == 0 &&
+      if (for_mark)
+        mark_slot_from[port][packet.in_vc] = -1;
+      if (port != LOCAL && link_stages[port] == 0 && link_stages[out_port] == 0 && !for_mark &&
           popped >= FIRST_CREDIT && ready_log[port][armed] && credit_log[port][slot] < 0)
         fail($sformatf("%s: flit popped at cycle %0d from %s VC %0d, but %s rx shows no credit at that cycle",
                        packet_text(packet), popped, port_name(port), packet.in_vc, port_name(port)));
+    endfunction
+
+    // A cut mark closes the packet that its input's sender cut, after every
+    // flit of it that was sent
+    static function void cut_mark(int port, int vc);
+      packet_c packet;
+      if (open_out[port][vc] != 0) begin
+        packet = packets[open_out[port][vc]];
+        fail($sformatf("cut mark on %s VC %0d after %0d flits of %s, %0d sent before its cut",
+                       port_name(port), vc, packet.delivered, packet_text(packet), packet.cut_length));
+        return;
+      end
+      if (mark_due[port][vc].items.size() == 0) begin
+        fail($sformatf("cut mark on %s VC %0d with no cut packet", port_name(port), vc));
+        return;
+      end
+      packet = packets[mark_due[port][vc].items[0]];
+      mark_due[port][vc].pop();
+      note_pop(packet, port);
     endfunction
 
     // Flits that the router consumes without sending: orphans and dropped
@@ -269,6 +297,12 @@ package rtr_tb_scoreboard;
     static function void received(int port, int vc, logic head, logic tail, logic [63:0] data);
       packet_c packet;
       int      id;
+      if (head && tail && data[26:25] === 2'b01) begin
+        if (data[24] !== 1'b0)
+          fail($sformatf("cut mark %h on %s VC %0d with dl %b", data, port_name(port), vc, data[24]));
+        cut_mark(port, vc);
+        return;
+      end
       if (head) begin
         if (open_out[port][vc] != 0)
           fail($sformatf("head %h on %s VC %0d while packet %0d is open there", data,
@@ -327,6 +361,8 @@ package rtr_tb_scoreboard;
                        packet.delivered - 1, port_name(port), vc, tail));
       if (tail || packet.delivered == packet.flit.size() || packet.delivered == packet.cut_length) begin
         open_out[port][vc] = 0;
+        if (!tail && packet.delivered == packet.cut_length)
+          mark_due[port][vc].push(id);
         if (!packet.done) begin
           packet.done       = 1;
           packet.done_cycle = cycle;
@@ -367,6 +403,8 @@ package rtr_tb_scoreboard;
           stream[port][vc]            = new;
           last_of_stream[port][vc]    = 0;
           open_out[port][vc]          = 0;
+          mark_due[port][vc]          = new;
+          mark_slot_from[port][vc]    = -1;
         end
         counted_flits[port] = 0;
       end
@@ -392,7 +430,8 @@ package rtr_tb_scoreboard;
 
     // Reset of the sender on one input port. The rest of each open packet
     // is lost with the sender's state, and what it sent is all that the
-    // packet delivers. The router forwards the flits that it holds.
+    // packet delivers. The router forwards the flits that it holds and then
+    // a cut mark on the packet's output VC.
     static function void sender_reset(int port);
       for (int vc = 0; vc < NUM_VC; vc++) begin
         int id = send_open_id[port][vc];
@@ -406,6 +445,7 @@ package rtr_tb_scoreboard;
           foreach (kept[index])
             send_queue[port][vc].push(kept[index]);
           packet.cut_length = packet.sent_flits;
+          mark_slot_from[port][vc] = cycle;
           note($sformatf("%s cut after %0d of %0d flits by its sender's reset", packet_text(packet),
                          packet.cut_length, packet.flit.size()));
           if (packet.expected.drop) begin
@@ -415,8 +455,10 @@ package rtr_tb_scoreboard;
             packet.done       = 1;
             packet.done_cycle = cycle;
             outstanding--;
-            if (open_out[packet.out_port][packet.out_vc] == id)
+            if (open_out[packet.out_port][packet.out_vc] == id) begin
               open_out[packet.out_port][packet.out_vc] = 0;
+              mark_due[packet.out_port][packet.out_vc].push(id);
+            end
           end
         end
         send_open[port][vc]    = 0;
@@ -501,13 +543,17 @@ package rtr_tb_scoreboard;
   // --------------------------------------------------------------------------
   class run_support;
 
-    // Nothing queued or in flight, and every credit back in both directions
+    // Nothing queued or in flight, no cut mark due, and every credit back in
+    // both directions
     static function bit is_idle();
       if (outstanding != 0 || !queues_empty())
         return 0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (credit_pending[port].items.size() != 0)
           return 0;
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (mark_due[port][vc].items.size() != 0)
+            return 0;
         for (int vc = 0; vc < port_vcs(port); vc++)
           if ((send_ready[port] && send_credit[port][vc] != CREDITS) ||
               (receive_sees_ready[port] && receive_owed[port][vc] != 0))
@@ -590,6 +636,11 @@ package rtr_tb_scoreboard;
 
     static function void report_stall(string run);
       report_missing();
+      for (int port = 0; port < NUM_PORTS; port++)
+        for (int vc = 0; vc < port_vcs(port); vc++)
+          if (mark_due[port][vc].items.size() != 0)
+            fail($sformatf("no cut mark on %s VC %0d for %s", port_name(port), vc,
+                           packet_text(packets[mark_due[port][vc].items[0]])));
       for (int port = 0; port < NUM_PORTS; port++)
         for (int vc = 0; vc < port_vcs(port); vc++)
           if (send_queue[port][vc].items.size() != 0 ||
