@@ -227,24 +227,49 @@ the next allocation (if any) becomes current.
 A sender-state flop beside the input register's valid flop registers the
 sender's ready code in every cycle. Each VC has an owed-credit count of 4
 bits. While the flop shows the sender not ready, and in reset, each count is
-loaded with 8 less the flits that the VC holds after the edge (its count
-with that edge's write and pop applied), and no credit is returned.
-While it shows the sender ready, the credit register takes the credit of a
-pop when there is one, and otherwise one owed credit, of the VC that a
-round-robin pointer picks among those with a count above zero, and that
-count is decremented. A pop always has the credit register, so the credit
-loop of section 3.6 does not change. The injection unit keeps the same
-counts for its two class FIFOs. Its withheld credits (section 3.5) are owed
-credits of the same kind, which are not returned while withholding lasts.
+loaded with 8 less the entries that the VC holds after the edge (its count
+with that edge's write, cut mark and pop applied), and no credit is
+returned. While it shows the sender ready, the credit register takes one
+owed credit in every cycle in which a count is above zero, of the VC that a
+round-robin pointer picks among those counts, and that count is decremented.
+A pop's credit goes straight to the credit register only while every count
+is zero, which keeps the credit loop of section 3.6 in steady traffic.
+Otherwise the pop's credit is added to its VC's count and waits for its
+turn, so that a VC that pops in every cycle cannot hold back the others. The
+injection unit keeps the same counts for its two class FIFOs. Its withheld
+credits (section 3.5) are owed credits of the same kind, which are not
+returned while withholding lasts.
+
+A cut mark (section 3.4 of the interface) is an entry without a buffer
+word. While the sender-state flop shows the sender not ready, every VC whose
+open flag is set (the last entry written was not a tail) is due a mark. One
+due VC per cycle, the lowest first, gets its mark at the edge if it held
+fewer than 8 entries before that edge. A due bit per VC keeps a VC due
+after the sender is ready again. The mark's entry has head 0, tail 1 and
+route state 010, so the picks, the switch request and the VC allocator treat
+it as the packet's tail. The RD stage sets the head mark of a non-head
+entry whose dt bit is set, and the output unit then writes st 0, dt 1 and
+dl 0 into bits 26:24. Entries other than heads therefore keep only the dt
+bit of their route state. A mark that arrives on the rx pins is written
+like a flit, with its head mark cleared, or as an orphan if its VC has no
+open packet. The picks see a placed mark one cycle late, which keeps the
+placement off the pick logic.
+
+A due VC takes no part in the owed-credit round-robin, and its pops'
+credits go to its count, so that its sender gets no credit of the VC before
+the mark is placed. A mark placed while the sender is ready takes one of
+the slots that its count owes. The injection unit places its marks only
+once MR and MX hold no flit, so that every flit sent before the network
+interface's not-ready code is written ahead of them.
 
 A head that reaches the front while the current allocation is valid and
-started has cut the packet ahead of it (section 3.4 of the interface). The
-VC then requests neither VA nor SA until its allocation is cleared. One cut
-VC per input is cleared per cycle, the lowest first, and at the same edge
-its output port and output VC are registered as a release, which frees that
-output VC in the VC allocator at the next edge without a tail. The head
-then requests VA like any other. A cut packet of a dropped allocation only
-clears the allocation.
+started has cut the packet ahead of it without a mark (the guard of section
+3.4 of the interface). The VC then requests neither VA nor SA until its
+allocation is cleared. One cut VC per input is cleared per cycle, the
+lowest first, and at the same edge its output port and output VC are
+registered as a release, which frees that output VC in the VC allocator at
+the next edge without a tail. The head then requests VA like any other. A
+cut packet of a dropped allocation only clears the allocation.
 
 3.3 Picks and allocation
 ------------------------
@@ -541,9 +566,9 @@ Gate                    Open while
 ======================  ===================================================================
 link input unit         the input register holds a flit, the queue, bypass, RD or launch
                         stage holds one, the sender-state flop shows the sender ready and
-                        an owed count is above zero, the credit register holds a credit or
-                        the not-ready code, the sender-state flop changes, the
-                        configuration's load mark is set, reset
+                        an owed count is above zero, a VC is due a cut mark, the credit
+                        register holds a credit or the not-ready code, the sender-state
+                        flop changes, the configuration's load mark is set, reset
 injection unit          as a link input unit, and while a map access waits or is made
 VC allocator            a registered VA request, a registered switch request for a tail, a
                         release, reset
@@ -897,7 +922,10 @@ direction, so every run keeps the margin of a 6-stage link. The model checks
 that a VC's counter, flits and credits on their way and held flits never
 exceed its credits, that no flit is accepted past credit, that flits
 reaching the receiver keep their order per VC, and that a drained link
-leaves the sender with all its credits. A liveness property requires that
+leaves the sender with all its credits. A credit on its way to a sender in
+reset is left out of the first sum, because the sender drops it and a cut
+mark can take its slot, and the model asserts that no such credit is ever
+counted. A liveness property requires that
 every state can lead back to a sender with all its credits, which also
 stands for the deadlock check, because the clock rule never leaves a state
 without a successor. The rule of section 1.4 of the interface holds in every
@@ -905,10 +933,28 @@ run. The 6-stage run passes with a reset of 15 cycles as well, so the reset
 has one cycle of margin there. It is set by the last flit that the sender
 grants as the receiver's not-ready code reaches it. Five mutants must fail:
 the old link start and a receiver that returns owed credits while it sees
-the sender not ready (overflow), a reset 2 cycles short on the 6-stage link
-(a flit accepted past credit), owed counts loaded from the held count before
-that cycle's pop (a lost credit), and an owed-credit pointer held on VC 0
-(liveness).
+the sender not ready (a credit from before the sender's reset counted after
+it), a reset 2 cycles short on the 6-stage link (a flit accepted past
+credit), owed counts loaded from the held count before that cycle's pop (a
+lost credit), and an owed-credit pointer held on VC 0 (liveness).
+
+Two runs add packets of three flits and the cut marks of section 3.2: one
+VC over one register stage each way, and two VCs over a direct link, each
+VC with two slots, so that a packet fills its VC. The sender's reset loses
+the rest of its open packets. The receiver keeps each VC's entries in
+order, its open flags, the VCs whose mark waits for a slot, and the output
+VC that each VC's packet holds, which a forwarded head takes and a
+forwarded tail or mark frees. The next router is one flag per VC that the
+forwarded head sets and the forwarded tail or mark clears. These runs also
+check that no head arrives on a VC with an open packet, that no flit arrives
+on a VC whose mark waits or at the edge that places it, so that no flit
+passes a mark, that a mark finds a slot whose credit is owed, and that a
+drained link with no packet open at the sender leaves no open flag, waiting
+mark or output VC held, here or at the next router. Every run must place a
+mark, make one wait for a slot, forward one and consume an orphan. Two more
+mutants must fail: a receiver that places no mark (an output VC held) and
+one that returns the credit of the slot that a waiting mark takes (a mark on
+a returned slot).
 
 A flit is numbered for the order check when it enters the sender's output
 register, because a sender's reset drops the flits in its SA and RD
@@ -919,10 +965,18 @@ receiver's reset, and the receiver may pop a flit from the cycle after its
 arrival, which is earlier than the pipeline allows and only adds behaviour.
 One run lets the receiver withhold credits in any cycle, as the injection
 unit does during a map access (section 5 of the interface), with the network
-interface sending as a link output unit does. Packets, cut packets, the
-other six VCs and the receiver's pipeline behind its input register are left
-out, and the 64-cycle bound on owed credits is not checked, only that they
-are returned.
+interface sending as a link output unit does. The owed credit returned is
+any VC that owes one, which covers the round-robin pointer, so the bound of
+section 1.4 of the interface on an owed credit's wait is not checked, only
+that the credits are returned.
+
+In the packet runs the next router's own marks, which close its packets
+when this receiver resets, are taken to act at once, and the output never
+lacks a credit, so a head never waits for its output VC. The sender sends
+no cut marks, so a mark arriving on a link is covered only by the next
+router's flag. Dropped packets, the guard's release, injection's MR and MX
+stages, the other six VCs and the receiver's pipeline behind its input
+register are left out.
 
 The top-level testbench is self-checking and written from the interface and
 this document, with a reference model (``tb/rtr_reference_model.sv``) for
