@@ -14,6 +14,8 @@ module rtr_vc_alloc
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]   va_port,
   input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   va_vc,
   input  logic [NUM_PORTS-1:0]               va_early,
+  input  logic [NUM_PORTS-1:0]               va_waiting,
+  input  logic [NUM_PORTS-1:0]               va_more,
   input  logic [NUM_PORTS-1:0]               va_request_copy,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0]   va_port_copy,
   input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   va_vc_copy,
@@ -75,11 +77,11 @@ module rtr_vc_alloc
 
   assign credit_ok = ~va_early | sa_credit;
 
-  // Busy flags, claims and pointers of every port, for the winners below
-  logic [NUM_PORTS-1:0][NUM_VC-1:0]             busy_vc;
-  logic [NUM_PORTS-1:0][NUM_VC-1:0]             claimed_vc;
-  logic [NUM_PORTS-1:0][NUM_VC-1:0][PORT_W-1:0] claimant_vc;
-  logic [NUM_PORTS-1:0][PORT_W-1:0]             pointer;
+  // Port state that the winners read, all of it from registers
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                free_vc;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                occupied_vc;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0][NUM_PORTS-1:0] turn_vc;
+  logic [NUM_PORTS-1:0][PORT_W-1:0]                pointer;
 
   // --------------------------------------------------------------------------
   // Winners
@@ -87,57 +89,56 @@ module rtr_vc_alloc
 
   // Every input asks for one output port, so its winner is decided against
   // the inputs that ask for the same port, as a round-robin arbiter of that
-  // port would decide it. The busy lookup, the rivals and the claims come
-  // from registers only, which keeps an arbiter per port and an OR across
-  // ports off the way back to the inputs. The port state below is updated
-  // from the same winners.
+  // port would decide it. The lookups and the rivals come from registers
+  // only, which keeps an arbiter per port and an OR across ports off the way
+  // back to the inputs. The port state below is updated from the same
+  // winners.
   logic [NUM_PORTS-1:0]                plain_own;
-  logic [NUM_PORTS-1:0]                free_own;
   logic [NUM_PORTS-1:0]                keep_own;
+  logic [NUM_PORTS-1:0]                free_own;
+  logic [NUM_PORTS-1:0]                turn_own;
+  logic [NUM_PORTS-1:0]                occupied_own;
   logic [NUM_PORTS-1:0]                above_own;
-  logic [NUM_PORTS-1:0]                busy_own;
-  logic [NUM_PORTS-1:0]                foreign_claim;
+  logic [NUM_PORTS-1:0]                contested;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] rival;
-  logic [NUM_PORTS-1:0]                claimed_own;
-  logic [NUM_PORTS-1:0]                free_won;
-  logic [NUM_PORTS-1:0]                keep_won;
-  logic [NUM_PORTS-1:0]                claim_try;
-  logic [NUM_PORTS-1:0]                claim_won;
-
-  // Plain requests that find their output VC busy claim it for the input
-  // that the port's round-robin puts first among them. A claimed VC is
-  // granted only to that input, and a keep request for it yields, so that a
-  // head whose input asks only in some cycles is not passed over by a VC
-  // that is freed and taken again in between.
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_is;
+  logic [NUM_PORTS-1:0]                free_won;
+  logic [NUM_PORTS-1:0]                turn_won;
+  logic [NUM_PORTS-1:0]                keep_won;
 
+  // While inputs wait for a VC, it goes only to the input whose turn it is,
+  // and only to that input's marked head. A younger head of the same input
+  // can still ask in the cycle after its route is computed, because its
+  // unit cannot compare that route in time, so every request carries the
+  // mark of its head.
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      above_own[i]      = 1'b0;
-      busy_own[i]       = 1'b0;
-      foreign_claim[i]  = 1'b0;
+      above_own[i]    = 1'b0;
+      free_own[i]     = 1'b0;
+      turn_own[i]     = 1'b0;
+      occupied_own[i] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        port_is[i][p]     = va_port[i] == PORT_W'(p);
-        above_own[i]      = above_own[i] | (port_is[i][p] & (PORT_W'(i) > pointer[p]));
-        busy_own[i]       = busy_own[i] | (port_is[i][p] & (|(busy_vc[p] & va_vc[i])));
+        port_is[i][p]   = va_port[i] == PORT_W'(p);
+        above_own[i]    = above_own[i] | (port_is[i][p] & (PORT_W'(i) > pointer[p]));
+        free_own[i]     = free_own[i] | (port_is[i][p] & (|(free_vc[p] & va_vc[i])));
+        occupied_own[i] = occupied_own[i] | (port_is[i][p] & (|(occupied_vc[p] & va_vc[i])));
         for (int v = 0; v < NUM_VC; v++) begin
-          foreign_claim[i] = foreign_claim[i] | (port_is[i][p] & va_vc[i][v] & claimed_vc[p][v] &
-                                                 (claimant_vc[p][v] != PORT_W'(i)));
+          turn_own[i] = turn_own[i] | (port_is[i][p] & va_vc[i][v] & turn_vc[p][v][i]);
         end
       end
-      plain_own[i]     = va_request[i] & !va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
-      keep_own[i]      = va_request[i] & va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
-      free_own[i]      = plain_own[i] & !busy_own[i] & !foreign_claim[i];
-      claim_try[i]     = plain_own[i] & busy_own[i];
+      plain_own[i] = va_request[i] & !va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
+      keep_own[i]  = va_request[i] & va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
+      free_own[i]  = plain_own[i] & free_own[i];
+      turn_own[i]  = plain_own[i] & va_waiting[i] & turn_own[i];
     end
   end
 
   // A keep request yields to any plain request for the same output VC
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      claimed_own[i] = 1'b0;
+      contested[i] = 1'b0;
       for (int j = 0; j < NUM_PORTS; j++) begin
-        claimed_own[i] = claimed_own[i] | (va_request[j] & !va_keep[j] & (va_port[j] == va_port[i]) & (|(va_vc[j] & va_vc[i])));
+        contested[i] = contested[i] | (va_request[j] & !va_keep[j] & (va_port[j] == va_port[i]) & (|(va_vc[j] & va_vc[i])));
         if (j < i) begin
           rival[i][j] = (va_port[j] == va_port[i]) & (above_own[j] | !above_own[i]);
         end else if (j > i) begin
@@ -147,9 +148,9 @@ module rtr_vc_alloc
         end
       end
       free_won[i]  = free_own[i] & ~|(free_own & rival[i]);
-      keep_won[i]  = keep_own[i] & !claimed_own[i] & !foreign_claim[i];
-      va_winner[i] = free_won[i] | keep_won[i];
-      claim_won[i] = claim_try[i] & ~|(claim_try & rival[i]);
+      turn_won[i]  = turn_own[i];
+      keep_won[i]  = keep_own[i] & !contested[i] & !occupied_own[i];
+      va_winner[i] = free_won[i] | turn_won[i] | keep_won[i];
     end
   end
 
@@ -157,45 +158,97 @@ module rtr_vc_alloc
   // Output VC state per port
   // --------------------------------------------------------------------------
 
+  function automatic logic [NUM_PORTS-1:0] first_after(
+    input logic [NUM_PORTS-1:0] request,
+    input logic [PORT_W-1:0]    last
+  );
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] first_upper;
+    logic [NUM_PORTS-1:0] first_any;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      upper[i] = request[i] & (PORT_W'(i) > last);
+    end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      first_upper[i] = upper[i] & !(|(upper & NUM_PORTS'((1 << i) - 1)));
+      first_any[i]   = request[i] & !(|(request & NUM_PORTS'((1 << i) - 1)));
+    end
+    return (|upper) ? first_upper : first_any;
+  endfunction
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
     localparam int PORT_VCS = (p == PORT_LOCAL) ? NUM_CLASS : NUM_VC;
 
-    logic                state_clk;
-    logic [PORT_VCS-1:0] busy;
-    logic [PORT_VCS-1:0] handed;
-    logic [PORT_W-1:0]   last;
-    logic                free_asked;
-    logic [PORT_W-1:0]   free_winner;
-    logic [PORT_VCS-1:0] taken;
-    logic [PORT_VCS-1:0] kept;
-    logic [PORT_VCS-1:0] released;
-    logic                cut_here;
-    logic [PORT_VCS-1:0] cut_freed;
-    logic [PORT_VCS-1:0] claimed;
-    logic [PORT_VCS-1:0][PORT_W-1:0] claimant;
-    logic [PORT_VCS-1:0] claim_set;
-    logic [PORT_W-1:0]   claim_input;
+    logic                                  state_clk;
+    logic [PORT_VCS-1:0]                   busy;
+    logic [PORT_VCS-1:0]                   handed;
+    logic [PORT_W-1:0]                     last;
+    logic [PORT_VCS-1:0][NUM_PORTS-1:0]    waiting;
+    logic [PORT_VCS-1:0][PORT_W-1:0]       served;
+    logic [PORT_VCS-1:0][NUM_PORTS-1:0]    turn;
+    logic [PORT_VCS-1:0][PORT_W-1:0]       turn_input;
+    logic [PORT_VCS-1:0]                   occupied;
+    logic                                  free_asked;
+    logic [PORT_W-1:0]                     free_winner;
+    logic [PORT_VCS-1:0]                   taken;
+    logic [PORT_VCS-1:0]                   kept;
+    logic [PORT_VCS-1:0]                   released;
+    logic [PORT_VCS-1:0][NUM_PORTS-1:0]    joined;
+    logic [PORT_VCS-1:0][NUM_PORTS-1:0]    left;
+    logic                                  cut_here;
+    logic [PORT_VCS-1:0]                   cut_freed;
+
+    // Turn on each VC: the first waiting input after the one served last
+    always_comb begin
+      for (int v = 0; v < PORT_VCS; v++) begin
+        occupied[v]   = |waiting[v];
+        turn[v]       = first_after(waiting[v], served[v]);
+        turn_input[v] = '0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          turn_input[v] = turn_input[v] | ({PORT_W{turn[v][i]}} & PORT_W'(i));
+        end
+      end
+    end
 
     // A plain winner takes a free VC. A keep winner leaves its VC busy and
     // sets only the handover flag. An early request that its tail's credit
-    // test refuses takes, keeps and claims nothing, because its input will
-    // not use the VC before that credit returns.
+    // test refuses takes and keeps nothing, because its input will not use
+    // the VC before that credit returns. Only a head at the front of its VC
+    // joins the waiting set, when it is refused or when another head of its
+    // input waits for the same VC, and an input leaves the set when it is
+    // granted in its turn.
+    //
+    // The credit test comes late from the switch allocator. A port makes at
+    // most one free grant per cycle and a turn winner needs no test, so the
+    // test is applied once per port after the OR over the inputs. The served
+    // input follows the unmasked winners, because it is read only while
+    // inputs wait.
+    logic [PORT_VCS-1:0] free_taken;
+    logic [PORT_VCS-1:0] turn_taken;
+    logic                free_credit;
+
     always_comb begin
       free_asked  = 1'b0;
       free_winner = '0;
-      taken       = '0;
+      free_credit = 1'b0;
+      free_taken  = '0;
+      turn_taken  = '0;
       kept        = '0;
-      claim_set   = '0;
-      claim_input = '0;
+      joined      = '0;
+      left        = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         free_asked  = free_asked | (port_request[p][i] & free_own[i]);
         free_winner = free_winner | ({PORT_W{port_request[p][i] & free_won[i]}} & PORT_W'(i));
-        taken       = taken | ({PORT_VCS{port_request[p][i] & free_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        free_credit = free_credit | (port_request[p][i] & free_won[i] & credit_ok[i]);
+        free_taken  = free_taken | ({PORT_VCS{port_request[p][i] & free_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        turn_taken  = turn_taken | ({PORT_VCS{port_request[p][i] & turn_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
         kept        = kept | ({PORT_VCS{port_request[p][i] & keep_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        claim_set   = claim_set | ({PORT_VCS{port_request[p][i] & claim_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        claim_input = claim_input | ({PORT_W{port_request[p][i] & claim_won[i] & credit_ok[i]}} & PORT_W'(i));
+        for (int v = 0; v < PORT_VCS; v++) begin
+          joined[v][i] = port_request[p][i] & va_vc_copy[i][v] & !va_early[i] & (!va_winner[i] | va_more[i]);
+          left[v][i]   = port_request[p][i] & va_vc_copy[i][v] & turn_won[i];
+        end
       end
+      taken = turn_taken | (free_taken & {PORT_VCS{free_credit}});
     end
 
     assign released = grant_vc_onehot[p][PORT_VCS-1:0] & {PORT_VCS{grant_tail[p]}};
@@ -228,47 +281,40 @@ module rtr_vc_alloc
       state_under_unit: assert (!state_enable || unit_enable);
     end
 
+    // The served input is reset too, although any value gives a valid
+    // order, because a set can fill before its VC is first granted and an
+    // unknown pointer would then reach the winners in four-state runs.
     always_ff @(posedge state_clk) begin
       if (!reset_n) begin
         busy    <= '0;
         handed  <= '0;
-        claimed <= '0;
+        waiting <= '0;
+        served  <= '0;
         last    <= PORT_W'(NUM_PORTS - 1);
       end else begin
         busy    <= (busy & ~(released & ~handed & ~kept) & ~cut_freed) | taken;
         handed  <= busy & ~released & ~cut_freed & (handed | kept);
-        claimed <= (claimed & ~taken) | claim_set;
         last    <= free_asked ? free_winner : last;
-      end
-    end
-
-    // The claimant needs no reset, because it is read only under its claim.
-    // It is loaded through a select on the port's gated clock, not through a
-    // clock gate of its own, because the claim is decided late in the cycle
-    // and a gate's enable is due a setup time ahead of an early gate clock.
-    for (genvar v = 0; v < PORT_VCS; v++) begin : g_claimant
-
-      logic [PORT_W-1:0] input_number;
-
-      always_ff @(posedge state_clk) begin
-        if (claim_set[v]) begin
-          input_number <= claim_input;
+        for (int v = 0; v < PORT_VCS; v++) begin
+          waiting[v] <= (waiting[v] & ~left[v]) | joined[v];
+          if (turn_taken[v] | free_taken[v]) begin
+            served[v] <= occupied[v] ? turn_input[v] : free_winner;
+          end
         end
       end
-
-      assign claimant[v] = input_number;
-
     end
 
     always_comb begin
-      claimed_vc[p]  = NUM_VC'(claimed);
-      claimant_vc[p] = '0;
+      free_vc[p]     = '0;
+      occupied_vc[p] = '0;
+      turn_vc[p]     = '0;
       for (int v = 0; v < PORT_VCS; v++) begin
-        claimant_vc[p][v] = claimant[v];
+        free_vc[p][v]     = !busy[v] & !occupied[v];
+        occupied_vc[p][v] = occupied[v];
+        turn_vc[p][v]     = turn[v] & {NUM_PORTS{!busy[v]}};
       end
     end
 
-    assign busy_vc[p] = NUM_VC'(busy);
     assign pointer[p] = last;
 
   end

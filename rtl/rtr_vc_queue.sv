@@ -30,6 +30,8 @@ module rtr_vc_queue
   output logic [NUM_VC-1:0]           va_vc,
   output logic                        va_keep,
   output logic                        va_early,
+  output logic                        va_waiting,
+  output logic                        va_more,
   output logic                        va_request_copy,
   output logic [PORT_W-1:0]           va_port_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
@@ -889,6 +891,92 @@ module rtr_vc_queue
   end
 
   // ==========================================================================
+  // Heads waiting for an output VC
+  // ==========================================================================
+
+  // A head at the front that is refused its output VC is marked, and the VC
+  // allocator keeps its input in that VC's waiting set. One head of the
+  // input is marked for each output VC. When it is granted, the mark passes
+  // to the next queue after it whose head wants the same VC, and the input
+  // stays in the set, so that these queues take the input's turns
+  // round-robin. Only heads of one class can want the same output VC, so
+  // queues are compared within their class.
+  localparam int GROUP = QUEUES / NUM_CLASS;
+
+  function automatic logic same_output(input target_t first, input target_t other);
+    return (first.port == other.port) & (first.cls == other.cls) &
+           ((first.port == PORT_W'(PORT_LOCAL)) | (first.detour_dateline == other.detour_dateline));
+  endfunction
+
+  logic [QUEUES-1:0]             waiting;
+  logic [QUEUES-1:0]             wanting;
+  logic [QUEUES-1:0][QUEUES-1:0] same_target;
+  logic [QUEUES-1:0][QUEUES-1:0] successor;
+  logic [QUEUES-1:0]             behind_waiting;
+  logic [QUEUES-1:0]             sharing;
+  logic [QUEUES-1:0]             handed_to;
+  logic                          normal_request;
+  logic                          younger;
+  logic                          waiting_grant;
+
+  // Heads at the front that want the same output VC
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      wanting[q] = !queue_empty[q] & !current_valid[q] & front[q].head & !dropped(front[q].port);
+    end
+    same_target = '0;
+    successor   = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int step = 1; step < GROUP; step++) begin
+        int r;
+        r = (q / GROUP) * GROUP + (q % GROUP + step) % GROUP;
+        same_target[q][r] = wanting[q] & wanting[r] & same_output(target(front[q]), target(front[r]));
+        successor[q][r]   = same_target[q][r] & !(|successor[q]);
+      end
+      behind_waiting[q] = |(same_target[q] & waiting);
+      sharing[q]        = |same_target[q];
+    end
+  end
+
+  assign normal_request = va_request & !va_early & !dropped(va_port);
+  assign younger        = |(va_pick & behind_waiting);
+  assign va_more        = normal_request & (|(va_pick & sharing));
+
+  // Queue that takes the mark from a granted head
+  always_comb begin
+    handed_to = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      handed_to = handed_to | ({QUEUES{va_pick[q] & normal_request}} & successor[q]);
+    end
+  end
+
+  // Only a request for a head at the front changes a mark, and such a
+  // request needs no credit test
+  /* verilator lint_off PINCONNECTEMPTY */
+  rtr_grant_copy u_waiting_grants (
+    .reset_n    (reset_n),
+    .sa_granted (1'b0),
+    .sa_held    (1'b0),
+    .sa_credit  (1'b0),
+    .sa_consume (1'b0),
+    .va_winner  (va_winner),
+    .va_early   (1'b0),
+    .sa_grant   (),
+    .sa_hold    (),
+    .sa_pop     (),
+    .va_grant   (waiting_grant)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Marks after the edge, for the marks and for the VA pick registers
+  function automatic logic [QUEUES-1:0] waiting_after(input logic granted);
+    if (granted) begin
+      return (waiting & ~va_pick) | handed_to;
+    end
+    return waiting | (va_pick & {QUEUES{normal_request & !younger}});
+  endfunction
+
+  // ==========================================================================
   // Picks of the next cycle
   // ==========================================================================
 
@@ -955,7 +1043,9 @@ module rtr_vc_queue
   assign sa_order  = (|sa_pick) ? encode(sa_pick) : sa_last;
   assign va_order  = (|va_pick) ? encode(va_pick) : va_last;
   assign sa_others = switch_idle & ~sa_pick & ~blocked;
-  assign va_others = normal_idle & ~sa_pick & ~va_pick;
+  // A head behind a marked head of the same output VC cannot win it, so it
+  // leaves its turn to the other queues.
+  assign va_others = normal_idle & ~sa_pick & ~va_pick & ~behind_waiting;
   assign sa_next   = round_robin(sa_others, sa_order);
   assign va_next   = round_robin(va_others, va_order);
   assign va_first  = |(round_robin(sa_others | va_pick, sa_order) & va_pick);
@@ -984,6 +1074,7 @@ module rtr_vc_queue
   logic [3:0]             va_keep_if;
   logic [3:0][PORT_W-1:0] va_port_if;
   logic [3:0][NUM_VC-1:0] va_vc_if;
+  logic [3:0]             va_waiting_if;
 
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
@@ -1001,6 +1092,7 @@ module rtr_vc_queue
       logic    va_written;
       logic    va_matched;
       target_t va_compare;
+      logic [QUEUES-1:0] marked;
       popped = sa_consume | (outcome[1] & sa_request);
       won    = outcome[0] & va_request;
       both   = won & same_pick;
@@ -1052,12 +1144,15 @@ module rtr_vc_queue
       va_written = 1'b0;
       va_matched = 1'b0;
       va_compare = current_after;
+      marked     = waiting_after(won);
+      va_waiting_if[outcome] = 1'b0;
       if (|va_others) begin
         va_pick_if[outcome]  = va_next;
         va_early_if[outcome] = 1'b0;
         va_keep_if[outcome]  = 1'b0;
         va_target            = others_front;
         va_written           = others_written;
+        va_waiting_if[outcome] = |(va_next & marked);
       end else if (stays.va_normal) begin
         va_pick_if[outcome]  = sa_pick;
         va_early_if[outcome] = 1'b0;
@@ -1084,6 +1179,7 @@ module rtr_vc_queue
         va_early_if[outcome] = va_early;
         va_keep_if[outcome]  = va_keep;
         va_target            = '0;
+        va_waiting_if[outcome] = retries & (|(va_pick & marked));
       end
 
       // The route of the flit written at this edge is the latest input, so
@@ -1138,6 +1234,7 @@ module rtr_vc_queue
   typedef struct packed {
     logic [QUEUES-1:0] va_pick;
     logic              va_early;
+    logic              va_waiting;
     logic              va_keep;
     logic [PORT_W-1:0] va_port;
     logic [NUM_VC-1:0] va_vc;
@@ -1153,11 +1250,12 @@ module rtr_vc_queue
   // and the registers.
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
-      va_if[outcome] = '{va_pick:  va_pick_if[outcome],
-                         va_early: va_early_if[outcome],
-                         va_keep:  va_keep_if[outcome],
-                         va_port:  va_port_if[outcome],
-                         va_vc:    va_vc_if[outcome]};
+      va_if[outcome] = '{va_pick:    va_pick_if[outcome],
+                         va_early:   va_early_if[outcome],
+                         va_waiting: va_waiting_if[outcome],
+                         va_keep:    va_keep_if[outcome],
+                         va_port:    va_port_if[outcome],
+                         va_vc:      va_vc_if[outcome]};
     end
     if (!reset_n) begin
       va_if[0] = '0;
@@ -1212,6 +1310,7 @@ module rtr_vc_queue
     va_pick    <= va_picks.va_pick;
     va_request <= switch_picks.va_request;
     va_early   <= va_picks.va_early;
+    va_waiting <= va_picks.va_waiting;
     va_keep    <= va_picks.va_keep;
     va_port    <= va_picks.va_port;
     va_vc      <= va_picks.va_vc;
@@ -1230,6 +1329,31 @@ module rtr_vc_queue
     va_request_copy <= switch_picks.va_request;
     va_port_copy    <= va_picks.va_port;
     va_vc_copy      <= va_picks.va_vc;
+  end
+
+  // Waiting marks. The grant is low in reset, so clearing the no-grant
+  // choice clears the marks.
+  logic [1:0][QUEUES-1:0] waiting_if;
+  logic [QUEUES-1:0]      waiting_next;
+
+  assign waiting_if[0] = reset_n ? waiting_after(1'b0) : '0;
+  assign waiting_if[1] = waiting_after(1'b1);
+
+  rtr_grant_select #(
+    .WIDTH  (QUEUES),
+    .GRANTS (1)
+  ) u_waiting_select (
+    .grant    (waiting_grant),
+    .choice   (waiting_if),
+    .selected (waiting_next)
+  );
+
+  always_ff @(posedge control_clk) begin
+    waiting <= waiting_next;
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_pick_current: assert (!reset_n || va_waiting == |(va_pick & waiting));
   end
 
   always_ff @(posedge control_clk) begin
