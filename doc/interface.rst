@@ -436,18 +436,30 @@ Credit returned and a grant on one VC counter    Both apply: the counter is unch
 in one cycle
 Receiver's not-ready code and a grant on one     The clear wins. The granted flit is sent and lost
 VC counter in one cycle                          in the receiver's reset.
-Several heads request one output VC              One is granted, round-robin over input ports.
-A head requests an output VC that another        The VC is claimed for the head's input, for the
-packet holds                                     first in round-robin order if several inputs ask
-                                                 in one cycle, and a later claim replaces an
-                                                 earlier one. Once freed, a claimed VC is granted
-                                                 only to the claiming input.
+Several heads request one output VC              One is granted. While no input waits for the VC
+                                                 (next row), a free VC goes to a requesting head,
+                                                 round-robin over input ports.
+A head at the front of its VC requests an        Its input joins the VC's waiting set. While the
+output VC and is not granted it                  set holds inputs, the VC is granted only to the
+                                                 next of them in port order after the input that
+                                                 it was last granted to, once the VC is free and
+                                                 that input's waiting head asks for it. The input
+                                                 then leaves the set, and the VC stays free until
+                                                 that head asks. An input in the set is granted
+                                                 the VC after at most 10 grants to other inputs.
+Heads on several VCs of one input request one    The input waits in the set once for all of them,
+output VC                                        and stays there while one of them still waits.
+                                                 Its turns go round-robin over those VCs in VC
+                                                 order, so a head at the front is granted after at
+                                                 most 43 grants of the VC to other heads, counted
+                                                 from the cycle in which it is first refused.
 Several inputs request one output port           One is granted per cycle, round-robin over inputs.
 Several VCs of one input want the switch         One is chosen per cycle, round-robin over VCs.
 A tail leaves and the next head of the same      The output VC passes to that head without a free
-input VC wants the same output VC                cycle, unless another input requests that output
-                                                 VC in the same cycle or has claimed it; then it
-                                                 is freed and arbitrated in the next cycle.
+input VC wants the same output VC                cycle, unless another head requests that output
+                                                 VC in the same cycle or any input waits for it,
+                                                 the same input included. The VC is then freed
+                                                 and granted from the next cycle on as above.
 Flit on a VC whose credit was never given        Undefined; a sender never does this.
 AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
                                                  is answered with SLVERR.

@@ -253,26 +253,27 @@ Each input unit holds one registered VA pick and one registered SA pick, each
 one VC or none, together with the requests they make. A switch request carries
 the output port and output VC. A flit that is only consumed makes no switch
 request, and the SA pick pops it at the end of its cycle. A VA request carries
-the output port and output VC and the early and keep bits. Both requests name
-the output VC one-hot, so that a credit flag or busy bit is found with one
-AND-OR level per port. The VA request is registered twice: the winners
-returned to the inputs read one copy, and the port state and claims of the VC
-allocator read the other, which keeps the load of each register small. The
-allocators therefore start from flops and see no credit fan-out. During each
-cycle the unit chooses the picks of the next cycle from its queue state after
-the coming edge. Only the two picked VCs depend on the cycle's grants, so
-their candidates are prepared for each outcome, and the grants select among
-them with one mux level before the pick and state registers. Only the switch
-pick can pop, so its state after a pop is prepared once, from the picked VC's
-state, and offered to the pop select of every VC, while each VC prepares its
-own state without a pop. The popped state includes a flit written to the
-picked VC at the same edge and the VA grant of the same cycle, under which the
-next allocation becomes current as the front tail leaves. The selects are
-instances of ``rtr_grant_select`` and ``rtr_switch_select``, which synthesis
-keeps as modules, because a module mapped with all inputs at time zero would
-fold the late grants back into the logic that prepares the candidates. Leaving
-the queue state selects to synthesis saved about 11,500 cells in run T7g, but
-the SA loop then ended at the queue counts.
+the output port and output VC, the early and keep bits and the waiting mark of
+its head. Both requests name the output VC one-hot, so that a credit flag or
+busy bit is found with one AND-OR level per port. The VA request is registered
+twice: the winners returned to the inputs read one copy, and the port state
+and waiting sets of the VC allocator read the other, which keeps the load of
+each register small. The allocators therefore start from flops and see no
+credit fan-out. During each cycle the unit chooses the picks of the next cycle
+from its queue state after the coming edge. Only the two picked VCs depend on
+the cycle's grants, so their candidates are prepared for each outcome, and the
+grants select among them with one mux level before the pick and state
+registers. Only the switch pick can pop, so its state after a pop is prepared
+once, from the picked VC's state, and offered to the pop select of every VC,
+while each VC prepares its own state without a pop. The popped state includes
+a flit written to the picked VC at the same edge and the VA grant of the same
+cycle, under which the next allocation becomes current as the front tail
+leaves. The selects are instances of ``rtr_grant_select`` and
+``rtr_switch_select``, which synthesis keeps as modules, because a module
+mapped with all inputs at time zero would fold the late grants back into the
+logic that prepares the candidates. Leaving the queue state selects to
+synthesis saved about 11,500 cells in run T7g, but the SA loop then ended at
+the queue counts.
 
 The allocators return to each input its switch grant, its hold, its switch
 credit test and its unmasked VA winner. The input takes its grants in five
@@ -299,25 +300,26 @@ SA     the current SA pick alone while its request had a credit and lost its
        port's arbitration; otherwise the other ready VCs that are not marked
        credit-blocked and a head that wins VA in this cycle round-robin, then
        the current SA pick if it is still ready
-VA     first the heads at the front of the other VCs round-robin, then the
-       request of the current SA pick (its front head or an early request),
-       then the current VA pick: the early request for its next head if its
-       front head wins VA in this cycle, otherwise its request if it still
-       requests
+VA     first the heads at the front of the other VCs round-robin, except
+       heads whose output VC another VC of the input holds the waiting mark
+       for, then the request of the current SA pick (its front head or an
+       early request), then the current VA pick: the early request for its
+       next head if its front head wins VA in this cycle, otherwise its
+       request if it still requests
 =====  ============================================================================
 
 The picks treat a head written at the coming edge as routed, to keep route
 computation off the pick logic. A head that route computation drops therefore
 makes one VA request, which no arbiter grants, and it is consumed from the
 following cycle on. That request names no output port, so it wins nothing,
-claims nothing and moves no pointer. An early request goes out only in a cycle
-in which its VC is also the SA pick, because only that VC's tail credit is
-tested. A head that wins VA joins the SA order, and when its VC is the SA pick
-in the next cycle, the early request for the head behind it goes out in that
-cycle too. Since the current pick comes last in each order, a VC that waits
-for a busy output VC or for a credit cannot hold back the others. A pick that
-had its credit is held after a lost arbitration, because an input whose pick
-moved on would ask for that port only in some cycles and could lose every
+joins no waiting set and moves no pointer. An early request goes out only in a
+cycle in which its VC is also the SA pick, because only that VC's tail credit
+is tested. A head that wins VA joins the SA order, and when its VC is the SA
+pick in the next cycle, the early request for the head behind it goes out in
+that cycle too. Since the current pick comes last in each order, a VC that
+waits for a busy output VC or for a credit cannot hold back the others. A pick
+that had its credit is held after a lost arbitration, because an input whose
+pick moved on would ask for that port only in some cycles and could lose every
 round-robin decision of the port to inputs that ask in every cycle. The port's
 round-robin then bounds the wait. The held pick's VA request goes out only if
 it is a plain request or the held VC's own early request.
@@ -330,32 +332,55 @@ unmarked at the next edge if the flag is set. A VC is unmarked when it loses
 its allocation. Orphans and flits of dropped packets make no switch request,
 so they never mark their VC.
 
-Each output port grants VCs round-robin over the inputs. Each input unit
-offers at most one head per cycle with the output VC that its route names, and
-a port grants at most one head per cycle, because a port sends at most one
-flit per cycle. A request takes part when its output VC is free and not
-claimed by another input. Each output VC keeps a busy bit, a handed-over bit
-and a claim (valid bit and input number). Plain requests that find their
-output VC busy claim it for the input that the port's round-robin puts first
-among them, and a later claim replaces an earlier one. A claimed VC is granted
-only to the claiming input, which clears the claim. Without claims, a head
-whose input asks for its VC only in some cycles could be passed over forever
-by a VC that is freed and taken again in the other cycles. An early request
-that names the output VC which the requesting VC's own front tail holds
-carries a keep bit. It is granted, outside the round-robin and with no free
-cycle between the packets, when no other input requests that output VC in the
-same cycle and no other input has claimed it (self-handoff). The VC is freed
-at the edge at which its owner's tail is granted, unless a keep request for it
-has been granted. The winner returned to each input is decided per input,
-against the inputs that name the same output port, from the registered
-requests, busy bits and pointers. It is the choice that a round-robin arbiter
-of the port would make, and it needs no OR across the ports. Each port's
-pointer moves on these winners. A winner's busy or handed-over bit is set only
-if its input takes the grant, which for an early request needs the input's
-switch credit test (section 3.2), so a winner refused for lack of credit
-leaves its output VC as it was. A claim takes the same test, so an early
-request refused for its credit claims nothing, and a VC that it found busy
-stays open to the other inputs' claims.
+Each input unit offers at most one head per cycle with the output VC that its
+route names. Each output VC keeps a busy bit, a handed-over bit, a waiting set
+of input ports and the number of the input that it was last granted to. A
+plain request from a head at the front of its VC that is not granted puts its
+input into the waiting set of that output VC. While the set is empty, a
+request takes part when its output VC is free, and each output port grants at
+most one such head per cycle, round-robin over the inputs from a pointer of
+the port that moves on these winners. While the set holds inputs, the VC is
+granted only to the first of them after the input that it was last granted
+to, and only once the VC is free and that input asks for it with its marked
+head. The input then leaves the set. The VC stays free until that head asks,
+so a head whose input asks for its VC only in some cycles cannot be passed
+over by a VC that is freed and taken again in the other cycles. An early
+request joins no set. Its head joins once it reaches the front.
+
+Several VCs of one input can want the same output VC, and the input has one
+place in its set for all of them. Each VC holds a waiting mark, which a head
+at the front takes when it is refused and no other VC of its class holds the
+mark for the same output VC. Only a marked head takes its input's turn, and
+the request carries the mark, because a head written at the edge before its
+request asks before its unit can compare its route with the others. When a
+marked head is granted, the mark passes to the next VC after it, in VC order
+within the class, whose head at the front wants the same output VC, and the
+request tells the allocator so, which keeps the input in the set. These VCs
+therefore take their input's turns round-robin. Only heads of one class can
+want the same output VC, so the input compares its VCs within a class, and
+the injection unit, whose two queues hold one class each, compares none.
+
+An input in a waiting set is granted the VC after at most ten grants
+(NUM_PORTS - 1) to other inputs. A head at the front of its VC is granted in
+one of the next four turns of its input, after at most three other VCs of its
+class, so at most 43 grants of its output VC go to other heads between the
+cycle in which it is first refused and its own grant.
+
+An early request that names the output VC which the requesting VC's own
+front tail holds carries a keep bit. It is granted, outside the round-robin
+and with no free cycle between the packets, when no other head requests that
+output VC in the same cycle and its waiting set is empty (self-handoff). A
+waiting head on another VC of the same input therefore also ends the
+handoff. The VC is freed at the edge at which its owner's tail is granted,
+unless a keep request for it has been granted. The winner returned to each
+input is decided per input, against the inputs that name the same output
+port, from the registered requests and port state (busy bits, waiting sets,
+the inputs last granted and the pointers). For a free VC it is the choice
+that a round-robin arbiter of the port would make, and it needs no OR across
+the ports. A winner's busy or handed-over bit is set only if its input takes
+the grant, which for an early request needs the input's switch credit test
+(section 3.2), so a winner refused for lack of credit leaves its output VC as
+it was.
 
 Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
 move one per cycle: P2 is written at the edge at which P1 is allocated, P2
