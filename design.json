@@ -66,16 +66,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=nonblocking",
-      "+test=blocking",
+      "+test=nonblocking,detour",
+      "+test=blocking,early_alloc",
       "+test=arbitration",
-      "+test=detour",
       "+test=stress",
-      "+test=early_alloc",
-      "+test=axi_maps",
+      "+test=axi_maps,reset_axi",
       "+test=reset_core",
-      "+test=reset_axi",
-      "+test=idle"
+      "+test=idle",
+      "+test=va_fairness"
     ]
   },
   "spec": "doc/specification.rst",

@@ -436,7 +436,13 @@ Credit returned and a grant on one VC counter    Both apply: the counter is unch
 in one cycle
 Receiver's not-ready code and a grant on one     The clear wins. The granted flit is sent and lost
 VC counter in one cycle                          in the receiver's reset.
-Several heads request one output VC              One is granted, round-robin over input ports.
+Several heads wait for one output VC             The VC is granted round-robin over input ports,
+                                                 and within one input to its heads in the order in
+                                                 which they began to wait. Before a head is
+                                                 granted, the VC goes to other inputs at most 10
+                                                 times (one fewer than the 11 inputs) for the head
+                                                 itself and for each older head of its input that
+                                                 waits for the same VC.
 A head requests an output VC that another        The VC is claimed for the head's input, for the
 packet holds                                     first in round-robin order if several inputs ask
                                                  in one cycle, and a later claim replaces an
@@ -446,8 +452,9 @@ Several inputs request one output port           One is granted per cycle, round
 Several VCs of one input want the switch         One is chosen per cycle, round-robin over VCs.
 A tail leaves and the next head of the same      The output VC passes to that head without a free
 input VC wants the same output VC                cycle, unless another input requests that output
-                                                 VC in the same cycle or has claimed it; then it
-                                                 is freed and arbitrated in the next cycle.
+                                                 VC in the same cycle or has claimed it, or an
+                                                 older head of the same input waits for it. The VC
+                                                 is then freed and arbitrated in the next cycle.
 Flit on a VC whose credit was never given        Undefined; a sender never does this.
 AXI access while the core domain is in reset     Not accepted (ready low); a request already accepted
                                                  is answered with SLVERR.

@@ -32,20 +32,21 @@ module rtr_link_sender
     int     unreturned;
   } slot_check_t;
 
-  slot_check_t slot_checks [$];
-  int          next_vc;
-  int          next_check;
-  bit          own_ready;
-  longint      reset_until;
-  longint      ready_since;
-  bit          router_ready;
-  longint      router_ready_since;
-  bit          pins_were_ready;
-  int          owed_floor;
-  bit          missing_told;
-  bit          code_told;
-  int          sent [NUM_VC];
-  int          consumed [NUM_VC];
+  slot_check_t  slot_checks [$];
+  int           next_vc;
+  int           next_check;
+  bit           own_ready;
+  longint       reset_until;
+  longint       ready_since;
+  bit           router_ready;
+  longint       router_ready_since;
+  bit           pins_were_ready;
+  int           owed_floor;
+  bit           missing_told;
+  bit           code_told;
+  int           sent [NUM_VC];
+  int           consumed [NUM_VC];
+  credit_time_c credit_time [NUM_VC];
 
   function automatic int slot(longint at);
     return (at < 0) ? 0 : int'(at % HISTORY);
@@ -68,8 +69,9 @@ module rtr_link_sender
     missing_told       = 0;
     code_told          = 0;
     for (int lane = 0; lane < NUM_VC; lane++) begin
-      sent[lane]     = 0;
-      consumed[lane] = 0;
+      sent[lane]        = 0;
+      consumed[lane]    = 0;
+      credit_time[lane] = new;
     end
   end
 
@@ -182,10 +184,13 @@ module rtr_link_sender
     // Credit counters
     // ------------------------------------------------------------------------
     if (!own_ready || !router_ready) begin
-      for (int lane = 0; lane < NUM_VC; lane++)
+      for (int lane = 0; lane < NUM_VC; lane++) begin
         send_credit[PORT][lane] = 0;
+        credit_time[lane].clear();
+      end
     end else if (credit && int'(credit_vc) < VCS) begin
       send_credit[PORT][credit_vc]++;
+      credit_time[credit_vc].push(cycle);
       credit_seen[PORT][credit_vc] = cycle;
       if (send_credit[PORT][credit_vc] > CREDITS)
         fail($sformatf("%s rx returns more than %0d credits on VC %0d", port_name(PORT), CREDITS,
@@ -220,11 +225,13 @@ module rtr_link_sender
     // ------------------------------------------------------------------------
     // Next flit, round-robin over VCs with flits and credits
     // ------------------------------------------------------------------------
+    // A credit is used oldest first, once the turnaround has passed
     if (own_ready && router_ready && send_enable[PORT] &&
         (send_gap_percent[PORT] == 0 || $urandom_range(0, 99) >= send_gap_percent[PORT]))
       for (int step = 0; step < VCS; step++) begin
         candidate = (next_vc + step) % VCS;
-        if (send_queue[PORT][candidate].items.size() != 0 && send_credit[PORT][candidate] > 0) begin
+        if (send_queue[PORT][candidate].items.size() != 0 && send_credit[PORT][candidate] > 0 &&
+            credit_time[candidate].usable(cycle, send_turnaround[PORT])) begin
           chosen = candidate;
           break;
         end
@@ -233,6 +240,7 @@ module rtr_link_sender
     if (chosen >= 0) begin
       entry = send_queue[PORT][chosen].pop();
       send_credit[PORT][chosen]--;
+      credit_time[chosen].pop();
       valid = 1'b1;
       head  = entry.head;
       tail  = entry.tail;

@@ -113,6 +113,24 @@ package rtr_tb_pkg;
     endfunction
   endclass
 
+  // Cycles at which the credits that a sender holds on one VC reached it,
+  // oldest first
+  class credit_time_c;
+    longint items [$];
+    function void push(longint when);
+      items.push_back(when);
+    endfunction
+    function void pop();
+      void'(items.pop_front());
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+    function bit usable(longint now, int turnaround);
+      return items.size() != 0 && items[0] + turnaround <= now;
+    endfunction
+  endclass
+
   // Pop times at the router's pins of the flits that left one input VC
   class pop_log_c;
     longint items [$];
@@ -143,11 +161,16 @@ package rtr_tb_pkg;
 
   // An id of 0 marks a flit that the router must treat as an orphan.
   // send_ready is set while the sender is out of its own reset and sees
-  // the router ready, and send_reset holds the sender in reset.
+  // the router ready, and send_reset holds the sender in reset. A sender
+  // drives a flit no earlier than send_turnaround cycles after the credit
+  // that it uses was at the rx credit pins. A router takes 4, and the
+  // default of 0 sends at the edge that brings the credit.
+
   flit_queue_c send_queue [NUM_PORTS][NUM_VC];
   bit         send_enable [NUM_PORTS];
   bit         send_noise;
   int         send_gap_percent [NUM_PORTS];
+  int         send_turnaround [NUM_PORTS];
   int         send_credit [NUM_PORTS][NUM_VC];
   bit         send_ready [NUM_PORTS];
   bit         send_reset [NUM_PORTS];
@@ -181,7 +204,10 @@ package rtr_tb_pkg;
   endclass
 
   // receive_ready low holds the receiver in reset. credit_pending holds
-  // the flits in the receiver's buffer with the cycles of their pops.
+  // the flits in the receiver's buffer with the cycles of their pops, which
+  // are drawn between the delay bounds after the flit is at the tx pins.
+  // One slot is freed per cycle, and its credit is at the tx credit pins
+  // in the cycle of the pop.
   credit_queue_c credit_pending [NUM_PORTS];
   bit          receive_ready [NUM_PORTS];
   bit          receive_hold [NUM_PORTS][NUM_VC];
@@ -223,6 +249,7 @@ package rtr_tb_pkg;
     for (int port = 0; port < NUM_PORTS; port++) begin
       send_enable[port]       = 1;
       send_gap_percent[port]  = 0;
+      send_turnaround[port]   = 0;
       send_ready[port]         = 0;
       send_reset[port]         = 0;
       send_count[port]         = 0;

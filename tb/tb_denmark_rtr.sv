@@ -322,6 +322,7 @@ module tb_denmark_rtr;
       receive_delay_min[port] = LOOP_DELAY;
       receive_delay_max[port] = LOOP_DELAY;
       send_gap_percent[port]  = 0;
+      send_turnaround[port]   = 0;
       send_enable[port]       = 1;
       for (int vc = 0; vc < NUM_VC; vc++)
         receive_hold[port][vc] = 0;
@@ -431,28 +432,53 @@ module tb_denmark_rtr;
   // ==========================================================================
   // Run selection
   // ==========================================================================
+  // +test takes one run or several separated by commas, which follow one
+  // another after a single power-up, each checked idle with its counters
+  // before the next. Sign-off allows twelve runs in a bench.
+  function automatic void run_list(string names, output string runs [$]);
+    int first = 0;
+    runs.delete();
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == ",") begin
+        runs.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
   initial begin
+    string runs [$];
+
     clear_state();
     clear_scoreboard();
     cycle_limit = 60000;
     test_name   = "workload";
     void'($value$plusargs("test=%s", test_name));
+    run_list(test_name, runs);
     power_up();
-    case (test_name)
-      "workload":    run_workload();
-      "latency":     run_latency();
-      "nonblocking": run_nonblocking();
-      "blocking":    run_blocking();
-      "arbitration": run_arbitration();
-      "early_alloc": run_early_alloc();
-      "detour":      run_detour();
-      "stress":      run_stress();
-      "axi_maps":    run_axi_maps();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "idle":        run_idle();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (runs[index]) begin
+      if (index > 0) begin
+        release_all();
+        wait_idle();
+        wait_cycles(4);
+        check_counters();
+      end
+      case (runs[index])
+        "workload":     run_workload();
+        "latency":      run_latency();
+        "nonblocking":  run_nonblocking();
+        "blocking":     run_blocking();
+        "arbitration":  run_arbitration();
+        "early_alloc":  run_early_alloc();
+        "detour":       run_detour();
+        "stress":       run_stress();
+        "axi_maps":     run_axi_maps();
+        "reset_core":   run_reset_core();
+        "reset_axi":    run_reset_axi();
+        "idle":         run_idle();
+        "va_fairness":  run_va_fairness();
+        default:        fail($sformatf("unknown run %s", runs[index]));
+      endcase
+    end
     end_run(test_name != "idle");
   end
 
@@ -3040,6 +3066,219 @@ module tb_denmark_rtr;
     end
     dropped_heads = 0;
     orphan_flits  = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: va_fairness
+  // ==========================================================================
+  // Node (3,4,3) a0 b1 c0 on X, Y and Z rings of 8 and a B ring of 3, no
+  // faults
+  task automatic node_setup();
+    configure(coord_word(3, 4, 3, 0, 1, 0), ring_word(8, 8, 8, 3));
+  endtask
+
+  // Link head with this node's hints and the route state that a consistent
+  // upstream sends on the lane
+  function automatic logic [63:0] head_to(int x, int y, int z, int a, int b, int c, int lane);
+    int dest [4];
+    int hint [4];
+    dest = '{x, y, z, b};
+    for (int axis = AXIS_X; axis <= AXIS_B; axis++)
+      hint[axis] = int'(direction_hint(own_coord(config_regs, axis), dest[axis],
+                                       ring_size(config_regs, axis)));
+    return with_vc_state(link_head(x, y, z, a, b, c, hint[AXIS_X], hint[AXIS_Y], hint[AXIS_Z],
+                                   hint[AXIS_B], 0, 0, 0, 0), lane);
+  endfunction
+
+  function automatic int head_latency(int port);
+    return (port == LOCAL) ? 8 : 6;
+  endfunction
+
+  // Sources of one case, each an input lane that sends one head back to
+  // back from a number of cycles into the case
+  int          source_port [$];
+  int          source_lane [$];
+  logic [63:0] source_head [$];
+  int          source_delay [$];
+
+  function automatic void add_source(int port, int lane, logic [63:0] head, int delay = 0);
+    source_port.push_back(port);
+    source_lane.push_back(lane);
+    source_head.push_back(head);
+    source_delay.push_back(delay);
+  endfunction
+
+  function automatic void clear_sources();
+    source_port.delete();
+    source_lane.delete();
+    source_head.delete();
+    source_delay.delete();
+  endfunction
+
+  localparam int FAIR_WARMUP  = 50;
+  localparam int SHARE_FACTOR = 2;
+
+  // Every source sends packets back to back for a window. The sources that
+  // share an output VC are a group, and each must take at least
+  // 1/SHARE_FACTOR of the group's fair share of the packets that left in
+  // the window.
+  //
+  // A head's wait is counted from the cycle in which it could leave at the
+  // earliest: the head latency after it was at the rx pins, or the cycle
+  // after the tail ahead of it on its lane left. Under the rule, a head
+  // waits for at most (NUM_PORTS - 1) * (k + 1) grants of its output VC to
+  // other inputs and k to older heads of its own input, k being the other
+  // lanes of its input in the group, so NUM_PORTS * (k + 1) packet times
+  // with its own. A packet time is taken as two cycles per flit, because a
+  // port or an input link is shared by two lanes in these cases, plus a
+  // credit loop of 8 cycles for the output VC's handover.
+  task automatic fair_case(string name, int turnaround, int credit_delay, int length,
+                           int window);
+    int     first_id = next_id;
+    int     group [$];
+    int     count [$];
+    int     longest [$];
+    int     bound [$];
+    bit     shared   = 0;
+    longint begin_at = cycle;
+    longint start    = cycle + FAIR_WARMUP;
+    string  misses   = "";
+    string  label;
+
+    label = $sformatf("%s (turnaround %0d, credit after %0d, %0d-flit packets)", name,
+                      turnaround, credit_delay, length);
+    foreach (source_port[index]) begin
+      route_t result = expect_route(source_port[index], source_lane[index], source_head[index]);
+      group.push_back(int'(result.port) * NUM_VC + int'(result.vc));
+      foreach (group[other])
+        if (other < index && group[other] == group[index])
+          shared = 1;
+      send_turnaround[source_port[index]] = turnaround;
+    end
+    if (!shared)
+      fail({label, ": no two sources share an output VC"});
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      receive_delay_min[port] = credit_delay;
+      receive_delay_max[port] = credit_delay;
+    end
+
+    // Traffic
+    for (longint at = begin_at; at < start + window; at++) begin
+      foreach (source_port[index])
+        if (at >= begin_at + source_delay[index])
+          while (send_queue[source_port[index]][source_lane[index]].items.size() < 2 * length)
+            void'(send_new(source_port[index], source_lane[index], source_head[index], length));
+      @(negedge core_clk);
+    end
+    release_all();
+    wait_idle();
+
+    // Packets and longest wait of each source
+    foreach (source_port[index]) begin
+      longint ahead_done = 0;
+      int     others     = 0;
+      count.push_back(0);
+      longest.push_back(0);
+      foreach (source_port[other])
+        if (other != index && group[other] == group[index] &&
+            source_port[other] == source_port[index])
+          others++;
+      bound.push_back(NUM_PORTS * (others + 1) * (2 * length + 8));
+      for (int id = first_id; id < next_id; id++) begin
+        packet_c packet = packets[id];
+        longint  ready_at;
+        if (packet.in_port != source_port[index] || packet.in_vc != source_lane[index])
+          continue;
+        if (packet.out_cycle >= start && packet.out_cycle < start + window)
+          count[index]++;
+        if (packet.sent_cycle < start + window) begin
+          ready_at = packet.sent_cycle + head_latency(packet.in_port);
+          if (ahead_done + 1 > ready_at)
+            ready_at = ahead_done + 1;
+          if (int'(packet.out_cycle - ready_at) > longest[index])
+            longest[index] = int'(packet.out_cycle - ready_at);
+        end
+        ahead_done = packet.done_cycle;
+      end
+    end
+
+    // Shares within each group
+    foreach (source_port[index]) begin
+      int    total   = 0;
+      int    members = 0;
+      string what;
+      foreach (source_port[other])
+        if (group[other] == group[index]) begin
+          total += count[other];
+          members++;
+        end
+      what = $sformatf("%s VC %0d to %s VC %0d", port_name(source_port[index]),
+                       source_lane[index], port_name(group[index] / NUM_VC),
+                       group[index] % NUM_VC);
+      note($sformatf("%s: %s left %0d of %0d packets in %0d cycles, longest wait %0d cycles (bound %0d)",
+                     label, what, count[index], total, window, longest[index], bound[index]));
+      if (count[index] == 0 || SHARE_FACTOR * count[index] * members < total)
+        misses = {misses, $sformatf("; %s left %0d of the group's %0d packets in %0d cycles, fair share %0d among %0d sources, at least %0d required",
+                                    what, count[index], total, window, total / members, members,
+                                    (total + SHARE_FACTOR * members - 1) / (SHARE_FACTOR * members))};
+      if (longest[index] > bound[index])
+        misses = {misses, $sformatf("; %s head waited %0d cycles, bound %0d", what,
+                                    longest[index], bound[index])};
+    end
+    if (misses != "")
+      fail({label, misses});
+    clear_sources();
+  endtask
+
+  // Turnaround, credit delay and packet length of the lane cases,
+  // turnaround and credit delay of the ejection cases, and turnaround,
+  // credit delay and inputs of the mesh cases
+  localparam int FAIR_LANE_CASES [5][3]  = '{'{1, 1, 1}, '{2, 3, 3}, '{3, 2, 1}, '{4, 4, 3},
+                                             '{5, 1, 3}};
+  localparam int FAIR_EJECT_CASES [1][2] = '{'{4, 1}};
+  localparam int FAIR_MESH_CASES [4][3]  = '{'{3, 1, 3}, '{1, 4, 4}, '{4, 2, 3}, '{2, 3, 4}};
+
+  task automatic run_va_fairness();
+    node_setup();
+
+    // Lanes 0 and 1 of X- both turn to Y+ and need yp VC 0
+    foreach (FAIR_LANE_CASES[index]) begin
+      add_source(PORT_XN, 0, head_to(3, 6, 3, 0, 1, 0, 0));
+      add_source(PORT_XN, 1, head_to(3, 6, 3, 0, 1, 0, 1));
+      fair_case("two lanes of xn for yp VC 0", FAIR_LANE_CASES[index][0],
+                FAIR_LANE_CASES[index][1], FAIR_LANE_CASES[index][2], 600);
+    end
+
+    // Four inputs eject on VC 0 and two on VC 1
+    foreach (FAIR_EJECT_CASES[index]) begin
+      add_source(PORT_YP, 0, head_to(3, 4, 3, 0, 1, 0, 0));
+      add_source(PORT_YN, 0, head_to(3, 4, 3, 0, 1, 0, 0));
+      add_source(PORT_XP, 0, head_to(3, 4, 3, 0, 1, 0, 0));
+      add_source(PORT_BN, 0, head_to(3, 4, 3, 0, 1, 0, 0));
+      add_source(PORT_ZN, 4, head_to(3, 4, 3, 0, 1, 0, 4));
+      add_source(PORT_C, 4, head_to(3, 4, 3, 0, 1, 0, 4));
+      fair_case("six inputs to ejection", FAIR_EJECT_CASES[index][0],
+                FAIR_EJECT_CASES[index][1], 3, 600);
+    end
+
+    // Three or four inputs for c VC 0, each with a second lane to an
+    // output of its own. X+ starts a cycle after the others, because an
+    // allocator that is fair only for some arrival phases passes over an
+    // input at this one.
+    foreach (FAIR_MESH_CASES[index]) begin
+      add_source(PORT_XP, 0, head_to(3, 4, 3, 0, 1, 1, 0), 1);
+      add_source(PORT_XP, 1, head_to(3, 4, 4, 0, 1, 0, 1), 1);
+      add_source(PORT_YN, 0, head_to(3, 4, 3, 0, 1, 1, 0));
+      add_source(PORT_YN, 1, head_to(3, 4, 2, 0, 1, 0, 1));
+      add_source(PORT_XN, 0, head_to(3, 4, 3, 0, 1, 1, 0));
+      add_source(PORT_XN, 1, head_to(3, 4, 3, 0, 1, 0, 1));
+      if (FAIR_MESH_CASES[index][2] == 4) begin
+        add_source(PORT_YP, 0, head_to(3, 4, 3, 0, 1, 1, 0));
+        add_source(PORT_YP, 1, head_to(3, 4, 3, 0, 2, 0, 1));
+      end
+      fair_case($sformatf("%0d inputs for c VC 0", FAIR_MESH_CASES[index][2]),
+                FAIR_MESH_CASES[index][0], FAIR_MESH_CASES[index][1], 1, 800);
+    end
   endtask
 
 endmodule
