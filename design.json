@@ -73,7 +73,8 @@
       "+test=axi_maps,reset_axi",
       "+test=reset_core",
       "+test=idle",
-      "+test=va_fairness"
+      "+test=va_fairness",
+      "+test=owed_credits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,9 +243,10 @@ package rtr_tb_scoreboard;
     endfunction
 
     // A flit on an output pin was popped from its input two edges before.
-    // On a link input that pop's credit must be at the rx credit pins at
-    // the same edge, ahead of any owed credit, unless the sender showed
-    // not ready.
+    // Unless the sender showed not ready, a link input returns a credit at
+    // the rx credit pins at the same edge: the pop's own while nothing else
+    // is owed, or one of the owing VCs in turn while credits are owed. The
+    // link sender judges which VCs get them against its free slots.
     static function void note_pop(packet_c packet, int out_port);
       longint popped = cycle - link_stages[out_port] - POP_TO_PINS;
       int     port   = packet.in_port;
@@ -253,11 +254,10 @@ package rtr_tb_scoreboard;
       int     armed  = int'((popped - FIRST_CREDIT) % HISTORY);
       pop_log[port][packet.in_vc].push(popped);
       if (port != LOCAL && link_stages[port] == 0 && link_stages[out_port] == 0 &&
-          popped >= FIRST_CREDIT && ready_log[port][armed] && credit_log[port][slot] != packet.in_vc)
-        fail($sformatf("%s: flit popped at cycle %0d from %s VC %0d, but %s rx shows %s at that cycle",
-                       packet_text(packet), popped, port_name(port), packet.in_vc, port_name(port),
-                       (credit_log[port][slot] < 0) ? "no credit" :
-                       $sformatf("a credit for VC %0d", credit_log[port][slot])));
+          popped >= FIRST_CREDIT && ready_log[port][armed] && credit_log[port][slot] < 0)
+        fail($sformatf("%s: flit popped at cycle %0d from %s VC %0d, but %s rx shows no credit at that cycle",
+                       packet_text(packet), popped, port_name(port), packet.in_vc,
+                       port_name(port)));
     endfunction
 
     // Flits that the router consumes without sending: orphans and dropped

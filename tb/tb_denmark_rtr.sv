@@ -476,6 +476,7 @@ module tb_denmark_rtr;
         "reset_axi":    run_reset_axi();
         "idle":         run_idle();
         "va_fairness":  run_va_fairness();
+        "owed_credits": run_owed_credits();
         default:        fail($sformatf("unknown run %s", runs[index]));
       endcase
     end
@@ -3279,6 +3280,126 @@ module tb_denmark_rtr;
       fair_case($sformatf("%0d inputs for c VC 0", FAIR_MESH_CASES[index][2]),
                 FAIR_MESH_CASES[index][0], FAIR_MESH_CASES[index][1], 1, 800);
     end
+  endtask
+
+  // ==========================================================================
+  // Run: owed_credits
+  // ==========================================================================
+  // While a link receiver owes credits, each VC that owes any gets one back
+  // at least once in every NUM_VC cycles, freed slots included. From the
+  // first credit, FIRST_CREDIT cycles after the sender's ready code, the
+  // CREDITS owed on a VC are therefore back within OWED_BOUND cycles of
+  // that code, whatever the other VCs do.
+  localparam int OWED_BOUND     = FIRST_CREDIT + NUM_VC * CREDITS;
+  localparam int OWED_WINDOW    = 300;
+  localparam int NOT_READY_HOLD = 20;
+
+  // Credits at one rx, by VC, within the bound and within the window
+  int     owed_back [NUM_VC];
+  int     window_back [NUM_VC];
+  longint partner_ready;
+
+  // Holds a neighbour in its not-ready code while a packet is queued on
+  // it, lets a stalled output VC go with the neighbour's ready code, and
+  // counts the credits at its rx from then on, with one lane streaming
+  task automatic restart_neighbour(int port, int stream_lane, logic [63:0] stream_head,
+                                   int length, int queued = 0, int stalled_port = -1,
+                                   int stalled_vc = 0);
+    send_reset[port] = 1;
+    wait_cycles(2);
+    if (queued != 0)
+      send(queued);
+    wait_cycles(NOT_READY_HOLD - 2);
+    send_reset[port] = 0;
+
+    partner_ready = -1;
+    for (int lane = 0; lane < NUM_VC; lane++) begin
+      owed_back[lane]   = 0;
+      window_back[lane] = 0;
+    end
+    while (partner_ready < 0 || cycle < partner_ready + OWED_WINDOW) begin
+      while (send_queue[port][stream_lane].items.size() < length)
+        void'(send_new(port, stream_lane, stream_head, length));
+      @(negedge core_clk);
+      if (partner_ready < 0 && ready_log[port][int'((cycle - 1) % HISTORY)]) begin
+        partner_ready = cycle - 1;
+        if (stalled_port >= 0)
+          receive_hold[stalled_port][stalled_vc] = 0;
+      end
+      if (partner_ready >= 0 && rx_credit[port] === 1'b1) begin
+        window_back[rx_credit_vc[port]]++;
+        if (cycle <= partner_ready + OWED_BOUND)
+          owed_back[rx_credit_vc[port]]++;
+      end
+    end
+  endtask
+
+  // The X- neighbour restarts with nothing of it in the router and streams
+  // 16-flit packets on VC 0 to X+, so VC 0 frees a slot in every cycle
+  task automatic owed_while_streaming();
+    logic [63:0] stream = head_to(4, 4, 3, 0, 1, 0, 0);
+    string       misses = "";
+
+    send_turnaround[PORT_XN]   = 1;
+    receive_delay_min[PORT_XP] = 1;
+    receive_delay_max[PORT_XP] = 1;
+    restart_neighbour(PORT_XN, 0, stream, 16);
+    for (int lane = 0; lane < NUM_VC; lane++)
+      if (owed_back[lane] < CREDITS)
+        misses = {misses, $sformatf(", VC %0d %0d of %0d (%0d in %0d cycles)", lane,
+                                    owed_back[lane], CREDITS, window_back[lane], OWED_WINDOW)};
+    if (misses != "")
+      fail($sformatf("xn rx returned fewer than its %0d owed credits within %0d cycles of the sender's ready code at cycle %0d, beside a stream on VC 0:%s",
+                     CREDITS, OWED_BOUND, partner_ready, misses.substr(1, misses.len() - 1)));
+    release_all();
+    wait_idle();
+  endtask
+
+  // The router holds eight flits of xn VC 0 behind a stalled xp when the
+  // X- neighbour restarts. xp is let go with the ready code, VC 0 streams
+  // again, and a two-flit packet on VC 1 must get its credits and leave
+  // within its bound: two credits of VC 1, then the turnaround, the head
+  // latency and a credit loop of margin.
+  task automatic owed_behind_full_lane();
+    logic [63:0] stream = head_to(4, 4, 3, 0, 1, 0, 0);
+    int          held [2];
+    int          waiting;
+    int          bound;
+
+    send_turnaround[PORT_XN]   = 1;
+    receive_delay_min[PORT_XP] = 1;
+    receive_delay_max[PORT_XP] = 1;
+    receive_hold[PORT_XP][0]   = 1;
+    foreach (held[index])
+      held[index] = send_new(PORT_XN, 0, stream, CREDITS);
+    wait_delivered(held[0], CREDITS, 100, "packet into a stalled xp");
+    for (int waited = 0; waited < 100 && packets[held[1]].sent_flits < CREDITS; waited++)
+      @(negedge core_clk);
+    wait_cycles(LOOP_DELAY);
+    if (packets[held[1]].sent_flits != CREDITS || packets[held[1]].delivered != 0)
+      fail($sformatf("%s sent %0d and delivered %0d flits behind a stalled xp, %0d and 0 expected",
+                     packet_text(packets[held[1]]), packets[held[1]].sent_flits,
+                     packets[held[1]].delivered, CREDITS));
+
+    waiting = create(PORT_XN, 1, head_to(3, 4, 3, 0, 1, 0, 1), 2);
+    bound   = FIRST_CREDIT + 2 * NUM_VC + send_turnaround[PORT_XN] + head_latency(PORT_XN) + 8;
+    restart_neighbour(PORT_XN, 0, stream, 16, waiting, PORT_XP, 0);
+    if (!packets[waiting].done || packets[waiting].done_cycle > partner_ready + bound)
+      fail($sformatf("%s, waiting upstream, %s, bound %0d cycles after the sender's ready code at cycle %0d; VC 1 got %0d credits in %0d cycles",
+                     packet_text(packets[waiting]),
+                     packets[waiting].done ?
+                       $sformatf("left %0d cycles after the ready code",
+                                 packets[waiting].done_cycle - partner_ready) :
+                       $sformatf("had not left %0d cycles after the ready code", OWED_WINDOW),
+                     bound, partner_ready, window_back[1], OWED_WINDOW));
+    release_all();
+    wait_idle();
+  endtask
+
+  task automatic run_owed_credits();
+    node_setup();
+    owed_while_streaming();
+    owed_behind_full_lane();
   endtask
 
 endmodule
