@@ -353,10 +353,11 @@ at the front takes when it is refused and no other VC of its class holds the
 mark for the same output VC. Only a marked head takes its input's turn, and
 the request carries the mark, because a head written at the edge before its
 request asks before its unit can compare its route with the others. When a
-marked head is granted, the mark passes to the next VC after it, in VC order
-within the class, whose head at the front wants the same output VC, and the
-request tells the allocator so, which keeps the input in the set. These VCs
-therefore take their input's turns round-robin. Only heads of one class can
+head at the front is granted while another VC of its class has a head at the
+front for the same output VC, the mark passes to the next such VC after it,
+in VC order, and the request tells the allocator so, which keeps the input in
+the set or puts it there. These VCs therefore take their input's turns
+round-robin. Only heads of one class can
 want the same output VC, so the input compares its VCs within a class, and
 the injection unit, whose two queues hold one class each, compares none.
 
