@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 17,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -74,7 +74,8 @@
       "+test=reset_core",
       "+test=idle",
       "+test=va_fairness",
-      "+test=owed_credits"
+      "+test=owed_credits",
+      "+test=cut_marks"
     ]
   },
   "spec": "doc/specification.rst",

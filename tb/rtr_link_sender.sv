@@ -169,9 +169,10 @@ module rtr_link_sender
       if (router_ready || sent_any()) begin
         slot_checks.delete();
         for (int lane = 0; lane < NUM_VC; lane++) begin
-          sent[lane]          = 0;
-          consumed[lane]      = 0;
-          pop_log[PORT][lane] = new;
+          sent[lane]             = 0;
+          consumed[lane]         = 0;
+          pop_log[PORT][lane]    = new;
+          marks_held[PORT][lane] = 0;
         end
       end
       router_ready = 0;
@@ -216,7 +217,8 @@ module rtr_link_sender
     owed_floor = 0;
     if (own_ready)
       for (int lane = 0; lane < VCS; lane++) begin
-        free = CREDITS - send_credit[PORT][lane] - (sent[lane] - pop_log[PORT][lane].total());
+        free = CREDITS - send_credit[PORT][lane] - (sent[lane] - pop_log[PORT][lane].total()) -
+               marks_held[PORT][lane];
         if (free > 0)
           owed_floor += free;
       end

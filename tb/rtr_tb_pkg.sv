@@ -93,10 +93,12 @@ package rtr_tb_pkg;
   // --------------------------------------------------------------------------
   // Senders into rx and injection
   // --------------------------------------------------------------------------
+  // A cut mark closes the open packet of its id on the lane
   typedef struct packed {
     int          id;
     logic        head;
     logic        tail;
+    logic        mark;
     logic [63:0] data;
   } send_flit_t;
 
@@ -164,7 +166,9 @@ package rtr_tb_pkg;
   // the router ready, and send_reset holds the sender in reset. A sender
   // drives a flit no earlier than send_turnaround cycles after the credit
   // that it uses was at the rx credit pins. A router takes 4, and the
-  // default of 0 sends at the edge that brings the credit.
+  // default of 0 sends at the edge that brings the credit. marks_held
+  // counts the cut marks that the router may hold on a lane, placed there
+  // at its sender's not-ready code, which take a slot without a credit.
 
   flit_queue_c send_queue [NUM_PORTS][NUM_VC];
   bit         send_enable [NUM_PORTS];
@@ -179,6 +183,7 @@ package rtr_tb_pkg;
   longint     send_count [NUM_PORTS];
   longint     credit_seen [NUM_PORTS][NUM_VC];
   pop_log_c   pop_log [NUM_PORTS][NUM_VC];
+  int         marks_held [NUM_PORTS][NUM_VC];
   int         credit_log [NUM_PORTS][HISTORY];
   bit         ready_log [NUM_PORTS][HISTORY];
 
@@ -270,6 +275,7 @@ package rtr_tb_pkg;
         send_open_id[port][vc]      = 0;
         credit_seen[port][vc]       = 0;
         pop_log[port][vc]           = new;
+        marks_held[port][vc]        = 0;
         receive_hold[port][vc]      = 0;
         receive_occupancy[port][vc] = 0;
         receive_owed[port][vc]      = 0;

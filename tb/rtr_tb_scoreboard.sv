@@ -26,6 +26,9 @@ package rtr_tb_scoreboard;
     bit          tail_sent;
     int          sent_flits;
     int          cut_length;
+    bit          mark_due;
+    bit          mark_placed;
+    bit          mark_seen;
     longint      sent_cycle;
     int          out_port;
     int          out_vc;
@@ -53,6 +56,7 @@ package rtr_tb_scoreboard;
   id_queue_c stream [NUM_PORTS][NUM_VC];
   int        last_of_stream [NUM_PORTS][NUM_VC];
   int        open_out [NUM_PORTS][NUM_VC];
+  int        mark_wait [NUM_PORTS][NUM_VC];
   int        outstanding;
   int        arrivals [$];
   int        race_state [int];
@@ -81,6 +85,7 @@ package rtr_tb_scoreboard;
         stream[port][vc]         = new;
         last_of_stream[port][vc] = 0;
         open_out[port][vc]       = 0;
+        mark_wait[port][vc]      = 0;
       end
   endfunction
 
@@ -162,6 +167,7 @@ package rtr_tb_scoreboard;
         entry.id   = id;
         entry.head = (index == 0);
         entry.tail = (index == packet.flit.size() - 1);
+        entry.mark = 1'b0;
         entry.data = packet.flit[index];
         send_queue[packet.in_port][packet.in_vc].push(entry);
       end
@@ -183,6 +189,10 @@ package rtr_tb_scoreboard;
         return;
       end
       packet = packets[entry.id];
+      if (entry.mark) begin
+        close_cut(packet, 0);
+        return;
+      end
       packet.sent_flits++;
       if (entry.head) begin
         packet.head_sent  = 1;
@@ -247,17 +257,73 @@ package rtr_tb_scoreboard;
     // the rx credit pins at the same edge: the pop's own while nothing else
     // is owed, or one of the owing VCs in turn while credits are owed. The
     // link sender judges which VCs get them against its free slots.
-    static function void note_pop(packet_c packet, int out_port);
+    static function void note_pop(packet_c packet, int out_port, bit logged = 1);
       longint popped = cycle - link_stages[out_port] - POP_TO_PINS;
       int     port   = packet.in_port;
       int     slot   = int'(popped % HISTORY);
       int     armed  = int'((popped - FIRST_CREDIT) % HISTORY);
-      pop_log[port][packet.in_vc].push(popped);
+      if (logged)
+        pop_log[port][packet.in_vc].push(popped);
       if (port != LOCAL && link_stages[port] == 0 && link_stages[out_port] == 0 &&
           popped >= FIRST_CREDIT && ready_log[port][armed] && credit_log[port][slot] < 0)
         fail($sformatf("%s: flit popped at cycle %0d from %s VC %0d, but %s rx shows no credit at that cycle",
                        packet_text(packet), popped, port_name(port), packet.in_vc,
                        port_name(port)));
+    endfunction
+
+    // Cut packets. The router closes a packet cut by its sender's reset with
+    // a cut mark of its own (placed), and forwards one that the bench sends
+    // behind the packet's flits. Either leaves on the packet's output VC
+    // behind every flit sent before the cut, unless the head was dropped.
+    static function void close_cut(packet_c packet, bit placed);
+      packet.cut_length = packet.sent_flits;
+      if (packet.expected.drop) begin
+        packet.done       = 1;
+        packet.done_cycle = cycle;
+        return;
+      end
+      packet.mark_due    = 1;
+      packet.mark_placed = placed;
+      if (placed)
+        marks_held[packet.in_port][packet.in_vc]++;
+      if (packet.delivered != 0)
+        mark_wait[packet.out_port][packet.out_vc] = packet.id;
+      if (packet.delivered >= packet.cut_length && !packet.done) begin
+        packet.done       = 1;
+        packet.done_cycle = cycle;
+        outstanding--;
+        if (open_out[packet.out_port][packet.out_vc] == packet.id)
+          open_out[packet.out_port][packet.out_vc] = 0;
+      end
+    endfunction
+
+    // The cut packet whose mark is due on an output VC
+    static function packet_c mark_owner(int port, int vc);
+      return (mark_wait[port][vc] == 0) ? null : packets[mark_wait[port][vc]];
+    endfunction
+
+    static function void take_mark(packet_c packet, int port, int vc, logic tail,
+                                   logic [63:0] data);
+      if (packet.delivered < packet.cut_length)
+        fail($sformatf("%s: cut mark on %s VC %0d after %0d of the %0d flits sent before the cut",
+                       packet_text(packet), port_name(port), vc, packet.delivered,
+                       packet.cut_length));
+      if (tail !== 1'b1 || data[24] !== 1'b0)
+        fail($sformatf("%s: cut mark on %s VC %0d with tail %b and dl %b, expected 1 and 0",
+                       packet_text(packet), port_name(port), vc, tail, data[24]));
+      packet.mark_seen    = 1;
+      mark_wait[port][vc] = 0;
+      note_pop(packet, port, !packet.mark_placed);
+      if (packet.mark_placed)
+        marks_held[packet.in_port][packet.in_vc]--;
+    endfunction
+
+    // Another head took the output VC, so no mark will come
+    static function void drop_mark(packet_c packet);
+      if (packet.mark_placed)
+        marks_held[packet.in_port][packet.in_vc]--;
+      packet.mark_due                           = 0;
+      mark_wait[packet.out_port][packet.out_vc] = 0;
     endfunction
 
     // Flits that the router consumes without sending: orphans and dropped
@@ -272,6 +338,18 @@ package rtr_tb_scoreboard;
       packet_c packet;
       int      id;
       if (head) begin
+        // Only a cut mark leaves with dt set and st clear
+        packet = mark_owner(port, vc);
+        if (data[25] && !data[26]) begin
+          if (packet != null)
+            take_mark(packet, port, vc, tail, data);
+          else
+            fail($sformatf("cut mark %h on %s VC %0d closes no cut packet", data, port_name(port),
+                           vc));
+          return;
+        end
+        if (packet != null)
+          drop_mark(packet);
         if (open_out[port][vc] != 0)
           fail($sformatf("head %h on %s VC %0d while packet %0d is open there", data,
                          port_name(port), vc, open_out[port][vc]));
@@ -293,6 +371,8 @@ package rtr_tb_scoreboard;
         open_out[port][vc] = id;
         packet.out_port    = port;
         packet.out_vc      = vc;
+        if (packet.mark_due)
+          mark_wait[port][vc] = id;
         packet.out_cycle   = cycle;
         packet.delivered   = 1;
         arrivals.push_back(id);
@@ -349,6 +429,8 @@ package rtr_tb_scoreboard;
           if (!packet.expected.drop)
             outstanding--;
         end
+        if (!packet.mark_seen)
+          packet.mark_due = 0;
       end
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -369,6 +451,8 @@ package rtr_tb_scoreboard;
           stream[port][vc]            = new;
           last_of_stream[port][vc]    = 0;
           open_out[port][vc]          = 0;
+          mark_wait[port][vc]         = 0;
+          marks_held[port][vc]        = 0;
         end
         counted_flits[port] = 0;
       end
@@ -407,19 +491,9 @@ package rtr_tb_scoreboard;
           send_queue[port][vc] = new;
           foreach (kept[index])
             send_queue[port][vc].push(kept[index]);
-          packet.cut_length = packet.sent_flits;
+          close_cut(packet, 1);
           note($sformatf("%s cut after %0d of %0d flits by its sender's reset", packet_text(packet),
                          packet.cut_length, packet.flit.size()));
-          if (packet.expected.drop) begin
-            packet.done       = 1;
-            packet.done_cycle = cycle;
-          end else if (packet.delivered >= packet.cut_length && !packet.done) begin
-            packet.done       = 1;
-            packet.done_cycle = cycle;
-            outstanding--;
-            if (open_out[packet.out_port][packet.out_vc] == id)
-              open_out[packet.out_port][packet.out_vc] = 0;
-          end
         end
         send_open[port][vc]    = 0;
         send_open_id[port][vc] = 0;

@@ -477,6 +477,7 @@ module tb_denmark_rtr;
         "idle":         run_idle();
         "va_fairness":  run_va_fairness();
         "owed_credits": run_owed_credits();
+        "cut_marks":    run_cut_marks();
         default:        fail($sformatf("unknown run %s", runs[index]));
       endcase
     end
@@ -2925,7 +2926,7 @@ module tb_denmark_rtr;
         packet_c packet = packets[ids[index]];
         for (int part = 2; part < 4; part++)
           send_queue[packet.in_port][packet.in_vc].push('{id: 0, head: 1'b0, tail: part == 3,
-                                                          data: packet.flit[part]});
+                                                          mark: 1'b0, data: packet.flit[part]});
       end
       wait_idle();
       if (orphan_flits != 2 * ids.size())
@@ -3400,6 +3401,136 @@ module tb_denmark_rtr;
     node_setup();
     owed_while_streaming();
     owed_behind_full_lane();
+  endtask
+
+  // ==========================================================================
+  // Run: cut_marks
+  // ==========================================================================
+  // A partner that shows its not-ready code in mid packet cuts the packet,
+  // and the router closes it with a cut mark behind the flits that it
+  // holds, which frees the packet's output VC. A packet from another input
+  // for that VC must then leave within the uncontended head latency and a
+  // credit loop of margin, and the VC must carry the cut packet's flits,
+  // one mark and then that packet.
+  localparam int CUT_LENGTH = 30;
+  localparam int CUT_AFTER  = 6;
+  localparam int CUT_GAP    = 40;
+  localparam int CUT_WINDOW = 300;
+
+  // Waits for the second packet and judges both
+  task automatic judge_cut(string what, int cut, int next);
+    packet_c first  = packets[cut];
+    packet_c second = packets[next];
+    int      bound  = head_latency(second.in_port) + 8;
+    string   misses = "";
+
+    if (first.expected.port != second.expected.port || first.expected.vc != second.expected.vc)
+      misses = {misses, $sformatf("; the packets go to %s and %s", route_text(first.expected),
+                                  route_text(second.expected))};
+    for (int waited = 0; waited < CUT_WINDOW && second.delivered == 0; waited++)
+      @(negedge core_clk);
+    if (first.delivered != CUT_AFTER)
+      misses = {misses, $sformatf("; %s delivered %0d of the %0d flits sent before the cut",
+                                  packet_text(first), first.delivered, CUT_AFTER)};
+    if (!first.mark_seen)
+      misses = {misses, $sformatf("; no cut mark on %s VC %0d after %s",
+                                  port_name(int'(first.expected.port)), first.expected.vc,
+                                  packet_text(first))};
+    if (second.delivered == 0)
+      misses = {misses, $sformatf("; %s for the same VC not sent in %0d cycles, bound %0d",
+                                  packet_text(second), CUT_WINDOW, bound)};
+    else if (second.out_cycle - second.sent_cycle > bound)
+      misses = {misses, $sformatf("; %s for the same VC waited %0d cycles, bound %0d",
+                                  packet_text(second), second.out_cycle - second.sent_cycle,
+                                  bound)};
+    if (misses != "")
+      fail({what, misses});
+  endtask
+
+  // One-flit packet that starts again on a cut lane. Without a cut mark it
+  // is what closes the cut packet, so the run drains either way.
+  task automatic restart_lane(int port, int lane);
+    logic [63:0] head;
+    if (find_any(config_regs, port, lane, LOCAL, -1, head))
+      void'(send_new(port, lane, head, 1));
+    release_all();
+    wait_idle();
+  endtask
+
+  // The partner shows its not-ready code once it has sent CUT_AFTER flits
+  // of the packet, and its ready code NOT_READY_HOLD cycles later
+  task automatic cut_partner(int port, int cut);
+    for (int waited = 0; waited < 100 && packets[cut].sent_flits < CUT_AFTER; waited++)
+      @(negedge core_clk);
+    send_reset[port] = 1;
+    wait_cycles(NOT_READY_HOLD);
+    send_reset[port] = 0;
+    partner_ready = -1;
+    while (partner_ready < 0) begin
+      @(negedge core_clk);
+      if (ready_log[port][int'((cycle - 1) % HISTORY)])
+        partner_ready = cycle - 1;
+    end
+  endtask
+
+  task automatic cut_by_interface();
+    logic [63:0] head;
+    int          cut;
+    int          next;
+
+    void'(find_injected(config_regs, 0, PORT_XP, 0, head));
+    cut = create(LOCAL, 0, head, CUT_LENGTH);
+    send(cut, CUT_AFTER);
+    cut_partner(LOCAL, cut);
+    wait_cycles(CUT_GAP);
+    next = send_new(PORT_XN, 0, head_to(4, 4, 3, 0, 1, 0, 0), 3);
+    judge_cut("injected packet cut by the network interface's not-ready code", cut, next);
+    restart_lane(LOCAL, 0);
+  endtask
+
+  task automatic cut_by_neighbour();
+    logic [63:0] head;
+    int          cut;
+    int          next;
+
+    cut = create(PORT_XN, 0, head_to(4, 4, 3, 0, 1, 0, 0), CUT_LENGTH);
+    send(cut, CUT_AFTER);
+    cut_partner(PORT_XN, cut);
+    wait_cycles(CUT_GAP);
+    void'(find_injected(config_regs, 0, PORT_XP, 0, head));
+    next = send_new(LOCAL, 0, head, 3);
+    judge_cut("link packet cut by the X- neighbour's not-ready code", cut, next);
+    restart_lane(PORT_XN, 0);
+  endtask
+
+  // The X- neighbour closes its packet with a cut mark of its own. The
+  // mark's fields other than its route state are random.
+  task automatic cut_mark_received();
+    int          cut;
+    int          next;
+    send_flit_t  mark;
+
+    cut = create(PORT_XN, 0, head_to(4, 4, 3, 0, 1, 0, 0), CUT_LENGTH);
+    send(cut, CUT_AFTER);
+    mark.id   = cut;
+    mark.head = 1'b1;
+    mark.tail = 1'b1;
+    mark.mark = 1'b1;
+    mark.data = {$urandom, $urandom};
+    mark.data[26:24] = 3'b010;
+    send_queue[PORT_XN][0].push(mark);
+    wait_cycles(CUT_GAP);
+    next = send_new(PORT_YN, 0, head_to(4, 4, 3, 0, 1, 0, 0), 3);
+    judge_cut("link packet closed by a cut mark from the X- neighbour", cut, next);
+    restart_lane(PORT_XN, 0);
+  endtask
+
+  task automatic run_cut_marks();
+    node_setup();
+    load_maps(16);
+    cut_by_interface();
+    cut_by_neighbour();
+    cut_mark_received();
   endtask
 
 endmodule
