@@ -25,8 +25,13 @@ each unit's branch and a gate at each macro clock pin stop the idle clock.
 The one change after the round's freeze at `182bd83` opens the units'
 route copies and unit gates from a registered load mark, because their
 comparison of copy and configuration missed setup by 324 ps after the tree
-(run R8). The bench (16 of 16), the review cases (18 of 18), coverage and
-the link model pass on it. The flow has a new supply grid (G1), setup
+(run R8). The review cases (18 of 18) pass on it, and so do nine of the
+bench's twelve runs. The other three were written after the freeze, from
+rules that the interface document now states, and fail on it: output VC
+allocation can pass over a waiting head for good, a link input returns a
+freed slot's credit ahead of the owed ones, and a packet cut by its
+sender's reset keeps its output VC. Coverage passed on it before those
+runs were added, and the link model passes. The flow has a new supply grid (G1), setup
 repair at placement, after the tree and after global routing, a clock tree
 stage balanced within each unit gate's subtree, and ECO round scripts for
 the final revision, but this RTL has not yet been routed or signed off.
@@ -51,7 +56,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 on RTL; gate-level not yet run on `34acecf` (24 of 24 on R6) | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 13 of 16 items on RTL, `va_fairness`, `owed_credits` and `cut_marks` failing (open); gate-level not yet run on `34acecf` (24 of 24 on R6) | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages | no violation | passes; 5 mutants of the rule fail as they must | `make model`, `make model-mutant` |
@@ -84,6 +89,13 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 ## Open items
 
+- Three bench runs fail on the RTL frozen at `34acecf`. In `va_fairness`
+  a lane or an input gets no packet on an output VC that it shares (xn VC 1
+  none of 300 on yp VC 0 in 600 cycles). In `owed_credits` xn VC 1 gets 1
+  of its 8 owed credits within 66 cycles of link start beside a VC 0
+  stream. In `cut_marks` no cut mark follows a cut packet, and the next
+  packet for its output VC is not sent in 300 cycles. The rules are in the
+  interface document, sections 1.4, 3.4 and 5.
 - The RTL frozen at `34acecf` has been taken to global routing (runs R9
   and R10) and not yet to detailed routing or sign-off. Every sign-off
   figure in the table is run R6's, on the earlier RTL and grid.
