@@ -99,18 +99,10 @@ module rtr_link_sender
     // Own reset
     // ------------------------------------------------------------------------
     // The not-ready code is held for at least MIN_NOT_READY cycles, and the
-    // rest of every open packet is lost with the sender's state. The cut
-    // mark that closes an open packet takes a slot of its lane as a flit
-    // would.
+    // rest of every open packet is lost with the sender's state.
     if (send_reset[PORT] && own_ready) begin
       own_ready   = 0;
       reset_until = cycle + MIN_NOT_READY;
-      for (int lane = 0; lane < VCS; lane++)
-        if (send_open[PORT][lane] && packets.exists(send_open_id[PORT][lane])) begin
-          sent[lane]++;
-          if (packets[send_open_id[PORT][lane]].expected.drop)
-            consumed[lane]++;
-        end
       sender_reset(PORT);
       note($sformatf("%s sender in reset", port_name(PORT)));
     end else if (!own_ready && !send_reset[PORT] && cycle >= reset_until) begin
