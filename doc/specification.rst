@@ -64,14 +64,38 @@ to deadlock (section 8).
 1.1 RTL freeze
 --------------
 
-The RTL is frozen at commit ``34acecf``. After the freeze an RTL change
-needs a reason from a report, a review or a failing test. The only change
-since the freeze of the RTL round (commit ``182bd83``) is the route copy's
-load mark (section 3.4), for the unit gates' setup after the tree. It
-synthesizes to 134,860 cells and 19,348 um2 with the macros (run R9),
-against 134,510 cells and 19,370 um2 at ``182bd83``. The following table
-gives the size measured at ``182bd83`` and the outline that it sets, which
-the change leaves as it is.
+The RTL is frozen at commit ``02d0f15``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test. Three changes
+since the previous freeze (``34acecf``) mend misses of the bench runs
+``va_fairness``, ``owed_credits`` and ``cut_marks`` and of the four-state
+reset check: output VCs are granted in turn from a waiting set (section
+3.3), owed credits are returned round-robin with freed ones on every input
+(section 3.2), and packets cut by a partner's not-ready code are closed by
+cut marks, with the owed-credit pointer now reset. The following table gives
+the synthesized cells by unit at both freezes (``make synth``).
+
+=====================  ==============  ==============
+Module (all copies)    ``34acecf``     ``02d0f15``
+=====================  ==============  ==============
+``rtr_vc_queue``       66,418          75,075
+``rtr_vc_alloc``       13,167          26,499
+``rtr_input_unit``     13,080          13,112
+``rtr_grant_select``   11,997          12,249
+``rtr_crossbar``       6,522           6,518
+``rtr_output_unit``    5,420           5,420
+``rtr_inj_unit``       4,992           4,991
+``rtr_sw_alloc``       4,648           4,945
+``rtr_config``         4,725           4,754
+Other                  3,891           3,957
+Total                  134,860         157,520
+Area with macros       19,348 um2      21,778 um2
+=====================  ==============  ==============
+
+The waiting sets, served inputs and turn selects of the 82 output VCs
+double the VC allocator, and the turn marks of every queue and the cut
+marks add 8,657 cells to the queues. The outline was sized at ``182bd83``
+and has not been sized again. The following table gives the size measured
+there and the outline that it sets.
 
 =====================================================  ===================  ======
 Figure                                                 Value                Run
@@ -110,7 +134,7 @@ Module                  Count  Contents
                                computation, one 8-flit FIFO per class, launch register, credit
                                return and withholding
 ``rtr_route``           11     next port, output VC and route state from a registered head
-``rtr_vc_alloc``        1      round-robin winner per input, busy bits, claims, early allocation and handoff
+``rtr_vc_alloc``        1      winner per input, busy bits, waiting set and turn per output VC, handoff
 ``rtr_sw_alloc``        1      input-first separable switch allocator, round-robin, credit test
 ``rtr_crossbar``        1      11 x 11, 72 bits, one-hot selects from the launch stage
 ``rtr_output_unit``     11     output register at the pins, credit counters, link start
