@@ -22,6 +22,7 @@ module rtr_link_sender
 
   localparam int VCS      = (PORT == LOCAL) ? 2 : NUM_VC;
   localparam int SETTLE   = 12;
+  localparam int TURN     = (PORT == LOCAL) ? 2 : NUM_VC;
 
   // A credit whose slot count is judged once the flits popped before it
   // have reached the receivers
@@ -42,6 +43,8 @@ module rtr_link_sender
   longint       router_ready_since;
   bit           pins_were_ready;
   int           owed_floor;
+  int           lane_floor [NUM_VC];
+  int           unserved [NUM_VC];
   bit           missing_told;
   bit           code_told;
   int           sent [NUM_VC];
@@ -71,6 +74,8 @@ module rtr_link_sender
     for (int lane = 0; lane < NUM_VC; lane++) begin
       sent[lane]        = 0;
       consumed[lane]    = 0;
+      lane_floor[lane]  = 0;
+      unserved[lane]    = 0;
       credit_time[lane] = new;
     end
   end
@@ -162,6 +167,20 @@ module rtr_link_sender
       end
       if (credit)
         missing_told = 0;
+
+      // Owed credits go round-robin over the VCs that owe them, so each
+      // such VC gets one at least once in every TURN cycles
+      for (int lane = 0; lane < VCS; lane++) begin
+        if (direct && lane_floor[lane] > 0 && !pins_not_ready && !dut_in_reset &&
+            ready_log[PORT][slot(cycle - FIRST_CREDIT)] && !(PORT == LOCAL && map_access_open) &&
+            !(credit && int'(credit_vc) == lane))
+          unserved[lane]++;
+        else
+          unserved[lane] = 0;
+        if (unserved[lane] == TURN)
+          fail($sformatf("%s rx returned no credit for VC %0d in the %0d cycles up to cycle %0d, with at least %0d owed on it",
+                         port_name(PORT), lane, TURN, cycle, lane_floor[lane]));
+      end
     end
 
     // The router's reset empties its buffers
@@ -215,13 +234,17 @@ module rtr_link_sender
       pop_log[PORT][lane].fold(cycle - stage - SETTLE);
 
     owed_floor = 0;
-    if (own_ready)
-      for (int lane = 0; lane < VCS; lane++) begin
+    for (int lane = 0; lane < VCS; lane++) begin
+      lane_floor[lane] = 0;
+      if (own_ready) begin
         free = CREDITS - send_credit[PORT][lane] - (sent[lane] - pop_log[PORT][lane].total()) -
                marks_held[PORT][lane];
-        if (free > 0)
-          owed_floor += free;
+        if (free > 0) begin
+          owed_floor      += free;
+          lane_floor[lane] = free;
+        end
       end
+    end
     send_ready[PORT] = own_ready && router_ready;
 
     // ------------------------------------------------------------------------
