@@ -3281,6 +3281,47 @@ module tb_denmark_rtr;
       fair_case($sformatf("%0d inputs for c VC 0", FAIR_MESH_CASES[index][2]),
                 FAIR_MESH_CASES[index][0], FAIR_MESH_CASES[index][1], 1, 800);
     end
+
+    free_turn_after_refusal();
+  endtask
+
+  // bn is the last input granted a free yp VC. An injected head is then
+  // refused the busy yp VC 4, which grants nothing, so xn and c, asking
+  // together for the free yp VC 0, must find c next in port order.
+  task automatic free_turn_after_refusal();
+    logic [63:0] head;
+    int          blocker;
+    int          last;
+    int          refused;
+    int          lower;
+    int          upper;
+
+    load_maps(16);
+    if (!find_injected(config_regs, 1, PORT_YP, 4, head)) begin
+      fail("no injected head for yp VC 4");
+      return;
+    end
+    take_vc(PORT_ZN, PORT_YP, 4, blocker);
+    last = packet_on(PORT_BN, 0, PORT_YP, 0, 1);
+    send(last);
+    wait_delivered(last, 1, 100, "bn packet for yp VC 0");
+    wait_cycles(LOOP_DELAY);
+
+    refused = send_new(LOCAL, 1, head, 3);
+    wait_cycles(head_latency(LOCAL) + LOOP_DELAY);
+
+    lower = packet_on(PORT_XN, 0, PORT_YP, 0, 3);
+    upper = packet_on(PORT_C, 0, PORT_YP, 0, 3);
+    send(lower);
+    send(upper);
+    wait_delivered(lower, 3, 200, "xn packet for yp VC 0");
+    wait_delivered(upper, 3, 200, "c packet for yp VC 0");
+    if (packets[upper].out_cycle > packets[lower].out_cycle)
+      fail($sformatf("yp VC 0 went to xn at cycle %0d ahead of c at cycle %0d, after bn and a refused injected head",
+                     packets[lower].out_cycle, packets[upper].out_cycle));
+
+    send(blocker);
+    wait_idle();
   endtask
 
   // ==========================================================================
@@ -3525,12 +3566,115 @@ module tb_denmark_rtr;
     restart_lane(PORT_XN, 0);
   endtask
 
+  // The Y- neighbour resets with packets open on several lanes, VC 5
+  // among them, whose flits wait in the router behind blockers that hold
+  // their output VCs. Each lane holds a different number of flits, and
+  // every packet must leave with all of them and then its own mark.
+  localparam int CUT_LANES [3] = '{0, 2, 5};
+
+  task automatic cut_on_several_lanes();
+    bit          held [NUM_PORTS][NUM_VC];
+    int          cut [3];
+    int          blocker [3];
+    logic [63:0] head;
+    string       misses = "";
+
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        held[out][vc] = 0;
+
+    // Blocked packets
+    foreach (CUT_LANES[index]) begin
+      cut[index]     = 0;
+      blocker[index] = 0;
+      for (int step = 0; step < NUM_PORTS && cut[index] == 0; step++) begin
+        int out = (step + 3 * index) % NUM_PORTS;
+        if (find_any(config_regs, PORT_YN, CUT_LANES[index], out, -1, head)) begin
+          route_t result = expect_route(PORT_YN, CUT_LANES[index], head);
+          if (!result.drop && !held[result.port][result.vc]) begin
+            blocker[index] = packet_from_other(PORT_YN, int'(result.port), int'(result.vc), 3);
+            if (blocker[index] != 0) begin
+              held[result.port][result.vc] = 1;
+              cut[index] = create(PORT_YN, CUT_LANES[index], head, CUT_LENGTH);
+            end
+          end
+        end
+      end
+      if (cut[index] == 0) begin
+        fail($sformatf("no blocked packet for yn VC %0d", CUT_LANES[index]));
+        return;
+      end
+      send(blocker[index], 2);
+      wait_delivered(blocker[index], 2, 100, "blocker");
+    end
+    foreach (cut[index])
+      send(cut[index], 2 + 2 * index);
+    for (int waited = 0; waited < 100 && packets[cut[2]].sent_flits < 6; waited++)
+      @(negedge core_clk);
+    wait_cycles(LOOP_DELAY);
+
+    // Cut, then the blockers finish
+    send_reset[PORT_YN] = 1;
+    wait_cycles(NOT_READY_HOLD);
+    send_reset[PORT_YN] = 0;
+    wait_cycles(LOOP_DELAY);
+    foreach (blocker[index])
+      send(blocker[index]);
+    wait_idle();
+
+    foreach (cut[index]) begin
+      packet_c packet = packets[cut[index]];
+      if (packet.delivered != 2 + 2 * index || !packet.mark_seen)
+        misses = {misses, $sformatf("; %s on VC %0d delivered %0d of %0d flits%s", packet_text(packet),
+                                    CUT_LANES[index], packet.delivered, 2 + 2 * index,
+                                    packet.mark_seen ? "" : " and no cut mark")};
+    end
+    if (misses != "")
+      fail({"packets cut on several yn lanes by one reset of the Y- neighbour", misses});
+    restart_lane(PORT_YN, 0);
+  endtask
+
+  // A head on bn VC 2 cuts the open packet ahead of it. Both are of
+  // class 1 and eject on VC 1, so the second leaves only once the first
+  // one's output VC is freed.
+  task automatic cut_by_head();
+    logic [63:0] head = head_to(3, 4, 3, 0, 1, 0, 2);
+    int          cut;
+    int          next;
+    int          bound;
+
+    head[23] = 1'b1;
+    cut = create(PORT_BN, 2, head, 4);
+    send(cut, 2);
+    wait_cycles(CUT_GAP);
+    if (packets[cut].delivered != 2)
+      fail($sformatf("%s delivered %0d of the 2 flits sent before its cut", packet_text(packets[cut]),
+                     packets[cut].delivered));
+    cut_packet(cut);
+
+    next  = send_new(PORT_BN, 2, head, 3);
+    bound = head_latency(PORT_BN) + 8;
+    for (int waited = 0; waited < CUT_WINDOW && !packets[next].done; waited++)
+      @(negedge core_clk);
+    if (packets[next].delivered == 0)
+      fail($sformatf("%s behind a packet that it cut on bn VC 2 not sent in %0d cycles, bound %0d",
+                     packet_text(packets[next]), CUT_WINDOW, bound));
+    else if (packets[next].out_cycle - packets[next].sent_cycle > bound)
+      fail($sformatf("%s behind a packet that it cut on bn VC 2 waited %0d cycles, bound %0d",
+                     packet_text(packets[next]), packets[next].out_cycle - packets[next].sent_cycle,
+                     bound));
+    release_all();
+    wait_idle();
+  endtask
+
   task automatic run_cut_marks();
     node_setup();
     load_maps(16);
     cut_by_interface();
     cut_by_neighbour();
     cut_mark_received();
+    cut_on_several_lanes();
+    cut_by_head();
   endtask
 
 endmodule
