@@ -16,39 +16,26 @@ The design is **not signed off**. The last routed and signed-off database
 is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
 SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
 routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
-skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL has since gone
-through one reviewed round (design review R5) and is frozen at commit
-`34acecf` (specification 1.1): senders start every link with zero credits
-and receivers return their free slots once they see the sender ready,
-which fixes review cases R3-6 and R4-1, and a unit clock gate at the root of
-each unit's branch and a gate at each macro clock pin stop the idle clock.
-The one change after the round's freeze at `182bd83` opens the units'
-route copies and unit gates from a registered load mark, because their
-comparison of copy and configuration missed setup by 324 ps after the tree
-(run R8). The review cases (18 of 18) pass on it, and so do nine of the
-bench's twelve runs. The other three were written after the freeze, from
-rules that the interface document now states, and fail on it: output VC
-allocation can pass over a waiting head for good, a link input returns a
-freed slot's credit ahead of the owed ones, and a packet cut by its
-sender's reset keeps its output VC. Coverage passed on it before those
-runs were added, and the link model passes. The flow has a new supply grid (G1), setup
-repair at placement, after the tree and after global routing, a clock tree
-stage balanced within each unit gate's subtree, and ECO round scripts for
-the final revision, but this RTL has not yet been routed or signed off.
-With the shallower tree of run C6 and setup repair after the tree and
-after global routing, run R10 meets setup at 980 ps on the global-route
-estimate (+5.0 ps at slow, no overflow), against -324 ps unrepaired after
-the tree in run R8. Hold (-76.5 ps) is not yet repaired there, because
-the hold repair did not finish in run R9, and the SLVT share has reached
-27.3% (`runs/route_r10.rst`). The table below gives R6's layout figures
-and marks what the new RTL has been measured on.
+skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL is now frozen at
+commit `02d0f15` (specification 1.1). Against the earlier freeze at
+`34acecf` it grants each output VC in turn from a waiting set, returns a
+link input's owed credits round-robin beside its freed ones, closes every
+packet open at a sender's not-ready code with a cut mark, and resets the
+credit pointer. The bench (16 of 16 items), the review cases (18 of 18),
+coverage, mutants and the four-state reset check pass on it. It
+synthesizes to 157,520 cells, 16.8% more than `34acecf`, most of it in the
+VC allocator and the queues. Its layout has not yet been taken past
+placement. The flow's hold repair in the tree stage was proved on the
+earlier RTL (run H1: global routing with +14.0 ps of hold at the fast
+corner, setup -4.1 ps at slow, no overflow). The table below gives R6's
+layout figures and marks what the new RTL has been measured on.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
-`34acecf` and its bench; layout figures come from the full sign-off run of
+`02d0f15` and its bench; layout figures come from the full sign-off run of
 run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 | Target | Limit | Measured | Run |
@@ -56,13 +43,13 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 13 of 16 items on RTL, `va_fairness`, `owed_credits` and `cut_marks` failing (open); gate-level not yet run on `34acecf` (24 of 24 on R6) | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; gate-level not yet run on `02d0f15` (24 of 24 on R6) | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
-| Link start model, all resets and 0 to 6 register stages | no violation | passes; 5 mutants of the rule fail as they must | `make model`, `make model-mutant` |
+| Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 17 of 20 (85%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 134,860 (134,510 at `182bd83`, 130,059 at `da26f97`) | R9 (R7, T9) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) | signoff `mutants` |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 157,520 (134,860 at `34acecf`, 130,059 at `da26f97`) | R11 (R9, T9) |
 | Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
 | Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
@@ -80,7 +67,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 22 of 52 outputs (113 bits) unknown, every rx and injection credit output from the first credit on (open). With the credit pointer reset (`bdd7179`): 52 of 52 known, all 656 initial credits returned, passed | `make own-reset-x` at commit 48b8e3e, on the netlists synthesized from `34acecf` and `bdd7179` |
+| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist; the routed netlist not yet simulated | `make own-reset-x` on the netlist synthesized from `02d0f15` |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, new RTL | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
@@ -89,22 +76,17 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 ## Open items
 
-- Three bench runs fail on the RTL frozen at `34acecf`. In `va_fairness`
-  a lane or an input gets no packet on an output VC that it shares (xn VC 1
-  none of 300 on yp VC 0 in 600 cycles). In `owed_credits` xn VC 1 gets 1
-  of its 8 owed credits within 66 cycles of link start beside a VC 0
-  stream. In `cut_marks` no cut mark follows a cut packet, and the next
-  packet for its output VC is not sent in 300 cycles. The rules are in the
-  interface document, sections 1.4, 3.4 and 5.
-- The RTL frozen at `34acecf` has been taken to global routing (runs R9
-  and R10) and not yet to detailed routing or sign-off. Every sign-off
-  figure in the table is run R6's, on the earlier RTL and grid.
-- Hold repair on the global-route estimate: with clock reconvergence
-  pessimism removal on, every buffer that it inserts costs an incremental
-  route and a timing update of about 50 s, and in run R9 it had not
-  finished its first pass after 65 minutes. Run R10 ran global routing
-  without it and ends at -76.5 ps of hold. Detailed routing waits for a
-  hold repair that finishes.
+- The RTL frozen at `02d0f15` has not been laid out past placement (run
+  R11). Every sign-off figure in the table is run R6's, on the earlier RTL
+  and grid.
+- Hold: the tree stage delays every scan input and every register input
+  fed from a port in one batch before `repair_timing -hold`, which met
+  hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
+  in about 5 minutes against 8 hours one buffer at a time). The batch adds
+  about 8,400 delay cells on scan inputs, 6% of the cells, because
+  the chains are stitched by location and adjacent flops sit on one clock
+  leaf. Reordering the chains to cut the short shift paths has not been
+  tried.
 - SLVT share: 27.3% after global routing in run R10, against the 28% that
   the base and the final revision's rounds share. The setup repairs swap
   threshold voltage first (1,672, 1,501 and 1,916 cells at placement,
@@ -151,27 +133,21 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
   on the new RTL.
-- Size: the RTL round and the load mark added 4,801 synthesized cells
-  (134,860, run R9) and 3,375 placed cells at placement (134,967 against
-  131,592 in run T10a), against the rule that the round add none. The
-  flow's merged macro tie cells (630 fewer) are counted in that figure.
-  The SLVT share is 25.6% at placement, most of it from synthesis and the
-  rest from the 40 ps margin's 1,672 swaps; a synthesis without SLVT (run
-  T11) missed 980 ps and placed 11,040 more cells.
-- Four-state reset: with every partner driving its ready code from
-  release, every rx and injection credit output of the netlist
-  synthesized from `34acecf` is unknown from the first credit on (22 of
-  52 outputs), because the credit round-robin pointer `credit_last` in
-  `rtr_vc_queue` has no reset. Commit `bdd7179` resets it, and its
-  synthesized netlist passes with all 52 outputs known. The routed
-  netlist has not been simulated.
+- Size: the RTL frozen at `02d0f15` synthesizes to 157,520 cells and
+  21,778 um2 with the macros, against 134,860 and 19,348 at `34acecf`. The
+  VC allocator's waiting sets doubled it (13,167 to 26,499 cells) and the
+  queues' owed-credit order and cut marks added 8,657 (specification 1.1).
+  The earlier freeze had already placed 3,375 more cells than the one
+  before it.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants pass both bars (26 of 30, 17 of 20); the four survivors over all
-  modules (20, 28, 29, 30) and three in control (102, 103, 111) stay
-  untested, and none is proved equivalent.
+- Mutants pass both bars (27 of 30, 19 of 20). The survivors over all
+  modules (20 and 28, the pop grant's view of a cleared VC in
+  `rtr_vc_queue`; 29, a counter segment's full flag in `rtr_config`) and
+  one in control (101, output VC 7 of the C port taken in the credit
+  count) have no test yet, and none is proved equivalent.
 - Run R7 reached placement only: its tree stage, with the first commits of
   the reworked balance, stopped on a register missing from the balance's
   table. Run C4 then built the new RTL's tree with the full rework:
