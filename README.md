@@ -143,11 +143,23 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants pass both bars (27 of 30, 19 of 20). The survivors over all
-  modules (20 and 28, the pop grant's view of a cleared VC in
-  `rtr_vc_queue`; 29, a counter segment's full flag in `rtr_config`) and
-  one in control (101, output VC 7 of the C port taken in the credit
-  count) have no test yet, and none is proved equivalent.
+- Mutants pass both bars (27 of 30, 19 of 20) and four survive. Three
+  can be argued equivalent but are not proved (sign-off's proof step gives
+  up on each within its time limit). Survivors 20 and 28, in the pop
+  grant's view of `rtr_vc_queue`, act only when a VC pops and is granted in
+  one cycle with a head, or a next allocation without a current one, at
+  its front, and neither occurs, because that case always has a tail at
+  the front (215,505 such cycles over the twelve bench runs with seeds 1 to
+  10, none of them with a head). Survivor 101 forces C port VC 7's credit
+  count, and route computation never sends a flit on C port VC 7, which
+  interface 3.3 rules out. Survivor 29 stops `FLITS_OUT` of X+ carrying into
+  bit 25, which only 33,554,432 flits after a clear reach, against a bench
+  of some 20,000 cycles per run; no run checks the carries into bits 18 and
+  25.
+- With every register random before reset (`+verilator+rand+reset+2`),
+  the assertion `mark_alone` in `rtr_vc_queue` fires at time 0, before
+  reset, in 2 of 10 seeds. The sign-off bench starts from zero
+  (`+verilator+rand+reset+1`) and passes.
 - Run R7 reached placement only: its tree stage, with the first commits of
   the reworked balance, stopped on a register missing from the balance's
   table. Run C4 then built the new RTL's tree with the full rework:
