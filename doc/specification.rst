@@ -304,10 +304,13 @@ the output port and output VC. A flit that is only consumed makes no switch
 request, and the SA pick pops it at the end of its cycle. A VA request carries
 the output port and output VC, the early and keep bits and the waiting mark of
 its head. Both requests name the output VC one-hot, so that a credit flag or
-busy bit is found with one AND-OR level per port. The VA request is registered
-twice: the winners returned to the inputs read one copy, and the port state
-and waiting sets of the VC allocator read the other, which keeps the load of
-each register small. The allocators therefore start from flops and see no
+busy bit is found with one AND-OR level per port, and the VA request also
+names its output port one-hot, decoded for each outcome ahead of the pick
+select. The VA request is registered twice: the winners returned to the
+inputs read one copy, and the port state and waiting sets of the VC allocator
+read the other, from which each port decides its own winners again. No
+register of the allocator therefore waits for the winners, and the load of
+each request register stays small. The allocators start from flops and see no
 credit fan-out. During each cycle the unit chooses the picks of the next cycle
 from its queue state after the coming edge. Only the two picked VCs depend on
 the cycle's grants, so their candidates are prepared for each outcome, and the
@@ -423,14 +426,14 @@ output VC in the same cycle and its waiting set is empty (self-handoff). A
 waiting head on another VC of the same input therefore also ends the
 handoff. The VC is freed at the edge at which its owner's tail is granted,
 unless a keep request for it has been granted. The winner returned to each
-input is decided per input, against the inputs that name the same output
-port, from the registered requests and port state (busy bits, waiting sets,
-the inputs last granted and the pointers). For a free VC it is the choice
-that a round-robin arbiter of the port would make, and it needs no OR across
-the ports. A winner's busy or handed-over bit is set only if its input takes
-the grant, which for an early request needs the input's switch credit test
-(section 3.2), so a winner refused for lack of credit leaves its output VC as
-it was.
+input is decided at each port, against the inputs that name that port, from
+the registered requests and port state (busy bits, waiting sets, the inputs
+last granted and the pointers), and one OR across the ports takes the winner
+of each input. For a free VC it is the choice that a round-robin arbiter of
+the port would make. A winner's busy or handed-over bit is set only if its
+input takes the grant, which for an early request needs the input's switch
+credit test (section 3.2), so a winner refused for lack of credit leaves its
+output VC as it was.
 
 Back-to-back one-flit packets P1, P2 on one input VC to one output VC then
 move one per cycle: P2 is written at the edge at which P1 is allocated, P2

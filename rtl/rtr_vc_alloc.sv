@@ -5,33 +5,34 @@
 module rtr_vc_alloc
   import rtr_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               reset_n,
-  input  logic                               scan_en,
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic                                  scan_en,
 
-  input  logic [NUM_PORTS-1:0]               va_request,
-  input  logic [NUM_PORTS-1:0]               va_keep,
-  input  logic [NUM_PORTS-1:0][PORT_W-1:0]   va_port,
-  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   va_vc,
-  input  logic [NUM_PORTS-1:0]               va_early,
-  input  logic [NUM_PORTS-1:0]               va_waiting,
-  input  logic [NUM_PORTS-1:0]               va_more,
-  input  logic [NUM_PORTS-1:0]               va_request_copy,
-  input  logic [NUM_PORTS-1:0][PORT_W-1:0]   va_port_copy,
-  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   va_vc_copy,
-  output logic [NUM_PORTS-1:0]               va_winner,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   va_port_request,
+  input  logic [NUM_PORTS-1:0]                  va_keep,
+  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]      va_vc,
+  input  logic [NUM_PORTS-1:0]                  va_waiting,
+  input  logic [NUM_PORTS-1:0]                  va_request_copy,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   va_port_request_copy,
+  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]      va_vc_copy,
+  input  logic [NUM_PORTS-1:0]                  va_keep_copy,
+  input  logic [NUM_PORTS-1:0]                  va_waiting_copy,
+  input  logic [NUM_PORTS-1:0]                  va_early,
+  input  logic [NUM_PORTS-1:0]                  va_more,
+  output logic [NUM_PORTS-1:0]                  va_winner,
 
-  input  logic [NUM_PORTS-1:0]               release_valid,
-  input  logic [NUM_PORTS-1:0][PORT_W-1:0]   release_port,
-  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   release_vc,
+  input  logic [NUM_PORTS-1:0]                  release_valid,
+  input  logic [NUM_PORTS-1:0][PORT_W-1:0]      release_port,
+  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]      release_vc,
 
-  input  logic [NUM_PORTS-1:0]               sa_request,
-  input  logic [NUM_PORTS-1:0]               sa_tail,
-  input  logic [NUM_PORTS-1:0]               sa_credit,
+  input  logic [NUM_PORTS-1:0]                  sa_request,
+  input  logic [NUM_PORTS-1:0]                  sa_tail,
+  input  logic [NUM_PORTS-1:0]                  sa_credit,
 
-  input  logic [NUM_PORTS-1:0]               grant_valid,
-  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]   grant_vc_onehot,
-  input  logic [NUM_PORTS-1:0]               grant_tail
+  input  logic [NUM_PORTS-1:0]                  grant_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VC-1:0]      grant_vc_onehot,
+  input  logic [NUM_PORTS-1:0]                  grant_tail
 );
 
   // --------------------------------------------------------------------------
@@ -54,18 +55,6 @@ module rtr_vc_alloc
     .gated_clk   (unit_clk)
   );
 
-  // Output port of each request, decoded from the copy of the requests
-  // that the port state reads. Output VCs arrive one-hot.
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_request;
-
-  always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        port_request[p][i] = va_request_copy[i] & (va_port_copy[i] == PORT_W'(p));
-      end
-    end
-  end
-
   // An early request is granted only while the tail ahead of its head has a
   // credit, because a head that held an output VC behind a tail blocked on
   // credit could close a cycle of waits between two routers. The switch
@@ -78,10 +67,10 @@ module rtr_vc_alloc
   assign credit_ok = ~va_early | sa_credit;
 
   // Port state that the winners read, all of it from registers
-  logic [NUM_PORTS-1:0][NUM_VC-1:0]                free_vc;
-  logic [NUM_PORTS-1:0][NUM_VC-1:0]                occupied_vc;
-  logic [NUM_PORTS-1:0][NUM_VC-1:0][NUM_PORTS-1:0] turn_vc;
-  logic [NUM_PORTS-1:0][PORT_W-1:0]                pointer;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                      free_vc;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                      occupied_vc;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_VC-1:0]       turn_vc;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0]    ahead;
 
   // --------------------------------------------------------------------------
   // Winners
@@ -89,68 +78,57 @@ module rtr_vc_alloc
 
   // Every input asks for one output port, so its winner is decided against
   // the inputs that ask for the same port, as a round-robin arbiter of that
-  // port would decide it. The lookups and the rivals come from registers
-  // only, which keeps an arbiter per port and an OR across ports off the way
-  // back to the inputs. The port state below is updated from the same
-  // winners.
-  logic [NUM_PORTS-1:0]                plain_own;
-  logic [NUM_PORTS-1:0]                keep_own;
-  logic [NUM_PORTS-1:0]                free_own;
-  logic [NUM_PORTS-1:0]                turn_own;
-  logic [NUM_PORTS-1:0]                occupied_own;
-  logic [NUM_PORTS-1:0]                above_own;
-  logic [NUM_PORTS-1:0]                contested;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] rival;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_is;
-  logic [NUM_PORTS-1:0]                free_won;
-  logic [NUM_PORTS-1:0]                turn_won;
-  logic [NUM_PORTS-1:0]                keep_won;
-
+  // port would decide it. The requests arrive with their port one-hot, and
+  // each port masks its requests with its own state and round-robin order,
+  // which come from registers only. The winners then take one OR across the
+  // ports. The port state below decides the winners of its own port again
+  // from the copies of the requests, so that no state register waits for
+  // the winners.
+  //
   // While inputs wait for a VC, it goes only to the input whose turn it is,
   // and only to that input's marked head. A younger head of the same input
   // can still ask in the cycle after its route is computed, because its
   // unit cannot compare that route in time, so every request carries the
-  // mark of its head.
+  // mark of its head. A keep request yields to any plain request for the
+  // same output VC.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] plain_at;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] free_at;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] won_at;
+
   always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      above_own[i]    = 1'b0;
-      free_own[i]     = 1'b0;
-      turn_own[i]     = 1'b0;
-      occupied_own[i] = 1'b0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        port_is[i][p]   = va_port[i] == PORT_W'(p);
-        above_own[i]    = above_own[i] | (port_is[i][p] & (PORT_W'(i) > pointer[p]));
-        free_own[i]     = free_own[i] | (port_is[i][p] & (|(free_vc[p] & va_vc[i])));
-        occupied_own[i] = occupied_own[i] | (port_is[i][p] & (|(occupied_vc[p] & va_vc[i])));
-        for (int v = 0; v < NUM_VC; v++) begin
-          turn_own[i] = turn_own[i] | (port_is[i][p] & va_vc[i][v] & turn_vc[p][v][i]);
-        end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        plain_at[p][i] = va_port_request[i][p] & !va_keep[i];
+        free_at[p][i]  = plain_at[p][i] & (|(free_vc[p] & va_vc[i]));
       end
-      plain_own[i] = va_request[i] & !va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
-      keep_own[i]  = va_request[i] & va_keep[i] & (va_port[i] < PORT_W'(NUM_PORTS));
-      free_own[i]  = plain_own[i] & free_own[i];
-      turn_own[i]  = plain_own[i] & va_waiting[i] & turn_own[i];
     end
   end
 
-  // A keep request yields to any plain request for the same output VC
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        logic free_won;
+        logic turn_won;
+        logic keep_won;
+        logic contested;
+        contested = 1'b0;
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          contested = contested | (plain_at[p][j] & (|(va_vc[j] & va_vc[i])));
+        end
+        free_won     = free_at[p][i] & !(|(free_at[p] & ahead[p][i]));
+        turn_won     = plain_at[p][i] & va_waiting[i] & (|(va_vc[i] & turn_vc[p][i]));
+        keep_won     = va_port_request[i][p] & va_keep[i] & !contested & !(|(occupied_vc[p] & va_vc[i]));
+        won_at[p][i] = free_won | turn_won | keep_won;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      contested[i] = 1'b0;
-      for (int j = 0; j < NUM_PORTS; j++) begin
-        contested[i] = contested[i] | (va_request[j] & !va_keep[j] & (va_port[j] == va_port[i]) & (|(va_vc[j] & va_vc[i])));
-        if (j < i) begin
-          rival[i][j] = (va_port[j] == va_port[i]) & (above_own[j] | !above_own[i]);
-        end else if (j > i) begin
-          rival[i][j] = (va_port[j] == va_port[i]) & above_own[j] & !above_own[i];
-        end else begin
-          rival[i][j] = 1'b0;
-        end
+      va_winner[i] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        va_winner[i] = va_winner[i] | won_at[p][i];
       end
-      free_won[i]  = free_own[i] & ~|(free_own & rival[i]);
-      turn_won[i]  = turn_own[i];
-      keep_won[i]  = keep_own[i] & !contested[i] & !occupied_own[i];
-      va_winner[i] = free_won[i] | turn_won[i] | keep_won[i];
     end
   end
 
@@ -210,6 +188,34 @@ module rtr_vc_alloc
       end
     end
 
+    // Requests for this port and their winners, from the copies
+    logic [NUM_PORTS-1:0] request;
+    logic [NUM_PORTS-1:0] plain;
+    logic [NUM_PORTS-1:0] free_ask;
+    logic [NUM_PORTS-1:0] free_won;
+    logic [NUM_PORTS-1:0] turn_won;
+    logic [NUM_PORTS-1:0] keep_won;
+    logic [NUM_PORTS-1:0] won;
+
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        request[i]  = va_port_request_copy[i][p];
+        plain[i]    = request[i] & !va_keep_copy[i];
+        free_ask[i] = plain[i] & (|(free_vc[p] & va_vc_copy[i]));
+        turn_won[i] = plain[i] & va_waiting_copy[i] & (|(va_vc_copy[i] & turn_vc[p][i]));
+      end
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        logic contested;
+        contested = 1'b0;
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          contested = contested | (plain[j] & (|(va_vc_copy[j] & va_vc_copy[i])));
+        end
+        free_won[i] = free_ask[i] & !(|(free_ask & ahead[p][i]));
+        keep_won[i] = request[i] & va_keep_copy[i] & !contested & !(|(occupied_vc[p] & va_vc_copy[i]));
+        won[i]      = free_won[i] | turn_won[i] | keep_won[i];
+      end
+    end
+
     // A plain winner takes a free VC. A keep winner leaves its VC busy and
     // sets only the handover flag. An early request that its tail's credit
     // test refuses takes and keeps nothing, because its input will not use
@@ -237,15 +243,15 @@ module rtr_vc_alloc
       joined      = '0;
       left        = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        free_asked  = free_asked | (port_request[p][i] & free_own[i]);
-        free_winner = free_winner | ({PORT_W{port_request[p][i] & free_won[i]}} & PORT_W'(i));
-        free_credit = free_credit | (port_request[p][i] & free_won[i] & credit_ok[i]);
-        free_taken  = free_taken | ({PORT_VCS{port_request[p][i] & free_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        turn_taken  = turn_taken | ({PORT_VCS{port_request[p][i] & turn_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
-        kept        = kept | ({PORT_VCS{port_request[p][i] & keep_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        free_asked  = free_asked | free_ask[i];
+        free_winner = free_winner | ({PORT_W{free_won[i]}} & PORT_W'(i));
+        free_credit = free_credit | (free_won[i] & credit_ok[i]);
+        free_taken  = free_taken | ({PORT_VCS{free_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        turn_taken  = turn_taken | ({PORT_VCS{turn_won[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
+        kept        = kept | ({PORT_VCS{keep_won[i] & credit_ok[i]}} & va_vc_copy[i][PORT_VCS-1:0]);
         for (int v = 0; v < PORT_VCS; v++) begin
-          joined[v][i] = port_request[p][i] & va_vc_copy[i][v] & !va_early[i] & (!va_winner[i] | va_more[i]);
-          left[v][i]   = port_request[p][i] & va_vc_copy[i][v] & turn_won[i];
+          joined[v][i] = request[i] & va_vc_copy[i][v] & !va_early[i] & (!won[i] | va_more[i]);
+          left[v][i]   = turn_won[i] & va_vc_copy[i][v];
         end
       end
       taken = turn_taken | (free_taken & {PORT_VCS{free_credit}});
@@ -268,7 +274,7 @@ module rtr_vc_alloc
     // be a tail's while some input makes a tail request.
     logic state_enable;
 
-    assign state_enable = (|port_request[p]) | (grant_valid[p] & tail_request) | cut_here | !reset_n;
+    assign state_enable = (|request) | (grant_valid[p] & tail_request) | cut_here | !reset_n;
 
     rtr_clock_gate u_state_gate (
       .clk         (unit_clk),
@@ -311,11 +317,27 @@ module rtr_vc_alloc
       for (int v = 0; v < PORT_VCS; v++) begin
         free_vc[p][v]     = !busy[v] & !occupied[v];
         occupied_vc[p][v] = occupied[v];
-        turn_vc[p][v]     = turn[v] & {NUM_PORTS{!busy[v]}};
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          turn_vc[p][i][v] = turn[v][i] & !busy[v];
+        end
       end
     end
 
-    assign pointer[p] = last;
+    // Round-robin order of the free requests: input j comes ahead of
+    // input i when it is first after the input last granted
+    always_comb begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          if (j < i) begin
+            ahead[p][i][j] = (PORT_W'(j) > last) | (PORT_W'(i) <= last);
+          end else if (j > i) begin
+            ahead[p][i][j] = (PORT_W'(j) > last) & (PORT_W'(i) <= last);
+          end else begin
+            ahead[p][i][j] = 1'b0;
+          end
+        end
+      end
+    end
 
   end
 

@@ -25,16 +25,17 @@ module rtr_vc_queue
   output logic [QUEUES-1:0]           queue_empty,
   output logic                        busy,
 
-  output logic                        va_request,
-  output logic [PORT_W-1:0]           va_port,
+  output logic [NUM_PORTS-1:0]        va_port_request,
   output logic [NUM_VC-1:0]           va_vc,
   output logic                        va_keep,
   output logic                        va_early,
   output logic                        va_waiting,
   output logic                        va_more,
   output logic                        va_request_copy,
-  output logic [PORT_W-1:0]           va_port_copy,
+  output logic [NUM_PORTS-1:0]        va_port_request_copy,
   output logic [NUM_VC-1:0]           va_vc_copy,
+  output logic                        va_keep_copy,
+  output logic                        va_waiting_copy,
   input  logic                        va_winner,
 
   output logic                        sa_request,
@@ -327,6 +328,12 @@ module rtr_vc_queue
   logic [QUEUE_W-1:0] sa_last;
   logic [QUEUE_W-1:0] va_last;
   logic               sa_consume;
+
+  // Registered VA request, with a kept copy of the port for the VA request
+  // flags
+  logic               va_request;
+  logic [PORT_W-1:0]  va_port;
+  logic [PORT_W-1:0]  va_port_copy;
 
   // Per-queue view
   logic [QUEUES-1:0]             open;
@@ -1010,7 +1017,10 @@ module rtr_vc_queue
 
   assign normal_request = va_request & !va_early & !dropped(va_port);
   assign younger        = |(va_pick & behind_waiting);
-  assign va_more        = normal_request & (|(va_pick & sharing));
+
+  // The allocator's waiting sets read this flag with the copies, so it is
+  // formed from the copies too
+  assign va_more = va_request_copy & !va_early & !dropped(va_port_copy) & (|(va_pick & sharing));
 
   // Queue that takes the mark from a granted head
   always_comb begin
@@ -1293,12 +1303,13 @@ module rtr_vc_queue
   // held, VA grant}. A switch request that had a credit and lost its port's
   // arbitration is held, so those outcomes keep the switch fields.
   typedef struct packed {
-    logic [QUEUES-1:0] sa_pick;
-    logic              sa_request;
-    logic              sa_consume;
-    logic [PORT_W-1:0] sa_port;
-    logic [NUM_VC-1:0] sa_vc;
-    logic              va_request;
+    logic [QUEUES-1:0]    sa_pick;
+    logic                 sa_request;
+    logic                 sa_consume;
+    logic [PORT_W-1:0]    sa_port;
+    logic [NUM_VC-1:0]    sa_vc;
+    logic                 va_request;
+    logic [NUM_PORTS-1:0] va_port_request;
   } switch_picks_t;
 
   typedef struct packed {
@@ -1309,6 +1320,19 @@ module rtr_vc_queue
     logic [PORT_W-1:0] va_port;
     logic [NUM_VC-1:0] va_vc;
   } va_picks_t;
+
+  // The one-hot port of the VA request is decoded for each outcome ahead of
+  // the select, which keeps the decode off the grant paths
+  function automatic logic [NUM_PORTS-1:0] port_request(
+    input logic              request,
+    input logic [PORT_W-1:0] port
+  );
+    logic [NUM_PORTS-1:0] decoded;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      decoded[p] = request & (port == PORT_W'(p));
+    end
+    return decoded;
+  endfunction
 
   switch_picks_t [5:0] switch_if;
   switch_picks_t       switch_picks;
@@ -1332,22 +1356,25 @@ module rtr_vc_queue
     end
     for (int outcome = 0; outcome < 6; outcome++) begin
       logic [1:0] grants;
-      grants = {outcome[2], outcome[0]};
+      logic       held_request;
+      grants       = {outcome[2], outcome[0]};
+      held_request = (|va_pick_if[grants]) & (!va_early_if[grants] | (va_pick_if[grants] == sa_pick));
       if (outcome[2:1] == 2'b01) begin
-        switch_if[outcome] = '{sa_pick:    sa_pick,
-                               sa_request: sa_request,
-                               sa_consume: sa_consume,
-                               sa_port:    sa_port,
-                               sa_vc:      sa_vc,
-                               va_request: (|va_pick_if[grants]) &
-                                           (!va_early_if[grants] | (va_pick_if[grants] == sa_pick))};
+        switch_if[outcome] = '{sa_pick:         sa_pick,
+                               sa_request:      sa_request,
+                               sa_consume:      sa_consume,
+                               sa_port:         sa_port,
+                               sa_vc:           sa_vc,
+                               va_request:      held_request,
+                               va_port_request: port_request(held_request, va_port_if[grants])};
       end else begin
-        switch_if[outcome] = '{sa_pick:    sa_pick_if[grants],
-                               sa_request: sa_request_if[grants],
-                               sa_consume: sa_consume_if[grants],
-                               sa_port:    sa_port_if[grants],
-                               sa_vc:      sa_vc_if[grants],
-                               va_request: va_request_if[grants]};
+        switch_if[outcome] = '{sa_pick:         sa_pick_if[grants],
+                               sa_request:      sa_request_if[grants],
+                               sa_consume:      sa_consume_if[grants],
+                               sa_port:         sa_port_if[grants],
+                               sa_vc:           sa_vc_if[grants],
+                               va_request:      va_request_if[grants],
+                               va_port_request: port_request(va_request_if[grants], va_port_if[grants])};
       end
     end
     if (!reset_n) begin
@@ -1376,29 +1403,34 @@ module rtr_vc_queue
 
   (* keep *)
   always_ff @(posedge control_clk) begin
-    sa_pick    <= switch_picks.sa_pick;
-    va_pick    <= va_picks.va_pick;
-    va_request <= switch_picks.va_request;
-    va_early   <= va_picks.va_early;
-    va_waiting <= va_picks.va_waiting;
-    va_keep    <= va_picks.va_keep;
-    va_port    <= va_picks.va_port;
-    va_vc      <= va_picks.va_vc;
-    sa_request <= switch_picks.sa_request;
-    sa_consume <= switch_picks.sa_consume;
-    sa_port    <= switch_picks.sa_port;
-    sa_vc      <= switch_picks.sa_vc;
+    sa_pick         <= switch_picks.sa_pick;
+    va_pick         <= va_picks.va_pick;
+    va_request      <= switch_picks.va_request;
+    va_port_request <= switch_picks.va_port_request;
+    va_early        <= va_picks.va_early;
+    va_waiting      <= va_picks.va_waiting;
+    va_keep         <= va_picks.va_keep;
+    va_port         <= va_picks.va_port;
+    va_vc           <= va_picks.va_vc;
+    sa_request      <= switch_picks.sa_request;
+    sa_consume      <= switch_picks.sa_consume;
+    sa_port         <= switch_picks.sa_port;
+    sa_vc           <= switch_picks.sa_vc;
   end
 
-  // The VC allocator updates its port state and claims from a second copy
-  // of the VA request, so that the request registers drive only the
-  // winners back to the inputs. The copy is kept, since synthesis would
-  // otherwise merge it with the registers above.
+  // The VC allocator's port state recomputes its own port's winners from a
+  // second copy of the VA request, so that the request registers above
+  // drive only the winners back to the inputs. The copies are kept, since
+  // synthesis would otherwise merge them with the registers above. The
+  // early flag has no copy, because only the port state reads it.
   (* keep *)
   always_ff @(posedge control_clk) begin
-    va_request_copy <= switch_picks.va_request;
-    va_port_copy    <= va_picks.va_port;
-    va_vc_copy      <= va_picks.va_vc;
+    va_request_copy      <= switch_picks.va_request;
+    va_port_request_copy <= switch_picks.va_port_request;
+    va_port_copy         <= va_picks.va_port;
+    va_vc_copy           <= va_picks.va_vc;
+    va_keep_copy         <= va_picks.va_keep;
+    va_waiting_copy      <= va_picks.va_waiting;
   end
 
   // Waiting marks. The grant is low in reset, so clearing the no-grant
