@@ -3,9 +3,23 @@
 # ============================================================================
 
 # A gate is named by its enable net, which a clone of the gate shares and
-# another unit's gate never does. The root is "-".
+# another unit's gate never does. The root is "-". Setup repair can buffer
+# an enable net, so the name is taken from the net ahead of any buffers.
 proc gate_enable {inst} {
     set net [[$inst findITerm ENA] getNet]
+    set steps 0
+    while {$net ne "NULL" && [incr steps] < 50} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
     return [expr {$net eq "NULL" ? "?" : [$net getName]}]
 }
 
