@@ -64,37 +64,44 @@ to deadlock (section 8).
 1.1 RTL freeze
 --------------
 
-The RTL is frozen at commit ``02d0f15``. After the freeze an RTL change
+The RTL is frozen at commit ``d4b72da``. After the freeze an RTL change
 needs a reason from a report, a review or a failing test. Three changes
 since the previous freeze (``34acecf``) mend misses of the bench runs
 ``va_fairness``, ``owed_credits`` and ``cut_marks`` and of the four-state
 reset check: output VCs are granted in turn from a waiting set (section
 3.3), owed credits are returned round-robin with freed ones on every input
 (section 3.2), and packets cut by a partner's not-ready code are closed by
-cut marks, with the owed-credit pointer now reset. The following table gives
-the synthesized cells by unit at both freezes (``make synth``).
+cut marks, with the owed-credit pointer now reset. Those changes were
+first frozen at ``02d0f15``. Their allocator state then missed setup by
+102.6 ps after the tree (run R11), on paths from the VA request registers
+through the winners, so the allocator's port state now decides its own
+port's winners from the request copies, and the requests carry their port
+one-hot. That step keeps the behaviour cycle for cycle. The following
+table gives the synthesized cells by unit at the three commits (``make
+synth``).
 
-=====================  ==============  ==============
-Module (all copies)    ``34acecf``     ``02d0f15``
-=====================  ==============  ==============
-``rtr_vc_queue``       66,418          75,075
-``rtr_vc_alloc``       13,167          26,499
-``rtr_input_unit``     13,080          13,112
-``rtr_grant_select``   11,997          12,249
-``rtr_crossbar``       6,522           6,518
-``rtr_output_unit``    5,420           5,420
-``rtr_inj_unit``       4,992           4,991
-``rtr_sw_alloc``       4,648           4,945
-``rtr_config``         4,725           4,754
-Other                  3,891           3,957
-Total                  134,860         157,520
-Area with macros       19,348 um2      21,778 um2
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============
+Module (all copies)    ``34acecf``     ``02d0f15``     ``d4b72da``
+=====================  ==============  ==============  ==============
+``rtr_vc_queue``       66,418          75,075          77,807
+``rtr_vc_alloc``       13,167          26,499          35,041
+``rtr_input_unit``     13,080          13,112          12,981
+``rtr_grant_select``   11,997          12,249          12,249
+``rtr_crossbar``       6,522           6,518           6,518
+``rtr_output_unit``    5,420           5,420           5,420
+``rtr_inj_unit``       4,992           4,991           4,991
+``rtr_sw_alloc``       4,648           4,945           4,959
+``rtr_config``         4,725           4,754           4,754
+Other                  3,891           3,957           5,289
+Total                  134,860         157,520         170,009
+Area with macros       19,348 um2      21,778 um2      23,093 um2
+=====================  ==============  ==============  ==============
 
 The waiting sets, served inputs and turn selects of the 82 output VCs
-double the VC allocator, and the turn marks of every queue and the cut
-marks add 8,657 cells to the queues. The outline was sized at ``182bd83``
-and has not been sized again. The following table gives the size measured
+double the VC allocator, and its second decision of the winners in each
+port adds a third again. The turn marks of every queue, the cut marks and
+the request copies add 11,389 cells to the queues. The outline was sized
+at ``182bd83`` and has not been sized again. The following table gives the size measured
 there and the outline that it sets.
 
 =====================================================  ===================  ======
