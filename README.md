@@ -17,17 +17,23 @@ is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
 SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
 routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
 skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL is now frozen at
-commit `02d0f15` (specification 1.1). Against the earlier freeze at
+commit `d4b72da` (specification 1.1). Against the earlier freeze at
 `34acecf` it grants each output VC in turn from a waiting set, returns a
 link input's owed credits round-robin beside its freed ones, closes every
 packet open at a sender's not-ready code with a cut mark, and resets the
-credit pointer. The bench (16 of 16 items), the review cases (18 of 18),
-coverage, mutants and the four-state reset check pass on it. It
-synthesizes to 157,520 cells, 16.8% more than `34acecf`, most of it in the
-VC allocator and the queues. Its layout has not yet been taken past
-placement. The flow's hold repair in the tree stage was proved on the
-earlier RTL (run H1: global routing with +14.0 ps of hold at the fast
-corner, setup -4.1 ps at slow, no overflow). The table below gives R6's
+credit pointer. Its allocator's port state decides its own port's winners
+from the request copies. The worst path into that state, which missed
+setup after the tree in run R11, is 138 ps shorter on the synthesized
+netlist without wire load (700.1 against 562.0 ps), and the behaviour is
+proved unchanged
+(`make -C tests va-equiv`). The bench (16 of 16 items), the review cases
+(18 of 18), coverage, mutants and the four-state reset check pass on it.
+It synthesizes to 170,009 cells, 26% more than `34acecf`, most of it in
+the VC allocator and the queues. Its layout has not yet been taken past
+the tree stage. The flow's hold repair in the tree stage was proved on
+the earlier RTL (run H1: global routing with +14.0 ps of hold at the fast
+corner, setup -4.1 ps at slow, no overflow) and met hold on `02d0f15`'s
+tree too (run R11). The table below gives R6's
 layout figures and marks what the new RTL has been measured on.
 
 ## Targets and results
@@ -35,7 +41,7 @@ layout figures and marks what the new RTL has been measured on.
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
-`02d0f15` and its bench; layout figures come from the full sign-off run of
+`d4b72da` and its bench; layout figures come from the full sign-off run of
 run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 | Target | Limit | Measured | Run |
@@ -43,13 +49,13 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; gate-level not yet run on `02d0f15` (24 of 24 on R6) | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; gate-level not yet run on `d4b72da` (24 of 24 on R6) | signoff `bench`, `gatesim` |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 157,520 (134,860 at `34acecf`, 130,059 at `da26f97`) | R11 (R9, T9) |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30 (90%), 18 of 20 (90%) | signoff `mutants` |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`) | R12 (R11, R9) |
 | Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
 | Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
@@ -67,7 +73,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist; the routed netlist not yet simulated | `make own-reset-x` on the netlist synthesized from `02d0f15` |
+| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist; the routed netlist not yet simulated | `make own-reset-x` on the netlist synthesized from `d4b72da` |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, new RTL | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
@@ -76,8 +82,8 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 ## Open items
 
-- The RTL frozen at `02d0f15` has not been laid out past placement (run
-  R11). Every sign-off figure in the table is run R6's, on the earlier RTL
+- The RTL frozen at `d4b72da` has not been laid out past the tree stage
+  (run R12). Every sign-off figure in the table is run R6's, on the earlier RTL
   and grid.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
@@ -133,12 +139,11 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
   on the new RTL.
-- Size: the RTL frozen at `02d0f15` synthesizes to 157,520 cells and
-  21,778 um2 with the macros, against 134,860 and 19,348 at `34acecf`. The
-  VC allocator's waiting sets doubled it (13,167 to 26,499 cells) and the
-  queues' owed-credit order and cut marks added 8,657 (specification 1.1).
-  The earlier freeze had already placed 3,375 more cells than the one
-  before it.
+- Size: the RTL frozen at `d4b72da` synthesizes to 170,009 cells and
+  23,093 um2 with the macros, against 134,860 and 19,348 at `34acecf`. The
+  VC allocator's waiting sets and its second decision of the winners in
+  each port took it from 13,167 to 35,041 cells, and the queues' owed-credit
+  order, cut marks and request copies added 11,389 (specification 1.1).
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
