@@ -84,9 +84,12 @@ export PDN_TCL             = flow/pdn.tcl
 # clock gating added 3.4% of synthesized cells, which at 46% gave a die of
 # 53,917 um2 against the outline goal of 53,000 um2 fixed at the earlier
 # freeze, so the outline is sized for 47%, inside the specification's 44% to
-# 48%.
+# 48%. Global placement of the RTL frozen at d4b72da grew the scanned
+# netlist by 7.2% (run R12, timing-driven buffering of the allocators'
+# long nets), against 3% before, and the outline sized from 3% gave 49.0%
+# projected once routed.
 export ROUTED_UTILIZATION  = 47
-export PLACE_GROWTH        = 0.03
+export PLACE_GROWTH        = 0.072
 export ROUTED_GROWTH       = 0.14
 export CORE_MIN_SIDE       = 140
 export DIE_MARGIN          = 2.16
