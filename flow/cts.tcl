@@ -1383,6 +1383,49 @@ foreach name [dict keys $taps] {
 }
 
 # ----------------------------------------------------------------------------
+# Names of the tree's clones
+# ----------------------------------------------------------------------------
+
+# Clock net repair clones a clock gate under the name of its original with
+# a prefix, so 'clonenet_1_u_input_xp/control_clk' holds a '/' that no
+# hierarchy stands behind. In run R5 sign-off's SPEF had no parasitics for
+# the two clock nets of such a clone, and the clock tree check stopped on
+# them. Its nets, gates and the tree's buffers after it, which hold an
+# escaped '\/', take '_' instead.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string match *clone* $name] && [string first / $name] >= 0} {
+        set new [string map {\\/ _ / _} $name]
+        if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL" || ![$object rename $new]} {
+            utl::error FLW 941 "$name cannot take the name $new"
+        }
+        incr renamed
+    }
+}
+puts "Clock: $renamed names of clones without '/'"
+
+# ----------------------------------------------------------------------------
+# Unit gates after the tree
+# ----------------------------------------------------------------------------
+
+# Every gate and register must still be clocked below the gate and the unit
+# gate it had before the tree (cts_pre.tcl). A register gate moved onto
+# another unit's branch would be clocked from that unit's enable. The
+# check runs ahead of the repairs, which leave clock pins alone but clone
+# and buffer the gates' enable logic, so that an enable net no longer
+# names its gate (run R12).
+set problems [compare_clock_units $::clock_units_before [clock_units $block]]
+foreach problem [lrange $problems 0 19] {
+    puts "Clock: $problem"
+}
+if {[llength $problems]} {
+    utl::error FLW 950 "[llength $problems] gates or registers left their unit gate's branch"
+}
+puts "Clock: [dict size $::clock_units_before] gates and registers below their own unit gates"
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
@@ -1425,42 +1468,3 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# ----------------------------------------------------------------------------
-# Names of the tree's clones
-# ----------------------------------------------------------------------------
-
-# Clock net repair clones a clock gate under the name of its original with
-# a prefix, so 'clonenet_1_u_input_xp/control_clk' holds a '/' that no
-# hierarchy stands behind. In run R5 sign-off's SPEF had no parasitics for
-# the two clock nets of such a clone, and the clock tree check stopped on
-# them. Its nets, gates and the tree's buffers after it, which hold an
-# escaped '\/', take '_' instead.
-set block [ord::get_db_block]
-set renamed 0
-foreach object [concat [$block getNets] [$block getInsts]] {
-    set name [$object getName]
-    if {[string match *clone* $name] && [string first / $name] >= 0} {
-        set new [string map {\\/ _ / _} $name]
-        if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL" || ![$object rename $new]} {
-            utl::error FLW 941 "$name cannot take the name $new"
-        }
-        incr renamed
-    }
-}
-puts "Clock: $renamed names of clones without '/'"
-
-# ----------------------------------------------------------------------------
-# Unit gates after the tree
-# ----------------------------------------------------------------------------
-
-# Every gate and register must still be clocked below the gate and the unit
-# gate it had before the tree (cts_pre.tcl). A register gate moved onto
-# another unit's branch would be clocked from that unit's enable.
-set problems [compare_clock_units $::clock_units_before [clock_units $block]]
-foreach problem [lrange $problems 0 19] {
-    puts "Clock: $problem"
-}
-if {[llength $problems]} {
-    utl::error FLW 950 "[llength $problems] gates or registers left their unit gate's branch"
-}
-puts "Clock: [dict size $::clock_units_before] gates and registers below their own unit gates"
