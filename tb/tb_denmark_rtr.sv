@@ -854,8 +854,10 @@ module tb_denmark_rtr;
   // ==========================================================================
   // Run: arbitration
   // ==========================================================================
-  // Output VC allocation: inputs wait for a VC that a blocker holds, each
-  // with two packets, and must win it in round-robin order once it is free.
+  // Output VC allocation: every other input that reaches a VC waits for it
+  // while a blocker holds it, each with two packets, and must win it in
+  // round-robin order once it is free. Each waiter is then granted while
+  // others wait with it, some ahead of it and some behind.
   task automatic vc_arbitration(int out, int out_vc, int blocker, int inputs [$]);
     int first_id = next_id;
     int blocker_id;
@@ -1253,7 +1255,7 @@ module tb_denmark_rtr;
             continue;
           tested[out][vc] = 1;
           handoff_check(inputs[4 % inputs.size()], out, vc);
-          vc_arbitration(out, vc, inputs[0], inputs[1:3]);
+          vc_arbitration(out, vc, inputs[0], inputs[1:$]);
         end
     end
     for (int out = 0; out < NUM_PORTS; out++)
