@@ -1108,6 +1108,112 @@ module tb_denmark_rtr;
                      packet_text(packets[second])));
   endtask
 
+  // A handoff on one VC of a port while the other inputs wait for another
+  // VC of the port, which a blocker keeps busy. Their refused heads go on
+  // asking for the port, so the keep request meets plain requests for a VC
+  // other than its own. The head behind the one-flit packet must still take
+  // its VC without a free cycle, and a rival for that VC must wait for its
+  // tail.
+  task automatic handoff_beside_claim(int port, int out);
+    int first;
+    int second;
+    int rival    = 0;
+    int blocker  = 0;
+    int held_vc  = -1;
+    int keep_vc;
+    int sources [$];
+    int waiters [$];
+    bit used [NUM_PORTS][NUM_VC];
+
+    first = packet_from(port, out, -1, 1);
+    if (first == 0)
+      return;
+    keep_vc = int'(packets[first].expected.vc);
+    second  = packet_on(port, packets[first].in_vc, out, keep_vc, 8);
+    if (second == 0) begin
+      send(first);
+      wait_idle(300);
+      return;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int lane = 0; lane < NUM_VC; lane++)
+        used[p][lane] = (p == port && lane == packets[first].in_vc);
+
+    // Blocker and waiters on another VC of the port. The blocker comes from
+    // another lane of the same input where one reaches the VC, so that every
+    // other input can wait.
+    for (int step = 1; step < port_vcs(out) && blocker == 0; step++) begin
+      int vc = (keep_vc + step) % port_vcs(out);
+      for (int lane = 0; lane < port_vcs(port) && blocker == 0; lane++)
+        if (!used[port][lane])
+          blocker = packet_on(port, lane, out, vc, 3);
+      reaching(out, vc, sources);
+      foreach (sources[index])
+        if (blocker == 0 && sources[index] != port)
+          blocker = packet_to(sources[index], out, vc, 3);
+      if (blocker != 0)
+        held_vc = vc;
+    end
+    if (blocker == 0) begin
+      send(first);
+      send(second);
+      wait_idle(300);
+      return;
+    end
+    used[packets[blocker].in_port][packets[blocker].in_vc] = 1;
+    send(blocker, 2);
+    wait_delivered(blocker, 2, 100, "blocker");
+    foreach (sources[index]) begin
+      int source = sources[index];
+      if (source == port || source == packets[blocker].in_port)
+        continue;
+      for (int lane = 0; lane < port_vcs(source); lane++)
+        if (!used[source][lane]) begin
+          int id = packet_on(source, lane, out, held_vc, 1);
+          if (id != 0) begin
+            used[source][lane] = 1;
+            waiters.push_back(id);
+            send(id);
+            break;
+          end
+        end
+    end
+
+    // Rival for the handed VC on a lane of its own
+    for (int step = 1; step < NUM_PORTS && rival == 0; step++) begin
+      int source = (port + step) % NUM_PORTS;
+      for (int lane = 0; lane < port_vcs(source) && rival == 0; lane++)
+        if (!used[source][lane])
+          rival = packet_on(source, lane, out, keep_vc, 2);
+    end
+
+    wait_cycles(8);
+    send(first);
+    send(second);
+    wait_delivered(second, 1, 60, "head behind a one-flit packet beside a claim");
+    if (rival != 0)
+      send(rival);
+    wait_cycles(16);
+    send(blocker);
+    wait_idle(400);
+
+    foreach (waiters[index])
+      if (packets[waiters[index]].out_cycle < packets[blocker].done_cycle)
+        fail($sformatf("%s took %s VC %0d before the tail of %s",
+                       packet_text(packets[waiters[index]]), port_name(out), held_vc,
+                       packet_text(packets[blocker])));
+    if (packets[second].out_cycle != packets[first].out_cycle + 1)
+      fail($sformatf("%s left %0d cycles after the one-flit packet ahead on its VC, %s",
+                     packet_text(packets[second]),
+                     packets[second].out_cycle - packets[first].out_cycle,
+                     $sformatf("while %0d inputs waited for %s VC %0d", waiters.size(),
+                               port_name(out), held_vc)));
+    if (rival != 0 && packets[rival].out_cycle < packets[second].done_cycle)
+      fail($sformatf("%s took %s VC %0d before the tail of %s, handed it beside a claim on VC %0d",
+                     packet_text(packets[rival]), port_name(out), keep_vc,
+                     packet_text(packets[second]), held_vc));
+  endtask
+
   // Inputs with some lane that reaches an output VC, in random order
   function automatic void reaching(int out, int out_vc, output int inputs [$]);
     logic [NUM_VC-1:0] seen;
@@ -1280,6 +1386,11 @@ module tb_denmark_rtr;
     for (int out = 0; out < NUM_PORTS; out++)
       for (int port = 0; port < NUM_PORTS; port++)
         handoff_held(port, out);
+
+    // Handoffs beside claims on another VC of the port
+    for (int out = 0; out < NUM_PORTS; out++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        handoff_beside_claim(port, out);
 
     // Claims against a stream that hands its VC over every cycle
     for (int source = 0; source < NUM_PORTS; source++)
