@@ -994,6 +994,61 @@ module tb_denmark_rtr;
       end
   endtask
 
+  // Rounds of heads from several inputs that ask for one free output VC in
+  // the same cycle. The first grant of a round must go to the first input
+  // in port order after the one that took the port's last free grant, and
+  // the waiting set then serves the others in port order after it. The
+  // second round holds the inputs of the first and more, so that the order
+  // depends on which input won the first.
+  task automatic free_rounds(int out);
+    int out_vc = -1;
+    int best [$];
+    int inputs [$];
+    int rounds [3][$];
+    int last = -1;
+
+    for (int vc = 0; vc < port_vcs(out); vc++) begin
+      reaching(out, vc, inputs);
+      inputs = inputs.find(port) with (port != LOCAL);
+      if (inputs.size() > best.size()) begin
+        best   = inputs;
+        out_vc = vc;
+      end
+    end
+    if (best.size() < 3)
+      return;
+    best.sort();
+    rounds[0] = '{best[1], best[2]};
+    rounds[1] = best;
+    rounds[2] = '{best[1], best[2]};
+
+    foreach (rounds[round]) begin
+      int first_id = next_id;
+      int order [$];
+      int expected [$];
+      foreach (rounds[round][index])
+        send_enable[rounds[round][index]] = 0;
+      foreach (rounds[round][index])
+        send(packet_to(rounds[round][index], out, out_vc, 1));
+      wait_cycles(4);
+      foreach (rounds[round][index])
+        send_enable[rounds[round][index]] = 1;
+      wait_idle(300);
+
+      winners(out, out_vc, first_id, order);
+      if (order.size() == 0)
+        continue;
+      cyclic_order((last < 0) ? (order[0] + NUM_PORTS - 1) % NUM_PORTS : last, rounds[round],
+                   expected);
+      note($sformatf("%s VC %0d round %0d granted in order %s", port_name(out), out_vc, round,
+                     list_text(order)));
+      if (order != expected)
+        fail($sformatf("%s VC %0d round %0d granted in order %s, expected %s", port_name(out),
+                       out_vc, round, list_text(order), list_text(expected)));
+      last = order[0];
+    end
+  endtask
+
   // Both output VCs of a class freed in the same cycle
   task automatic pair_allocation(int out);
     int blocker [2];
@@ -1381,6 +1436,8 @@ module tb_denmark_rtr;
                        '{0, 2, 1, 4, 6});
     switch_arbitration(LOCAL, '{PORT_YP, PORT_C}, '{0, 1});
     pair_allocation(PORT_ZP);
+    for (int out = 0; out < NUM_PORTS; out++)
+      free_rounds(out);
 
     // Handoffs held against other inputs
     for (int out = 0; out < NUM_PORTS; out++)
