@@ -54,7 +54,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30 (90%), 18 of 20 (90%) | signoff `mutants` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`) | R12 (R11, R9) |
 | Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
 | Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
@@ -148,19 +148,18 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
   `signoff/pending`.
-- Mutants pass both bars (27 of 30, 19 of 20) and four survive. Three
-  can be argued equivalent but are not proved (sign-off's proof step gives
-  up on each within its time limit). Survivors 20 and 28, in the pop
-  grant's view of `rtr_vc_queue`, act only when a VC pops and is granted in
-  one cycle with a head, or a next allocation without a current one, at
-  its front, and neither occurs, because that case always has a tail at
-  the front (215,505 such cycles over the twelve bench runs with seeds 1 to
-  10, none of them with a head). Survivor 101 forces C port VC 7's credit
-  count, and route computation never sends a flit on C port VC 7, which
-  interface 3.3 rules out. Survivor 29 stops `FLITS_OUT` of X+ carrying into
-  bit 25, which only 33,554,432 flits after a clear reach, against a bench
-  of some 20,000 cycles per run; no run checks the carries into bits 18 and
-  25.
+- Mutants pass both bars (29 of 30, 19 of 20) and two survive. Both can
+  be argued equivalent but are not proved (sign-off's proof step gives up
+  on each within its time limit). Survivor 21, in the pop grant's view of
+  `rtr_vc_queue`, acts only when a VC pops and is granted in one cycle with
+  a head at its front, and that case always has a tail at the front
+  (215,505 such cycles over the twelve bench runs with seeds 1 to 10, none
+  of them with a head). Survivor 102 forces C port VC 7's credit count,
+  and route computation never sends a flit on C port VC 7, which interface
+  3.3 rules out. No run checks the counters' carries into bits 18 and 25,
+  which need 2^18 and 2^25 flits after a clear. The bench's random choices
+  change with the simulator's initial-value setting, so the bench check
+  and the mutant check cover slightly different cases.
 - With every register random before reset (`+verilator+rand+reset+2`),
   the assertion `mark_alone` in `rtr_vc_queue` fires at time 0, before
   reset, in 2 of 10 seeds. The sign-off bench starts from zero
