@@ -100,9 +100,12 @@ Area with macros       19,348 um2      21,778 um2      23,093 um2
 The waiting sets, served inputs and turn selects of the 82 output VCs
 double the VC allocator, and its second decision of the winners in each
 port adds a third again. The turn marks of every queue, the cut marks and
-the request copies add 11,389 cells to the queues. The outline was sized
-at ``182bd83`` and has not been sized again. The following table gives the size measured
-there and the outline that it sets.
+the request copies add 11,389 cells to the queues. The flow sizes the
+outline from the synthesized area for 47% utilization once routed. At
+``d4b72da`` that gives a core of 248.40 um and a die of 252.72 um square
+(63,867 um2), over the 53,000 um2 goal, which is listed as a miss. The
+following table gives the size measured at ``182bd83`` and the outline
+that it set.
 
 =====================================================  ===================  ======
 Figure                                                 Value                Run

@@ -57,7 +57,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`) | R12 (R11, R9) |
 | Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
-| Die area | <= 53,000 um2 | 52,918 um2 (230.04 um square, 47% routed utilization) | R7 floorplan |
+| Die area | <= 53,000 um2 | 63,867 um2 (252.72 um square, 47% routed utilization) for `d4b72da` (open, listed); 52,918 um2 for `182bd83` | R13 (R7) floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
 | Routing overflow | 0 | 0 | R6 |
 | Detailed routing violations | 0 | 49,407 after the one pass (router); 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`). New RTL: 46,144 after iteration 0, M3 spacing 65% fewer, iterations 1 and 2 not reached | R6, R6 sign-off; R8 |
