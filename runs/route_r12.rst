@@ -1,0 +1,102 @@
+.. ==========================================================================
+.. route_r12.rst : allocator state from the request copies, tree stage
+.. ==========================================================================
+
+=====================================================
+Run R12: the RTL of d4b72da to the tree stage
+=====================================================
+
+Run R12 took the RTL frozen at commit ``d4b72da``, whose allocator port
+state decides its own port's winners from the request copies, from
+synthesis through the tree stage on 8 threads with the flow of commit
+``3b739a6`` (the clock unit check following buffered enables). Like run
+R11 it stopped at the end of the tree stage on the clock unit check, and
+no tree database was written.
+
+1. Placement
+============
+
+Synthesis gave 170,009 cells and 23,093 um2 with macros (11 min 9 s).
+The outline script sized a core of 244.08 um square for 47% once routed.
+The placement repair started from much less than R11's, and the worst
+paths moved from the allocator's state to the input queues:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -144.711 |   -71276.7 |  -424413.7 |   6198 | u_input_yn/u_queue...
+    final |       0 |    4091 |      636 |     74 |   315 |    +0.4% |  -32.878 |   -15966.1 |    -4500.1 |   3381 | u_input_zp/u_queue/current_drop\[0\]$_DFF_P_/D
+   Repair: placement setup repair in 927 s
+   Repair: placement, group loops, 311 failing endpoints, worst -32.9 ps, total -3.29 ns
+   Repair: placement, group core_clk, 175 failing endpoints, worst -28.3 ps, total -1.75 ns
+
+The floorplan check of the same flow, run on a clean checkout, failed:
+
+.. code-block:: text
+
+   Utilization: 43.6% placed, 49.0% projected once routed, target 47%
+   FAIL: projected utilization 49.0% is above 47%
+
+Global placement had grown the scanned netlist by 7.2% (25,975 um2 placed
+with taps and macros on a core of 59,575 um2, against 21,460 um2 of
+netlist), mostly buffers on the allocators' long nets, where the outline
+allowed 3%.
+
+.. image:: route_r12.png
+
+The picture shows the cell density after detailed placement (macros
+orange).
+
+2. Tree
+=======
+
+The tree stage took 56 min 47 s. The worst paths after the tree were the
+unit and control gate enables of the input units, whose gates sit near the
+root of each unit's branch:
+
+.. code-block:: text
+
+   Clock: mean arrival core_clk 541.9 ps, axi_clk 530.3 ps at the slow corner
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -458.219 |  -325328.2 |  -367971.2 |   6603 | u_input_a/u_queue/u_control_gate.u_icg/ENA
+    final |      41 |    3230 |      758 |     40 |   459 |    +0.3% | -118.905 |  -218344.1 |  -211497.6 |   5344 | u_input_zn/u_unit_gate.u_icg/ENA
+   Repair: 9006 scan inputs delayed
+   Repair: 865 register inputs behind ports delayed
+   [ERROR FLW-0950] 322 gates or registers left their unit gate's branch
+
+The following table compares the two freezes at the tree stage.
+
+==============================  ===================  ===================
+Figure                          R11 (``02d0f15``)    R12 (``d4b72da``)
+==============================  ===================  ===================
+Synthesized cells               157,520              170,009
+Setup WNS after placement       -27.2 ps             -32.9 ps
+Setup WNS before tree repair    -294.0 ps            -458.2 ps
+Setup WNS after tree repair     -102.6 ps            -118.9 ps
+Failing endpoints after it      4,800                5,344
+Worst endpoint after it         allocator waiting    input unit gate
+                                set                  enable
+Hold after the batch repair     +14.0 ps             not reached
+==============================  ===================  ===================
+
+The allocator's state no longer limits the clock, but the gain is taken
+by the unit gate enables, and the tree stage ends worse on both slack and
+total. The enables are ORs of each unit's registers (``busy``, the
+queues' empty flags, the input register's valid) that must reach a gate
+clocked about 250 ps ahead of the registers.
+
+3. Fixes
+========
+
+The stage's clock unit check now runs before the repairs. The setup
+repair had cloned the control gates' enable logic, so that the enable net
+no longer named its gate, and the check took 322 registers to have moved.
+Repairs leave clock pins alone, so the check's finding before them holds
+after them. The outline now allows for 7.2% of placement growth
+(``PLACE_GROWTH``), which gives a core of 248.40 um and a die of 63,867
+um2, against the 53,000 um2 goal (listed as a miss).
+
+4. Not done
+===========
+
+No tree database, so no global routing. Moving the unit gates' enables
+off the critical budget (a registered enable one cycle ahead, or gates
+placed deeper in the tree) has not been tried.
