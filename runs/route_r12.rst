@@ -60,6 +60,8 @@ root of each unit's branch:
     final |      41 |    3230 |      758 |     40 |   459 |    +0.3% | -118.905 |  -218344.1 |  -211497.6 |   5344 | u_input_zn/u_unit_gate.u_icg/ENA
    Repair: 9006 scan inputs delayed
    Repair: 865 register inputs behind ports delayed
+   worst slack max -106.08
+   worst slack min 14.00
    [ERROR FLW-0950] 322 gates or registers left their unit gate's branch
 
 The following table compares the two freezes at the tree stage.
@@ -74,12 +76,13 @@ Setup WNS after tree repair     -102.6 ps            -118.9 ps
 Failing endpoints after it      4,800                5,344
 Worst endpoint after it         allocator waiting    input unit gate
                                 set                  enable
-Hold after the batch repair     +14.0 ps             not reached
+Setup WNS at the stage's end    -110.4 ps            -106.1 ps
+Hold after the batch repair     +14.0 ps             +14.0 ps
 ==============================  ===================  ===================
 
-The allocator's state no longer limits the clock, but the gain is taken
-by the unit gate enables, and the tree stage ends worse on both slack and
-total. The enables are ORs of each unit's registers (``busy``, the
+The allocator's state no longer limits the clock, but most of the gain
+is taken by the unit gate enables. The stage ends 4.3 ps better on worst
+slack and with twice the total. The enables are ORs of each unit's registers (``busy``, the
 queues' empty flags, the input register's valid) that must reach a gate
 clocked about 250 ps ahead of the registers.
 
