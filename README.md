@@ -56,7 +56,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
 | Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`) | R12 (R11, R9) |
-| Placed cells, RTL round against the previous freeze | not raised | 134,967 against 131,592 at placement (open) | R9, T10a |
+| Placed cells, RTL round against the previous freeze | not raised | 184,054 against 165,060 at `02d0f15`, cells and taps after detailed placement (open) | R12, R11 |
 | Die area | <= 53,000 um2 | 63,867 um2 (252.72 um square, 47% routed utilization) for `d4b72da` (open, listed); 52,918 um2 for `182bd83` | R13 (R7) floorplan |
 | Cells after routing | | 146,882 without fill, taps or macros | R6 |
 | Routing overflow | 0 | 0 | R6 |
