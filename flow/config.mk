@@ -87,9 +87,12 @@ export PDN_TCL             = flow/pdn.tcl
 # 48%. Global placement of the RTL frozen at d4b72da grew the scanned
 # netlist by 7.2% (run R12, timing-driven buffering of the allocators'
 # long nets), against 3% before, and the outline sized from 3% gave 49.0%
-# projected once routed.
-export ROUTED_UTILIZATION  = 47
-export PLACE_GROWTH        = 0.072
+# projected once routed. The placement check allows the projection up to
+# the specification's 48%, because the growth varies from run to run (a
+# clean rebuild with this outline projected 47.0%).
+export ROUTED_UTILIZATION     = 47
+export ROUTED_UTILIZATION_MAX = 48
+export PLACE_GROWTH           = 0.072
 export ROUTED_GROWTH       = 0.14
 export CORE_MIN_SIDE       = 140
 export DIE_MARGIN          = 2.16

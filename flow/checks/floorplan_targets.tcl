@@ -52,10 +52,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set placed    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * (1.0 + $::env(ROUTED_GROWTH)) + $tap_area + $macro_area) / $core_area}]
-puts [format "Utilization: %.1f%% placed, %.1f%% projected once routed, target %s%%" \
-    $placed $projected $::env(ROUTED_UTILIZATION)]
-if {$projected > $::env(ROUTED_UTILIZATION)} {
-    fail [format "projected utilization %.1f%% is above %s%%" $projected $::env(ROUTED_UTILIZATION)]
+puts [format "Utilization: %.2f%% placed, %.2f%% projected once routed, target %s%%, limit %s%%" \
+    $placed $projected $::env(ROUTED_UTILIZATION) $::env(ROUTED_UTILIZATION_MAX)]
+if {$projected > $::env(ROUTED_UTILIZATION_MAX)} {
+    fail [format "projected utilization %.2f%% is above %s%%" $projected $::env(ROUTED_UTILIZATION_MAX)]
 }
 
 # ----------------------------------------------------------------------------
