@@ -87,8 +87,8 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   and clock unit check. After the tree's repair 5,344 endpoints fail,
   worst -118.9 ps on the enables of the input units' unit and control
   gates, which sit about 250 ps ahead of their registers in the tree.
-  A registered enable or deeper gates have not been tried. Every sign-off figure in the table is run R6's, on the earlier RTL
-  and grid.
+  A registered enable or deeper gates have not been tried. Every sign-off
+  figure in the table is run R6's, on the earlier RTL and grid.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
   hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
@@ -148,6 +148,8 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   VC allocator's waiting sets and its second decision of the winners in
   each port took it from 13,167 to 35,041 cells, and the queues' owed-credit
   order, cut marks and request copies added 11,389 (specification 1.1).
+  The outline that holds 47% once routed is then 252.72 um square
+  (63,867 um2) against the 53,000 um2 goal, listed in `signoff/pending`.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
