@@ -2,9 +2,9 @@
 .. route_r12.rst : allocator state from the request copies, tree stage
 .. ==========================================================================
 
-=====================================================
-Run R12: the RTL of d4b72da to the tree stage
-=====================================================
+========================================================
+Runs R12 and R13: the RTL of d4b72da to the tree stage
+========================================================
 
 Run R12 took the RTL frozen at commit ``d4b72da``, whose allocator port
 state decides its own port's winners from the request copies, from
@@ -97,9 +97,42 @@ after them. The outline now allows for 7.2% of placement growth
 (``PLACE_GROWTH``), which gives a core of 248.40 um and a die of 63,867
 um2, against the 53,000 um2 goal (listed as a miss).
 
-4. Not done
+4. Run R13
+==========
+
+Run R13 repeated floorplan, placement and the tree stage with both fixes
+(flow of commit ``ae8d662``, 8 threads). The core was 248.40 um square.
+The placement repair ended at -30.7 ps (198 failing endpoints in the
+loops group). The tree stage took 56 min 25 s, passed its clock unit
+check and wrote the tree database:
+
+.. code-block:: text
+
+   Clock: core_clk pass 4 flow/slow   mean 575.7 ps, skew 29.4 ps (+24.0 to +53.4)
+   Clock: core_clk pass 4 flow/fast   mean 370.1 ps, skew 35.9 ps (+2.5 to +38.4)
+   Clock: 19004 gates and registers below their own unit gates
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -486.634 |  -325891.6 |  -390979.0 |   7129 | u_input_a_u_queue_u_control_gate_u_icg_copy_1/ENA
+    final |      23 |    3863 |      935 |     64 |   478 |    +0.4% | -110.458 |  -166240.6 |  -193144.6 |   5648 | u_input_xp/u_unit_gate.u_icg/ENA
+   Repair: 9008 scan inputs delayed
+   Repair: 865 register inputs behind ports delayed
+   [INFO RSZ-0032] Inserted 103 hold buffers.
+   worst slack max -175.11
+   worst slack min 14.00
+
+Hold is met at +14.0 ps at fast. Setup after the hold repair and the
+last legalization is 64.7 ps worse than after the setup repair, against
+12.8 ps worse in R12, and the mean clock arrival is 22.6 ps later on the
+larger die. Which paths the hold delays lengthened has not been read.
+
+.. image:: route_r13.png
+
+The picture shows the cell density of R13's tree database (macros
+orange).
+
+5. Not done
 ===========
 
-No tree database, so no global routing. Moving the unit gates' enables
+R13's global routing had started when the record was written and had
+not finished. Moving the unit gates' enables
 off the critical budget (a registered enable one cycle ahead, or gates
 placed deeper in the tree) has not been tried.

@@ -56,6 +56,7 @@ R10    34acecf  grt    +5.0      0.0         -76.5   0         --      138,894, 
 H1     34acecf  grt    -4.1      --          +14.0   0         --      149,197, 19,651 um2  hold_h1
 R11    02d0f15  cts    -110.4    -108.4      +14.0   --        --      157,520 synthesized  route_r11
 R12    d4b72da  cts    -106.1    -218.3      +14.0   --        --      170,009 synthesized  route_r12
+R13    d4b72da  cts    -175.1    --          +14.0   --        --      170,009 synthesized  route_r12
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst

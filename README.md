@@ -30,10 +30,11 @@ proved unchanged
 (18 of 18), coverage, mutants and the four-state reset check pass on it.
 It synthesizes to 170,009 cells, 26% more than `34acecf`, most of it in
 the VC allocator and the queues, and its outline of 63,867 um2 misses the
-53,000 um2 goal. Its tree stage (run R12) ended at -106.1 ps of setup at
-slow on the flow's estimate, on the input units' gate enables, with hold
-met at +14.0 ps at fast by the batch hold repair; global routing has not
-run on it. The table below gives R6's
+53,000 um2 goal. Its tree stage with the committed flow (run R13) ends
+at -175.1 ps of setup at slow on the flow's estimate, -110.5 ps before
+the hold repair, worst on the input units' gate enables, with hold met
+at +14.0 ps at fast by the batch hold repair. Global routing has not yet
+finished on it. The table below gives R6's
 layout figures and marks what the new RTL has been measured on.
 
 ## Targets and results
@@ -83,11 +84,12 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 ## Open items
 
 - The RTL frozen at `d4b72da` has not been laid out past the tree stage
-  (run R12), and run R13 repeats that stage with the committed outline
-  and clock unit check. After the tree's repair 5,344 endpoints fail,
-  worst -118.9 ps on the enables of the input units' unit and control
-  gates, which sit about 250 ps ahead of their registers in the tree.
-  A registered enable or deeper gates have not been tried. Every sign-off
+  (runs R12 and R13). After the tree's setup repair in R13 5,648
+  endpoints fail, worst -110.5 ps on the enables of the input units' unit
+  and control gates, which sit about 250 ps ahead of their registers in
+  the tree, and the hold repair and legalization after it take the worst
+  to -175.1 ps. A registered enable or deeper gates have not been tried,
+  and the paths that the hold delays lengthened have not been read. Every sign-off
   figure in the table is run R6's, on the earlier RTL and grid.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
