@@ -33,8 +33,8 @@ the VC allocator and the queues, and its outline of 63,867 um2 misses the
 53,000 um2 goal. Its tree stage with the committed flow (run R13) ends
 at -175.1 ps of setup at slow on the flow's estimate, -110.5 ps before
 the hold repair, worst on the input units' gate enables, with hold met
-at +14.0 ps at fast by the batch hold repair. Global routing has not yet
-finished on it. The table below gives R6's
+at +14.0 ps at fast by the batch hold repair. Global routing has not been
+run to its end on it. The table below gives R6's
 layout figures and marks what the new RTL has been measured on.
 
 ## Targets and results
