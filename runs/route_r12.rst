@@ -122,7 +122,29 @@ check and wrote the tree database:
 Hold is met at +14.0 ps at fast. Setup after the hold repair and the
 last legalization is 64.7 ps worse than after the setup repair, against
 12.8 ps worse in R12, and the mean clock arrival is 22.6 ps later on the
-larger die. Which paths the hold delays lengthened has not been read.
+larger die. OpenSTA on the tree database (slow corner, propagated clocks,
+placement estimate, pessimism removal off) shows the cause. The worst
+628 endpoints start mostly at the core reset synchronizer, whose output
+crosses the die through about 20 buffers. The rx flit registers take that
+reset through an AND gate at their D pin, where the batch hold repair
+puts its delay chain for the port-fed input, so the chain delays the
+reset too:
+
+.. code-block:: text
+
+   Startpoint: u_core_reset_sync.stage2$_DFF_PN0_
+   Endpoint: u_input_xp/ir_flit[62]$_SDFF_PN0_
+        1   52.2  651.2 ^ u_core_reset_sync.stage2$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_SL)
+       73   62.9 1372.2 v u_input_xp/place68451/Y (BUFx6f_ASAP7_75t_L)
+        1   78.4 1450.5 v u_input_xp/_1716_/Y (AND2x2_ASAP7_75t_R)
+        1  106.0 1556.6 v scan_hold_10295/Y (HB4xp67_ASAP7_75t_R)
+        1   60.2 1616.8 v scan_hold_10296/Y (HB2xp67_ASAP7_75t_R)
+                 -191.5   slack (VIOLATED)
+
+The other classes in that list are the unit and slot gate enables, which
+also take the reset, and the VA request's port decode in each input
+queue (-90.5 ps). The port delays belong on the port's own net ahead of
+the reset gate, which the batch does not yet do.
 
 .. image:: route_r13.png
 

@@ -88,8 +88,12 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   endpoints fail, worst -110.5 ps on the enables of the input units' unit
   and control gates, which sit about 250 ps ahead of their registers in
   the tree, and the hold repair and legalization after it take the worst
-  to -175.1 ps. A registered enable or deeper gates have not been tried,
-  and the paths that the hold delays lengthened have not been read. Every sign-off
+  to -175.1 ps. The worst paths after it start at the core reset
+  synchronizer, which reaches the rx flit registers through about 20
+  buffers and then through the batch hold repair's delay chain on their D
+  pins, placed behind the reset gate instead of on the port's net. A
+  registered enable, deeper gates and port delays ahead of the reset gate
+  have not been tried. Every sign-off
   figure in the table is run R6's, on the earlier RTL and grid.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
