@@ -77,7 +77,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 | No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist; the routed netlist not yet simulated | `make own-reset-x` on the netlist synthesized from `d4b72da` |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
-| Setup at 980 ps on the global-route estimate, new RTL | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
+| Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
 | Hand-off views of both revisions, read back against the database | every corner (SS, TT, FF) and mode | read-back passes at every corner in both modes on R6, with R6 standing in for the final revision; the models' earliest output arrivals are 20 to 172 ps late, so hold from the block's outputs needs the netlist (`runs/views_v1.rst`) | V1 |
 
@@ -142,7 +142,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 - Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
   49 ps. The tree stage now balances within each unit gate's subtree on the
   flow's clock wire model, which read R6's leaf arrivals within 3.2 ps; on
-  the new RTL it reaches 55.9 ps (run C4), and with fine delay steps and
+  the RTL of `182bd83` it reaches 55.9 ps (run C4), and with fine delay steps and
   leaf nets of at most 40 um 46.9 ps, about 58 ps extracted (run C5). Run
   C6 reads 36.6 ps at slow and 39.2 ps at fast on the flow's estimate.
 - Idle power: 23.9% on run R6 against 15%. The unit and macro clock gates
@@ -178,7 +178,7 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   (`+verilator+rand+reset+1`) and passes.
 - Run R7 reached placement only: its tree stage, with the first commits of
   the reworked balance, stopped on a register missing from the balance's
-  table. Run C4 then built the new RTL's tree with the full rework:
+  table. Run C4 then built that RTL's tree with the full rework:
   55.9 ps of `core_clk` skew at slow on the flow's estimate and about 67 ps
   extracted (calibrated estimate), against 49 ps, because each unit
   subtree keeps 36 to 40 ps of spread (`runs/cts_c4.rst`).
