@@ -82,18 +82,48 @@ proc delay_scan_inputs {margin} {
     return [delay_hold_pins [hold_shortfalls $ends $margin]]
 }
 
+# The chain of a port-fed register input goes on the first gate pin after
+# the port's buffer, because the register's D logic also takes the core
+# reset and the unit enables. In run R13 the chains sat on the D pins behind
+# the reset AND gates, and the reset to the rx flit registers failed setup
+# by 191.5 ps. Endpoints that share that pin get the largest shortfall.
+proc port_side_pin {end} {
+    set target [$end pin]
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            return $pin
+        }
+    }
+    return $target
+}
+
 # Macro pins are left to repair_timing
 proc delay_port_inputs {margin} {
-    set ends {}
+    set targets [dict create]
     foreach end [find_timing_paths -path_delay min -from [all_inputs] \
                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
         if {[string first / [get_full_name [$end pin]]] < 0} {
             continue
         }
         set inst [[sta::sta_to_db_pin [$end pin]] getInst]
-        if {![[$inst getMaster] isBlock]} {
-            lappend ends $end
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [port_side_pin $end]
+        set shortfall [expr {$margin - [sta::time_sta_ui [$end slack]]}]
+        set name [get_full_name $pin]
+        if {![dict exists $targets $name] || [lindex [dict get $targets $name] 1] < $shortfall} {
+            dict set targets $name [list $pin $shortfall]
         }
     }
-    return [delay_hold_pins [hold_shortfalls $ends $margin]]
+    set shortfalls {}
+    dict for {name target} $targets {
+        lappend shortfalls {*}$target
+    }
+    return [delay_hold_pins $shortfalls]
 }
