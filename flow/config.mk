@@ -184,13 +184,19 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Detailed routing (flow/droute_steps.tcl). The first call ends after the
-# router's full rip-up iterations 0 to 2, which clear the work-unit seams
-# that held 19,000 of run R6's 49,407 first-pass markers. The second runs
-# to the stock end. Antennas are repaired with diodes after global routing
-# only, because each repair after detailed routing runs the router again.
-export DROUTE_FIRST_END_ITERATION = 2
-export DETAILED_ROUTE_END_ITERATION = 64
+# Detailed routing (flow/droute_steps.tcl) is one pass of the router, its
+# iteration 0. The pass alone took 2 h 10 min and 47.8 GB in run R8, and
+# the rip-up iterations after it have not been run to their end on this
+# block, so the flow stops after the pass and the markers that it leaves
+# stand as misses. With
+# DROUTE_FIRST_END_ITERATION = 2 and DETAILED_ROUTE_END_ITERATION = 64 the
+# first call runs the full rip-up iterations 1 and 2, meant to clear the
+# work-unit seams that held 19,000 of run R6's 49,407 first-pass markers,
+# and the second repairs to the stock end. Antennas are repaired with
+# diodes after global routing only, because each repair after detailed
+# routing runs the router again.
+export DROUTE_FIRST_END_ITERATION = 0
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------

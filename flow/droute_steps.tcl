@@ -80,8 +80,13 @@ if {!$resumed} {
 # Routing
 # ----------------------------------------------------------------------------
 
+# A resumed call that ends before iteration 3 would change no wire, so it
+# keeps its input's routing and the marker count of the call before
 set started [clock seconds]
-if {$snapshot_iteration eq ""} {
+set kept [expr {$resumed && $end_iteration < 3 && $snapshot_iteration eq ""}]
+if {$kept} {
+    puts "Droute: step $step keeps the routing of $::env(DROUTE_INPUT), end iteration $end_iteration"
+} elseif {$snapshot_iteration eq ""} {
     log_cmd detailed_route {*}$arguments
 } else {
     log_cmd detailed_route -single_step_dr {*}$arguments
@@ -95,7 +100,13 @@ set minutes [expr {([clock seconds] - $started) / 60.0}]
 
 # The router's report and the database keep at most 10,000 markers of one
 # type, so the count comes from the router itself
-set violations [drt::detailed_route_num_drvs]
+if {$kept} {
+    set file [open $table]
+    set violations [lindex [lindex [split [string trim [read $file]] \n] end] 4]
+    close $file
+} else {
+    set violations [drt::detailed_route_num_drvs]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_droute_$step.odb
 
