@@ -57,6 +57,9 @@ H1     34acecf  grt    -4.1      --          +14.0   0         --      149,197, 
 R11    02d0f15  cts    -110.4    -108.4      +14.0   --        --      157,520 synthesized  route_r11
 R12    d4b72da  cts    -106.1    -218.3      +14.0   --        --      170,009 synthesized  route_r12
 R13    d4b72da  cts    -175.1    --          +14.0   --        --      170,009 synthesized  route_r12
+R14    d4b72da  cts    -147.5    --          +14.0   --        --      170,009 synthesized  route_r14
+R14    d4b72da  grt    -120.4    --          +14.0   0         --      200,134              route_r14
+R14    d4b72da  eco    -61.4     -14.3       +5.9    0         86,050  200,134              route_r14
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -113,3 +116,10 @@ routing, and its DRC count is the router's after iteration 0.
 
 Run C6 is the tree stage alone on run R9's placement, with its setup
 repair held off, so its timing is that of the tree before repair.
+
+Run R14 continues run R13's placement of the RTL of ``d4b72da`` to GDS.
+Its rows give the end of the tree stage and of global routing on the
+flow's estimates, and the timing ECO on the ECO stage's own extraction
+after one detailed routing pass (hold at the fast corner), with the
+router's marker count after that pass. Its cell count is that of the
+global-route database without taps, fill or macros.

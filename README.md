@@ -10,9 +10,9 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R6, routed: macros orange, cells blue](runs/route_r6.png)
+![Run R14, global-route database: macros orange, cells blue](runs/route_r14.png)
 
-The design is **not signed off**. The last routed and signed-off database
+The design is **not signed off**. The last database with a full sign-off
 is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
 SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
 routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
@@ -29,53 +29,57 @@ proved unchanged
 (`make -C tests va-equiv`). The bench (16 of 16 items), the review cases
 (18 of 18), coverage, mutants and the four-state reset check pass on it.
 It synthesizes to 170,009 cells, 26% more than `34acecf`, most of it in
-the VC allocator and the queues, and its outline of 63,867 um2 misses the
-53,000 um2 goal. Its tree stage with the committed flow (run R13) ends
-at -175.1 ps of setup at slow on the flow's estimate, -110.5 ps before
-the hold repair, worst on the input units' gate enables, with hold met
-at +14.0 ps at fast by the batch hold repair. Global routing has not been
-run to its end on it. The table below gives R6's
-layout figures and marks what the new RTL has been measured on.
+the VC allocator and the queues, which fails the size check's ceiling, and
+its outline of 63,867 um2 misses the 53,000 um2 goal. Run R14 took it
+from placement to GDS with one detailed routing pass: setup -120.4 ps at
+slow on the global-route estimate with hold met, -166.8 ps on extracted
+wires before the timing ECO, -61.4 ps after it, and 86,050 markers of the
+detailed router (`runs/route_r14.rst`). A partial sign-off of R14 passes
+structure, placement, equivalence, crossings, the RTL match, gate-level
+simulation and power, and finds 3,601 LVS shorts. Its timing audits and
+the rest of its checks have not run to their end. The table below gives
+R14's figures where it has them and R6's otherwise.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
-`d4b72da` and its bench; layout figures come from the full sign-off run of
-run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
+`d4b72da` and its bench. Layout figures come from run R14 (the RTL of
+`d4b72da` to GDS, with a partial sign-off) where the row names it, and
+otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; gate-level not yet run on `d4b72da` (24 of 24 on R6) | signoff `bench`, `gatesim` |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; 24 of 24 on the synthesized and the routed netlist of R14 | signoff `bench`, `gatesim` (R14) |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`) | R12 (R11, R9) |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`); the size check fails at 152,760 without buffers and ties against 150,000 (listed) | R12 (R11, R9), `signoff run --only size` |
 | Placed cells, RTL round against the previous freeze | not raised | 184,054 against 165,060 at `02d0f15`, cells and taps after detailed placement (open) | R12, R11 |
 | Die area | <= 53,000 um2 | 63,867 um2 (252.72 um square, 47% routed utilization) for `d4b72da` (open, listed); 52,918 um2 for `182bd83` | R13 (R7) floorplan |
-| Cells after routing | | 146,882 without fill, taps or macros | R6 |
-| Routing overflow | 0 | 0 | R6 |
-| Detailed routing violations | 0 | 49,407 after the one pass (router); 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`). New RTL: 46,144 after iteration 0, M3 spacing 65% fewer, iterations 1 and 2 not reached | R6, R6 sign-off; R8 |
+| Cells after routing | | 200,134 without fill, taps or macros (R6: 146,882) | R14 |
+| Routing overflow | 0 | 0 (R6: 0) | R14 |
+| Detailed routing violations | 0 | 86,050 after the one pass (router). R6: 49,407 after its one pass; 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`) | R14; R6, R6 sign-off |
 | DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
-| LVS | clean | 2,446 shorts; opens, ports and wells pass | R6 sign-off |
-| Setup at 980 ps, SS, extracted | >= 0 ps | -52.7 ps, 259 endpoints, -2.97 ns after the timing ECO (-170.5 ps before it) | R6 sign-off |
-| Hold, every corner | >= 0 ps | met | R6 sign-off |
-| Slew, data and clock | <= 320 ps, <= 60 ps | data met (electrical passes); clock 53.1 ps at TT | R6 sign-off |
-| SLVT share of cells | <= 28% | 22.7% after the ECO | R6, `make own-slvt` |
+| LVS | clean | 3,601 shorts, among them VDD to VSS; opens, ports and wells pass (R6: 2,446 shorts) | R14 `signoff run --only lvs` |
+| Setup at 980 ps, SS, extracted | >= 0 ps | -61.4 ps after the timing ECO by sign-off's func timing run at SS and by the ECO stage's extraction, which counts 866 endpoints and -14.3 ns (-166.8 ps before the ECO); R6: -52.7 ps by sign-off | R14 partial sign-off, ECO stage; R6 sign-off |
+| Hold, every corner | >= 0 ps | +5.9 ps at FF on the flow's extraction; R6: met by sign-off | R14; R6 sign-off |
+| Slew, data and clock | <= 320 ps, <= 60 ps | data: 49 pins over the limit at SS in sign-off's func timing run of R14, worst 369.3 ps (the electrical check has not reported); R6: data met, clock 53.1 ps at TT | R14 partial sign-off; R6 sign-off |
+| SLVT share of cells | <= 28% | 26.59% after the ECO (R6: 22.7%) | R14 ECO stage; R6, `make own-slvt` |
 | Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
 | Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF. New RTL's tree stage: 46.9 ps slow on the flow's estimate, about 58 ps extracted by the calibrated estimate | R6, `make own-clock-tree`; C5 |
-| Utilization after routing | 46% (44% to 48%) | 45.30% | R6, `make own-utilization` |
+| Utilization after routing | 46% (44% to 48%) | 45.28% (R6: 45.30%) | R14, `make own-utilization` |
 | Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
-| Scan shift through every chain, routed netlist | all chains | 16 chains, 16,536 flops, passed | R6, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist; the routed netlist not yet simulated | `make own-reset-x` on the netlist synthesized from `d4b72da` |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing and clocks fail (no row for routing, a stale row for clock slew); lvs, drc, ir, slack (setup) and mutants open; 6 N/A | R6 sign-off |
+| Scan shift through every chain, routed netlist | all chains | 16 chains, 18,152 flops, passed | R14, `make own-scan-shift` |
+| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist and on R14's routed netlist | `make own-reset-x` (R14) |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R14, partial: structure, placement, equiv, crossings, rtl, gatesim and power pass; size and lvs on their rows; the timing audits (sdc, constrained, exceptions, clocks) and the lock and RTL checks not run, the rest not reported by the end of the run. R6: SIGNOFF FAIL with 21 checks passing | R14 (`runs/route_r14.rst`); R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
@@ -83,18 +87,22 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
 
 ## Open items
 
-- The RTL frozen at `d4b72da` has not been laid out past the tree stage
-  (runs R12 and R13). After the tree's setup repair in R13 5,648
-  endpoints fail, worst -110.5 ps on the enables of the input units' unit
-  and control gates, which sit about 250 ps ahead of their registers in
-  the tree, and the hold repair and legalization after it take the worst
-  to -175.1 ps. The worst paths after it start at the core reset
-  synchronizer, which reaches the rx flit registers through about 20
-  buffers and then through the batch hold repair's delay chain on their D
-  pins, placed behind the reset gate instead of on the port's net. A
-  registered enable, deeper gates and port delays ahead of the reset gate
-  have not been tried. Every sign-off
-  figure in the table is run R6's, on the earlier RTL and grid.
+- Setup of the RTL frozen at `d4b72da` (run R14): -110.5 ps after the
+  tree stage's setup repair, -147.5 ps after its hold repair, -120.4 ps
+  after the global-route stage's repair and -166.8 ps on the extracted
+  wires of the detailed routing pass, before the timing ECO. The worst
+  classes are the core reset into the unit and slot gate enables and the
+  queues' settled marks (-117.6 ps on the tree database), and the VA
+  request's port decode in each input queue (-90.5 ps). The unit gates sit
+  near the root of each unit's branch, about 280 ps ahead of their
+  registers, and the reset reaches them through about 20 buffers from the
+  synchronizer at the west edge. In R14 the batch hold repair put each port
+  chain on the first gate after the port buffer, which the ejection credit
+  count's long path shares (-147.5 ps). With each chain on the latest pin
+  whose fan-in holds only ports (`flow/port_hold_trial.tcl` on R14's tree
+  database) the stage ends at -117.6 ps with hold met; that rule is not
+  yet in the flow. A registered enable, gates placed deeper in the tree
+  and a reset tree built for the enables' cones have not been tried.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
   hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
@@ -103,10 +111,11 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   the chains are stitched by location and adjacent flops sit on one clock
   leaf. Reordering the chains to cut the short shift paths has not been
   tried.
-- SLVT share: 27.3% after global routing in run R10, against the 28% that
-  the base and the final revision's rounds share. The setup repairs swap
-  threshold voltage first (1,672, 1,501 and 1,916 cells at placement,
-  after the tree and after global routing).
+- SLVT share: 26.0% after global routing and 26.59% after the timing ECO
+  in run R14, against the 28% that the base and the final revision's rounds
+  share. The setup repairs swap threshold voltage first (3,610 of the 5,062
+  resizes after global routing in R14), so the final revision's rounds have
+  1.4 points left.
 - Clock tree depth: in run R9 the gated registers arrive about 690 ps
   after the clock port at slow, and the constraints' 5% derate on both
   clock paths costs each path between units some 45 ps that placement does
@@ -123,20 +132,23 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   update after a move takes about 40 s on this design, so the repairs after
   the tree run with it off (0.2 s), which makes them slightly pessimistic.
   The ECO rounds in `eco/` and `flow/eco.tcl` still time with it on.
-- Setup: -52.7 ps at SS on run R6 after the threshold-voltage swaps. The
-  flow now repairs setup at placement, after the tree and after global
-  routing (run T10 met 980 and 943 ps at placement), and the ECO round
-  scripts in `eco/` size and buffer with incremental routing; neither has
-  run on a routed database of the new RTL.
-- Detailed routing: run R6 stopped after iteration 0 (49,407 violations,
-  1 h 37 min, 47.8 GB on 8 threads), run R8 after the same iteration
-  (46,144, 2 h 10 min). The router's first call now writes a database
-  after each of its full rip-up iterations 0 to 2, and `make
-  droute-first-resume SNAPSHOT=N` continues from the last one with the
-  router's own arguments, since a plain resumed call would run them as
-  incremental iterations. Neither has run yet. M2 end-of-line keep-out
-  markers (17,061 in R8) are still the largest class, and their cause has
-  not been mapped.
+- Timing ECO: on run R14 the flow's threshold-voltage swaps
+  (`flow/eco.tcl`) took setup from -166.8 to -61.4 ps on their own
+  extraction, and stopped when a round gained under 0.5 ps. The worst path
+  left runs from one queue's VA request through the VC allocator into
+  another queue's allocation select, with its capture register clocked
+  111 ps before its launch register. The ECO round scripts in `eco/`, which
+  size and buffer with incremental routing for the final revision at 943
+  ps, take any revision's `6_final.odb` and have not been run on R14's.
+- Detailed routing: the flow runs one pass of the router (iteration 0).
+  On run R14 the pass left 86,050 markers (R6: 49,407, R8: 46,144) in
+  112 min with a peak of 46.7 GB on 8 threads, the machine's memory, and
+  they lie all over the core rather than where the guides are fullest.
+  M2 end-of-line keep-out markers (28,608) are still the largest class, and
+  their cause has not been mapped. The rip-up iterations
+  (`DROUTE_FIRST_END_ITERATION=2 DETAILED_ROUTE_END_ITERATION=64`, and
+  `make droute-first-resume SNAPSHOT=N` after a stopped first call) have not
+  been run to their end on this block.
 - IR drop: VDD 6.97% and VSS 10.55% on run R6. Grid G1 reads 2.35% and
   2.53% by the flow's estimate (`runs/grid_g1.rst`), not yet by sign-off.
 - Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
@@ -155,7 +167,9 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   each port took it from 13,167 to 35,041 cells, and the queues' owed-credit
   order, cut marks and request copies added 11,389 (specification 1.1).
   The outline that holds 47% once routed is then 252.72 um square
-  (63,867 um2) against the 53,000 um2 goal, listed in `signoff/pending`.
+  (63,867 um2) against the 53,000 um2 goal, and the size check fails at
+  152,760 cells without buffers and ties against its 150,000. Both are
+  listed in `signoff/pending`.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
@@ -183,9 +197,10 @@ run R6 (the RTL of `da26f97` with the timing ECO) unless noted.
   extracted (calibrated estimate), against 49 ps, because each unit
   subtree keeps 36 to 40 ps of spread (`runs/cts_c4.rst`).
 - Sign-off time: the full run of run R6 took 4 h 43 min, most of it in
-  the timing audits of the sdc, constrained and exceptions checks. With a
-  flow of 3 h 48 min, `make signoff` from an empty folder takes about 9
-  hours on this machine.
+  the timing audits of the sdc, constrained and exceptions checks. Run R14
+  took 4 h 53 min from the tree stage to GDS (tree 53 min, global routing
+  78 min, detailed routing 112 min, ECO 25 min), so `make signoff` from an
+  empty folder takes about 11 hours on this machine.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
