@@ -40,8 +40,8 @@ now runs from the ejection port's credit VC field into the credit count
 of the ejection output (slow corner, propagated clocks, placement
 estimate, pessimism removal off). The chain that the batch put on the
 first gate after the port buffer, and the hold buffers that
-``repair_timing`` added on either side of that buffer, lie on the port's
-long path as well as on its short one:
+``repair_timing`` added before the port buffer and after that gate, lie on
+the port's long path as well as on its short one:
 
 .. code-block:: text
 
@@ -208,6 +208,20 @@ register, below a control gate copy of ``u_input_zn``:
                        13.9 1406.0   clock reconvergence pessimism
                               -61.4   slack (VIOLATED)
 
+The following table compares run R14 with run R6, the last routed run,
+at the same points of the flow.
+
+================================  ==================  ==================
+Figure                            R6 (``da26f97``)    R14 (``d4b72da``)
+================================  ==================  ==================
+Global-route wire                 1,425,248 um        2,041,146 um
+Router markers after one pass     49,407              86,050
+Setup at slow before the ECO      -170.5 ps           -166.8 ps
+Setup at slow after the ECO       -52.7 ps            -61.4 ps
+Threshold-voltage swaps           2,935               2,149
+SLVT share after the ECO          22.72%              26.59%
+================================  ==================  ==================
+
 6. GDS and own checks
 =====================
 
@@ -215,14 +229,14 @@ Fill, the final report and the GDS merge ended at 11:28, 4 h 53 min
 after the tree stage started. The project's own checks on
 ``6_final.odb`` and its netlist:
 
-=================================  ==========================================================  =======
-Check                              Figure                                                      Verdict
-=================================  ==========================================================  =======
-``make own-utilization``           45.28% (cells 25,133, taps 200, macros 2,604 of 61,703 um2)  PASS
-``make own-slvt``                  26.6% SLVT (53,212 of 200,134 cells)                         PASS
-``make own-reset-x``               52 outputs (113 bits) known over 96 cycles, 656 credits     PASS
-``make own-scan-shift``            16 chains, 18,152 scan flops, 1,463 shift cycles            PASS
-=================================  ==========================================================  =======
+========================  ===========================================================  =======
+Check                     Figure                                                       Verdict
+========================  ===========================================================  =======
+``make own-utilization``  45.28% (cells 25,133, taps 200, macros 2,604 of 61,703 um2)  PASS
+``make own-slvt``         26.6% SLVT (53,212 of 200,134 cells)                         PASS
+``make own-reset-x``      52 outputs (113 bits) known over 96 cycles, 656 credits      PASS
+``make own-scan-shift``   16 chains, 18,152 scan flops, 1,463 shift cycles             PASS
+========================  ===========================================================  =======
 
 7. Partial sign-off
 ===================
