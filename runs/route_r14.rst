@@ -262,12 +262,25 @@ gatesim      PASS     24 of 24, on the synthesized and the final netlist
 lvs          OPEN     6 of 7; 3,601 shorts, among them VDD to VSS, with
                       opens, ports and wells passing
 power        PASS     4 of 4
+ir           FAIL     2 of 3; both drop items pass (VDD 2.72%, VSS 2.76%
+                      of 0.7 V), and the third fails because nothing fails
+                      under run R6's pending row for the drop any more
 frozen       N/A      the configuration freezes nothing
 antenna      N/A      the kit has no antenna rules
 ===========  =======  ======================================================
 
-The routing and drc checks of the layout group, the ir check of the power
-group and the grid, macros, electrical, parasitics, slack, corners, goals
+The drop maps (``flow/route_maps.py drop``, 5 um tiles, full scale at
+3% of 0.7 V) are drawn from the ir check's voltage files. Both rails are
+worst at the buffer macro of ``u_input_a`` in the north-east corner
+(19.1 and 19.4 mV). The pending row for the drop is removed.
+
+.. image:: route_r14_drop_vdd.png
+   :width: 45%
+
+.. image:: route_r14_drop_vss.png
+   :width: 45%
+
+The routing and drc checks of the layout group and the grid, macros, electrical, parasitics, slack, corners, goals
 and levels checks of the timing group had not reported.
 
 The timing group writes one STA session per mode and corner. Its func

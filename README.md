@@ -36,7 +36,7 @@ slow on the global-route estimate with hold met, -166.8 ps on extracted
 wires before the timing ECO, -61.4 ps after it, and 86,050 markers of the
 detailed router (`runs/route_r14.rst`). A partial sign-off of R14 passes
 structure, placement, equivalence, crossings, the RTL match, gate-level
-simulation and power, and finds 3,601 LVS shorts. Its timing audits and
+simulation, power and IR drop, and finds 3,601 LVS shorts. Its timing audits and
 the rest of its checks have not run to their end. The table below gives
 R14's figures where it has them and R6's otherwise.
 
@@ -75,11 +75,11 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
 | Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
 | Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF. New RTL's tree stage: 46.9 ps slow on the flow's estimate, about 58 ps extracted by the calibrated estimate | R6, `make own-clock-tree`; C5 |
 | Utilization after routing | 46% (44% to 48%) | 45.28% (R6: 45.30%) | R14, `make own-utilization` |
-| Static IR drop per rail | <= 3% | VDD 6.97%, VSS 10.55% on R6; grid G1: VDD 2.35%, VSS 2.53% by the flow's estimate at placement, not yet signed off | R6 sign-off, G1 |
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.76% (19.1 and 19.4 mV, worst at u_input_a/u_buffer), passed; R6: VDD 6.97%, VSS 10.55% | R14 `signoff run --only power,ir` |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 18,152 flops, passed | R14, `make own-scan-shift` |
 | No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist and on R14's routed netlist | `make own-reset-x` (R14) |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R14, partial: structure, placement, equiv, crossings, rtl, gatesim and power pass; size and lvs on their rows; the timing audits (sdc, constrained, exceptions, clocks) and the lock and RTL checks not run, the rest not reported by the end of the run. R6: SIGNOFF FAIL with 21 checks passing | R14 (`runs/route_r14.rst`); R6 sign-off |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R14, partial: structure, placement, equiv, crossings, rtl, gatesim and power pass, and ir passes its drop items (it failed only on R6's stale pending row, now removed); size and lvs on their rows; the timing audits (sdc, constrained, exceptions, clocks) and the lock and RTL checks not run, the rest not reported by the end of the run. R6: SIGNOFF FAIL with 21 checks passing | R14 (`runs/route_r14.rst`); R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
@@ -149,8 +149,10 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
   (`DROUTE_FIRST_END_ITERATION=2 DETAILED_ROUTE_END_ITERATION=64`, and
   `make droute-first-resume SNAPSHOT=N` after a stopped first call) have not
   been run to their end on this block.
-- IR drop: VDD 6.97% and VSS 10.55% on run R6. Grid G1 reads 2.35% and
-  2.53% by the flow's estimate (`runs/grid_g1.rst`), not yet by sign-off.
+- IR drop: the flow's supply grid and bump feed points pass sign-off's
+  drop check on run R14 (VDD 2.72%, VSS 2.76% against 3%, both worst at the buffer macro of
+  `u_input_a` in the north-east corner), against 6.97% and 10.55% on R6.
+  The margin is 0.24 points.
 - Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
   49 ps. The tree stage now balances within each unit gate's subtree on the
   flow's clock wire model, which read R6's leaf arrivals within 3.2 ps; on
