@@ -284,10 +284,12 @@ The routing and drc checks of the layout group and the grid, macros, electrical,
 and levels checks of the timing group had not reported.
 
 The timing group writes one STA session per mode and corner. Its func
-session at SS had ended, and its setup report gives -61.4 ps on the path
-of section 5, equal to the ECO stage's figure. Its slew report lists 49
+sessions at SS and FF had ended. The SS setup report gives -61.4 ps on the
+path of section 5, equal to the ECO stage's figure, and the FF hold
+report +1.8 ps at least (the ECO stage's extraction: +5.9 ps). Its slew report lists 49
 pins over the 320 ps limit at SS, the worst 369.3 ps on
-``u_sw_alloc/_9289_/A1``, so the electrical check is expected to fail;
+``u_sw_alloc/_9289_/A1``, and 35 pins at FF, so the electrical check is
+expected to fail;
 the global-route stage's repair had left one pin over the limit on its
 estimate.
 

@@ -69,7 +69,7 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
 | DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
 | LVS | clean | 3,601 shorts, among them VDD to VSS; opens, ports and wells pass (R6: 2,446 shorts) | R14 `signoff run --only lvs` |
 | Setup at 980 ps, SS, extracted | >= 0 ps | -61.4 ps after the timing ECO by sign-off's func timing run at SS and by the ECO stage's extraction, which counts 866 endpoints and -14.3 ns (-166.8 ps before the ECO); R6: -52.7 ps by sign-off | R14 partial sign-off, ECO stage; R6 sign-off |
-| Hold, every corner | >= 0 ps | +5.9 ps at FF on the flow's extraction; R6: met by sign-off | R14; R6 sign-off |
+| Hold, every corner | >= 0 ps | +1.8 ps at FF in sign-off's func timing run (+5.9 ps on the ECO stage's extraction); other modes and corners not yet reported; R6: met by sign-off | R14 partial sign-off; R6 sign-off |
 | Slew, data and clock | <= 320 ps, <= 60 ps | data: 49 pins over the limit at SS in sign-off's func timing run of R14, worst 369.3 ps (the electrical check has not reported); R6: data met, clock 53.1 ps at TT | R14 partial sign-off; R6 sign-off |
 | SLVT share of cells | <= 28% | 26.59% after the ECO (R6: 22.7%) | R14 ECO stage; R6, `make own-slvt` |
 | Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
