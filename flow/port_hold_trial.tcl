@@ -5,8 +5,7 @@
 # usage: openroad -threads 4 -exit flow/port_hold_trial.tcl, with TRIAL_DB and
 # TRIAL_SDC naming a tree database and its SDC. The port chains and the
 # hold buffers of repair_timing are taken out, and the tree stage's port
-# batch and hold repair run again, with the chains on the latest pin of
-# each path whose fan-in holds only ports.
+# batch (flow/scan_hold.tcl) and hold repair run again.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -94,32 +93,6 @@ report_slacks "[llength $removed] port chain cells and hold buffers removed"
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x1_ASAP7_75t_* AO33x2_ASAP7_75t_*}]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 source flow/scan_hold.tcl
-
-# The flow's batch puts a chain on the first gate after the port buffer,
-# which the port's long paths share. Here it goes on the latest pin whose
-# fan-in holds only ports, ahead of the gate where the core reset, a unit
-# enable or register state joins.
-proc port_only {pin} {
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        if {[string first / [get_full_name $start]] >= 0} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc port_side_pin {end} {
-    foreach point [lreverse [get_property $end points]] {
-        set pin [get_property $point pin]
-        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
-            continue
-        }
-        if {[port_only $pin]} {
-            return $pin
-        }
-    }
-    return [$end pin]
-}
 
 puts "Trial: [delay_port_inputs 14] register inputs behind ports delayed"
 detailed_placement

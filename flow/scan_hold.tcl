@@ -82,24 +82,33 @@ proc delay_scan_inputs {margin} {
     return [delay_hold_pins [hold_shortfalls $ends $margin]]
 }
 
-# The chain of a port-fed register input goes on the first gate pin after
-# the port's buffer, because the register's D logic also takes the core
-# reset and the unit enables. In run R13 the chains sat on the D pins behind
-# the reset AND gates, and the reset to the rx flit registers failed setup
-# by 191.5 ps. Endpoints that share that pin get the largest shortfall.
+# The chain of a port-fed register input goes on the latest pin of its path
+# whose fan-in holds only ports, ahead of the gate where the core reset, a
+# unit enable or register state joins. Chains on the D pins behind the reset
+# gates failed setup on the reset by 191.5 ps (run R13), and chains on the
+# first gate after the port buffer lay on the ejection credit count's long
+# path (-147.5 ps after the tree in run R14, -117.6 ps with this rule on the
+# same database). Endpoints that share that pin get the largest shortfall.
+proc port_only {pin} {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[string first / [get_full_name $start]] >= 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc port_side_pin {end} {
-    set target [$end pin]
-    foreach point [get_property $end points] {
+    foreach point [lreverse [get_property $end points]] {
         set pin [get_property $point pin]
         if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
             continue
         }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        if {[port_only $pin]} {
             return $pin
         }
     }
-    return $target
+    return [$end pin]
 }
 
 # Macro pins are left to repair_timing
