@@ -75,25 +75,19 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export PDN_TCL             = flow/pdn.tcl
 
 # Outline: cells and macros fill ROUTED_UTILIZATION percent of the core once
-# routed. The scanned netlist grows by PLACE_GROWTH in global placement and
-# by ROUTED_GROWTH up to routing. In run R2, with timing repair off, port
-# buffers and legalization added 1.8%, and the clock trees and slew repair
-# 10.9% more, which put the global-routed block at 48.07%. Hold repair added
-# 2.8% in a trial on that database. Global placement of the reworked RTL
-# added 2.15% (run R3). The RTL round that changed the link start and the
-# clock gating added 3.4% of synthesized cells, which at 46% gave a die of
-# 53,917 um2 against the outline goal of 53,000 um2 fixed at the earlier
-# freeze, so the outline is sized for 47%, inside the specification's 44% to
-# 48%. Global placement of the RTL frozen at d4b72da grew the scanned
-# netlist by 7.2% (run R12, timing-driven buffering of the allocators'
-# long nets), against 3% before, and the outline sized from 3% gave 49.0%
-# projected once routed. The placement check allows the projection up to
-# the specification's 48%, because the growth varies from run to run (a
-# clean rebuild with this outline projected 47.0%).
+# routed, inside the specification's 44% to 48%. The scanned netlist grows
+# by PLACE_GROWTH in global placement and by ROUTED_GROWTH from there to
+# routing. Both are measured on run R14, the first routed run of the RTL
+# frozen at d4b72da: 21,460 um2 of scanned netlist, 22,999 um2 after global
+# placement (timing-driven buffering of the allocators' long nets) and
+# 25,133 um2 after the tree, hold and global-route repairs. The growth from
+# placement to routing had been 14% on earlier runs, and with it the routed
+# block came in at 45.28% in R14. The placement check allows the projection
+# up to the specification's 48%, because the growth varies from run to run.
 export ROUTED_UTILIZATION     = 47
 export ROUTED_UTILIZATION_MAX = 48
 export PLACE_GROWTH           = 0.072
-export ROUTED_GROWTH       = 0.14
+export ROUTED_GROWTH       = 0.093
 export CORE_MIN_SIDE       = 140
 export DIE_MARGIN          = 2.16
 
