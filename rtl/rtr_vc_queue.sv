@@ -961,9 +961,8 @@ module rtr_vc_queue
       check_target = check_target | ({$bits(target_t){check_pick[q]}} & current[q]);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (check_target.port == PORT_W'(p)) begin
-        check_credited = |(credit_flags[p*NUM_VC +: NUM_VC] & output_vc(check_target));
-      end
+      check_credited = check_credited | ((check_target.port == PORT_W'(p)) &
+                                         (|(credit_flags[p*NUM_VC +: NUM_VC] & output_vc(check_target))));
     end
   end
 
@@ -1003,12 +1002,22 @@ module rtr_vc_queue
     end
     same_target = '0;
     successor   = '0;
+
+    // Each pair within a class is compared once
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int r = q + 1; r < QUEUES; r++) begin
+        if (q / GROUP == r / GROUP) begin
+          same_target[q][r] = wanting[q] & wanting[r] & same_output(target(front[q]), target(front[r]));
+          same_target[r][q] = same_target[q][r];
+        end
+      end
+    end
+
     for (int q = 0; q < QUEUES; q++) begin
       for (int step = 1; step < GROUP; step++) begin
         int r;
         r = (q / GROUP) * GROUP + (q % GROUP + step) % GROUP;
-        same_target[q][r] = wanting[q] & wanting[r] & same_output(target(front[q]), target(front[r]));
-        successor[q][r]   = same_target[q][r] & !(|successor[q]);
+        successor[q][r] = same_target[q][r] & !(|successor[q]);
       end
       behind_waiting[q] = |(same_target[q] & waiting);
       sharing[q]        = |same_target[q];
