@@ -1150,6 +1150,21 @@ module rtr_vc_queue
 
   assign others_written = |(va_next & queue_empty);
 
+  // Target matches for the keep bit, compared once for every outcome
+  logic third_second;
+  logic third_current;
+  logic second_current;
+  logic written_second;
+  logic written_current;
+  logic written_front;
+
+  assign third_second    = switch_third == switch_second;
+  assign third_current   = switch_third == switch_current;
+  assign second_current  = switch_second == switch_current;
+  assign written_second  = write_target == switch_second;
+  assign written_current = write_target == switch_current;
+  assign written_front   = write_target == va_front;
+
   // Picks and requests for each outcome, indexed by {switch grant, VA grant}
   logic [3:0][QUEUES-1:0] sa_pick_if;
   logic [3:0][QUEUES-1:0] va_pick_if;
@@ -1164,6 +1179,22 @@ module rtr_vc_queue
   logic [3:0][PORT_W-1:0] va_port_if;
   logic [3:0][NUM_VC-1:0] va_vc_if;
   logic [3:0]             va_waiting_if;
+  logic [3:0]             va_held_if;
+
+  // Pick matches for the requests of every outcome
+  logic sa_some;
+  logic va_some;
+  logic others_some;
+  logic picks_equal;
+  logic next_is_switch;
+  logic next_is_va;
+
+  assign sa_some        = |sa_pick;
+  assign va_some        = |va_pick;
+  assign others_some    = |sa_others;
+  assign picks_equal    = sa_pick == va_pick;
+  assign next_is_switch = sa_next == sa_pick;
+  assign next_is_va     = sa_next == va_pick;
 
   always_comb begin
     for (int outcome = 0; outcome < 4; outcome++) begin
@@ -1176,12 +1207,19 @@ module rtr_vc_queue
       logic    second_written;
       target_t front_after;
       target_t second_after;
-      target_t current_after;
+      logic    current_second;
       target_t va_target;
       logic    va_written;
       logic    va_matched;
-      target_t va_compare;
+      logic    keep_written;
       logic [QUEUES-1:0] marked;
+      logic    sa_any;
+      logic    sa_is_switch;
+      logic    sa_is_va;
+      logic    sa_is_none;
+      logic    va_any;
+      logic    va_tied;
+      logic    va_tied_held;
       popped = sa_consume | (outcome[1] & sa_request);
       won    = outcome[0] & va_request;
       both   = won & same_pick;
@@ -1198,20 +1236,34 @@ module rtr_vc_queue
       end
       retries = !same_pick & (won ? va_granted : (|(va_pick & va_idle)));
 
+      // Each choice of the switch pick is also compared with the switch
+      // pick, the VA pick and none, from matches formed ahead of the choice
       if (won & !va_early & va_first) begin
         sa_pick_if[outcome]    = va_pick;
         sa_consume_if[outcome] = 1'b0;
         sa_target_if[outcome]  = va_front;
-      end else if (|sa_others) begin
+        sa_any                 = va_some;
+        sa_is_switch           = picks_equal;
+        sa_is_va               = 1'b1;
+        sa_is_none             = !va_some;
+      end else if (others_some) begin
         sa_pick_if[outcome]    = sa_next;
         sa_consume_if[outcome] = |(sa_next & consume_idle);
         sa_target_if[outcome]  = others_current;
+        sa_any                 = 1'b1;
+        sa_is_switch           = next_is_switch;
+        sa_is_va               = next_is_va;
+        sa_is_none             = 1'b0;
       end else begin
         sa_pick_if[outcome]    = stays.switch_ready ? sa_pick : '0;
         sa_consume_if[outcome] = stays.switch_ready & stays.consume;
         sa_target_if[outcome]  = (popped & switch_view.front.tail) ? switch_second : switch_current;
+        sa_any                 = stays.switch_ready & sa_some;
+        sa_is_switch           = stays.switch_ready | !sa_some;
+        sa_is_va               = stays.switch_ready ? picks_equal : !va_some;
+        sa_is_none             = !stays.switch_ready | !sa_some;
       end
-      sa_request_if[outcome] = (|sa_pick_if[outcome]) & !sa_consume_if[outcome];
+      sa_request_if[outcome] = sa_any & !sa_consume_if[outcome];
       sa_port_if[outcome]    = sa_target_if[outcome].port;
       sa_vc_if[outcome]      = output_vc(sa_target_if[outcome]);
 
@@ -1228,14 +1280,17 @@ module rtr_vc_queue
         front_after    = switch_front;
         second_after   = switch_second;
       end
-      current_after = (popped & switch_view.front.tail) ? switch_second : switch_current;
+      current_second = popped & switch_view.front.tail;
 
-      va_written = 1'b0;
-      va_matched = 1'b0;
-      va_compare = current_after;
-      marked     = waiting_after(won);
+      va_written   = 1'b0;
+      va_matched   = 1'b0;
+      va_tied      = 1'b0;
+      va_tied_held = 1'b0;
+      keep_written = current_second ? written_second : written_current;
+      marked       = waiting_after(won);
       va_waiting_if[outcome] = 1'b0;
       if (|va_others) begin
+        va_any               = 1'b1;
         va_pick_if[outcome]  = va_next;
         va_early_if[outcome] = 1'b0;
         va_keep_if[outcome]  = 1'b0;
@@ -1243,27 +1298,37 @@ module rtr_vc_queue
         va_written           = others_written;
         va_waiting_if[outcome] = |(va_next & marked);
       end else if (stays.va_normal) begin
+        va_any               = sa_some;
         va_pick_if[outcome]  = sa_pick;
         va_early_if[outcome] = 1'b0;
         va_keep_if[outcome]  = 1'b0;
         va_target            = front_after;
         va_written           = front_written;
       end else if (stays.va_early) begin
+        va_any               = sa_some;
+        va_tied              = sa_is_switch;
+        va_tied_held         = 1'b1;
         va_pick_if[outcome]  = sa_pick;
         va_early_if[outcome] = 1'b1;
-        va_keep_if[outcome]  = second_after == current_after;
+        va_keep_if[outcome]  = !popped ? second_current : (current_second ? third_second : third_current);
         va_target            = second_after;
         va_written           = second_written;
         va_matched           = 1'b1;
       end else if (retries & won) begin
+        va_any               = va_some;
+        va_tied              = sa_is_va;
+        va_tied_held         = picks_equal;
         va_pick_if[outcome]  = va_pick;
         va_early_if[outcome] = 1'b1;
         va_keep_if[outcome]  = va_second == va_front;
         va_target            = va_second;
         va_written           = !va_several;
         va_matched           = 1'b1;
-        va_compare           = va_front;
+        keep_written         = written_front;
       end else begin
+        va_any               = retries & va_some;
+        va_tied              = retries ? sa_is_va : sa_is_none;
+        va_tied_held         = retries ? picks_equal : !sa_some;
         va_pick_if[outcome]  = retries ? va_pick : '0;
         va_early_if[outcome] = va_early;
         va_keep_if[outcome]  = va_keep;
@@ -1276,11 +1341,12 @@ module rtr_vc_queue
       if (va_written) begin
         va_target = write_target;
         if (va_matched) begin
-          va_keep_if[outcome] = write_target == va_compare;
+          va_keep_if[outcome] = keep_written;
         end
       end
 
-      va_request_if[outcome] = (|va_pick_if[outcome]) & (!va_early_if[outcome] | (va_pick_if[outcome] == sa_pick_if[outcome]));
+      va_request_if[outcome] = va_any & (!va_early_if[outcome] | va_tied);
+      va_held_if[outcome]    = va_any & (!va_early_if[outcome] | va_tied_held);
       if ((|va_others) | stays.va_normal | stays.va_early | (retries & won)) begin
         va_port_if[outcome] = va_target.port;
         va_vc_if[outcome]   = output_vc(va_target);
@@ -1367,7 +1433,7 @@ module rtr_vc_queue
       logic [1:0] grants;
       logic       held_request;
       grants       = {outcome[2], outcome[0]};
-      held_request = (|va_pick_if[grants]) & (!va_early_if[grants] | (va_pick_if[grants] == sa_pick));
+      held_request = va_held_if[grants];
       if (outcome[2:1] == 2'b01) begin
         switch_if[outcome] = '{sa_pick:         sa_pick,
                                sa_request:      sa_request,
