@@ -718,8 +718,9 @@ the extracted wires, which the estimate leaves out, set the real gap.
 ----------------------------
 
 The core is square, sized from the synthesized cell area so that cells and
-macros fill 46% of it once routed, with room for the growth that placement
-repair and the clock tree bring. Ports are placed as the following table
+macros fill 47% of it once routed, inside the 44% to 48% that the crossbar's
+wiring allows, with room for the growth that placement repair, the clock
+tree and hold repair bring (7.2% and 9.3%, measured on run R14). Ports are placed as the following table
 gives, each port's pins in one contiguous group.
 
 =========  =====  ==================================================
@@ -749,10 +750,10 @@ the pins below and to every M8 strap of their net above. M8 runs on over
 the macros, so the mesh carries a macro's current from the bumps along the
 edge. Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
 
-Detailed routing runs in two calls of the router, each of which saves its
-database. The first ends after the full rip-up iterations 0 to 2, whose
-shifted work units clear the markers that iteration 0 leaves on its unit
-seams, and the second repairs from there to the router's last iteration.
+Detailed routing is one pass of the router, its iteration 0, in two calls
+that each save their database. The rip-up iterations after it have not been
+run to their end on this block within the machine's memory, so the markers
+that the pass leaves stand as misses.
 AO221x1 and AO33x2 are not used, and AO222x2 and AO32x1 get one site of
 padding on each side, because their five or six input pins share three M2
 tracks and held most of the M2 end-of-line markers of run R6.
