@@ -500,6 +500,24 @@ module rtr_inj_unit
   // RD stage
   // ==========================================================================
 
+  // FIFO read as a decoded entry and one AND-OR per bit. An indexed read
+  // of the array maps to a wider and slower shifter.
+  logic [ENTRIES-1:0] entry_select;
+  logic [FLIT_W-1:0]  fifo_read;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_select[e] = (rd_entry == ENTRY_W'(e));
+    end
+    for (int b = 0; b < FLIT_W; b++) begin
+      logic [ENTRIES-1:0] column;
+      for (int e = 0; e < ENTRIES; e++) begin
+        column[e] = fifo[e][b];
+      end
+      fifo_read[b] = |(entry_select & column);
+    end
+  end
+
   logic launch_clk;
   logic launch_enable;
 
@@ -516,7 +534,7 @@ module rtr_inj_unit
     if (!reset_n) begin
       launch_word <= '0;
     end else begin
-      launch_word.flit  <= fifo[rd_entry];
+      launch_word.flit  <= fifo_read;
       launch_word.head  <= rd_head;
       launch_word.tail  <= rd_tail;
       launch_word.vc    <= rd_vc;
