@@ -114,6 +114,8 @@ module rtr_config
   end
 
   // Register read view
+  // The read is an AND-OR over the decoded select. An indexed read of the
+  // view maps to a wider shifter.
   logic [31:0] register_view [32];
   logic [31:0] register_read_data;
 
@@ -133,7 +135,10 @@ module rtr_config
     end
     register_view[28] = counter[COUNT_DROPPED];
     register_view[29] = counter[COUNT_ORPHAN];
-    register_read_data = register_region ? register_view[word[4:0]] : 32'd0;
+    register_read_data = 32'd0;
+    for (int index = 0; index < 32; index++) begin
+      register_read_data = register_read_data | ({32{register_select[index]}} & register_view[index]);
+    end
   end
 
   // ==========================================================================
@@ -341,7 +346,17 @@ module rtr_config
   // Failed neighbour per link port
   // The lookup is not registered here, so that every field of a write
   // reaches the units' route copies at the same edge. Route computation
-  // still reads only flops, the copies.
+  // still reads only flops, the copies. Each lookup is an AND-OR over the
+  // decoded position, which maps smaller than an indexed bit select.
+  function automatic logic fault_at(input logic [31:0] faults, input logic [4:0] position);
+    logic found;
+    found = 1'b0;
+    for (int index = 0; index < 32; index++) begin
+      found = found | (faults[index] & (position == 5'(index)));
+    end
+    return found;
+  endfunction
+
   logic [1:0] b_next;
   logic [1:0] b_previous;
   logic [9:0] failed_next;
@@ -349,12 +364,12 @@ module rtr_config
   always_comb begin
     b_next               = ({1'b0, node_b} + 3'd1 == ring_b) ? 2'd0 : node_b + 2'd1;
     b_previous           = (node_b == 2'd0) ? ring_b[1:0] - 2'd1 : node_b - 2'd1;
-    failed_next[PORT_XP] = fault_x[ring_next(node_x, ring_x)];
-    failed_next[PORT_XN] = fault_x[ring_previous(node_x, ring_x[4:0])];
-    failed_next[PORT_YP] = fault_y[ring_next(node_y, ring_y)];
-    failed_next[PORT_YN] = fault_y[ring_previous(node_y, ring_y[4:0])];
-    failed_next[PORT_ZP] = fault_z[ring_next(node_z, ring_z)];
-    failed_next[PORT_ZN] = fault_z[ring_previous(node_z, ring_z[4:0])];
+    failed_next[PORT_XP] = fault_at(fault_x, ring_next(node_x, ring_x));
+    failed_next[PORT_XN] = fault_at(fault_x, ring_previous(node_x, ring_x[4:0]));
+    failed_next[PORT_YP] = fault_at(fault_y, ring_next(node_y, ring_y));
+    failed_next[PORT_YN] = fault_at(fault_y, ring_previous(node_y, ring_y[4:0]));
+    failed_next[PORT_ZP] = fault_at(fault_z, ring_next(node_z, ring_z));
+    failed_next[PORT_ZN] = fault_at(fault_z, ring_previous(node_z, ring_z[4:0]));
     failed_next[PORT_A]  = fault_a[!node_a];
     failed_next[PORT_BP] = fault_b[b_next];
     failed_next[PORT_BN] = fault_b[b_previous];
