@@ -25,7 +25,6 @@ module rtr_sw_alloc
 );
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_grant;
-  logic [NUM_PORTS-1:0][PORT_W-1:0]    pointer;
 
   // --------------------------------------------------------------------------
   // Unit clock gate
@@ -47,46 +46,36 @@ module rtr_sw_alloc
   // Grants back to the inputs
   // --------------------------------------------------------------------------
 
-  // Every input asks for one output, so its grant is taken against the
-  // inputs that ask for the same output. The rivals come from registers
-  // only, which leaves one AND and a wide NOR between a request and its
-  // grant, in place of an arbiter per output and an OR across outputs. A
-  // request with a credit that loses is held by its input.
   logic [NUM_PORTS-1:0]                asking;
-  logic [NUM_PORTS-1:0]                above_own;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] rival;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] port_match;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      asking[i]    = 1'b0;
-      above_own[i] = 1'b0;
+      asking[i] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (sa_port[i] == PORT_W'(p)) begin
-          asking[i]    = sa_request[i] & (|(credit_available[p*NUM_VC +: NUM_VC] & sa_vc[i]));
-          above_own[i] = PORT_W'(i) > pointer[p];
+        port_match[i][p] = (sa_port[i] == PORT_W'(p));
+        if (port_match[i][p]) begin
+          asking[i] = sa_request[i] & (|(credit_available[p*NUM_VC +: NUM_VC] & sa_vc[i]));
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int j = 0; j < NUM_PORTS; j++) begin
-        if (j < i) begin
-          rival[i][j] = (sa_port[j] == sa_port[i]) & (above_own[j] | !above_own[i]);
-        end else if (j > i) begin
-          rival[i][j] = (sa_port[j] == sa_port[i]) & above_own[j] & !above_own[i];
-        end else begin
-          rival[i][j] = 1'b0;
-        end
-      end
-      sa_grant[i] = asking[i] & ~|(asking & rival[i]);
-      sa_hold[i]  = asking[i] & |(asking & rival[i]);
     end
   end
 
   // The credit test of each request, for the inputs and the VC allocator
   assign sa_credit = asking;
+
+  // Every input asks for one output, so its grant is the grant of the
+  // arbiter of that output, picked with the decoded port. A request with a
+  // credit that loses is held by its input.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      sa_grant[i] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        sa_grant[i] = sa_grant[i] | (port_match[i][p] & port_grant[p][i]);
+      end
+      sa_hold[i] = asking[i] & !sa_grant[i];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Arbiters per output
@@ -94,12 +83,13 @@ module rtr_sw_alloc
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
-    logic [NUM_PORTS-1:0]                request;
-    logic [NUM_PORTS-1:0]                above;
-    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] beaten_by;
-    logic [PORT_W-1:0]                   grant_index;
-    logic                                pointer_clk;
-    logic [PORT_W-1:0]                   last;
+    logic [NUM_PORTS-1:0] request;
+    logic [NUM_PORTS-1:0] after;
+    logic [NUM_PORTS-1:0] after_seen;
+    logic [NUM_PORTS-1:0] any_seen;
+    logic [PORT_W-1:0]    grant_index;
+    logic                 pointer_clk;
+    logic [PORT_W-1:0]    last;
 
     // A request takes part only while its output VC has a credit
     always_comb begin
@@ -108,23 +98,16 @@ module rtr_sw_alloc
       end
     end
 
-    // The priority matrix depends on the pointer only, so a request meets
-    // one gate and a wide NOR on its way to the grant, with no chain.
+    // The first request after the pointer wins, or the first request of
+    // all when none follows the pointer
     always_comb begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        above[i] = (PORT_W'(i) > last);
+        after[i]      = request[i] & (PORT_W'(i) > last);
+        after_seen[i] = |(after & ((NUM_PORTS'(1) << i) - 1'b1));
+        any_seen[i]   = |(request & ((NUM_PORTS'(1) << i) - 1'b1));
       end
       for (int i = 0; i < NUM_PORTS; i++) begin
-        for (int j = 0; j < NUM_PORTS; j++) begin
-          if (j < i) begin
-            beaten_by[i][j] = above[j] | !above[i];
-          end else if (j > i) begin
-            beaten_by[i][j] = above[j] & !above[i];
-          end else begin
-            beaten_by[i][j] = 1'b0;
-          end
-        end
-        port_grant[p][i] = request[i] & ~|(request & beaten_by[i]);
+        port_grant[p][i] = (|after) ? (after[i] & !after_seen[i]) : (request[i] & !any_seen[i]);
       end
     end
 
@@ -167,8 +150,6 @@ module rtr_sw_alloc
         last <= grant_index;
       end
     end
-
-    assign pointer[p] = last;
 
   end
 
