@@ -253,7 +253,7 @@ module rtr_input_unit
   logic              read_enable;
   logic [FLIT_W-1:0] buffer_data;
 
-  assign to_bypass   = ir_valid & !bypass_valid & (|(queue_empty & (NUM_VC'(1) << ir_vc)));
+  assign to_bypass   = ir_valid & !bypass_valid & queue_empty[ir_vc];
   assign from_bypass = bypass_valid & (sa_input_vc == bypass_vc);
   assign read_enable = sa_request & !from_bypass;
 
@@ -300,15 +300,6 @@ module rtr_input_unit
 
   assign control_enable = ir_valid | busy | launch_valid | !reset_n;
 
-  // Crossbar select of the flit read
-  logic [NUM_PORTS-1:0] port_select;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      port_select[p] = rd_valid & (rd_port == PORT_W'(p));
-    end
-  end
-
   rtr_clock_gate u_control_gate (
     .clk         (unit_clk),
     .enable      (control_enable),
@@ -328,7 +319,7 @@ module rtr_input_unit
       bypass_vc     <= to_bypass ? ir_vc : bypass_vc;
       rd_bypass     <= from_bypass;
       launch_valid  <= rd_valid;
-      launch_select <= port_select;
+      launch_select <= rd_valid ? NUM_PORTS'(1) << rd_port : '0;
     end
   end
 
@@ -348,22 +339,11 @@ module rtr_input_unit
     .gated_clk   (launch_clk)
   );
 
-  // The reset is folded into the two flit selects, so that each flit bit
-  // needs one AND-OR
-  logic take_bypass;
-  logic take_buffer;
-
-  assign take_bypass = reset_n & rd_bypass;
-  assign take_buffer = reset_n & !rd_bypass;
-
   always_ff @(posedge launch_clk) begin
-    launch_word.flit <= ({FLIT_W{take_bypass}} & bypass_flit) | ({FLIT_W{take_buffer}} & buffer_data);
     if (!reset_n) begin
-      launch_word.head  <= 1'b0;
-      launch_word.tail  <= 1'b0;
-      launch_word.vc    <= '0;
-      launch_word.state <= '0;
+      launch_word <= '0;
     end else begin
+      launch_word.flit  <= rd_bypass ? bypass_flit : buffer_data;
       launch_word.head  <= rd_head;
       launch_word.tail  <= rd_tail;
       launch_word.vc    <= rd_vc;
