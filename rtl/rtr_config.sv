@@ -211,18 +211,20 @@ module rtr_config
 
   // Access data
   // One register carries the read data, and the write data of a map write
-  // while the injection unit performs it.
+  // while the injection unit performs it. The map read data arrives late
+  // from the map RAMs, so it is tested first, which is free because a map
+  // access never overlaps a register access.
   always_ff @(posedge access_clk) begin
     if (perform) begin
       access_error <= !map_region & !register_mapped;
     end
 
-    if (register_access) begin
+    if (map_finish & !map_write) begin
+      data <= {4'd0, map_read_data};
+    end else if (register_access) begin
       data <= register_read_data;
     end else if (map_start) begin
       data <= request_write_data;
-    end else if (map_finish & !map_write) begin
-      data <= {4'd0, map_read_data};
     end
 
     if (map_start) begin
