@@ -114,8 +114,8 @@ module rtr_config
   end
 
   // Register read view
-  // The read is an AND-OR over the decoded select. An indexed read of the
-  // view maps to a wider shifter.
+  // The read is an AND-OR over the decoded word, gated by the region last.
+  // An indexed read of the view maps to a wider shifter.
   logic [31:0] register_view [32];
   logic [31:0] register_read_data;
 
@@ -137,8 +137,9 @@ module rtr_config
     register_view[29] = counter[COUNT_ORPHAN];
     register_read_data = 32'd0;
     for (int index = 0; index < 32; index++) begin
-      register_read_data = register_read_data | ({32{register_select[index]}} & register_view[index]);
+      register_read_data = register_read_data | ({32{word[4:0] == 5'(index)}} & register_view[index]);
     end
+    register_read_data = register_region ? register_read_data : 32'd0;
   end
 
   // ==========================================================================
