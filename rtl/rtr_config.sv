@@ -350,7 +350,7 @@ module rtr_config
   // The lookup is not registered here, so that every field of a write
   // reaches the units' route copies at the same edge. Route computation
   // still reads only flops, the copies. Each lookup is an AND-OR over the
-  // decoded position, which maps smaller than an indexed bit select.
+  // decoded position.
   function automatic logic fault_at(input logic [31:0] faults, input logic [4:0] position);
     logic found;
     found = 1'b0;
