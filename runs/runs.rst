@@ -60,6 +60,8 @@ R13    d4b72da  cts    -175.1    --          +14.0   --        --      170,009 s
 R14    d4b72da  cts    -147.5    --          +14.0   --        --      170,009 synthesized  route_r14
 R14    d4b72da  grt    -120.4    --          +14.0   0         --      200,134              route_r14
 R14    d4b72da  eco    -61.4     -14.3       +5.9    0         86,050  200,134              route_r14
+S2     f8b6113  synth  --        --          --      --        --      206,683, 26,551 um2  size_s1
+S1     fb91ff8  synth  --        --          --      --        --      165,719, 22,684 um2  size_s1
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -123,3 +125,7 @@ flow's estimates, and the timing ECO on the ECO stage's own extraction
 after one detailed routing pass (hold at the fast corner), with the
 router's marker count after that pass. Its cell count is that of the
 global-route database without taps, fill or macros.
+
+Runs S1 and S2 are synthesis only. S2 maps the RTL of ``f8b6113`` with
+ABC's area script, and S1 is the synthesis of the RTL frozen at
+``fb91ff8`` after the logic rewrites of its record.
