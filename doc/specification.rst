@@ -22,38 +22,32 @@ This document gives the structure that produces them.
 
 The block has one level. It is not partitioned, so that the timing ECO
 works on one database. The plan sized the block at about 50,000 placed
-cells, and the design is about 2.7 times that. The following table gives
-the synthesized cells by unit at the present freeze (run R7), with the
-reason for each unit's size.
+cells, and the design is about 3.3 times that. The following table gives
+the synthesized cells by unit at the present freeze (``fb91ff8``, run S1),
+with the reason for each unit's size. Areas include the macros.
 
 =========================  =======  ==========  ============================================
 Unit                       Cells    Area (um2)  What sets the size
 =========================  =======  ==========  ============================================
-Link input units (10)      91,239   13,882      8 VCs per port for deadlock freedom with
+Link input units (10)      103,210  15,075      8 VCs per port for deadlock freedom with
                                                 detours (message model); the marks and route
                                                 of every queued flit in flops, so that any
                                                 queued head has its route (review R2-3);
                                                 kept selects and grant copies of the
-                                                allocation loops; owed credits
-VC allocator               12,951   1,450       one arbiter per output VC, claims and busy
-                                                bits for 88 output VCs
-Injection unit             8,244    1,331       two 8-flit class FIFOs in flops, map merge
-Crossbar                   6,521    797         11 x 11 of 72 bits
-Output units (11)          5,420    725         output registers and credit counters
-Configuration              4,765    581         registers, fault maps, 32-bit counters
-Switch allocator           4,648    519         11 round-robin arbiters and credit tests
+                                                allocation loops; owed credits, waiting
+                                                marks and cut marks; buffer macros
+VC allocator               35,041   3,790       waiting sets, served inputs and turn selects
+                                                of 82 output VCs, and each port's second
+                                                decision of its winners
+Injection unit             7,408    1,309       two 8-flit class FIFOs in flops, map merge,
+                                                map macros
+Crossbar                   6,518    802         11 x 11 of 72 bits
+Output units (11)          5,420    726         output registers and credit counters
+Configuration              4,155    535         registers, fault maps, 32-bit counters
+Switch allocator           3,245    354         11 round-robin arbiters and credit tests
 Top level                  722      91          port logic and synchronizers
-Total                      134,510  19,370
+Total                      165,719  22,684
 =========================  =======  ==========  ============================================
-
-The previous freeze (commit ``da26f97``, run T9) had 130,059 cells. The RTL
-round that changed the link start and added the unit clock gates added
-4,451 cells, 4,840 of them in the link input units (the sender-state flop,
-four owed-credit bits per VC, the round-robin return and the unit gate) and
-the cells that barring AO221x1 and AO33x2 from synthesis adds there. The
-flow removes 630 tie cells on the macros' write masks, but the placed count
-still rose (section 1.1), so the round did not meet the rule that it add no
-placed cells.
 
 The sizing parameter ``NUM_VC`` (virtual channels per link port) is 8:
 two message classes, each with a dateline pair of ordinary channels and a
@@ -64,68 +58,53 @@ to deadlock (section 8).
 1.1 RTL freeze
 --------------
 
-The RTL is frozen at commit ``d4b72da``. After the freeze an RTL change
-needs a reason from a report, a review or a failing test. Three changes
-since the previous freeze (``34acecf``) mend misses of the bench runs
-``va_fairness``, ``owed_credits`` and ``cut_marks`` and of the four-state
-reset check: output VCs are granted in turn from a waiting set (section
-3.3), owed credits are returned round-robin with freed ones on every input
-(section 3.2), and packets cut by a partner's not-ready code are closed by
-cut marks, with the owed-credit pointer now reset. Those changes were
-first frozen at ``02d0f15``. Their allocator state then missed setup by
-102.6 ps after the tree (run R11), on paths from the VA request registers
-through the winners, so the allocator's port state now decides its own
-port's winners from the request copies, and the requests carry their port
-one-hot. That step keeps the behaviour cycle for cycle. The following
-table gives the synthesized cells by unit at the three commits (``make
-synth``).
+The RTL is frozen at commit ``fb91ff8``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test. The freeze before
+it (``d4b72da``) mended misses of the bench runs ``va_fairness``,
+``owed_credits`` and ``cut_marks`` and of the four-state reset check:
+output VCs are granted in turn from a waiting set (section 3.3), owed
+credits are returned round-robin with freed ones on every input (section
+3.2), and packets cut by a partner's not-ready code are closed by cut
+marks, with the owed-credit pointer now reset. Its allocator's port state
+decides its own port's winners from the request copies, and the requests
+carry their port one-hot, which keeps the behaviour cycle for cycle and
+keeps the VA request registers' paths short. That RTL failed the size
+check, so ``fb91ff8`` rewrites the logic of the switch allocator, the
+injection unit, the configuration and the VC queue with every register and
+its next state unchanged, each proven against ``d4b72da`` (run S1). The
+following table gives the synthesized cells by module at the four commits
+(``make synth``).
 
-=====================  ==============  ==============  ==============
-Module (all copies)    ``34acecf``     ``02d0f15``     ``d4b72da``
-=====================  ==============  ==============  ==============
-``rtr_vc_queue``       66,418          75,075          77,807
-``rtr_vc_alloc``       13,167          26,499          35,041
-``rtr_input_unit``     13,080          13,112          12,981
-``rtr_grant_select``   11,997          12,249          12,249
-``rtr_crossbar``       6,522           6,518           6,518
-``rtr_output_unit``    5,420           5,420           5,420
-``rtr_inj_unit``       4,992           4,991           4,991
-``rtr_sw_alloc``       4,648           4,945           4,959
-``rtr_config``         4,725           4,754           4,754
-Other                  3,891           3,957           5,289
-Total                  134,860         157,520         170,009
-Area with macros       19,348 um2      21,778 um2      23,093 um2
-=====================  ==============  ==============  ==============
+=====================  ==============  ==============  ==============  ==============
+Module (all copies)    ``34acecf``     ``02d0f15``     ``d4b72da``     ``fb91ff8``
+=====================  ==============  ==============  ==============  ==============
+``rtr_vc_queue``       66,418          75,075          77,807          77,108
+``rtr_vc_alloc``       13,167          26,499          35,041          35,041
+``rtr_input_unit``     13,080          13,112          12,981          12,981
+``rtr_grant_select``   11,997          12,249          12,249          12,249
+``rtr_crossbar``       6,522           6,518           6,518           6,518
+``rtr_output_unit``    5,420           5,420           5,420           5,420
+``rtr_inj_unit``       4,992           4,991           4,991           3,713
+``rtr_sw_alloc``       4,648           4,945           4,959           3,245
+``rtr_config``         4,725           4,754           4,754           4,155
+Other                  3,891           3,957           5,289           5,289
+Total                  134,860         157,520         170,009         165,719
+Area with macros       19,348 um2      21,778 um2      23,093 um2      22,684 um2
+=====================  ==============  ==============  ==============  ==============
 
-The waiting sets, served inputs and turn selects of the 82 output VCs
-double the VC allocator, and its second decision of the winners in each
-port adds a third again. The turn marks of every queue, the cut marks and
-the request copies add 11,389 cells to the queues. The flow sizes the
-outline from the synthesized area for 47% utilization once routed. At
-``d4b72da`` that gives a core of 248.40 um and a die of 252.72 um square
-(63,867 um2), over the 53,000 um2 goal, which is listed as a miss. The
-following table gives the size measured at ``182bd83`` and the outline
-that it set.
+The size check counts 149,260 cells without buffers and ties at
+``fb91ff8``, within its 150,000. The waiting sets, served inputs and turn
+selects of the 82 output VCs double the VC allocator, and its second
+decision of the winners in each port adds a third again. Rewrites of the
+allocator with its registers unchanged saved at most 7.3% of it and
+lengthened its paths, so none was taken. The turn marks of every queue,
+the cut marks and the request copies add about 10,700 cells to the queues.
 
-=====================================================  ===================  ======
-Figure                                                 Value                Run
-=====================================================  ===================  ======
-Synthesized cells                                      134,510              R7
-Standard-cell area after synthesis, before scan        15,792 um2           R7
-Scan flop swap (16,896 flops)                          +1,971 um2           R7
-Macro area, 10 buffers and 3 maps                      2,604 um2            R7
-Core at 47% utilization once routed                    225.72 x 225.72 um   R7
-Die                                                    230.04 x 230.04 um   R7
-Placed cells after placement repair (note)             134,550              R7a
-=====================================================  ===================  ======
-
-The cell count is Yosys's. The core is sized for 47% rather than 46%
-(section 7.3), so that the die stays within the outline fixed at the
-previous freeze (at most 53,000 um2). The placed count comes from run R7a,
-which placed the RTL of the round one commit before the freeze (the
-configuration's failed-neighbour register still in) on the earlier grid and
-outline. At placement the previous freeze had 131,592 placed cells (run
-T10a) and R7a 134,550, 2,958 more.
+The flow sizes the outline from the synthesized area for 47% utilization
+once routed, with the growth of placement and routing measured on run R14
+(section 7.3). At ``fb91ff8`` that gives a core of 241.92 um and a die of
+246.24 um square (60,634 um2), over the 53,000 um2 goal, which is listed
+as a miss. The outline of ``182bd83`` (52,918 um2, 134,510 cells) met it.
 
 2. Units
 ========
