@@ -66,53 +66,65 @@ $(REVIEW_TARGETS): review-%: $(ROOT)/$(REVIEW_DIR)/tb_review_cases
 		&& test "$$(grep '^BENCH' $(REVIEW_DIR)/$*.log | tail -n 1)" = "BENCH PASS"
 
 # ----------------------------------------------------------------------------
-# VC allocation equivalence
+# Register equivalence
 # ----------------------------------------------------------------------------
 
-# The VC allocator and the VC queue of both queue counts against the RTL at
-# EQUIV_BASE, with registers matched by name (tests/va_equiv/equiv.tcl). Each
-# check fails unless every $equiv cell is proven. va-equiv-faults plants a
-# fault in the base RTL of each check, and each check must then fail.
-EQUIV_BASE   ?= 83b83359a749639560b77a06e4ccc3d12c85936d
-EQUIV_DIR     = $(ROOT)/$(BUILD)/va_equiv
-EQUIV_FILES   = rtr_pkg.sv rtr_clock_gate.sv rtr_grant_select.sv rtr_grant_copy.sv \
-                rtr_switch_select.sv rtr_vc_queue.sv rtr_vc_alloc.sv
-EQUIV_CHECKS  = alloc queue inj-queue
-EQUIV         = EQUIV_NEW=$(ROOT)/rtl EQUIV_FILES="$(EQUIV_FILES)" yosys -q -c $(ROOT)/tests/va_equiv/equiv.tcl
+# Each module against the RTL at EQUIV_BASE, with registers matched by name
+# (tests/equiv/equiv.tcl). A check fails unless every $equiv cell is proven
+# within EQUIV_TIMEOUT seconds. equiv-faults plants one fault in the base of
+# each check, and fails if any of those checks passes.
+EQUIV_BASE    ?= abf098a894b6e092c0fc40ca1925825c96451477
+EQUIV_TIMEOUT ?= 600
+EQUIV_DIR      = $(ROOT)/$(BUILD)/equiv
+EQUIV_FILES    = rtr_pkg.sv rtr_clock_gate.sv rtr_grant_select.sv rtr_grant_copy.sv \
+                 rtr_switch_select.sv rtr_route.sv rtr_map_ram.sv rtr_vc_queue.sv \
+                 rtr_vc_alloc.sv rtr_sw_alloc.sv rtr_config.sv rtr_inj_unit.sv
+EQUIV_CHECKS   = vc-alloc vc-queue-8 vc-queue-2 sw-alloc config inj-unit
+EQUIV          = EQUIV_NEW=$(ROOT)/rtl EQUIV_OLD=base EQUIV_FILES="$(EQUIV_FILES)" \
+                 timeout $(EQUIV_TIMEOUT) yosys -q -c $(ROOT)/tests/equiv/equiv.tcl -l equiv.log
 
-# Check top and queue count of each check
-EQUIV_TOP_alloc        = alloc_check
-EQUIV_QUEUES_alloc     =
-EQUIV_TOP_queue        = queue_check
-EQUIV_QUEUES_queue     = 8
-EQUIV_TOP_inj-queue    = queue_check
-EQUIV_QUEUES_inj-queue = 2
+# Module and parameters of each check
+EQUIV_TOP_vc-alloc      = rtr_vc_alloc
+EQUIV_TOP_vc-queue-8    = rtr_vc_queue
+EQUIV_PARAMS_vc-queue-8 = QUEUES=8
+EQUIV_TOP_vc-queue-2    = rtr_vc_queue
+EQUIV_PARAMS_vc-queue-2 = QUEUES=2
+EQUIV_TOP_sw-alloc      = rtr_sw_alloc
+EQUIV_TOP_config        = rtr_config
+EQUIV_TOP_inj-unit      = rtr_inj_unit
 
-# Planted faults: the alloc check's base resets each port's pointer to
-# input 0, and the queue checks' base loads the VC copy with the keep bit.
-# Each fault reaches few registers, because every failing $equiv cell costs
-# seconds of solver time.
-FAULT_alloc     = s/last    <= PORT_W'(NUM_PORTS - 1);/last    <= '0;/
-FAULT_queue     = s/va_vc_copy      <= va_picks.va_vc;/va_vc_copy <= va_picks.va_vc ^ NUM_VC'(va_picks.va_keep);/
-FAULT_inj-queue = $(FAULT_queue)
+# Planted faults
+FAULT_vc-alloc        = s/last    <= PORT_W'(NUM_PORTS - 1);/last    <= '0;/
+FAULT_FILE_vc-alloc   = rtr_vc_alloc.sv
+FAULT_vc-queue-8      = s/& slots\[j+2\]);/\& slots[((j+1)%RING)+2]);/
+FAULT_FILE_vc-queue-8 = rtr_vc_queue.sv
+FAULT_vc-queue-2      = $(FAULT_vc-queue-8)
+FAULT_FILE_vc-queue-2 = rtr_vc_queue.sv
+FAULT_sw-alloc        = s/above_own\[i\] = PORT_W'(i) > pointer\[p\];/above_own[i] = PORT_W'(i) >= pointer[p];/
+FAULT_FILE_sw-alloc   = rtr_sw_alloc.sv
+FAULT_config          = s/fault_y\[ring_previous(node_y, ring_y\[4:0\])\];/fault_y[ring_previous(node_y, ring_y[4:0]) ^ 5'd16];/
+FAULT_FILE_config     = rtr_config.sv
+FAULT_inj-unit        = s/launch_word.flit  <= fifo\[rd_entry\];/launch_word.flit  <= fifo[rd_entry ^ ENTRY_W'(1)];/
+FAULT_FILE_inj-unit   = rtr_inj_unit.sv
 
-.PHONY: va-equiv va-equiv-faults $(addprefix va-equiv-,$(EQUIV_CHECKS)) $(addprefix va-equiv-fault-,$(EQUIV_CHECKS))
-va-equiv: $(addprefix va-equiv-,$(EQUIV_CHECKS))
-va-equiv-faults: $(addprefix va-equiv-fault-,$(EQUIV_CHECKS))
+EQUIV_TARGETS = $(addprefix equiv-,$(EQUIV_CHECKS))
+FAULT_TARGETS = $(addprefix equiv-fault-,$(EQUIV_CHECKS))
 
-$(addprefix va-equiv-,$(EQUIV_CHECKS)): va-equiv-%:
+.PHONY: equiv equiv-faults $(EQUIV_TARGETS) $(FAULT_TARGETS)
+equiv: $(EQUIV_TARGETS)
+equiv-faults: $(FAULT_TARGETS)
+
+$(EQUIV_TARGETS): equiv-%:
 	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/base
 	for file in $(EQUIV_FILES); do git -C $(ROOT) show $(EQUIV_BASE):rtl/$$file > $(EQUIV_DIR)/$*/base/$$file || exit 1; done
-	cd $(EQUIV_DIR)/$* && EQUIV_TOP=$(EQUIV_TOP_$*) EQUIV_QUEUES=$(EQUIV_QUEUES_$*) EQUIV_OLD=base \
-		$(EQUIV) -l equiv.log
-	@grep "time:" $(EQUIV_DIR)/$*/equiv.log | tail -n 1
-	@grep -A1 "^Found .* \$$equiv cells in equiv" $(EQUIV_DIR)/$*/equiv.log | tail -n 2
+	cd $(EQUIV_DIR)/$* && EQUIV_TOP=$(EQUIV_TOP_$*) EQUIV_PARAMS="$(EQUIV_PARAMS_$*)" $(EQUIV) > /dev/null
+	@grep -A1 "^Found .* \$$equiv cells in equiv" $(EQUIV_DIR)/$*/equiv.log | tail -n 1 | sed "s/^ */$*: /"
+	@grep -o "time: [0-9.]*s" $(EQUIV_DIR)/$*/equiv.log | tail -n 1 | sed "s/^/$*: /"
 
-$(addprefix va-equiv-fault-,$(EQUIV_CHECKS)): va-equiv-fault-%:
+$(FAULT_TARGETS): equiv-fault-%:
 	rm -rf $(EQUIV_DIR)/fault_$* && mkdir -p $(EQUIV_DIR)/fault_$*/base
 	for file in $(EQUIV_FILES); do git -C $(ROOT) show $(EQUIV_BASE):rtl/$$file > $(EQUIV_DIR)/fault_$*/base/$$file || exit 1; done
-	cd $(EQUIV_DIR)/fault_$* && sed -i "$(FAULT_$*)w fault.txt" base/rtr_vc_alloc.sv base/rtr_vc_queue.sv
+	cd $(EQUIV_DIR)/fault_$* && sed -i "$(FAULT_$*)w fault.txt" base/$(FAULT_FILE_$*)
 	test -s $(EQUIV_DIR)/fault_$*/fault.txt
-	cd $(EQUIV_DIR)/fault_$* && ! EQUIV_TOP=$(EQUIV_TOP_$*) EQUIV_QUEUES=$(EQUIV_QUEUES_$*) EQUIV_OLD=base \
-		$(EQUIV) -l equiv.log > /dev/null 2>&1
-	grep -m1 "unproven \$$equiv cells in 'equiv_status -assert'" $(EQUIV_DIR)/fault_$*/equiv.log
+	cd $(EQUIV_DIR)/fault_$* && ! EQUIV_TOP=$(EQUIV_TOP_$*) EQUIV_PARAMS="$(EQUIV_PARAMS_$*)" $(EQUIV) > /dev/null 2>&1
+	cd $(EQUIV_DIR) && grep -H -m1 "unproven [$$]equiv cells in 'equiv_status -assert'" fault_$*/equiv.log
