@@ -70,9 +70,10 @@ $(REVIEW_TARGETS): review-%: $(ROOT)/$(REVIEW_DIR)/tb_review_cases
 # ----------------------------------------------------------------------------
 
 # Each module against the RTL at EQUIV_BASE, with registers matched by name
-# (tests/equiv/equiv.tcl). A check fails unless every $equiv cell is proven
-# within EQUIV_TIMEOUT seconds. equiv-faults plants one fault in the base of
-# each check, and fails if any of those checks passes.
+# (tests/equiv/equiv.tcl). A check fails unless every register keeps its
+# clock and every $equiv cell is proven within EQUIV_TIMEOUT seconds.
+# equiv-faults plants one fault in the base of each check, and one that
+# moves a register to another clock, and fails if any of those checks passes.
 EQUIV_BASE    ?= abf098a894b6e092c0fc40ca1925825c96451477
 EQUIV_TIMEOUT ?= 600
 EQUIV_DIR      = $(ROOT)/$(BUILD)/equiv
@@ -107,8 +108,13 @@ FAULT_FILE_config     = rtr_config.sv
 FAULT_inj-unit        = s/launch_word.flit  <= fifo\[rd_entry\];/launch_word.flit  <= fifo[rd_entry ^ ENTRY_W'(1)];/
 FAULT_FILE_inj-unit   = rtr_inj_unit.sv
 
+# A register moved to the ungated clock, which only the clock comparison sees
+EQUIV_TOP_sw-alloc-clock  = rtr_sw_alloc
+FAULT_sw-alloc-clock      = s/always_ff @(posedge pointer_clk)/always_ff @(posedge unit_clk)/
+FAULT_FILE_sw-alloc-clock = rtr_sw_alloc.sv
+
 EQUIV_TARGETS = $(addprefix equiv-,$(EQUIV_CHECKS))
-FAULT_TARGETS = $(addprefix equiv-fault-,$(EQUIV_CHECKS))
+FAULT_TARGETS = $(addprefix equiv-fault-,$(EQUIV_CHECKS) sw-alloc-clock)
 
 .PHONY: equiv equiv-faults $(EQUIV_TARGETS) $(FAULT_TARGETS)
 equiv: $(EQUIV_TARGETS)
@@ -127,4 +133,4 @@ $(FAULT_TARGETS): equiv-fault-%:
 	cd $(EQUIV_DIR)/fault_$* && sed -i "$(FAULT_$*)w fault.txt" base/$(FAULT_FILE_$*)
 	test -s $(EQUIV_DIR)/fault_$*/fault.txt
 	cd $(EQUIV_DIR)/fault_$* && ! EQUIV_TOP=$(EQUIV_TOP_$*) EQUIV_PARAMS="$(EQUIV_PARAMS_$*)" $(EQUIV) > /dev/null 2>&1
-	cd $(EQUIV_DIR) && grep -H -m1 "unproven [$$]equiv cells in 'equiv_status -assert'" fault_$*/equiv.log
+	cd $(EQUIV_DIR) && grep -H -m1 -E "unproven [$$]equiv cells in 'equiv_status -assert'|register bits with different clocks" fault_$*/equiv.log
