@@ -24,10 +24,12 @@ packet open at a sender's not-ready code with a cut mark, and resets the
 credit pointer. Its allocator's port state decides its own port's winners
 from the request copies. The worst path into that state, which missed
 setup after the tree in run R11, is 138 ps shorter on the synthesized
-netlist without wire load (700.1 against 562.0 ps), and the behaviour is
-proved unchanged
-(`make -C tests va-equiv`). The bench (16 of 16 items), the review cases
-(18 of 18), coverage, mutants and the four-state reset check pass on it.
+netlist without wire load (700.1 against 562.0 ps). The bench (16 of 16
+items), the review cases (18 of 18), coverage, mutants and the four-state
+reset check pass on it. The VC allocator, the VC queue, the switch
+allocator, the configuration registers and the injection unit of the
+present RTL are proved equivalent to this freeze register by register, with
+the clock gates and RAM macros as blackboxes (`make -C tests equiv`).
 It synthesizes to 170,009 cells, 26% more than `34acecf`, most of it in
 the VC allocator and the queues, which fails the size check's ceiling, and
 its outline of 63,867 um2 misses the 53,000 um2 goal. Run R14 took it
@@ -222,6 +224,7 @@ the protocol models only, the Debian package `rumur`.
 | `make clock-spread` | the earliest and latest `core_clk` registers and leaf nets on sign-off's slow SPEF |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
 | `make -C tests link-stages` | the directed test of a link with register stages (fails, listed) |
+| `make -C tests equiv`, `make -C tests equiv-faults` | register equivalence of the changed modules against the RTL of `abf098a`, and the planted faults that each check must fail on |
 | `make review-cases` | the directed cases of design review R3, one run each (R3-6 fails, listed) |
 | `make eco-round ROUND=N ROUND_KIND=size\|buffer` | one timing ECO round of the final revision at 943 ps on round N-1's database (round 0 is the base's `6_final.odb`), with `make eco-check`, `eco-check-faults`, `eco-netlist` and `eco-logic` (sign-off's equivalence and frozen checks) on its database, and `make eco-finish ROUND_LAST=N` for the final revision's `6_final.odb` and GDS |
 | `make views-base`, `make views-final` | the hand-off views of each revision in `build/views/base` and `build/views/final` (GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, SDC per mode), also `make views REVISION=base\|final` |
