@@ -85,9 +85,14 @@ The check now names a gate by the enable net ahead of any buffers. The
 allocator's port state now decides its own port's winners again from the
 copies of the VA requests, and the requests carry their output port
 one-hot, so that no state register waits for the winners. The change
-keeps the behaviour cycle for cycle (``make -C tests va-equiv`` proves the
-allocator and both queue variants equivalent to ``83b8335`` by register
-names) and adds about 12,500 synthesized cells. Run R12 takes it through
+keeps the behaviour cycle for cycle and adds about 12,500 synthesized
+cells. The check then run (``make -C tests va-equiv``, since replaced)
+modelled each clock gate as an AND gate, under which every gated register
+loads at every step of the proof, so it could pass a fault confined to a
+gated register. With the clock gates exposed and one step per register
+(``make -C tests equiv``), the allocator of ``d4b72da`` proves equivalent
+to that of ``83b8335`` (1,485 cells). The queues cannot be compared that
+way, because 24 of their register bits exist only in ``d4b72da``. Run R12 takes it through
 the flow.
 
 4. Not done
