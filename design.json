@@ -74,7 +74,7 @@
       "+test=reset_core",
       "+test=idle",
       "+test=va_fairness",
-      "+test=owed_credits",
+      "+test=owed_credits,switch_rounds",
       "+test=cut_marks"
     ]
   },

@@ -463,22 +463,23 @@ module tb_denmark_rtr;
         check_counters();
       end
       case (runs[index])
-        "workload":     run_workload();
-        "latency":      run_latency();
-        "nonblocking":  run_nonblocking();
-        "blocking":     run_blocking();
-        "arbitration":  run_arbitration();
-        "early_alloc":  run_early_alloc();
-        "detour":       run_detour();
-        "stress":       run_stress();
-        "axi_maps":     run_axi_maps();
-        "reset_core":   run_reset_core();
-        "reset_axi":    run_reset_axi();
-        "idle":         run_idle();
-        "va_fairness":  run_va_fairness();
-        "owed_credits": run_owed_credits();
-        "cut_marks":    run_cut_marks();
-        default:        fail($sformatf("unknown run %s", runs[index]));
+        "workload":      run_workload();
+        "latency":       run_latency();
+        "switch_rounds": run_switch_rounds();
+        "nonblocking":   run_nonblocking();
+        "blocking":      run_blocking();
+        "arbitration":   run_arbitration();
+        "early_alloc":   run_early_alloc();
+        "detour":        run_detour();
+        "stress":        run_stress();
+        "axi_maps":      run_axi_maps();
+        "reset_core":    run_reset_core();
+        "reset_axi":     run_reset_axi();
+        "idle":          run_idle();
+        "va_fairness":   run_va_fairness();
+        "owed_credits":  run_owed_credits();
+        "cut_marks":     run_cut_marks();
+        default:         fail($sformatf("unknown run %s", runs[index]));
       endcase
     end
     end_run(test_name != "idle");
@@ -852,6 +853,111 @@ module tb_denmark_rtr;
   endtask
 
   // ==========================================================================
+  // Run: switch_rounds
+  // ==========================================================================
+  // Every input contends for every output port, in groups that all hold
+  // input xp, each member on an output VC of its own. The receiver keeps
+  // the credits of those VCs, so every packet must stop at the 8 credits of
+  // its VC while the other ports have credits to spare. Until then the port
+  // sends one flit per cycle, round-robin over the group.
+  localparam int ROUND_LENGTH     = 12;
+  localparam int INJECTION_STAGES = 2;
+
+  task automatic run_switch_rounds();
+    configure(STANDARD_NODE, STANDARD_RINGS);
+    if (!map_known[0][0])
+      load_maps(16);
+
+    for (int out = 0; out < NUM_PORTS; out++) begin
+      int out_vcs [$];
+      int others [$];
+
+      // Output VCs that every input reaches at the standard node
+      if (out == LOCAL)
+        out_vcs = '{0, 1};
+      else if (out == PORT_A || out == PORT_C)
+        out_vcs = '{0, 4};
+      else
+        out_vcs = '{0, 2, 4, 6};
+
+      for (int port = PORT_XP + 1; port < NUM_PORTS; port++)
+        others.push_back(port);
+      while (others.size() != 0) begin
+        int group [$];
+        group.push_back(PORT_XP);
+        while (group.size() < out_vcs.size() && others.size() != 0)
+          group.push_back(others.pop_front());
+        switch_round(out, group, out_vcs);
+      end
+    end
+  endtask
+
+  task automatic switch_round(int out, int group [$], int out_vcs [$]);
+    int ids [$];
+    int inputs [$];
+    int held [$];
+    int order [$];
+
+    // Injection reaches only the VCs of its classes, so it chooses first
+    order = group.find(port) with (port == LOCAL);
+    order = {order, group.find(port) with (port != LOCAL)};
+    foreach (order[index]) begin
+      int id = 0;
+      foreach (out_vcs[choice])
+        if (id == 0 && !(out_vcs[choice] inside {held})) begin
+          id = packet_from(order[index], out, out_vcs[choice], ROUND_LENGTH);
+          if (id != 0)
+            held.push_back(out_vcs[choice]);
+        end
+      if (id == 0) begin
+        fail($sformatf("no free VC of %s for %s", port_name(out), port_name(order[index])));
+        continue;
+      end
+      ids.push_back(id);
+      inputs.push_back(order[index]);
+    end
+    foreach (held[index])
+      receive_hold[out][held[index]] = 1;
+
+    // Head and one flit take the output VCs
+    foreach (ids[index])
+      send(ids[index], 2);
+    foreach (ids[index])
+      wait_delivered(ids[index], 2, 100, "switch round");
+
+    // The rest start in one cycle and run into the held credits
+    foreach (inputs[index])
+      send_enable[inputs[index]] = 0;
+    foreach (ids[index])
+      send(ids[index]);
+    wait_cycles(4);
+    log_in_port.delete();
+    log_cycle.delete();
+    log_port = out;
+
+    // Injected flits pass two more stages before they request the switch
+    if (LOCAL inside {inputs}) begin
+      send_enable[LOCAL] = 1;
+      wait_cycles(INJECTION_STAGES);
+    end
+    foreach (inputs[index])
+      send_enable[inputs[index]] = 1;
+    wait_cycles((CREDITS - 2) * ids.size() + 24);
+    log_port = -1;
+
+    foreach (ids[index])
+      if (packets[ids[index]].delivered != CREDITS)
+        fail($sformatf("%s sent %0d flits on %s VC %0d, whose receiver holds its %0d credits",
+                       packet_text(packets[ids[index]]), packets[ids[index]].delivered,
+                       port_name(out), packets[ids[index]].expected.vc, CREDITS));
+    judge_switch_log(out, ids.size());
+
+    foreach (held[index])
+      receive_hold[out][held[index]] = 0;
+    wait_idle(400);
+  endtask
+
+  // ==========================================================================
   // Run: arbitration
   // ==========================================================================
   // Output VC allocation: every other input that reaches a VC waits for it
@@ -950,8 +1056,6 @@ module tb_denmark_rtr;
   // back instead of the receiver.
   task automatic switch_arbitration(int out, int inputs [$], int out_vcs [$]);
     int id [$];
-    int expected [$];
-    int descents = 0;
 
     foreach (inputs[index])
       send_enable[inputs[index]] = 0;
@@ -967,7 +1071,21 @@ module tb_denmark_rtr;
       send_enable[inputs[index]] = 1;
     wait_idle(800);
     log_port = -1;
+    judge_switch_log(out, inputs.size());
+  endtask
 
+  // The logged flits of one port must leave in consecutive cycles, the
+  // first from each contender a rotation of the inputs in port order, and
+  // every later one from the input that sent the flit one turn before
+  function automatic void judge_switch_log(int out, int contenders);
+    int expected [$];
+    int descents = 0;
+
+    if (log_in_port.size() < contenders) begin
+      fail($sformatf("%s sent %0d flits from %0d contending inputs", port_name(out),
+                     log_in_port.size(), contenders));
+      return;
+    end
     for (int index = 1; index < log_cycle.size(); index++)
       if (log_cycle[index] != log_cycle[index - 1] + 1) begin
         fail($sformatf("%s idle at cycle %0d with %0d flits still waiting", port_name(out),
@@ -975,24 +1093,23 @@ module tb_denmark_rtr;
         break;
       end
     note($sformatf("%s sent %0d flits from %s first", port_name(out), log_cycle.size(),
-                   list_text(log_in_port[0:inputs.size() - 1])));
+                   list_text(log_in_port[0:contenders - 1])));
 
-    // The first grants must be a rotation of the inputs in port order
-    for (int index = 0; index < inputs.size(); index++)
+    for (int index = 0; index < contenders; index++)
       expected.push_back(log_in_port[index]);
-    for (int index = 0; index < inputs.size(); index++)
-      if (expected[(index + 1) % inputs.size()] <= expected[index])
+    for (int index = 0; index < contenders; index++)
+      if (expected[(index + 1) % contenders] <= expected[index])
         descents++;
     if (descents != 1)
       fail($sformatf("%s granted inputs %s first, not in round-robin order", port_name(out),
                      list_text(expected)));
-    for (int index = inputs.size(); index < log_in_port.size(); index++)
-      if (log_in_port[index] != log_in_port[index - inputs.size()]) begin
+    for (int index = contenders; index < log_in_port.size(); index++)
+      if (log_in_port[index] != log_in_port[index - contenders]) begin
         fail($sformatf("%s grant %0d went to %s, not round-robin", port_name(out), index,
                        port_name(log_in_port[index])));
         break;
       end
-  endtask
+  endfunction
 
   // Rounds of heads from several inputs that ask for one free output VC in
   // the same cycle. The first grant of a round must go to the first input
