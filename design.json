@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 19,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
