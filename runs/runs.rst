@@ -62,6 +62,9 @@ R14    d4b72da  grt    -120.4    --          +14.0   0         --      200,134  
 R14    d4b72da  eco    -61.4     -14.3       +5.9    0         86,050  200,134              route_r14
 S2     f8b6113  synth  --        --          --      --        --      206,683, 26,551 um2  size_s1
 S1     fb91ff8  synth  --        --          --      --        --      165,719, 22,684 um2  size_s1
+R15    fb91ff8  dpl    -36.2     --          --      --        --      183,115              route_r15
+R15    fb91ff8  cts    -104.9    --          +14.0   --        --      165,719 synthesized  route_r15
+R15    fb91ff8  grt    -68.4     --          +14.0   0         --      193,530              route_r15
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -129,3 +132,7 @@ global-route database without taps, fill or macros.
 Runs S1 and S2 are synthesis only. S2 maps the RTL of ``f8b6113`` with
 ABC's area script, and S1 is the synthesis of the RTL frozen at
 ``fb91ff8`` after the logic rewrites of its record.
+
+Run R15 takes the RTL frozen at ``fb91ff8`` from synthesis. Its placement
+row counts cells and taps after detailed placement, and its global-route
+row the cells of that database without taps and macros.

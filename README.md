@@ -10,63 +10,67 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R14, global-route database: macros orange, cells blue](runs/route_r14.png)
+![Run R15, global-route database: macros orange, cells blue](runs/route_r15.png)
 
 The design is **not signed off**. The last database with a full sign-off
 is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
 SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
 routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
 skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL is now frozen at
-commit `d4b72da` (specification 1.1). Against the earlier freeze at
-`34acecf` it grants each output VC in turn from a waiting set, returns a
-link input's owed credits round-robin beside its freed ones, closes every
-packet open at a sender's not-ready code with a cut mark, and resets the
-credit pointer. Its allocator's port state decides its own port's winners
-from the request copies. The worst path into that state, which missed
-setup after the tree in run R11, is 138 ps shorter on the synthesized
-netlist without wire load (700.1 against 562.0 ps). The bench (16 of 16
-items), the review cases (18 of 18), coverage, mutants and the four-state
-reset check pass on it. The VC allocator, the VC queue, the switch
-allocator, the configuration registers and the injection unit of the
-present RTL are proved equivalent to this freeze register by register, with
-the clock gates and RAM macros as blackboxes (`make -C tests equiv`).
-It synthesizes to 170,009 cells, 26% more than `34acecf`, most of it in
-the VC allocator and the queues, which fails the size check's ceiling, and
-its outline of 63,867 um2 misses the 53,000 um2 goal. Run R14 took it
-from placement to GDS with one detailed routing pass: setup -120.4 ps at
-slow on the global-route estimate with hold met, -166.8 ps on extracted
-wires before the timing ECO, -61.4 ps after it, and 86,050 markers of the
-detailed router (`runs/route_r14.rst`). A partial sign-off of R14 passes
-structure, placement, equivalence, crossings, the RTL match, gate-level
-simulation, power and IR drop, and finds 3,601 LVS shorts. Its timing audits and
-the rest of its checks have not run to their end. The table below gives
-R14's figures where it has them and R6's otherwise.
+commit `fb91ff8` (specification 1.1). Against the freeze at `34acecf` it
+grants each output VC in turn from a waiting set, returns a link input's
+owed credits round-robin beside its freed ones, closes every packet open at
+a sender's not-ready code with a cut mark, and resets the credit pointer,
+and its allocator's port state decides its own port's winners from the
+request copies (the freeze at `d4b72da`). Against `d4b72da` the logic of
+the switch allocator, the injection unit, the configuration registers and
+the VC queue is rewritten with every register and its next state
+unchanged, which the register equivalence check proves with the clock gates
+and RAM macros as blackboxes (`make -C tests equiv`). It synthesizes to
+165,719 cells and 22,684 um2 with the macros, and the size check passes at
+149,260 cells without buffers and ties against 150,000. Its outline of
+60,634 um2 misses the 53,000 um2 goal (`runs/size_s1.rst`). The bench (16
+of 16 items), the review cases (18 of 18), coverage, mutants and the
+four-state reset check pass on it. Run R15 took it from synthesis
+through global routing: setup -104.9 ps after the tree stage (R14:
+-147.5 ps) and -68.4 ps at slow on the global-route estimate (R14:
+-120.4 ps), with hold met and no overflow (`runs/route_r15.rst`). Its
+detailed routing, timing ECO and sign-off have not run. Run R14 took the
+RTL of `d4b72da` from placement to GDS with one detailed routing pass:
+-166.8 ps on extracted wires before the timing ECO, -61.4 ps after it,
+and 86,050 markers of the detailed router (`runs/route_r14.rst`). A
+partial sign-off of R14 passes structure, placement, equivalence,
+crossings, the RTL match, gate-level simulation, power and IR drop, and
+finds 3,601 LVS shorts. Its timing audits and the rest of its checks have
+not run to their end. The table below gives R15's figures where it has
+them, then R14's and R6's.
 
 ## Targets and results
 
 The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
-`d4b72da` and its bench. Layout figures come from run R14 (the RTL of
-`d4b72da` to GDS, with a partial sign-off) where the row names it, and
-otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
+`fb91ff8` and its bench. Layout figures come from run R15 (the RTL of
+`fb91ff8` through global routing) or run R14 (the RTL of `d4b72da` to
+GDS, with a partial sign-off) where the row names it, and otherwise from
+the full sign-off of run R6 (the RTL of `da26f97`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on RTL; 24 of 24 on the synthesized and the routed netlist of R14 | signoff `bench`, `gatesim` (R14) |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on the RTL of `fb91ff8`; 24 of 24 on the synthesized and the routed netlist of R14 (`d4b72da`) | signoff `bench`, `gatesim` (R14) |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
-| Line and branch coverage | >= 90% | 100% of 1,109 lines, 99.3% of 303 branches | signoff `coverage` |
+| Line and branch coverage | >= 90% | 100% of 1,269 lines, 99.4% of 326 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 170,009 (157,520 at `02d0f15`, 134,860 at `34acecf`); the size check fails at 152,760 without buffers and ties against 150,000 (listed) | R12 (R11, R9), `signoff run --only size` |
-| Placed cells, RTL round against the previous freeze | not raised | 184,054 against 165,060 at `02d0f15`, cells and taps after detailed placement (open) | R12, R11 |
-| Die area | <= 53,000 um2 | 63,867 um2 (252.72 um square, 47% routed utilization) for `d4b72da` (open, listed); 52,918 um2 for `182bd83` | R13 (R7) floorplan |
-| Cells after routing | | 200,134 without fill, taps or macros (R6: 146,882) | R14 |
-| Routing overflow | 0 | 0 (R6: 0) | R14 |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 165,719 (170,009 at `d4b72da`, 134,860 at `34acecf`); the size check passes at 149,260 without buffers and ties against 150,000 | S1, `signoff run --only size` |
+| Placed cells, RTL round against the previous freeze | not raised | 183,115 against 184,054 at `d4b72da`, cells and taps after detailed placement | R15, R12 |
+| Die area | <= 53,000 um2 | 60,634 um2 (246.24 um square, 47% routed utilization) for `fb91ff8` (open, listed); 52,918 um2 for `182bd83` | R15 (R7) floorplan |
+| Cells after routing | | 193,530 without fill, taps or macros at global routing (R14: 200,134 routed; R6: 146,882) | R15, R14 |
+| Routing overflow | 0 | 0 (R14: 0, R6: 0) | R15 |
 | Detailed routing violations | 0 | 86,050 after the one pass (router). R6: 49,407 after its one pass; 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`) | R14; R6, R6 sign-off |
 | DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
 | LVS | clean | 3,601 shorts, among them VDD to VSS; opens, ports and wells pass (R6: 2,446 shorts) | R14 `signoff run --only lvs` |
@@ -76,35 +80,37 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
 | SLVT share of cells | <= 28% | 26.59% after the ECO (R6: 22.7%) | R14 ECO stage; R6, `make own-slvt` |
 | Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
 | Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF. New RTL's tree stage: 46.9 ps slow on the flow's estimate, about 58 ps extracted by the calibrated estimate | R6, `make own-clock-tree`; C5 |
-| Utilization after routing | 46% (44% to 48%) | 45.28% (R6: 45.30%) | R14, `make own-utilization` |
+| Utilization after routing | 46% (44% to 48%) | 46.60% at global routing (R14: 45.28% routed, R6: 45.30%) | R15, `make own-utilization` |
 | Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.76% (19.1 and 19.4 mV, worst at u_input_a/u_buffer), passed; R6: VDD 6.97%, VSS 10.55% | R14 `signoff run --only power,ir` |
 | Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
 | Scan shift through every chain, routed netlist | all chains | 16 chains, 18,152 flops, passed | R14, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist and on R14's routed netlist | `make own-reset-x` (R14) |
+| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist of `fb91ff8` and on R14's routed netlist | `make own-reset-x` (S1, R14) |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R14, partial: structure, placement, equiv, crossings, rtl, gatesim and power pass, and ir passes its drop items (it failed only on R6's stale pending row, now removed); size and lvs on their rows; the timing audits (sdc, constrained, exceptions, clocks) and the lock and RTL checks not run, the rest not reported by the end of the run. R6: SIGNOFF FAIL with 21 checks passing | R14 (`runs/route_r14.rst`); R6 sign-off |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
+| Setup at 980 ps on the global-route estimate, RTL of `fb91ff8` | >= 0 ps | -68.4 ps at slow, hold +14.0 ps at fast, no overflow (R14 on `d4b72da`: -120.4 ps) | R15 |
 | Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
 | Hand-off views of both revisions, read back against the database | every corner (SS, TT, FF) and mode | read-back passes at every corner in both modes on R6, with R6 standing in for the final revision; the models' earliest output arrivals are 20 to 172 ps late, so hold from the block's outputs needs the netlist (`runs/views_v1.rst`) | V1 |
 
 ## Open items
 
-- Setup of the RTL frozen at `d4b72da` (run R14): -110.5 ps after the
-  tree stage's setup repair, -147.5 ps after its hold repair, -120.4 ps
-  after the global-route stage's repair and -166.8 ps on the extracted
-  wires of the detailed routing pass, before the timing ECO. The worst
-  classes are the core reset into the unit and slot gate enables and the
-  queues' settled marks (-117.6 ps on the tree database), and the VA
-  request's port decode in each input queue (-90.5 ps). The unit gates sit
-  near the root of each unit's branch, about 280 ps ahead of their
-  registers, and the reset reaches them through about 20 buffers from the
-  synchronizer at the west edge. In R14 the batch hold repair put each port
-  chain on the first gate after the port buffer, which the ejection credit
-  count's long path shares (-147.5 ps). With each chain on the latest pin
-  whose fan-in holds only ports (`flow/port_hold_trial.tcl` on R14's tree
-  database) the stage ends at -117.6 ps with hold met; that rule is not
-  yet in the flow. A registered enable, gates placed deeper in the tree
-  and a reset tree built for the enables' cones have not been tried.
+- Setup of the RTL frozen at `fb91ff8` (run R15): -107.8 ps after the
+  tree stage's setup repair, -104.9 ps after its hold repair and -68.4 ps
+  after the global-route stage's repair, on the flow's estimates. On the
+  tree database the worst class is the VA loop, from one queue's request
+  registers through the VC allocator's winners into the next request of
+  the queue it wins for (-114.5 ps with pessimism removal off), then the
+  core reset into the unit and slot gate enables (-102.6 ps). The unit
+  gates sit near the root of each unit's branch, about 280 ps ahead of
+  their registers, and the reset reaches them through about 20 buffers
+  from the synchronizer at the west edge. Each port hold chain now sits on
+  the latest pin whose fan-in holds only ports, so the hold repair no
+  longer costs setup (R14: -147.5 ps after the tree, with the chains on
+  the first gate after the port buffer). A registered enable, gates placed
+  deeper in the tree, a reset tree built for the enables' cones and a
+  synchronizer at the centre have not been tried. On run R14 (`d4b72da`)
+  the extracted setup was -166.8 ps before the timing ECO and -61.4 ps
+  after it.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`, which met
   hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
@@ -165,15 +171,18 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
   of the RTL round address its cause (the trunks to 883 gates and the
   macros' clock branches), but `make own-idle-power` has not yet been run
   on the new RTL.
-- Size: the RTL frozen at `d4b72da` synthesizes to 170,009 cells and
-  23,093 um2 with the macros, against 134,860 and 19,348 at `34acecf`. The
-  VC allocator's waiting sets and its second decision of the winners in
-  each port took it from 13,167 to 35,041 cells, and the queues' owed-credit
-  order, cut marks and request copies added 11,389 (specification 1.1).
-  The outline that holds 47% once routed is then 252.72 um square
-  (63,867 um2) against the 53,000 um2 goal, and the size check fails at
-  152,760 cells without buffers and ties against its 150,000. Both are
-  listed in `signoff/pending`.
+- Die area: the RTL frozen at `fb91ff8` synthesizes to 22,684 um2 with
+  the macros, against 19,348 um2 at `34acecf`. The VC allocator's waiting
+  sets, served inputs and turn selects, which the waiting-set rules of
+  interface 5 need, and its second decision of the winners in each port,
+  which its setup needs, took it from 13,167 to 35,041 cells. Rewrites of
+  the allocator with its registers unchanged saved at most 7.3% of it and
+  lengthened its paths, ABC's area script made the block 15% larger, and
+  the outline's growth factors now come from run R14's measurement
+  (`runs/size_s1.rst`). The outline that holds 47% once routed is 246.24
+  um square (60,634 um2) against the 53,000 um2 goal, listed in
+  `signoff/pending`. Keeping the route of queued flits in the buffer RAM
+  and fewer scan delay cells have not been tried.
 - A link with register stages of its own lengthens the credit loop beyond
   the 8 entries of a VC, so one VC over such a link carries 8/(8+n) flits
   per cycle; the directed test fails at 800 and is listed in
@@ -181,15 +190,22 @@ otherwise from the full sign-off of run R6 (the RTL of `da26f97`).
 - Mutants pass both bars (29 of 30, 19 of 20) and two survive. Both can
   be argued equivalent but are not proved (sign-off's proof step gives up
   on each within its time limit). Survivor 21, in the pop grant's view of
-  `rtr_vc_queue`, acts only when a VC pops and is granted in one cycle with
-  a head at its front, and that case always has a tail at the front
-  (215,505 such cycles over the twelve bench runs with seeds 1 to 10, none
-  of them with a head). Survivor 102 forces C port VC 7's credit count,
-  and route computation never sends a flit on C port VC 7, which interface
-  3.3 rules out. No run checks the counters' carries into bits 18 and 25,
-  which need 2^18 and 2^25 flits after a clear. The bench's random choices
-  change with the simulator's initial-value setting, so the bench check
-  and the mutant check cover slightly different cases.
+  `rtr_vc_queue`, acts only when a VC pops a head that is not a tail in
+  the cycle in which its own VA request is granted, which no request can
+  bring about: a head without an allocation cannot win the switch, an
+  early request has a tail at the front, and a dropped head's request is
+  never granted (21,670 cycles over the twelve bench runs in which a
+  queue popped while its own VA request was granted, none changed by the
+  mutant). Survivor 103 forces C port VC 7's credit count, and route
+  computation never sends a flit on C port VC 7, which interface 3.3
+  rules out. The bench run `switch_rounds` was added for three survivors
+  of the first draw of this RTL, in the rewritten switch allocator (a
+  port match and the round-robin order over inputs). It covers VCs 0, 2,
+  4 and 6 of the ring ports and VCs 0 and 4 of A and C. No run checks the
+  counters' carries into bits 18 and 25, which need 2^18 and 2^25 flits
+  after a clear. The bench's random choices change with the simulator's
+  initial-value setting, so the bench check and the mutant check cover
+  slightly different cases.
 - With every register random before reset (`+verilator+rand+reset+2`),
   the assertion `mark_alone` in `rtr_vc_queue` fires at time 0, before
   reset, in 2 of 10 seeds. The sign-off bench starts from zero
