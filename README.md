@@ -115,7 +115,7 @@ the full sign-off of run R6 (the RTL of `da26f97`).
   fed from a port in one batch before `repair_timing -hold`, which met
   hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
   in about 5 minutes against 8 hours one buffer at a time). The batch adds
-  about 8,400 delay cells on scan inputs, 6% of the cells, because
+  about 8,900 delay cells on scan inputs (8,925 in run R15), 5% of the cells, because
   the chains are stitched by location and adjacent flops sit on one clock
   leaf. Reordering the chains to cut the short shift paths has not been
   tried.
