@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. route_r15.rst : RTL of fb91ff8 from synthesis through global routing
+.. route_r15.rst : RTL of fb91ff8 from synthesis to GDS and sign-off
 .. ==========================================================================
 
 =============================================================
@@ -163,10 +163,119 @@ figure on the global-route estimate), keeps the two classes at the top:
     -88.8 ps    74 endpoints  u_input_*/u_queue/va_vc[*] -> u_input_*/u_queue/sa_pick[*]
     -88.2 ps   323 endpoints  u_core_reset_sync.stage2 -> u_input_*/u_queue/...u_slot_gate.u_icg/ENA
 
-4. Not done
-===========
+4. Detailed routing
+===================
 
-Detailed routing, the timing ECO, fill and the sign-off of R15 have not
-run. Detailed routing takes about two hours and the machine's whole
-memory on 8 threads, so it was left for the next run of the flow, which
-resumes from R15's global-route database.
+Detailed routing resumed from the global-route database of section 3,
+whose stage stamps matched the flow of ``bd26303``, with ``make finish
+NUM_CORES=8`` from 19:35. The router's single pass took 83.8 min with pin
+access (R14: 112 min) and peaked at 46.6 GB, the machine's memory; at 80% of the pass about
+10 GB of its pages were in swap. It left 83,362 markers
+(R14: 86,050) and 1,624,935 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 83362.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      2      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    941      0    606      0     22      0     36      0
+   EOL                  0      0   4291      0    667      0    499      0     30      0     18      0      4
+   Metal Spacing      452      0   7936      0   6133      0   1349      0    150      0    231      0     13
+   Recheck             31      0   8136      0   5784      0   1906      0    410      0     32      0      6
+   Short                0      3   5404    207   2445     64   1195     71    470      4     45      1      5
+   eolKeepOut           0      0  28392      0   2676      0   2463      0    198      0     16      0     18
+
+The router's report keeps at most 10,000 markers of one type (47,030 of
+the 83,362). Their map (``flow/route_maps.py violations``, 5 um tiles,
+full scale at the busiest tile of 144) spreads them over the core, 16.5%
+in the centre third of the die on 11.6% of its area. The busiest tiles
+lie at the west edge, x 15 to 35 um and y 130 to 140 um. The wires map
+of the final DEF (``flow/route_maps.py wires``, busiest layer of each
+tile) has a median of 35.8%, a 95th percentile of 62.1% and a highest
+tile of 69.0% (M4):
+
+.. image:: route_r15_violations.png
+   :width: 45%
+
+.. image:: route_r15_wires.png
+   :width: 45%
+
+5. Timing ECO
+=============
+
+``flow/eco.tcl`` timed the routed database on its own extraction and
+swapped threshold voltages in ten rounds, with no cell moved or resized,
+until a round gained less than 0.5 ps (19 min):
+
+.. code-block:: text
+
+   ECO before: setup -94.1 ps at slow, 4182 endpoints failing, TNS -112.9 ns; hold -1.0 ps at fast
+   ECO round 1, 1000 endpoints, 309 swaps: setup -87.3 ps at slow, 3888 endpoints failing, TNS -88.1 ns; hold -1.0 ps at fast
+   ECO round 4, 1000 endpoints, 197 swaps: setup -77.6 ps at slow, 2197 endpoints failing, TNS -45.1 ns; hold -1.0 ps at fast
+   ECO round 10, 1000 endpoints, 111 swaps: setup -77.7 ps at slow, 1006 endpoints failing, TNS -32.1 ns; hold -1.0 ps at fast
+   ECO: 1763 of 200254 instances swapped (0.88%), none moved or resized
+   ECO: SLVT 50762 of 193530 cells (26.23%)
+
+The extracted routed database is 25.7 ps worse than the global-route
+estimate (-94.1 against -68.4 ps), where R14 was 46.4 ps worse (-166.8
+against -120.4 ps). From round 4 the worst path did not move. It is the
+VA loop of section 2, and 130 ps of it is clock skew: its launch register
+below the unit gate of ``u_input_yn`` is clocked at 611.0 ps, behind a
+chain of 16 delay buffers (``clock_delay_3006`` to ``clock_delay_3021``,
+266 ps) that the branch balance of ``flow/cts.tcl`` put ahead of that
+gate, and its capture register below the unit gate of ``u_input_xp``,
+behind 3 delay buffers, at 481.0 ps (``eco_setup.rpt``, slow corner):
+
+.. code-block:: text
+
+   Startpoint: u_input_yn/u_queue/va_vc[1]$_DFF_P_
+   Endpoint: u_input_xp/u_queue/va_port_request_copy[0]$_DFF_P_
+        1    1.3   10.2   40.5  101.8 ^ clock_delay_3006/Y (BUFx6f_ASAP7_75t_L)
+        1    0.9    7.3   15.8  333.2 ^ clock_delay_3020/Y (BUFx6f_ASAP7_75t_L)
+        1    2.2   18.3   34.5  367.8 ^ clock_delay_3021/Y (BUFx4_ASAP7_75t_R)
+        1    2.9   15.1   25.2  393.0 ^ u_input_yn/u_unit_gate.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+                   31.1    0.4  611.0 ^ u_input_yn/u_queue/va_vc[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        1    0.9   19.7   31.8  927.0 ^ u_vc_alloc/_62472_/Y (AO32x1_ASAP7_75t_SL)
+        2    5.6   91.9   44.0 1480.5 ^ u_input_xp/u_queue/u_switch_select/_695_/Y (AOI211x1_ASAP7_75t_SL)
+                   92.2    3.1 1483.5 ^ u_input_xp/u_queue/va_port_request_copy[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        1    1.5   13.5   23.5 1264.7 ^ clock_delay_3187/Y (BUFx4_ASAP7_75t_L)
+        1    2.0   12.6   20.2 1284.9 ^ u_input_xp/u_unit_gate.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+                   33.5    1.1 1461.0 ^ u_input_xp/u_queue/va_port_request_copy[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -29.4 1431.6   clock uncertainty
+                           7.3 1438.8   clock reconvergence pessimism
+                               -77.7   slack (VIOLATED)
+
+Hold at the fast corner is 1.0 ps short on two port paths, from
+``yp_tx_credit_vc[2]`` into ``u_output_yp/credit_available[0]`` and
+``[2]`` (-1.0 and -0.8 ps, ``eco_hold.rpt``); the port hold chains of the
+tree stage were sized on the placement estimate with a margin that the
+extracted wires took.
+
+6. GDS and own checks
+=====================
+
+Fill, the final report and the GDS merge ended at 21:40, 2 h 5 min after
+detailed routing started. The GDS (``flow/gds_picture.py``, metal layers only):
+
+.. image:: route_r15_gds.png
+   :width: 60%
+
+The project's own checks on ``6_final.odb`` and its netlist:
+
+==========================  ==============================================================  =======
+Check                       Figure                                                          Verdict
+==========================  ==============================================================  =======
+``make own-utilization``    46.60% (cells 24,470, taps 196, macros 2,604 of 58,525 um2)     PASS
+``make own-slvt``           26.2% SLVT (50,762 of 193,530 cells)                            PASS
+``make own-reset-x``        52 outputs (113 bits) known over 96 cycles, 656 credits         PASS
+``make own-scan-shift``     16 chains, 18,152 scan flops, 1,463 shift cycles                PASS
+``make own-idle-power``     idle cells 5.120 mW, 14.6% of full load 34.967 mW               PASS
+``make own-clock-tree``     core_clk skew 86.8 ps slow, 59.5 ps fast (limit 49 ps)          FAIL
+==========================  ==============================================================  =======
+
+The clock tree and idle power checks read sign-off's SPEF and power
+reports of section 7 (``OWN_SIGNOFF`` set to the group's folder). At the
+slow corner the 18,094 core_clk registers arrive from 501.9 to 588.6 ps
+(mean 526.0 ps); axi_clk has 8.7 ps of skew, and the gap between the
+clocks' means is -17.0 ps at slow and +8.6 ps at fast. The idle power
+figure passes (R6: 23.9%).
