@@ -279,3 +279,81 @@ slow corner the 18,094 core_clk registers arrive from 501.9 to 588.6 ps
 (mean 526.0 ps); axi_clk has 8.7 ps of skew, and the gap between the
 clocks' means is -17.0 ps at slow and +8.6 ps at fast. The idle power
 figure passes (R6: 23.9%).
+
+7. Sign-off
+===========
+
+``signoff run signoff/denmark_rtr.toml --only ...`` ran in groups side by
+side, each with its own ``--out`` under ``build/signoff``. The function
+group (lock, design, bench, coverage, mutants) ran on the frozen RTL
+during detailed routing, on 4 threads; the other five groups started on
+``6_final.odb`` and its GDS at 21:41, on 2 to 3 threads each, and the idle
+power run (``make own-idle-signoff``) joined once the logic group had
+ended. A group's goals check lacks the bench figures of the function
+group, which ran apart, so the timing group was run again with the bench
+(section 7.1). The checks that had reported:
+
+===========  =======  ======================================================
+Check        Verdict  Items
+===========  =======  ======================================================
+lock         PASS     2 of 2
+design       PASS     14 of 14
+bench        PASS     16 of 16; 1,000 flits per port in 1,000 cycles, head
+                      latency 6 and 8 cycles
+coverage     PASS     3 of 3
+mutants      PASS     2 of 2; survivors 21 and 103, as on the frozen RTL
+size         PASS     2 of 2; 165,706 synthesized cells, 149,255 without
+                      buffers and ties
+structure    PASS     7 of 7
+placement    PASS     4 of 4
+grid         PASS     7 of 7
+macros       PASS     11 of 11
+parasitics   PASS     3 of 3
+corners      PASS     11 of 11
+equiv        PASS     6 of 6
+rtl          PASS     6 of 6
+crossings    PASS     4 of 4
+gatesim      PASS     24 of 24, on the synthesized and the final netlist
+power        PASS     4 of 4; 104.7 mW on the workload at TT, 69.7 mW of it
+                      in the macros
+ir           PASS     2 of 2; VDD 2.66%, VSS 2.22% (18.6 and 15.5 mV at
+                      u_input_a/u_buffer/u_ram)
+slack        FAIL     44 of 48; the four misses below
+electrical   FAIL     11 of 13; 5 pins over the slew limit at SS in func
+                      and in shift
+lvs          OPEN     6 of 7; 3,376 shorts, among them VDD to VSS, on the
+                      row of R14's 3,601
+routing      FAIL     4 of 44; 6,598 shorts and 37 rule and layer items,
+                      no signal net open; the rows of run R6 for
+                      Cut_Short/V6 and Min_Area/M4 had nothing under them
+drc          FAIL     3 of 23; 20 rules in the 125 of 625 windows that the
+                      deck ran, 3 of them on rows
+goals        FAIL     die area 60,634 um2 on its row
+frozen       N/A      the configuration freezes nothing
+antenna      N/A      the kit has no antenna rules
+===========  =======  ======================================================
+
+The misses of the slack and electrical checks:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.077673 ns (at least 0), u_input_yn/u_queue/va_vc[1]$_DFF_P_/QN to u_input_xp/u_queue/va_port_request_copy[0]$_DFF_P_/D; 1006 of 38831 endpoints miss, by 32.06 ns in all
+   fail hold/func/SS: -0.009958 ns (at least 0), u_input_yn/ir_flit[7]$_SDFF_PN0_/QN to u_input_yn/u_queue/g_queue[3].g_slot[7].stored[4]$_DFF_P_/SI; 1 of 38831 endpoints miss, by 0.009958 ns in all
+   fail hold/shift/SS: -0.009958 ns (at least 0), u_input_yn/ir_flit[7]$_SDFF_PN0_/QN to u_input_yn/u_queue/g_queue[3].g_slot[7].stored[4]$_DFF_P_/SI; 1 of 38831 endpoints miss, by 0.009958 ns in all
+   fail hold/shift/FF: -0.000613 ns (at least 0), axi_rst_n to u_axi.read_offer$_SDFF_PN0_/D; 2 of 38831 endpoints miss, by 0.000893 ns in all
+   fail slew/func/SS: 5 pins over; worst u_vc_alloc/_37641_/B 0.328 ns (at most 0.32), u_vc_alloc/place54344/A 0.3278 ns (at most 0.32)
+
+Setup is met at TT (+148.8 ps) and FF (+211.2 ps), and hold in func at
+TT (+3.4 ps) and FF (+2.3 ps). Sign-off's hold at FF is 3.3 ps better than
+the ECO stage's own extraction (-1.0 ps on ``yp_tx_credit_vc[2]``). The
+hold miss at SS is a scan connection inside ``u_input_yn``: its launch
+register, below the input gate, is clocked at 501.2 ps, and its capture
+register, below the unit gate behind the 16 delay buffers of section 5,
+at 588.9 ps. The slew misses lie in the VC allocator, where the
+global-route stage's repair had met the limit on its estimate.
+
+Every miss is listed in ``signoff/pending`` with this run's figure, one
+row for each item: the slack and slew items by mode and corner, each DRC
+rule, each routing rule and layer, the routing and LVS shorts and the die
+area. The rows of run R6 that had nothing under them are removed, as is
+the row of the idle power figure, which now passes.

@@ -65,6 +65,7 @@ S1     fb91ff8  synth  --        --          --      --        --      165,719, 
 R15    fb91ff8  dpl    -36.2     --          --      --        --      183,115              route_r15
 R15    fb91ff8  cts    -104.9    --          +14.0   --        --      165,719 synthesized  route_r15
 R15    fb91ff8  grt    -68.4     --          +14.0   0         --      193,530              route_r15
+R15    fb91ff8  eco    -77.7     -32.1       -10.0   0         83,362  193,530              route_r15
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -135,4 +136,6 @@ ABC's area script, and S1 is the synthesis of the RTL frozen at
 
 Run R15 takes the RTL frozen at ``fb91ff8`` from synthesis. Its placement
 row counts cells and taps after detailed placement, and its global-route
-row the cells of that database without taps and macros.
+row the cells of that database without taps and macros. Its ECO row gives
+sign-off's setup and hold at SS in func on the GDS database, with the
+detailed router's marker count.

@@ -10,40 +10,44 @@ ring and a one-step detour around failed nodes. The base revision targets
 1.02 GHz (980 ps) at SS, 0.63 V, 100 C; the final revision is to reach
 1.06 GHz (943 ps) by timing ECO rounds on the routed base database.
 
-![Run R15, global-route database: macros orange, cells blue](runs/route_r15.png)
+![Run R15, GDS of the routed base revision: metal layers](runs/route_r15_gds.png)
 
-The design is **not signed off**. The last database with a full sign-off
-is run R6, of the RTL frozen at commit `da26f97`: its full sign-off gave
-SIGNOFF FAIL with 21 checks passing, setup -52.7 ps at 980 ps, one detailed
-routing pass's residue, IR drop over 3% on both rails, 63 ps of core clock
-skew and 23.9% idle power (`runs/signoff_r6.rst`). The RTL is now frozen at
-commit `fb91ff8` (specification 1.1). Against the freeze at `34acecf` it
-grants each output VC in turn from a waiting set, returns a link input's
-owed credits round-robin beside its freed ones, closes every packet open at
-a sender's not-ready code with a cut mark, and resets the credit pointer,
-and its allocator's port state decides its own port's winners from the
-request copies (the freeze at `d4b72da`). Against `d4b72da` the logic of
-the switch allocator, the injection unit, the configuration registers and
-the VC queue is rewritten with every register and its next state
-unchanged, which the register equivalence check proves with the clock gates
-and RAM macros as blackboxes (`make -C tests equiv`). It synthesizes to
-165,719 cells and 22,684 um2 with the macros, and the size check passes at
-149,260 cells without buffers and ties against 150,000. Its outline of
-60,634 um2 misses the 53,000 um2 goal (`runs/size_s1.rst`). The bench (16
-of 16 items), the review cases (18 of 18), coverage, mutants and the
-four-state reset check pass on it. Run R15 took it from synthesis
-through global routing: setup -104.9 ps after the tree stage (R14:
--147.5 ps) and -68.4 ps at slow on the global-route estimate (R14:
--120.4 ps), with hold met and no overflow (`runs/route_r15.rst`). Its
-detailed routing, timing ECO and sign-off have not run. Run R14 took the
-RTL of `d4b72da` from placement to GDS with one detailed routing pass:
--166.8 ps on extracted wires before the timing ECO, -61.4 ps after it,
-and 86,050 markers of the detailed router (`runs/route_r14.rst`). A
-partial sign-off of R14 passes structure, placement, equivalence,
-crossings, the RTL match, gate-level simulation, power and IR drop, and
-finds 3,601 LVS shorts. Its timing audits and the rest of its checks have
-not run to their end. The table below gives R15's figures where it has
-them, then R14's and R6's.
+The design is **not signed off**. The RTL is frozen at commit `fb91ff8`
+(specification 1.1). Against the freeze at `34acecf` it grants each
+output VC in turn from a waiting set, returns a link input's owed credits
+round-robin beside its freed ones, closes every packet open at a sender's
+not-ready code with a cut mark, and resets the credit pointer, and its
+allocator's port state decides its own port's winners from the request
+copies (the freeze at `d4b72da`). Against `d4b72da` the logic of the
+switch allocator, the injection unit, the configuration registers and the
+VC queue is rewritten with every register and its next state unchanged,
+which the register equivalence check proves with the clock gates and RAM
+macros as blackboxes (`make -C tests equiv`). The size check passes
+(149,255 cells without buffers and ties against 150,000), and the outline
+of 60,634 um2 misses the 53,000 um2 goal (`runs/size_s1.rst`).
+
+Run R15 took this RTL from synthesis to GDS with one detailed routing
+pass and the timing ECO, and its sign-off ran in groups of checks side by
+side (`runs/route_r15.rst`). The function checks (lock, design, bench,
+coverage, mutants), size, structure, placement, grid, macros, parasitics,
+corners, equivalence, the RTL match, crossings, gate-level simulation,
+power and IR drop pass. The misses, each listed in `signoff/pending` with
+its figure and cause:
+
+- setup -77.7 ps at SS in func, 130 ps of it clock skew on the worst path;
+- hold -10.0 ps at SS on one scan path, and -0.6 ps at FF in shift on a
+  reset port path;
+- 5 pins over the 320 ps slew limit at SS (328.0 ps at worst);
+- the single routing pass's residue: 6,598 shorts and 37 rule and layer
+  items in the router check, 20 DRC rules in the 125 of 625 windows that
+  the deck ran, and 3,376 LVS shorts;
+- the die area, and `core_clk` skew of 86.8 ps at slow against 49 ps
+  (`make own-clock-tree`).
+
+The timing audits of the sdc, constrained, exceptions and clocks checks
+had not reported when this was written, so the run has no verdict line of
+its own. The table below gives R15's figures, and R14's or R6's only
+where R15 has none.
 
 ## Targets and results
 
@@ -51,41 +55,40 @@ The following table compares each target with the measured figure and names
 the run that gave it. Runs are described in `runs/`. Function figures come
 from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
 `fb91ff8` and its bench. Layout figures come from run R15 (the RTL of
-`fb91ff8` through global routing) or run R14 (the RTL of `d4b72da` to
-GDS, with a partial sign-off) where the row names it, and otherwise from
-the full sign-off of run R6 (the RTL of `da26f97`).
+`fb91ff8` to GDS) and the sign-off groups on its database, and from run R6
+(the RTL of `da26f97`) only where the row names it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, fewest flits per output port in 1,000 cycles | >= 1,000 | 1,000 | bench `test=workload` |
 | Head latency, link pin to pin | <= 7 cycles | 6 | bench `test=latency` |
 | Head latency, injection to pin | <= 9 cycles | 8 | bench `test=latency` |
-| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on the RTL of `fb91ff8`; 24 of 24 on the synthesized and the routed netlist of R14 (`d4b72da`) | signoff `bench`, `gatesim` (R14) |
+| Bench runs passing on RTL and on the routed netlist | all | 16 of 16 items on the RTL of `fb91ff8`; 24 of 24 on the synthesized and the routed netlist of R15 | signoff `bench`, `gatesim` (R15) |
 | One VC over a link with a register stage each way | 1,000 flits per 1,000 cycles | 800 (open) | `make -C tests link-stages` |
 | Design review R3 to R5 directed cases | all pass | 18 of 18 | `make review-cases` |
 | Link start model, all resets and 0 to 6 register stages, and cut packets | no violation | passes; 7 mutants of the rule fail as they must | `make model`, `make model-mutant` |
 | Line and branch coverage | >= 90% | 100% of 1,269 lines, 99.4% of 326 branches | signoff `coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%) | signoff `mutants` |
-| Synthesized cells | about 50,000 (size check ceiling 100,000) | 165,719 (170,009 at `d4b72da`, 134,860 at `34acecf`); the size check passes at 149,260 without buffers and ties against 150,000 | S1, `signoff run --only size` |
+| Synthesized cells | about 50,000 (size check ceiling 100,000) | 165,706 in R15 (165,719 in S1; 170,009 at `d4b72da`, 134,860 at `34acecf`); the size check passes at 149,255 without buffers and ties against 150,000 | R15 sign-off `size`, S1 |
 | Placed cells, RTL round against the previous freeze | not raised | 183,115 against 184,054 at `d4b72da`, cells and taps after detailed placement | R15, R12 |
 | Die area | <= 53,000 um2 | 60,634 um2 (246.24 um square, 47% routed utilization) for `fb91ff8` (open, listed); 52,918 um2 for `182bd83` | R15 (R7) floorplan |
-| Cells after routing | | 193,530 without fill, taps or macros at global routing (R14: 200,134 routed; R6: 146,882) | R15, R14 |
+| Cells after routing | | 193,530 without fill, taps or macros (R14: 200,134; R6: 146,882) | R15 |
 | Routing overflow | 0 | 0 (R14: 0, R6: 0) | R15 |
-| Detailed routing violations | 0 | 86,050 after the one pass (router). R6: 49,407 after its one pass; 33,759 in 38 rule and layer items and 4,152 shorts, no open (sign-off `routing`) | R14; R6, R6 sign-off |
-| DRC, rules that stock blocks do not break | none | 15 rules, 106 of 529 windows checked | R6 sign-off |
-| LVS | clean | 3,601 shorts, among them VDD to VSS; opens, ports and wells pass (R6: 2,446 shorts) | R14 `signoff run --only lvs` |
-| Setup at 980 ps, SS, extracted | >= 0 ps | -61.4 ps after the timing ECO by sign-off's func timing run at SS and by the ECO stage's extraction, which counts 866 endpoints and -14.3 ns (-166.8 ps before the ECO); R6: -52.7 ps by sign-off | R14 partial sign-off, ECO stage; R6 sign-off |
-| Hold, every corner | >= 0 ps | +1.8 ps at FF in sign-off's func timing run (+5.9 ps on the ECO stage's extraction); other modes and corners not yet reported; R6: met by sign-off | R14 partial sign-off; R6 sign-off |
-| Slew, data and clock | <= 320 ps, <= 60 ps | data: 49 pins over the limit at SS in sign-off's func timing run of R14, worst 369.3 ps (the electrical check has not reported); R6: data met, clock 53.1 ps at TT | R14 partial sign-off; R6 sign-off |
-| SLVT share of cells | <= 28% | 26.59% after the ECO (R6: 22.7%) | R14 ECO stage; R6, `make own-slvt` |
-| Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
-| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 63 ps slow (open), 38 ps fast; axi_clk 25 and 15 ps; gap +4.4 and +9.5 ps, on sign-off's SPEF. New RTL's tree stage: 46.9 ps slow on the flow's estimate, about 58 ps extracted by the calibrated estimate | R6, `make own-clock-tree`; C5 |
-| Utilization after routing | 46% (44% to 48%) | 46.60% at global routing (R14: 45.28% routed, R6: 45.30%) | R15, `make own-utilization` |
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.76% (19.1 and 19.4 mV, worst at u_input_a/u_buffer), passed; R6: VDD 6.97%, VSS 10.55% | R14 `signoff run --only power,ir` |
-| Idle power against full load, standard cells | <= 15% | 23.9% (7.812 of 32.627 mW), open | R6, `make own-idle-power` |
-| Scan shift through every chain, routed netlist | all chains | 16 chains, 18,152 flops, passed | R14, `make own-scan-shift` |
-| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist of `fb91ff8` and on R14's routed netlist | `make own-reset-x` (S1, R14) |
-| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R14, partial: structure, placement, equiv, crossings, rtl, gatesim and power pass, and ir passes its drop items (it failed only on R6's stale pending row, now removed); size and lvs on their rows; the timing audits (sdc, constrained, exceptions, clocks) and the lock and RTL checks not run, the rest not reported by the end of the run. R6: SIGNOFF FAIL with 21 checks passing | R14 (`runs/route_r14.rst`); R6 sign-off |
+| Detailed routing violations | 0 | 83,362 after the one pass (router; R14: 86,050). Sign-off `routing`: 6,598 shorts and 37 rule and layer items, no open (listed) | R15, R15 sign-off |
+| DRC, rules that stock blocks do not break | none | 20 rules in the 125 of 625 windows that the deck ran (listed) | R15 sign-off `drc` |
+| LVS | clean | 3,376 shorts, among them VDD to VSS; opens, ports and wells pass (listed) | R15 sign-off `lvs` |
+| Setup at 980 ps, SS, extracted | >= 0 ps | -77.7 ps in func after the timing ECO, 1,006 of 38,831 endpoints and -32.06 ns (listed); the ECO stage's extraction gives the same figure, -94.1 ps before its swaps; TT +148.8 ps, FF +211.2 ps | R15 sign-off `slack`, ECO stage |
+| Hold, every corner | >= 0 ps | func: -10.0 ps at SS on one scan path (listed), +3.4 ps TT, +2.3 ps FF; shift: -10.0 ps SS, +3.4 ps TT, -0.6 ps FF on a reset port path (listed) | R15 sign-off `slack` |
+| Slew, data and clock | <= 320 ps, <= 60 ps | data: 5 pins over at SS, worst 328.0 ps (listed), met at TT and FF; clock slew is judged by the clocks check, which had not reported (R6: 53.1 ps at TT) | R15 sign-off `electrical`; R6 sign-off |
+| SLVT share of cells | <= 28% | 26.2% after the ECO (50,762 of 193,530 cells) | R15, `make own-slvt` |
+| Port registers around their clock's mean arrival | <= 49 ps (core_clk at SS) | judged by the clocks check, which had not reported on R15; R6: core_clk 33.5 ps SS, 22.2 ps TT, 18.3 ps FF; axi_clk 18.2 ps SS | R6 sign-off `clocks` |
+| Clock skew per clock, and gap between the two clocks | <= 49 ps, <= 30 ps | core_clk 86.8 ps slow, 59.5 ps fast (listed); axi_clk 8.7 and 3.1 ps; gap -17.0 and +8.6 ps, on sign-off's SPEF | R15, `make own-clock-tree` |
+| Utilization after routing | 46% (44% to 48%) | 46.60% (R14: 45.28%, R6: 45.30%) | R15, `make own-utilization` |
+| Static IR drop per rail | <= 3% | VDD 2.66%, VSS 2.22% (18.6 and 15.5 mV, worst at u_input_a/u_buffer), passed | R15 sign-off `ir` |
+| Idle power against full load, standard cells | <= 15% | 14.6% (5.120 of 34.967 mW), passed (R6: 23.9%) | R15, `make own-idle-power` |
+| Scan shift through every chain, routed netlist | all chains | 16 chains, 18,152 flops, 1,463 shift cycles, passed | R15, `make own-scan-shift` |
+| No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist of `fb91ff8` and on R15's routed netlist | `make own-reset-x` (S1, R15) |
+| Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R15, in groups: lock, design, bench, coverage, mutants, size, structure, placement, grid, macros, parasitics, corners, equiv, rtl, crossings, gatesim, power and ir pass; slack, electrical, routing, drc, lvs and goals fail only on listed rows; the timing audits (sdc, constrained, exceptions, clocks) had not reported | R15 (`runs/route_r15.rst`) |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
 | Setup at 980 ps on the global-route estimate, RTL of `fb91ff8` | >= 0 ps | -68.4 ps at slow, hold +14.0 ps at fast, no overflow (R14 on `d4b72da`: -120.4 ps) | R15 |
 | Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
@@ -94,36 +97,36 @@ the full sign-off of run R6 (the RTL of `da26f97`).
 
 ## Open items
 
-- Setup of the RTL frozen at `fb91ff8` (run R15): -107.8 ps after the
-  tree stage's setup repair, -104.9 ps after its hold repair and -68.4 ps
-  after the global-route stage's repair, on the flow's estimates. On the
-  tree database the worst class is the VA loop, from one queue's request
-  registers through the VC allocator's winners into the next request of
-  the queue it wins for (-114.5 ps with pessimism removal off), then the
-  core reset into the unit and slot gate enables (-102.6 ps). The unit
-  gates sit near the root of each unit's branch, about 280 ps ahead of
-  their registers, and the reset reaches them through about 20 buffers
-  from the synchronizer at the west edge. Each port hold chain now sits on
-  the latest pin whose fan-in holds only ports, so the hold repair no
-  longer costs setup (R14: -147.5 ps after the tree, with the chains on
-  the first gate after the port buffer). A registered enable, gates placed
+- Setup of the RTL frozen at `fb91ff8` (run R15): -104.9 ps after the
+  tree stage, -68.4 ps after the global-route stage's repair on the flow's
+  estimates, -94.1 ps on the routed database's extraction and -77.7 ps
+  after the timing ECO, by sign-off and by the ECO stage alike. The worst
+  path is the VA loop, from one queue's request registers through the VC
+  allocator's winners into the next request of the queue it wins for, and
+  130 ps of it is clock skew: the tree stage's branch balance
+  (`flow/cts.tcl`), which sizes its delay chains on the placement
+  estimate, put 16 delay buffers (266 ps) ahead of the unit gate of
+  `u_input_yn`, whose registers are the latest of the block once
+  extracted (588.6 ps against a mean of 526.0 ps at slow), while the
+  capture register below `u_input_xp` arrives at 481 ps. On the tree
+  database the core reset into the unit and slot gate enables follows
+  the VA loop (-102.6 ps with pessimism removal off). A balance judged on
+  extracted or calibrated clock wires, a registered enable, gates placed
   deeper in the tree, a reset tree built for the enables' cones and a
-  synchronizer at the centre have not been tried. On run R14 (`d4b72da`)
-  the extracted setup was -166.8 ps before the timing ECO and -61.4 ps
-  after it.
+  synchronizer at the centre have not been tried.
 - Hold: the tree stage delays every scan input and every register input
-  fed from a port in one batch before `repair_timing -hold`, which met
-  hold on the earlier RTL (run H1: +14.0 ps at fast after global routing,
-  in about 5 minutes against 8 hours one buffer at a time). The batch adds
-  about 8,900 delay cells on scan inputs (8,925 in run R15), 5% of the cells, because
-  the chains are stitched by location and adjacent flops sit on one clock
-  leaf. Reordering the chains to cut the short shift paths has not been
-  tried.
-- SLVT share: 26.0% after global routing and 26.59% after the timing ECO
-  in run R14, against the 28% that the base and the final revision's rounds
-  share. The setup repairs swap threshold voltage first (3,610 of the 5,062
-  resizes after global routing in R14), so the final revision's rounds have
-  1.4 points left.
+  fed from a port in one batch before `repair_timing -hold`: 8,925 scan
+  inputs and 861 port-fed inputs in run R15, 5% of the cells, because the
+  chains are stitched by location and adjacent flops sit on one clock
+  leaf. Sign-off of R15 finds two misses: -10.0 ps at SS on one scan path
+  inside `u_input_yn`, whose capture register is clocked 88 ps after its
+  launch register by the same delay chain as the worst setup path, and
+  -0.6 ps at FF in shift on `axi_rst_n` into `u_axi.read_offer`. The
+  flow's hold repair met both on its estimates. Reordering the chains to
+  cut the short shift paths has not been tried.
+- SLVT share: 26.2% after the timing ECO of run R15 (26.59% on R14),
+  against the 28% that the base and the final revision's rounds share, so
+  the final revision's rounds have 1.8 points left.
 - Clock tree depth: in run R9 the gated registers arrive about 690 ps
   after the clock port at slow, and the constraints' 5% derate on both
   clock paths costs each path between units some 45 ps that placement does
@@ -140,37 +143,39 @@ the full sign-off of run R6 (the RTL of `da26f97`).
   update after a move takes about 40 s on this design, so the repairs after
   the tree run with it off (0.2 s), which makes them slightly pessimistic.
   The ECO rounds in `eco/` and `flow/eco.tcl` still time with it on.
-- Timing ECO: on run R14 the flow's threshold-voltage swaps
-  (`flow/eco.tcl`) took setup from -166.8 to -61.4 ps on their own
-  extraction, and stopped when a round gained under 0.5 ps. The worst path
-  left runs from one queue's VA request through the VC allocator into
-  another queue's allocation select, with its capture register clocked
-  111 ps before its launch register. The ECO round scripts in `eco/`, which
-  size and buffer with incremental routing for the final revision at 943
-  ps, take any revision's `6_final.odb` and have not been run on R14's.
+- Timing ECO: on run R15 the flow's threshold-voltage swaps
+  (`flow/eco.tcl`) took setup from -94.1 to -77.7 ps on their own
+  extraction in ten rounds (1,763 swaps), and the worst path did not move
+  from round 4, since its skew is in the tree. The ECO swaps no cell that
+  changes an outline, so it cannot mend the hold and slew misses either.
+  The ECO round scripts in `eco/`, which size and buffer with incremental
+  routing for the final revision at 943 ps, take any revision's
+  `6_final.odb` and have not been run on R15's.
 - Detailed routing: the flow runs one pass of the router (iteration 0).
-  On run R14 the pass left 86,050 markers (R6: 49,407, R8: 46,144) in
-  112 min with a peak of 46.7 GB on 8 threads, the machine's memory, and
-  they lie all over the core rather than where the guides are fullest.
-  M2 end-of-line keep-out markers (28,608) are still the largest class, and
-  their cause has not been mapped. The rip-up iterations
+  On run R15 the pass left 83,362 markers (R14: 86,050, R6: 49,407) in
+  84 min with a peak of 46.6 GB on 8 threads, the machine's memory, and
+  they lie all over the core rather than where the wiring is densest.
+  M2 end-of-line keep-out markers (28,392) are still the largest class, and
+  their cause has not been mapped. Sign-off reads them as 6,598 shorts and
+  37 rule and layer items, 20 DRC rules and 3,376 LVS shorts, all listed.
+  The rip-up iterations
   (`DROUTE_FIRST_END_ITERATION=2 DETAILED_ROUTE_END_ITERATION=64`, and
   `make droute-first-resume SNAPSHOT=N` after a stopped first call) have not
   been run to their end on this block.
 - IR drop: the flow's supply grid and bump feed points pass sign-off's
-  drop check on run R14 (VDD 2.72%, VSS 2.76% against 3%, both worst at the buffer macro of
-  `u_input_a` in the north-east corner), against 6.97% and 10.55% on R6.
-  The margin is 0.24 points.
-- Clock skew: 63 ps on `core_clk` at the slow corner on run R6 against
-  49 ps. The tree stage now balances within each unit gate's subtree on the
-  flow's clock wire model, which read R6's leaf arrivals within 3.2 ps; on
-  the RTL of `182bd83` it reaches 55.9 ps (run C4), and with fine delay steps and
-  leaf nets of at most 40 um 46.9 ps, about 58 ps extracted (run C5). Run
-  C6 reads 36.6 ps at slow and 39.2 ps at fast on the flow's estimate.
-- Idle power: 23.9% on run R6 against 15%. The unit and macro clock gates
-  of the RTL round address its cause (the trunks to 883 gates and the
-  macros' clock branches), but `make own-idle-power` has not yet been run
-  on the new RTL.
+  drop check on run R15 (VDD 2.66%, VSS 2.22% against 3%, both worst at
+  the buffer macro of `u_input_a` in the north-east corner). The margin is
+  0.34 points.
+- Clock skew: 86.8 ps on `core_clk` at the slow corner and 59.5 ps at
+  the fast one on run R15 against 49 ps (R6: 63 ps). `make clock-spread`
+  on sign-off's SPEF puts the ten latest leaf nets, 577 to 589 ps, all
+  below the unit gate of `u_input_yn`, behind the 16 delay buffers that the
+  tree stage's balance put ahead of that gate, and the earliest, 502 to
+  505 ps, in the injection unit and `u_input_xn`. The balance works on
+  the flow's clock wire model, which read R6's leaf arrivals within
+  3.2 ps; it has not been compared with R15's extraction.
+- Idle power: 14.6% of full load on run R15 (5.120 of 34.967 mW of
+  standard-cell power), within 15%, against 23.9% on R6.
 - Die area: the RTL frozen at `fb91ff8` synthesizes to 22,684 um2 with
   the macros, against 19,348 um2 at `34acecf`. The VC allocator's waiting
   sets, served inputs and turn selects, which the waiting-set rules of
@@ -217,10 +222,12 @@ the full sign-off of run R6 (the RTL of `da26f97`).
   extracted (calibrated estimate), against 49 ps, because each unit
   subtree keeps 36 to 40 ps of spread (`runs/cts_c4.rst`).
 - Sign-off time: the full run of run R6 took 4 h 43 min, most of it in
-  the timing audits of the sdc, constrained and exceptions checks. Run R14
-  took 4 h 53 min from the tree stage to GDS (tree 53 min, global routing
-  78 min, detailed routing 112 min, ECO 25 min), so `make signoff` from an
-  empty folder takes about 11 hours on this machine.
+  the timing audits of the sdc, constrained and exceptions checks. On R15
+  the audit of the func mode started 43 min into its group. Run R15's
+  flow took 2 h 11 min from synthesis to the global-route database and
+  2 h 5 min from there to GDS (detailed routing 84 min, ECO 19 min), so
+  with a sign-off as long as R6's `make signoff` from an empty folder
+  takes about 9 hours on this machine.
 - `make ci` took about 60 minutes from an empty build folder, against an
   aim of 20: synthesis and global placement of the block and the mutant
   run take most of it.
