@@ -245,6 +245,24 @@ behind 3 delay buffers, at 481.0 ps (``eco_setup.rpt``, slow corner):
                            7.3 1438.8   clock reconvergence pessimism
                                -77.7   slack (VIOLATED)
 
+The skew is the tree stage's, not the extraction's. The same path on the
+tree database, timed on the placement estimate (an OpenROAD session with
+``estimate_parasitics -placement``), clocks its launch register at
+630.1 ps and its capture register at 505.1 ps, and misses by 67.1 ps.
+The tree stage's top-level balance of ``flow/cts.tcl`` ended its five
+passes at 69.7 ps of spread on its own model (-13.7 to +56.0 ps around
+the mean), with the earliest branch, ``u_input_bp/ir_valid``, at the
+chain limit of 16 delay buffers; its second pass added 755 delay buffers
+and moved the latest branch from +51.4 to +69.7 ps:
+
+.. code-block:: text
+
+   Clock: core_clk pass 2 flow/slow   mean 540.9 ps, skew 271.0 ps (-219.6 to +51.4)
+   Clock: core_clk pass 2 moved 68 branches, 755 delay buffers added
+   Clock: core_clk pass 3 flow/slow   mean 581.8 ps, skew 83.4 ps (-13.7 to +69.7)
+   Clock: core_clk pass 5 flow/slow   mean 578.4 ps, skew 69.7 ps (-13.7 to +56.0)
+   Clock: core_clk pass 5 worst error 43.5 ps on u_input_bp/ir_valid$_SDFF_PN0_/CLK, chain of 16
+
 Hold at the fast corner is 1.0 ps short on two port paths, from
 ``yp_tx_credit_vc[2]`` into ``u_output_yp/credit_available[0]`` and
 ``[2]`` (-1.0 and -0.8 ps, ``eco_hold.rpt``); the port hold chains of the

@@ -103,9 +103,11 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   after the timing ECO, by sign-off and by the ECO stage alike. The worst
   path is the VA loop, from one queue's request registers through the VC
   allocator's winners into the next request of the queue it wins for, and
-  130 ps of it is clock skew: the tree stage's branch balance
-  (`flow/cts.tcl`), which sizes its delay chains on the placement
-  estimate, put 16 delay buffers (266 ps) ahead of the unit gate of
+  130 ps of it is clock skew, which the tree stage already leaves on its
+  own placement estimate (125 ps on the tree database). The stage's
+  top-level branch balance (`flow/cts.tcl`) ends at 69.7 ps of spread on
+  its model, with its earliest branch at the limit of 16 delay buffers,
+  and it put 16 delay buffers (266 ps) ahead of the unit gate of
   `u_input_yn`, whose registers are the latest of the block once
   extracted (588.6 ps against a mean of 526.0 ps at slow), while the
   capture register below `u_input_xp` arrives at 481 ps. On the tree
@@ -171,9 +173,10 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   on sign-off's SPEF puts the ten latest leaf nets, 577 to 589 ps, all
   below the unit gate of `u_input_yn`, behind the 16 delay buffers that the
   tree stage's balance put ahead of that gate, and the earliest, 502 to
-  505 ps, in the injection unit and `u_input_xn`. The balance works on
-  the flow's clock wire model, which read R6's leaf arrivals within
-  3.2 ps; it has not been compared with R15's extraction.
+  505 ps, in the injection unit and `u_input_xn`. The tree stage's
+  top-level balance ended at 69.7 ps of spread on its own model, with
+  the earliest branch at the limit of 16 delay buffers, so the skew is
+  left by the balance itself and not by the extraction.
 - Idle power: 14.6% of full load on run R15 (5.120 of 34.967 mW of
   standard-cell power), within 15%, against 23.9% on R6.
 - Die area: the RTL frozen at `fb91ff8` synthesizes to 22,684 um2 with
