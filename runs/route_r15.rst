@@ -375,3 +375,39 @@ row for each item: the slack and slew items by mode and corner, each DRC
 rule, each routing rule and layer, the routing and LVS shorts and the die
 area. The rows of run R6 that had nothing under them are removed, as is
 the row of the idle power figure, which now passes.
+
+7.1 Rows read back
+------------------
+
+With the restated rows, ``signoff run ... --only routing,drc,lvs`` and
+``--only bench,size,structure,placement,grid,macros,electrical,parasitics,slack,corners,goals``
+ran again on the same database, each in its own ``--out``:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 296 s
+   OPEN  routing      4 of 42 items passed, 3052 s
+   OPEN  drc          3 of 23 items passed, 3610 s
+   OPEN  electrical   11 of 13 items passed, 2742 s
+   OPEN  slack        44 of 48 items passed, 2749 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF PARTIAL denmark_rtr (not signed off): 8 passed; open: slack, electrical, goals; not run: ...
+
+Every miss now lies under its own row, and no row is left without a miss.
+With the bench in the group, the goals check has its figures and misses
+only the die area.
+
+8. Not done
+===========
+
+- The timing audits of the sdc, constrained, exceptions and clocks checks
+  had not reported when this record was written, so the clock slew and
+  port register figures of the clocks check are R6's, and the run has no
+  verdict line of its own.
+- The misses of slack and slew need a change of the tree stage's balance
+  (the 130 ps of skew on the worst path and the 88 ps on the hold miss are
+  the same chain of 16 delay buffers) and an ECO that may resize and add
+  buffers; the flow's ECO swaps threshold voltages only. The ECO rounds
+  of ``eco/`` have not been run on this database.
+- The router's rip-up iterations, which the DRC, routing and LVS rows
+  wait for.
