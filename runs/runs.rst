@@ -66,6 +66,7 @@ R15    fb91ff8  dpl    -36.2     --          --      --        --      183,115  
 R15    fb91ff8  cts    -104.9    --          +14.0   --        --      165,719 synthesized  route_r15
 R15    fb91ff8  grt    -68.4     --          +14.0   0         --      193,530              route_r15
 R15    fb91ff8  eco    -77.7     -32.1       -10.0   0         83,362  193,530              route_r15
+C7     fb91ff8  cts    -97.5     --          +14.0   --        --      165,719 synthesized  cts_c7
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst

@@ -110,7 +110,10 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   and it put 16 delay buffers (266 ps) ahead of the unit gate of
   `u_input_yn`, whose registers are the latest of the block once
   extracted (588.6 ps against a mean of 526.0 ps at slow), while the
-  capture register below `u_input_xp` arrives at 481 ps. On the tree
+  capture register below `u_input_xp` arrives at 481 ps. With chains of
+  up to 24 buffers at the root (run C7, tree stage only) the balance
+  reaches 39.7 ps on its model, but the stage gains only 7.4 ps
+  (-97.5 ps after hold repair), since the VA loop stays the worst class. On the tree
   database the core reset into the unit and slot gate enables follows
   the VA loop (-102.6 ps with pessimism removal off). A balance judged on
   extracted or calibrated clock wires, a registered enable, gates placed
