@@ -400,10 +400,12 @@ only the die area.
 8. Not done
 ===========
 
-- The timing audits of the sdc, constrained, exceptions and clocks checks
-  had not reported when this record was written, so the clock slew and
-  port register figures of the clocks check are R6's, and the run has no
-  verdict line of its own.
+- The sdc, constrained, exceptions and clocks checks wait for a timing
+  audit of each mode, run one after the other in the audit group. The
+  func mode's audit ran from 22:24 to 01:07, and the shift mode's, which
+  started then, was stopped with the run, so these four checks did not
+  report. The clock slew and port register figures of the clocks check
+  are therefore R6's, and the run has no verdict line of its own.
 - The misses of slack and slew need a change of the tree stage's balance
   (the 130 ps of skew on the worst path and the 88 ps on the hold miss are
   the same chain of 16 delay buffers) and an ECO that may resize and add

@@ -44,9 +44,11 @@ its figure and cause:
 - the die area, and `core_clk` skew of 86.8 ps at slow against 49 ps
   (`make own-clock-tree`).
 
-The timing audits of the sdc, constrained, exceptions and clocks checks
-had not reported when this was written, so the run has no verdict line of
-its own. The table below gives R15's figures, and R14's or R6's only
+The sdc, constrained, exceptions and clocks checks wait for a timing
+audit of each mode, run one after the other. The func mode's took 2 h
+43 min, and the shift mode's had not ended when the run was stopped, so
+these four checks did not report and the run has no verdict line of its
+own. The table below gives R15's figures, and R14's or R6's only
 where R15 has none.
 
 ## Targets and results
@@ -229,7 +231,8 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   subtree keeps 36 to 40 ps of spread (`runs/cts_c4.rst`).
 - Sign-off time: the full run of run R6 took 4 h 43 min, most of it in
   the timing audits of the sdc, constrained and exceptions checks. On R15
-  the audit of the func mode started 43 min into its group. Run R15's
+  the audit of the func mode started 43 min into its group and took 2 h
+  43 min, and the shift mode's audit starts only after it. Run R15's
   flow took 2 h 11 min from synthesis to the global-route database and
   2 h 5 min from there to GDS (detailed routing 84 min, ECO 19 min), so
   with a sign-off as long as R6's `make signoff` from an empty folder
