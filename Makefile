@@ -124,10 +124,36 @@ $(RESULTS)/5_2_droute.odb: $(RESULTS)/5_2_droute_a.odb
 	DROUTE_INPUT=5_2_droute_a.odb DROUTE_STEP=b $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_b
 	cp $(RESULTS)/5_2_droute_b.odb $@
 
+#
+# The threshold swaps are followed by a round of eco/round_tree.tcl on the
+# same routed database: clock-chain trims, resizes, buffers, slew and hold
+# repair, then incremental detailed routing (BASE_ROUND_ROUTE_END_ITERATION
+# iterations, of which those from 3 on repair markers) and fill. Its
+# database stands in for ORFS's fill stage.
+BASE_ROUND = $(MAKE) --no-print-directory ECO_VARIANT=$(FLOW_VARIANT) ECO_PERIOD=$(CORE_PERIOD) \
+	ECO_DESIGN_JSON=$(DESIGN_JSON) ECO_BASE=$(RESULTS)/5_2_route.odb ECO_CORES=$(NUM_CORES) \
+	ROUND=1 ROUND_KIND=tree ROUND_MINUTES=$(BASE_ROUND_MINUTES) \
+	ROUND_ROUTE_END_ITERATION=$(BASE_ROUND_ROUTE_END_ITERATION) ROUND_TRIM_HOLD_FLOOR=$(BASE_ROUND_TRIM_HOLD_FLOOR)
+BASE_ROUND_MINUTES             = 30
+# Trims may take launch-side hold to -30 ps before hold repair: on R15 the
+# unit branches' registers launch paths with 8 to 13 ps of hold slack
+# (make skew-survey), which at -15 ps would allow one buffer off at most
+BASE_ROUND_TRIM_HOLD_FLOOR     = -30
+BASE_ROUND_ROUTE_END_ITERATION = 8
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
 	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \
 		$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/eco_round_*_changes.txt
+	$(BASE_ROUND) eco-round
+	cp $(RESULTS)/eco_round_1.odb $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+
+# The base round alone, on the threshold swaps' database
+.PHONY: base-round
+base-round:
+	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/eco_round_*_changes.txt
+	$(BASE_ROUND) eco-round
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish do-gds
@@ -198,6 +224,19 @@ SPREAD_SPEF ?= $(SIGNOFF_OUT)/denmark_rtr/parasitics/SS.spef
 .PHONY: clock-spread
 clock-spread:
 	SPREAD_DB=$(SPREAD_DB) SPREAD_SPEF=$(SPREAD_SPEF) $(RUN)=flow/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread
+
+# Each chain of the tree stage's delay buffers on a routed database, with
+# its registers' mean clock arrival at the slow corner and their worst
+# launch and capture slack, on sign-off's parasitics of both corners
+SURVEY_DB   ?= $(RESULTS)/6_final.odb
+SURVEY_SPEF ?= $(SIGNOFF_OUT)/denmark_rtr/parasitics
+SURVEY_OUT  ?= $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/skew_survey.txt
+
+.PHONY: skew-survey
+skew-survey:
+	SURVEY_DB=$(SURVEY_DB) SURVEY_SPEF_SLOW=$(SURVEY_SPEF)/SS.spef SURVEY_SPEF_FAST=$(SURVEY_SPEF)/FF.spef \
+		SURVEY_SDC=constraints/flow.sdc SURVEY_OUT=$(SURVEY_OUT) \
+		$(RUN)=flow/skew_survey.tcl RUN_LOG_NAME_STEM=skew_survey
 
 # Every gate and register of the tree's database below the gate and unit
 # gate it had at placement. CTS_FAULTS are planted in a scratch session,

@@ -46,6 +46,17 @@ ROUND_WIRE_DELAY  ?= 15
 ROUND_SLACK_GAP   ?= 20
 ROUND_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
 
+# Clock-chain trims and repairs of a tree round (round_tree.tcl): passes
+# of trims; hold slack (ps) that a trim may leave on the launch side
+# before hold repair; hold margin (ps) of that repair; ps below the
+# specification's spread (5% of the period) at which the trims aim; slew
+# and capacitance margin (percent) of repair_design
+ROUND_TRIM_PASSES        ?= 3
+ROUND_TRIM_HOLD_FLOOR    ?= -15
+ROUND_REPAIR_HOLD_MARGIN ?= 2
+ROUND_SPREAD_MARGIN      ?= 4
+ROUND_SLEW_MARGIN        ?= 3
+
 # On a routed database the router's iterations 0 to 2 route only the nets
 # without wires, and the later ones repair where markers remain. The base
 # ends without markers, so the repair iterations work on the round's nets.
@@ -64,11 +75,13 @@ ROUND_SETTINGS = ROUND=$(ROUND) ROUND_KIND=$(ROUND_KIND) ROUND_INPUT=$(ROUND_INP
 	ROUND_PASSES=$(ROUND_PASSES) ROUND_ENDPOINTS=$(ROUND_ENDPOINTS) ROUND_PER_PATH=$(ROUND_PER_PATH) \
 	ROUND_SETUP_MARGIN=$(ROUND_SETUP_MARGIN) ROUND_MINUTES=$(ROUND_MINUTES) ROUND_FANOUT=$(ROUND_FANOUT) \
 	ROUND_WIRE_DELAY=$(ROUND_WIRE_DELAY) ROUND_SLACK_GAP=$(ROUND_SLACK_GAP) \
-	ROUND_BUFFER_CELL=$(ROUND_BUFFER_CELL) ROUND_ROUTE_END_ITERATION=$(ROUND_ROUTE_END_ITERATION)
+	ROUND_BUFFER_CELL=$(ROUND_BUFFER_CELL) ROUND_ROUTE_END_ITERATION=$(ROUND_ROUTE_END_ITERATION) \
+	ROUND_TRIM_PASSES=$(ROUND_TRIM_PASSES) ROUND_TRIM_HOLD_FLOOR=$(ROUND_TRIM_HOLD_FLOOR) ROUND_REPAIR_HOLD_MARGIN=$(ROUND_REPAIR_HOLD_MARGIN) \
+	ROUND_SPREAD_MARGIN=$(ROUND_SPREAD_MARGIN) ROUND_SLEW_MARGIN=$(ROUND_SLEW_MARGIN)
 
 .PHONY: eco-round eco-route eco-timing eco-netlist eco-logic eco-check eco-check-faults eco-finish
 
-# make eco-round ROUND=N ROUND_KIND=size|buffer: the edits and their
+# make eco-round ROUND=N ROUND_KIND=size|buffer|tree: the edits and their
 # legalization, then the detailed routing, then the extracted timing, each
 # in a session of its own. eco-route and eco-timing redo the later steps.
 eco-round:

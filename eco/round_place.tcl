@@ -35,7 +35,7 @@ check_placement
 set dbu [$block getDbUnitsPerMicron]
 set changes [open $::env(ROUND_CHANGES) w]
 puts $changes [format "# %-58s %-16s %-28s %-28s %s" instance kind old new moved_um]
-set kinds [dict create resized 0 vt_swapped 0 buffer_inserted 0 moved 0]
+set kinds [dict create resized 0 vt_swapped 0 buffer_inserted 0 moved 0 clock_trimmed 0 removed 0]
 set touched {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,6 +67,15 @@ foreach inst [$block getInsts] {
     lappend touched $inst
     puts $changes [format "%-60s %-16s %-28s %-28s %.3f" $name $kind $old $new $moved]
 }
+# Instances that the round removed (clock_trimmed: delay buffers of a
+# clock chain, round_tree.tcl)
+dict for {name cells} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        set kind [expr {[string match clock_delay_* $name] ? "clock_trimmed" : "removed"}]
+        dict incr kinds $kind
+        puts $changes [format "%-60s %-16s %-28s %-28s %.3f" $name $kind [lindex $cells 0] - 0.0]
+    }
+}
 close $changes
 puts "Round $round: [llength $touched] instances touched, [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 
@@ -86,6 +95,17 @@ foreach inst $touched {
             continue
         }
         dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+# Nets whose loads a step moved without touching a cell on them
+if {[info exists ::round_rerouted]} {
+    foreach name $::round_rerouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set rerouted $name 1
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -5,7 +5,8 @@
 # The router runs in a session of its own, without the timer and the
 # parasitics of both corners, which take about 6 GB of the round's session
 source $::env(SCRIPTS_DIR)/load.tcl
-log_cmd read_db $::env(ROUND_PLACED)
+set from_snapshot [expr {[info exists ::env(ROUND_ROUTE_SNAPSHOT)] && $::env(ROUND_ROUTE_SNAPSHOT) ne ""}]
+log_cmd read_db [expr {$from_snapshot ? $::env(ROUND_ROUTE_SNAPSHOT) : $::env(ROUND_PLACED)}]
 set block [ord::get_db_block]
 set round $::env(ROUND)
 
@@ -27,9 +28,27 @@ close $file
 # On run R6's round 1 the first iteration passed 12 GB on 4 threads, after
 # 21 minutes of pin access over the whole block.
 set route_drc $::env(REPORTS_DIR)/eco_round_${round}_drc.rpt
-set route_args [list -output_drc $route_drc -droute_end_iter $::env(ROUND_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $route_drc -droute_end_iter $::env(ROUND_ROUTE_END_ITERATION) -verbose 1 \
+    -drc_report_iter_step 1]
+
+# The router writes its database after each iteration, so that a round
+# stopped before its last iteration can be finished from the last one it
+# ended (ROUND_ROUTE_SNAPSHOT, below). A routed base with markers left by
+# its own router keeps every repair iteration busy on the whole block.
+if {!$from_snapshot} {
+    set snapshots $::env(RESULTS_DIR)/eco_round_${round}_snapshots
+    file mkdir $snapshots
+    detailed_route_debug -snapshot_dir $snapshots
+    set_debug_level DRT snapshot 1
+}
+
 set route_start [clock seconds]
-if {[catch {detailed_route {*}$route_args} message]} {
+if {$from_snapshot} {
+    # Finishing from a snapshot: its wires stand, and the markers are those
+    # of the router's report of that iteration
+    puts "Round $round: finishing from the snapshot $::env(ROUND_ROUTE_SNAPSHOT)"
+    set route_drc $::env(ROUND_ROUTE_SNAPSHOT_DRC)
+} elseif {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }

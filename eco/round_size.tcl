@@ -2,7 +2,11 @@
 # round_size.tcl : ECO round of resizes and threshold swaps
 # ============================================================================
 
-source [file join [file dirname [info script]] round_open.tcl]
+# A combined round (round_tree.tcl) has opened the database already and
+# legalizes once after all of its steps
+if {![info exists ::round_combined]} {
+    source [file join [file dirname [info script]] round_open.tcl]
+}
 
 # ----------------------------------------------------------------------------
 # Room in the rows
@@ -146,4 +150,6 @@ for {set pass 1} {$pass <= $::env(ROUND_PASSES)} {incr pass} {
     }
 }
 
-source [file join [file dirname [info script]] round_place.tcl]
+if {![info exists ::round_combined]} {
+    source [file join [file dirname [info script]] round_place.tcl]
+}
