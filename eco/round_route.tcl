@@ -23,7 +23,7 @@ close $file
 
 # An ECO's detailed route can stop with DRT-1231 (a pin without an access
 # point) on nets that were not touched. The wires of the nets on the named
-# pins are then destroyed too, and the router runs once more. The message
+# pins are then destroyed too, and the router runs again. The message
 # escapes the brackets of the pin's name (u_inj/g_entry\[11\]...).
 # On run R6's round 1 the first iteration passed 12 GB on 4 threads, after
 # 21 minutes of pin access over the whole block.
@@ -48,21 +48,43 @@ if {$from_snapshot} {
     # of the router's report of that iteration
     puts "Round $round: finishing from the snapshot $::env(ROUND_ROUTE_SNAPSHOT)"
     set route_drc $::env(ROUND_ROUTE_SNAPSHOT_DRC)
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set extra 0
-    foreach word [regexp -all -inline {[^\s(){}]+/[^\s(){}]+} $message] {
-        set iterm [$block findITerm [string map {\\ {}} $word]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            dict set rerouted [[$iterm getNet] getName] 1
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            incr extra
+} else {
+    # Up to three more attempts, each after destroying the wires of the
+    # nets on the pins that the router names, in its message or in the
+    # session's log (each worker thread reports its own pins). The
+    # database's names keep the escaped brackets, so both spellings are
+    # looked up.
+    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            break
+        }
+        if {![string match *DRT-1231* $message] || $attempt > 3} {
+            error $message
+        }
+        set text $message
+        if {[file exists $log_file]} {
+            set file [open $log_file]
+            append text \n [read $file]
+            close $file
+        }
+        set extra 0
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            foreach name [list $pin [string map {\\ {}} $pin]] {
+                set iterm [$block findITerm $name]
+                if {$iterm ne "NULL"} break
+            }
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                dict set rerouted [[$iterm getNet] getName] 1
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                incr extra
+            }
+        }
+        puts "Round $round: DRT-1231 in attempt $attempt, the wires of $extra more nets destroyed, routing again"
+        if {$extra == 0} {
+            error $message
         }
     }
-    puts "Round $round: DRT-1231, the wires of $extra more nets destroyed, routing again"
-    detailed_route {*}$route_args
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 
