@@ -128,7 +128,7 @@ $(RESULTS)/5_2_droute.odb: $(RESULTS)/5_2_droute_a.odb
 # The threshold swaps are followed by a round of eco/round_tree.tcl on the
 # same routed database: clock-chain trims, resizes, buffers, slew and hold
 # repair, then incremental detailed routing (BASE_ROUND_ROUTE_END_ITERATION
-# iterations, of which those from 3 on repair markers) and fill. Its
+# iterations; from the fourth on they would repair markers) and fill. Its
 # database stands in for ORFS's fill stage.
 BASE_ROUND = $(MAKE) --no-print-directory ECO_VARIANT=$(FLOW_VARIANT) ECO_PERIOD=$(CORE_PERIOD) \
 	ECO_DESIGN_JSON=$(DESIGN_JSON) ECO_BASE=$(RESULTS)/5_2_route.odb ECO_CORES=$(NUM_CORES) \
@@ -139,7 +139,10 @@ BASE_ROUND_MINUTES             = 30
 # unit branches' registers launch paths with 8 to 13 ps of hold slack
 # (make skew-survey), which at -15 ps would allow one buffer off at most
 BASE_ROUND_TRIM_HOLD_FLOOR     = -30
-BASE_ROUND_ROUTE_END_ITERATION = 8
+# One iteration: on R15's database the round's iteration 0 went through
+# the block at under half the pace of the first routing pass (10% in 7 min
+# against 2 min 45 s), so the repair iterations after it do not fit a run
+BASE_ROUND_ROUTE_END_ITERATION = 1
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
 	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \

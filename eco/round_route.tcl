@@ -54,6 +54,32 @@ if {$from_snapshot} {
     # session's log (each worker thread reports its own pins). The
     # database's names keep the escaped brackets, so both spellings are
     # looked up.
+    proc destroy_named {text block rerouted_name} {
+        upvar $rerouted_name rerouted
+        set extra 0
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            foreach name [list $pin [string map {\\ {}} $pin]] {
+                set iterm [$block findITerm $name]
+                if {$iterm ne "NULL"} break
+            }
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                dict set rerouted [[$iterm getNet] getName] 1
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                incr extra
+            }
+        }
+        return $extra
+    }
+    # Logs of stopped attempts of the same round (ROUND_ROUTE_PIN_LOGS)
+    # name pins ahead of the first attempt
+    if {[info exists ::env(ROUND_ROUTE_PIN_LOGS)]} {
+        foreach path $::env(ROUND_ROUTE_PIN_LOGS) {
+            set file [open $path]
+            set extra [destroy_named [read $file] $block rerouted]
+            close $file
+            puts "Round $round: $path names pins on $extra nets, whose wires are destroyed"
+        }
+    }
     set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route {*}$route_args} message]} {
@@ -68,18 +94,7 @@ if {$from_snapshot} {
             append text \n [read $file]
             close $file
         }
-        set extra 0
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            foreach name [list $pin [string map {\\ {}} $pin]] {
-                set iterm [$block findITerm $name]
-                if {$iterm ne "NULL"} break
-            }
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                dict set rerouted [[$iterm getNet] getName] 1
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                incr extra
-            }
-        }
+        set extra [destroy_named $text $block rerouted]
         puts "Round $round: DRT-1231 in attempt $attempt, the wires of $extra more nets destroyed, routing again"
         if {$extra == 0} {
             error $message
