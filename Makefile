@@ -124,35 +124,33 @@ $(RESULTS)/5_2_droute.odb: $(RESULTS)/5_2_droute_a.odb
 	DROUTE_INPUT=5_2_droute_a.odb DROUTE_STEP=b $(DROUTE) RUN_LOG_NAME_STEM=5_2_droute_b
 	cp $(RESULTS)/5_2_droute_b.odb $@
 
-#
-# The threshold swaps are followed by a round of eco/round_tree.tcl on the
-# same routed database: clock-chain trims, resizes, buffers, slew and hold
-# repair, then incremental detailed routing (BASE_ROUND_ROUTE_END_ITERATION
-# iterations; from the fourth on they would repair markers) and fill. Its
-# database stands in for ORFS's fill stage.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
+	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \
+		$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# A round of eco/round_tree.tcl on the threshold swaps' routed database
+# (5_2_route.odb, before fill): clock-chain trims, resizes, buffers, slew
+# and hold repair, then incremental detailed routing
+# (BASE_ROUND_ROUTE_END_ITERATION iterations; from the fourth on they
+# would repair markers) and fill, as eco_round_1.odb. The route stage does
+# not run it yet: on run R15 its detailed routing took 42 GB at a fifth of
+# its first iteration and, with a sign-off timing run beside it, filled the
+# memory and 31 GB of swap (runs/eco_r15_round1.rst).
 BASE_ROUND = $(MAKE) --no-print-directory ECO_VARIANT=$(FLOW_VARIANT) ECO_PERIOD=$(CORE_PERIOD) \
 	ECO_DESIGN_JSON=$(DESIGN_JSON) ECO_BASE=$(RESULTS)/5_2_route.odb ECO_CORES=$(NUM_CORES) \
 	ROUND=1 ROUND_KIND=tree ROUND_MINUTES=$(BASE_ROUND_MINUTES) \
 	ROUND_ROUTE_END_ITERATION=$(BASE_ROUND_ROUTE_END_ITERATION) ROUND_TRIM_HOLD_FLOOR=$(BASE_ROUND_TRIM_HOLD_FLOOR)
 BASE_ROUND_MINUTES             = 30
-# Trims may take launch-side hold to -30 ps before hold repair: on R15 the
-# unit branches' registers launch paths with 8 to 13 ps of hold slack
-# (make skew-survey), which at -15 ps would allow one buffer off at most
-BASE_ROUND_TRIM_HOLD_FLOOR     = -30
 # One iteration: on R15's database the round's iteration 0 went through
 # the block at under half the pace of the first routing pass (10% in 7 min
 # against 2 min 45 s), so the repair iterations after it do not fit a run
 BASE_ROUND_ROUTE_END_ITERATION = 1
+# Trims may take launch-side hold to -30 ps before hold repair: on R15 the
+# unit branches' registers launch paths with 8 to 13 ps of hold slack
+# (make skew-survey), which at -15 ps would allow one buffer off at most
+BASE_ROUND_TRIM_HOLD_FLOOR     = -30
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_droute.odb $(STAMPS)/eco
-	ECO_INPUT=5_2_droute.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_2_route.odb \
-		$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_2_eco
-	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/eco_round_*_changes.txt
-	$(BASE_ROUND) eco-round
-	cp $(RESULTS)/eco_round_1.odb $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) do-5_route do-5_route.sdc
-
-# The base round alone, on the threshold swaps' database
 .PHONY: base-round
 base-round:
 	rm -f $(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/eco_round_*_changes.txt

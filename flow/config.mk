@@ -209,11 +209,6 @@ export ECO_ENDPOINTS       = 1000
 export ECO_PER_PATH        = 3
 export ECO_MAX_SLVT        = 28
 
-# The round of eco/round_tree.tcl that follows the swaps (Makefile,
-# BASE_ROUND), named here so that its scripts' content counts in the ECO
-# stage's stamp; its settings are eco/eco.mk's and the Makefile's
-export ECO_ROUND_SCRIPTS   = eco/round_tree.tcl eco/round_route.tcl eco/round_timing.tcl eco/eco.mk
-
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
