@@ -165,3 +165,139 @@ proc chain_figures {chain timer_registers} {
         hold_q [chain_worst $q slack_min] hold_d [chain_worst $d slack_min] \
         first_load [lindex $loads 0] below $below
 }
+
+# ----------------------------------------------------------------------------
+# Trims
+# ----------------------------------------------------------------------------
+
+proc branch_gain {figures k} {
+    set step [dict get $figures step]
+    expr {min([dict get $figures setup_q] + $k * $step, [dict get $figures setup_d] - $k * $step)}
+}
+
+proc worst_hold {} {
+    expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}
+}
+
+# Takes delay buffers off the ends of chains whose branch gains by it, in
+# up to PASSES passes, and returns how many it removed; the nets that
+# gained loads are the keys of ::trim_rerouted. Figures in ps.
+#
+# A branch's gain at k buffers off is the worse of its launch side (Q,
+# setup slack up by k buffer delays) and capture side (D, SI and SE, down
+# by as much); pin slacks hold the branch's internal paths on both sides,
+# so the estimate is cautious. k is the best gain's, then grows while the
+# branch's latest register lies more than SPREAD_TOP above the clock's
+# earliest flop and the gain stays within 1 ps of the best (or above
+# MARGIN, if that is lower). It stops where the launch side's hold slack
+# at any corner would fall below HOLD_FLOOR, for hold repair to restore,
+# and where the branch's earliest register would fall below the clock's
+# earliest flop. Chains nest (a leaf gate's own chain below a unit
+# gate's), so a pass trims no chain below another that it trims, and the
+# next pass judges the inner chains on the timer's new figures. The loads
+# of a trimmed chain move to the output of the last buffer kept. A pass
+# stands if setup at slow is no worse by more than 1 ps and hold at every
+# corner stays above HOLD_FLOOR (or its value before, if lower); otherwise
+# its loads go back and the passes stop. With ESTIMATE set, the placement
+# estimate runs again after each move; on a routed database a moved net
+# keeps no parasitics until the next extraction.
+proc trim_chains {block label passes spread_top hold_floor margin estimate} {
+    set ::trim_rerouted [dict create]
+    set timer_registers [chain_timer_registers]
+    set hold_pass_floor [expr {min([worst_hold], $hold_floor)}]
+    set trimmed 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set setup_before [sta::worst_slack -max -corner slow]
+        lassign [flop_arrival_range core_clk $timer_registers] earliest latest
+        set top [expr {$earliest + $spread_top}]
+        puts [format "%s trim pass %d: core_clk flops arrive from %.1f to %.1f ps at slow (late derate), trims aim below %.1f ps" \
+            $label $pass $earliest $latest $top]
+
+        set candidates {}
+        foreach chain [clock_chains $block] {
+            set f [chain_figures $chain $timer_registers]
+            set length [dict get $f length]
+            set step   [dict get $f step]
+            if {[dict get $f registers] == 0 || $step <= 0} continue
+            set best 0
+            for {set k 1} {$k <= $length} {incr k} {
+                if {[branch_gain $f $k] >= [branch_gain $f $best]} { set best $k }
+            }
+            set k $best
+            set wanted [expr {max(0, int(ceil(([dict get $f latest] - $top) / $step)))}]
+            set floor [expr {min([branch_gain $f $best] - 1.0, $margin)}]
+            while {$k < min($wanted, $length) && [branch_gain $f [expr {$k + 1}]] >= $floor} {
+                incr k
+            }
+            set k [expr {min($k, max(0, int(floor(([dict get $f earliest] - $earliest) / $step))))}]
+            if {[dict get $f hold_q] < 1e8} {
+                set k [expr {min($k, max(0, int(floor(([dict get $f hold_q] - $hold_floor) / $step))))}]
+            }
+            if {$k > 0} {
+                lappend candidates [list $chain $k $f]
+            }
+        }
+
+        # Outer chains first; a chain below one that this pass trims waits
+        set blocked [dict create]
+        set moves {}
+        foreach candidate [lsort -decreasing -command {apply {{a b} {
+                expr {[dict get [lindex $a 2] registers] - [dict get [lindex $b 2] registers]}}}} $candidates] {
+            lassign $candidate chain k f
+            if {[dict exists $blocked [dict get $f tail]]} continue
+            foreach name [dict get $f below] { dict set blocked $name 1 }
+            set length [llength $chain]
+            set keep [expr {$length - $k}]
+            set target [expr {$keep > 0 ? [chain_output_net [lindex $chain [expr {$keep - 1}]]] : [[chain_input_iterm [lindex $chain 0]] getNet]}]
+            set source [chain_output_net [lindex $chain end]]
+            set loads [lmap iterm [$source getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $target
+            }
+            lappend moves [list $chain $k $target $source $loads]
+            puts [format "%s trim pass %d: %s..%s, %d of %d buffers off, %d registers, mean %.1f latest %.1f ps, setup Q %.1f D %.1f, hold Q %.1f ps, step %.1f ps" \
+                $label $pass [dict get $f head] [dict get $f tail] $k $length [dict get $f registers] [dict get $f mean] \
+                [dict get $f latest] [dict get $f setup_q] [dict get $f setup_d] [dict get $f hold_q] [dict get $f step]]
+        }
+        if {![llength $moves]} {
+            puts "$label trim pass $pass: no chain to trim"
+            break
+        }
+        if {$estimate} { estimate_parasitics -placement }
+        trim_report "$label trim pass $pass, [llength $moves] chains"
+
+        if {[sta::worst_slack -max -corner slow] < $setup_before - 1.0 || [worst_hold] < $hold_pass_floor} {
+            foreach move $moves {
+                lassign $move chain k target source loads
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $source
+                }
+            }
+            if {$estimate} { estimate_parasitics -placement }
+            trim_report "$label trim pass $pass undone"
+            break
+        }
+        foreach move $moves {
+            lassign $move chain k target source loads
+            dict set ::trim_rerouted [$target getName] 1
+            foreach inst [lrange $chain end-[expr {$k - 1}] end] {
+                set net [chain_output_net $inst]
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+                incr trimmed
+            }
+        }
+    }
+    return $trimmed
+}
+
+proc trim_report {label} {
+    puts [format "%s: setup %.1f ps at slow, %d endpoints failing, TNS %.1f ns; hold %.1f ps at fast, %.1f ps at slow" \
+        $label [sta::worst_slack -max -corner slow] [sta::endpoint_violation_count max] \
+        [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}] \
+        [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}

@@ -139,6 +139,10 @@ export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL         = flow/cts_pre.tcl
 export POST_CTS_TCL        = flow/cts.tcl
+# Passes of chain trims between the tree stage's setup and hold repair
+# (flow/cts.tcl); none in the runs to date
+export CTS_TRIM_PASSES    ?= 0
+export CTS_TRIM_TCL        = eco/clock_chains.tcl
 
 # The tree builder's own latency balance is off. It padded every gated
 # subtree up to the deepest one with BUFx24 delay buffers at one corner,

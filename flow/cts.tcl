@@ -1448,6 +1448,20 @@ if {$::env(SETUP_REPAIR_PASSES) > 0} {
         -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
 }
 sta::set_crpr_enabled 1
+
+# Chain trims on the placement estimate (trim_chains of CTS_TRIM_TCL),
+# between the setup and the hold repair, in up to CTS_TRIM_PASSES passes
+# (0: none): delay buffers come off the ends of the branch balance's
+# chains where a branch's launch side fails setup against its capture
+# side, or where its registers lie above the specification's spread (5%
+# of the period, less 4 ps) over the earliest flop. Launch-side hold may
+# fall to -30 ps, for the hold repair after it.
+if {$::env(CTS_TRIM_PASSES) > 0} {
+    source $::env(CTS_TRIM_TCL)
+    set trimmed [trim_chains $block Clock $::env(CTS_TRIM_PASSES) [expr {0.05 * $::env(CORE_PERIOD) - 4.0}] -30.0 20.0 1]
+    puts "Clock: $trimmed delay buffers trimmed"
+}
+
 if {!$::env(SKIP_HOLD_REPAIR)} {
     set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
