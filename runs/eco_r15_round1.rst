@@ -115,3 +115,61 @@ passes did not run: the round's time box of 30 minutes counts from its
 start, and the trims had taken it. The figures of this section are the
 timer's on the input's extraction, with the moved and new nets
 unextracted; section 4 gives the extracted figures.
+
+The round ran with the scripts of commit ``446c4ab`` (edits) and
+``d9e25fd`` (routing); the trims have since moved, unchanged in what they
+decide, into ``trim_chains`` of ``eco/clock_chains.tcl``, which prints its
+pass summaries in one line.
+
+3. Detailed routing
+===================
+
+The edits left 631 nets to reroute: the 177 nets that the trims gave
+loads, and those of the new and resized cells. The route step
+(``eco/round_route.tcl``, 8 threads) did not finish in three attempts:
+
+.. code-block:: text
+
+   attempt  start  iterations  pin access  first iteration                          stopped
+   1        03:27  8           7 min       DRT-1231 on 5 pins within 3 min           03:40
+   2        03:41  8           7 min       10% at 7 min 7 s, 31.1 GB                 04:02
+   3        04:04  1           7 min       10% at 7 min 20 s, 31.2 GB;               04:32
+                                           20% at 16 min, 42.4 GB, 9 DRT-1231 pins
+
+- The router reports DRT-1231 (a pin without an access point) on flops
+  that no edit touched, such as
+  ``u_inj/g_entry\[5\].stored\[5\]$_DFF_P_/SI``. The first attempt was
+  stopped because its retry looked the pins up without the escaped
+  brackets that the database keeps, and would have found none; the step
+  now tries both spellings, reads the pins from its own log, and destroys
+  ahead of its first attempt the nets on pins that stopped attempts named
+  (``ROUND_ROUTE_PIN_LOGS``). The third attempt destroyed 7 such nets
+  and met 2 more pins by its fifth of the iteration.
+- On a routed database the router's first iteration still visits the
+  whole block. R15's own first pass (from guides, no wires) reached 10%
+  at 2 min 45 s and 20% at 5 min 41 s. The round's reached them at
+  7 min 20 s and 16 min, with more memory at each point. Eight
+  iterations, of which five would repair markers, would not have ended
+  within the session; the third attempt ran one.
+- At 16 min the third attempt held 42.4 GB, and with sign-off's timing
+  audit of R15 (7 GB) beside it the machine's 47 GB and 31 GB of swap
+  were in use. It was stopped to let the audit finish.
+
+The placed database (``eco_round_1_placed.odb``) is kept in the build
+folder; it was not routed, extracted or signed off, so the figures of
+section 2 are the timer's only. The base flow's route stage does not run
+the round (``Makefile``, ``BASE_ROUND``).
+
+4. Not done
+===========
+
+- Detailed routing, extraction and sign-off of the round's database.
+  Routing it needs either the whole machine for the router (no sign-off
+  beside it) and about three times the first pass's 84 minutes for one
+  iteration at the pace seen, or a router session that holds only the
+  changed nets.
+- The buffer passes of the round (time box spent by the trims).
+- The survey shows that the VA loop between the input units fails setup on
+  both sides of most unit branches, so the trims move the worst slack
+  only while one side has room: after them the estimate is -59.6 ps. The
+  loop's logic depth, an RTL matter, remains the cause of the rest.
