@@ -124,7 +124,7 @@ pass summaries in one line.
 3. Detailed routing
 ===================
 
-The edits left 631 nets to reroute: the 177 nets that the trims gave
+The edits left 631 nets to reroute: those to which the 499 trims moved
 loads, and those of the new and resized cells. The route step
 (``eco/round_route.tcl``, 8 threads) did not finish in three attempts:
 
