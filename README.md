@@ -44,6 +44,17 @@ its figure and cause:
 - the die area, and `core_clk` skew of 86.8 ps at slow against 49 ps
   (`make own-clock-tree`).
 
+A base ECO round of clock-chain trims on R15's routed database
+(`make base-round`, `runs/eco_r15_round1.rst`) took 532 of the tree
+stage's delay buffers off the ends of their chains, 2 of them ahead of the
+unit gate of `u_input_yn`, resized 33 cells and added 149 slew and hold
+buffers. On the timer with the input's extraction setup went from -77.7
+to -59.6 ps and TNS from -32.1 to -22.3 ns, with hold met at both
+corners. Its detailed routing did not finish: the router's first
+iteration on the routed block ran at under half the pace of R15's first
+pass and had taken 42 GB at a fifth of it, so the round is neither
+routed nor signed off, and every figure below is R15's.
+
 The sdc, constrained, exceptions and clocks checks wait for a timing
 audit of each mode, run one after the other. The func mode's took 2 h
 43 min, and the shift mode's had not ended when the run was stopped, so
@@ -155,9 +166,19 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   extraction in ten rounds (1,763 swaps), and the worst path did not move
   from round 4, since its skew is in the tree. The ECO swaps no cell that
   changes an outline, so it cannot mend the hold and slew misses either.
-  The ECO round scripts in `eco/`, which size and buffer with incremental
-  routing for the final revision at 943 ps, take any revision's
-  `6_final.odb` and have not been run on R15's.
+  A round of `eco/round_tree.tcl` on R15's swapped database
+  (`make base-round`, run record R15 round 1) trims the tree stage's
+  delay chains where a branch's launch side fails against its capture
+  side or its registers lie above the specification's spread, then sizes,
+  repairs slew and repairs hold: -59.6 ps and -22.3 ns on the timer, hold
+  met. Its detailed routing was stopped in its first iteration (8
+  threads: 10% of the block in 7 min 20 s, 42.4 GB at 20%), and the
+  router named flops that no edit touched as pins without access points
+  (DRT-1231), whose nets the route step now destroys and routes again.
+  The round is not in the flow's route stage. `make skew-survey` lists
+  each delay chain's registers, arrivals and launch and capture slack;
+  on R15 the VA loop fails on both sides of most input units' branches
+  (by 20 to 78 ps), so moving their clocks cannot close it.
 - Detailed routing: the flow runs one pass of the router (iteration 0).
   On run R15 the pass left 83,362 markers (R14: 86,050, R6: 49,407) in
   84 min with a peak of 46.6 GB on 8 threads, the machine's memory, and
