@@ -67,6 +67,8 @@ R15    fb91ff8  cts    -104.9    --          +14.0   --        --      165,719 s
 R15    fb91ff8  grt    -68.4     --          +14.0   0         --      193,530              route_r15
 R15    fb91ff8  eco    -77.7     -32.1       -10.0   0         83,362  193,530              route_r15
 C7     fb91ff8  cts    -97.5     --          +14.0   --        --      165,719 synthesized  cts_c7
+R15r1  fb91ff8  eco    -59.6     -22.3       +2.0    --        --      not routed           eco_r15_round1
+C8     fb91ff8  cts    -104.9    -118.8      +14.0   --        --      165,719 synthesized  cts_c8
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -140,3 +142,10 @@ row counts cells and taps after detailed placement, and its global-route
 row the cells of that database without taps and macros. Its ECO row gives
 sign-off's setup and hold at SS in func on the GDS database, with the
 detailed router's marker count.
+
+Run R15r1 is the base ECO round of clock-chain trims on R15's routed
+database. Its figures are the timer's on the input's extraction with the
+round's edits (hold at fast), before routing, which did not finish. Run
+C8 is R15's tree stage with the chain trims between its repairs; its
+figures come from ``make path-groups`` on the tree database, its TNS the
+sum over the groups (R15's tree database gives -144.8 ns the same way).
