@@ -175,7 +175,12 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   threads: 10% of the block in 7 min 20 s, 42.4 GB at 20%), and the
   router named flops that no edit touched as pins without access points
   (DRT-1231), whose nets the route step now destroys and routes again.
-  The round is not in the flow's route stage. `make skew-survey` lists
+  The round is not in the flow's route stage. The same trims between
+  the tree stage's setup and hold repair (run C8, `CTS_TRIM_PASSES=3`;
+  the flow keeps 0, as R15 was built) cleared most failing gate enables
+  and other core_clk endpoints on the tree database (TNS -144.8 to
+  -118.8 ns) and left the VA loop's worst path at -104.9 ps; C8 was not
+  routed. `make skew-survey` lists
   each delay chain's registers, arrivals and launch and capture slack;
   on R15 the VA loop fails on both sides of most input units' branches
   (by 20 to 78 ps), so moving their clocks cannot close it.
