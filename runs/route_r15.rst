@@ -405,7 +405,12 @@ only the die area.
   func mode's audit ran from 22:24 to 01:07, and the shift mode's, which
   started then, was stopped with the run, so these four checks did not
   report. The clock slew and port register figures of the clocks check
-  are therefore R6's, and the run has no verdict line of its own.
+  are therefore R6's, and the run has no verdict line of its own. A
+  second run of the four checks alone (``--out
+  build/signoff/r15_audit2``, from 01:55 the next day) ran the func audit
+  from 02:38 to 05:28, beside the ECO round of run record R15 round 1,
+  and its shift audit had traced 1,519 of the 1,757 ports once (it
+  traces each twice) by 06:43; it was stopped at landing.
 - The misses of slack and slew need a change of the tree stage's balance
   (the 130 ps of skew on the worst path and the 88 ps on the hold miss are
   the same chain of 16 delay buffers) and an ECO that may resize and add

@@ -59,7 +59,12 @@ The sdc, constrained, exceptions and clocks checks wait for a timing
 audit of each mode, run one after the other. The func mode's took 2 h
 43 min, and the shift mode's had not ended when the run was stopped, so
 these four checks did not report and the run has no verdict line of its
-own. The table below gives R15's figures, and R14's or R6's only
+own. A second run of the four checks alone on R15's database
+(`--out build/signoff/r15_audit2`) took 2 h 50 min for the func audit,
+beside the ECO round, and its shift audit had traced 1,519 of 1,757
+ports once, of two times, after 1 h 15 min, about a third of the func
+audit's pace; it was stopped at landing, and the four checks again did
+not report. The table below gives R15's figures, and R14's or R6's only
 where R15 has none.
 
 ## Targets and results
