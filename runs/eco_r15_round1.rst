@@ -110,6 +110,18 @@ Then, on the same session:
    Round 1: 631 nets to reroute
    Round 1: edits and legalization 54.9 min
 
+Where the round changed the block (``flow/change_map.tcl`` on the input
+database for the trimmed buffers and on the placed one for the rest, then
+``flow/change_map.py``, 2 um tiles; red: trimmed delay buffers, yellow:
+new buffers, cyan: resized and swapped cells):
+
+.. image:: eco_r15_round1_changes.png
+   :width: 60%
+
+The trims lie all over the block, most of them at leaf gates near the
+input units' buffer macros along the edges; the resized cells sit in the
+VC allocator at the centre.
+
 The size passes' second pass lost 1.2 ps and was undone. The buffer
 passes did not run: the round's time box of 30 minutes counts from its
 start, and the trims had taken it. The figures of this section are the
