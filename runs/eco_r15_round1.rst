@@ -118,9 +118,9 @@ new buffers, cyan: resized and swapped cells):
 .. image:: eco_r15_round1_changes.png
    :width: 60%
 
-The trims lie all over the block, most of them at leaf gates near the
-input units' buffer macros along the edges; the resized cells sit in the
-VC allocator at the centre.
+The trims lie all over the block, more of them towards the edges, where
+the input units stand; the 33 resized and swapped cells are all in the
+VC allocator, at the centre.
 
 The size passes' second pass lost 1.2 ps and was undone. The buffer
 passes did not run: the round's time box of 30 minutes counts from its
