@@ -31,6 +31,16 @@ R15 was built. Nothing of C8 was routed or extracted.
    Clock trim pass 3, 141 chains: setup -98.2 ps at slow, 3323 endpoints failing, TNS -91.7 ns; hold -62.5 ps at fast, -107.4 ps at slow
    Clock: 346 delay buffers trimmed
 
+The trimmed buffers, found as the delay buffers of R15's tree database
+that C8's lacks (346, the same count as the log's) and placed on R15's
+(``flow/change_map.tcl`` and ``change_map.py``, 2 um tiles):
+
+.. image:: cts_c8_trims.png
+   :width: 60%
+
+They lie along the edges of the block, where the input units stand, and
+few in the centre.
+
 Hold before the trims was already short (the scan and port inputs are
 delayed only after them), so the pass floor was the hold before. No unit
 gate's chain was trimmed; most trims took the one buffer ahead of a leaf
