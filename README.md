@@ -47,7 +47,8 @@ its figure and cause:
 A base ECO round of clock-chain trims on R15's routed database
 (`make base-round`, `runs/eco_r15_round1.rst`) took 532 of the tree
 stage's delay buffers off the ends of their chains, 2 of them ahead of the
-unit gate of `u_input_yn`, resized 33 cells and added 149 slew and hold
+unit gate of `u_input_yn`, resized or swapped 33 cells of the VC
+allocator and added 149 slew and hold
 buffers. On the timer with the input's extraction setup went from -77.7
 to -59.6 ps and TNS from -32.1 to -22.3 ns, with hold met at both
 corners. Its detailed routing did not finish: the router's first
