@@ -44,17 +44,16 @@ its figure and cause:
 - the die area, and `core_clk` skew of 86.8 ps at slow against 49 ps
   (`make own-clock-tree`).
 
-A base ECO round of clock-chain trims on R15's routed database
-(`make base-round`, `runs/eco_r15_round1.rst`) took 532 of the tree
-stage's delay buffers off the ends of their chains, 2 of them ahead of the
-unit gate of `u_input_yn`, resized or swapped 33 cells of the VC
-allocator and added 149 slew and hold
-buffers. On the timer with the input's extraction setup went from -77.7
-to -59.6 ps and TNS from -32.1 to -22.3 ns, with hold met at both
-corners. Its detailed routing did not finish: the router's first
+A base ECO round of clock-chain trims on R15's routed database (`make
+base-round`, `runs/eco_r15_round1.rst`) took 532 of the tree stage's delay
+buffers off the ends of their chains, 2 of them ahead of the unit gate of
+`u_input_yn`, resized or swapped 33 cells of the VC allocator and added
+149 slew and hold buffers. On the timer with the input's extraction setup
+went from -77.7 to -59.6 ps and TNS from -32.1 to -22.3 ns, with hold met
+at both corners. Its detailed routing did not finish: the router's first
 iteration on the routed block ran at under half the pace of R15's first
-pass and had taken 42 GB at a fifth of it, so the round is neither
-routed nor signed off, and every figure below is R15's.
+pass and had taken 42 GB at a fifth of it, so the round is neither routed
+nor signed off, and every figure below is R15's.
 
 The sdc, constrained, exceptions and clocks checks wait for a timing
 audit of each mode, run one after the other. The func mode's took 2 h
