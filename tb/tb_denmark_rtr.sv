@@ -2089,6 +2089,49 @@ module tb_denmark_rtr;
              0, 0, 0, 0, 0, PORT_C, 4, 3'b100);
     add_case("ejection after a step", node, PORT_C, 4, link_head(3,1,1,0,1,0, 0,0,0,0, 1,0,0,1),
              0, 0, 0, 0, 0, LOCAL, 1, 3'b100);
+    last_hop_cases();
+  endfunction
+
+  // A failed neighbour that is the destination drops the packet (interface,
+  // Failed nodes). With the X+, X-, Y- and B+ cases above, which start
+  // inside their rings, there is one such case for each direction of each
+  // ring, from inside the ring and across its wraparound, so that every
+  // neighbour coordinate that route computation forms is compared with a
+  // destination. Each head differs from the node on its ring axis alone, so
+  // that the hop is the last one.
+  function automatic void last_hop_cases();
+    logic [31:0] x_first = coord_word(0, 1, 1, 0, 1, 0);
+    logic [31:0] x_last  = coord_word(7, 1, 1, 0, 1, 0);
+    logic [31:0] y_first = coord_word(3, 0, 1, 0, 1, 0);
+    logic [31:0] y_last  = coord_word(3, 3, 1, 0, 1, 0);
+    logic [31:0] z_first = coord_word(3, 1, 0, 0, 1, 0);
+    logic [31:0] z_last  = coord_word(3, 1, 2, 0, 1, 0);
+    logic [31:0] b_first = coord_word(3, 1, 1, 0, 0, 0);
+    logic [31:0] b_last  = coord_word(3, 1, 1, 0, 3, 0);
+    add_case("Y+ failed destination", STANDARD_NODE, PORT_XN, 0,
+             link_head(3,2,1,0,1,0, 0,0,0,0, 0,0,0,0), 0, 'h4, 0, 0, 1, 0, 0, 0);
+    add_case("Z+ failed destination", STANDARD_NODE, PORT_YP, 0,
+             link_head(3,1,2,0,1,0, 0,0,0,0, 0,0,0,0), 0, 0, 'h4, 0, 1, 0, 0, 0);
+    add_case("Z- failed destination", STANDARD_NODE, PORT_YP, 0,
+             link_head(3,1,0,0,1,0, 0,0,1,0, 0,0,0,0), 0, 0, 'h1, 0, 1, 0, 0, 0);
+    add_case("B- failed destination", STANDARD_NODE, PORT_ZN, 0,
+             link_head(3,1,1,0,0,0, 0,0,0,1, 0,0,0,0), 0, 0, 0, 'h1, 1, 0, 0, 0);
+    add_case("X+ failed destination across the wraparound", x_last, PORT_XN, 0,
+             link_head(0,1,1,0,1,0, 0,0,0,0, 0,0,0,0), 'h1, 0, 0, 0, 1, 0, 0, 0);
+    add_case("X- failed destination across the wraparound", x_first, PORT_XP, 0,
+             link_head(7,1,1,0,1,0, 1,0,0,0, 0,0,0,0), 'h80, 0, 0, 0, 1, 0, 0, 0);
+    add_case("Y+ failed destination across the wraparound", y_last, PORT_XN, 0,
+             link_head(3,0,1,0,1,0, 0,0,0,0, 0,0,0,0), 0, 'h1, 0, 0, 1, 0, 0, 0);
+    add_case("Y- failed destination across the wraparound", y_first, PORT_XN, 0,
+             link_head(3,3,1,0,1,0, 0,1,0,0, 0,0,0,0), 0, 'h8, 0, 0, 1, 0, 0, 0);
+    add_case("Z+ failed destination across the wraparound", z_last, PORT_YP, 0,
+             link_head(3,1,0,0,1,0, 0,0,0,0, 0,0,0,0), 0, 0, 'h1, 0, 1, 0, 0, 0);
+    add_case("Z- failed destination across the wraparound", z_first, PORT_YP, 0,
+             link_head(3,1,2,0,1,0, 0,0,1,0, 0,0,0,0), 0, 0, 'h4, 0, 1, 0, 0, 0);
+    add_case("B+ failed destination across the wraparound", b_last, PORT_ZN, 0,
+             link_head(3,1,1,0,0,0, 0,0,0,0, 0,0,0,0), 0, 0, 0, 'h1, 1, 0, 0, 0);
+    add_case("B- failed destination across the wraparound", b_first, PORT_ZN, 0,
+             link_head(3,1,1,0,3,0, 0,0,0,1, 0,0,0,0), 0, 0, 0, 'h8, 1, 0, 0, 0);
   endfunction
 
   // Sends each case through the router after checking the model against it
