@@ -301,7 +301,7 @@ flow-ci: place-check floorplan-check scan-output-check check-faults
 
 # Every step runs even after one fails, and the last line counts them
 SIGNOFF_OUT = build/signoff
-CI_STEPS    = ci-function ci-flow ci-early
+CI_STEPS    = ci-function ci-bench-faults ci-flow ci-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -320,6 +320,10 @@ ci:
 ci-function:
 	signoff run signoff/denmark_rtr.toml --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_OUT)/ci_function -j $(NUM_CORES)
+
+# One-line RTL faults that the bench must catch, each in its named case
+ci-bench-faults:
+	$(MAKE) --no-print-directory -C tests bench-faults NUM_CORES=$(NUM_CORES)
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci

@@ -66,6 +66,29 @@ $(REVIEW_TARGETS): review-%: $(ROOT)/$(REVIEW_DIR)/tb_review_cases
 		&& test "$$(grep '^BENCH' $(REVIEW_DIR)/$*.log | tail -n 1)" = "BENCH PASS"
 
 # ----------------------------------------------------------------------------
+# Bench faults
+# ----------------------------------------------------------------------------
+
+# Each one-line fault of bench_faults.txt planted in a scratch copy of the
+# RTL must make its bench run fail in the case that the list names
+# (bench_faults.py). bench-faults-bad gives the script a fault that no run
+# can show, one caught in another case and one whose line does not match,
+# and fails unless the script misses each of them for that reason.
+.PHONY: bench-faults bench-faults-bad
+bench-faults:
+	cd $(ROOT) && python3 tests/bench_faults.py --build $(BUILD)/bench_faults --jobs $(NUM_CORES)
+
+bench-faults-bad:
+	mkdir -p $(ROOT)/$(BUILD)
+	cd $(ROOT) && ! python3 tests/bench_faults.py --faults tests/bench_faults_bad.txt \
+		--build $(BUILD)/bench_faults_bad --jobs $(NUM_CORES) > $(BUILD)/bench_faults_bad.log
+	cat $(ROOT)/$(BUILD)/bench_faults_bad.log
+	grep -q "^bad-equivalent .*: not caught, run" $(ROOT)/$(BUILD)/bench_faults_bad.log
+	grep -q "^bad-other-case .*: fails in case 'B- failed destination', not in 'B+ failed destination'" $(ROOT)/$(BUILD)/bench_faults_bad.log
+	grep -q "^bad-line: error, line 85 of rtl/rtr_route.sv is: assign z_minus" $(ROOT)/$(BUILD)/bench_faults_bad.log
+	grep -q "^0 of 3 faults caught" $(ROOT)/$(BUILD)/bench_faults_bad.log
+
+# ----------------------------------------------------------------------------
 # Register equivalence
 # ----------------------------------------------------------------------------
 
