@@ -282,6 +282,18 @@ section 3). A balance judged on extracted or calibrated
   after a clear. The bench's random choices change with the simulator's
   initial-value setting, so the bench check and the mutant check cover
   slightly different cases.
+- One-line faults of the RTL outside the mutant draw are listed in
+  `tests/bench_faults.txt`, and `make -C tests bench-faults` plants each
+  in a scratch copy and requires its bench run to fail in the case that
+  the list names. It lists a wrong value for each of the 16 neighbour
+  coordinates that route computation compares with a destination (each
+  ring, each direction, inside the ring and across its wraparound), and
+  run detour has a case for each, in which the failed neighbour is the
+  destination and the head must be dropped. No directed case has a failed
+  Z or B- neighbour that is not the destination while A and C equal the
+  node's, and whether a random run reaches one was not measured, so a
+  fault that makes the last-hop comparison match too often on those
+  directions may pass the bench.
 - With every register random before reset (`+verilator+rand+reset+2`),
   the assertion `mark_alone` in `rtr_vc_queue` fires at time 0, before
   reset, in 2 of 10 seeds. The sign-off bench starts from zero
@@ -319,6 +331,7 @@ the protocol models only, the Debian package `rumur`.
 | `make clock-spread` | the earliest and latest `core_clk` registers and leaf nets on sign-off's slow SPEF |
 | `make own-checks`, `make check-own-faults` | the project's own checks of utilization, clock trees, SLVT share, idle power, scan shift and four-state reset, and their planted faults (`checks/README.md`) |
 | `make -C tests link-stages` | the directed test of a link with register stages (fails, listed) |
+| `make -C tests bench-faults`, `make -C tests bench-faults-bad` | the one-line RTL faults of `tests/bench_faults.txt`, each of which must fail its bench run in its named case, and the script seen to miss an equivalent fault, a fault caught in another case and a line that does not match |
 | `make -C tests equiv`, `make -C tests equiv-faults` | register equivalence of the changed modules against the RTL of `abf098a`, and the planted faults that each check must fail on |
 | `make review-cases` | the directed cases of design review R3, one run each (R3-6 fails, listed) |
 | `make eco-round ROUND=N ROUND_KIND=size\|buffer` | one timing ECO round of the final revision at 943 ps on round N-1's database (round 0 is the base's `6_final.odb`), with `make eco-check`, `eco-check-faults`, `eco-netlist` and `eco-logic` (sign-off's equivalence and frozen checks) on its database, and `make eco-finish ROUND_LAST=N` for the final revision's `6_final.odb` and GDS |
