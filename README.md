@@ -312,9 +312,10 @@ section 3). A balance judged on extracted or calibrated
   2 h 5 min from there to GDS (detailed routing 84 min, ECO 19 min), so
   with a sign-off as long as R6's `make signoff` from an empty folder
   takes about 9 hours on this machine.
-- `make ci` took about 60 minutes from an empty build folder, against an
-  aim of 20: synthesis and global placement of the block and the mutant
-  run take most of it.
+- `make ci` took 71 min from an empty build folder with NUM_CORES=4
+  (a clean clone at `1b7efd3`), against an aim of 20: the function checks
+  took 13 min, the 17 bench builds of the bench faults 15 min, and
+  synthesis and global placement of the block most of the rest.
 
 ## Building
 
@@ -325,7 +326,7 @@ the protocol models only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutant checks, the bench faults, the flow through global placement with its floorplan, scan-chain, scan-output and placement checks and their planted faults, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make droute-first`, `make droute`, `make route`, `make finish` | flow stages, saved per stage under `build/flow`; a stage is redone when the content of its inputs changes. `make droute-first` is the router's first call (iterations 0 to 2, `5_2_droute_a.odb`), which `make droute` resumes to the end. `make route` runs the timing ECO (`flow/eco.tcl`: threshold-voltage swaps on the detailed router's database) and fill |
 | `make signoff` | from a clean checkout: the flow to GDS, `signoff run` with `--record` beside the idle power run, the project's own checks, the staged-link test and the review cases |
 | `make clock-spread` | the earliest and latest `core_clk` registers and leaf nets on sign-off's slow SPEF |
