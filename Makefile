@@ -217,6 +217,15 @@ PATHS_STAGE ?= 5_1_grt
 path-groups:
 	PATHS_STAGE=$(PATHS_STAGE) $(RUN)=flow/path_groups.tcl RUN_LOG_NAME_STEM=path_groups_$(PATHS_STAGE)
 
+# Clock nets and cells whose delay differs most between the placement
+# estimate and the global route's (ESTIMATES_STAGE is 4_cts or 5_1_grt)
+ESTIMATES_STAGE ?= 5_1_grt
+
+.PHONY: clock-estimates
+clock-estimates:
+	ESTIMATES_STAGE=$(ESTIMATES_STAGE) ESTIMATES_OUT=$(BUILD)/reports/asap7/denmark_rtr/$(FLOW_VARIANT)/clock_estimates_$(ESTIMATES_STAGE).txt \
+		$(RUN)=flow/clock_estimates.tcl RUN_LOG_NAME_STEM=clock_estimates_$(ESTIMATES_STAGE)
+
 # Earliest and latest core_clk registers and leaf nets at the slow corner,
 # on sign-off's parasitics of the final database
 SPREAD_DB   ?= $(RESULTS)/6_final.odb
