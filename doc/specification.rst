@@ -733,10 +733,9 @@ the pins below and to every M8 strap of their net above. M8 runs on over
 the macros, so the mesh carries a macro's current from the bumps along the
 edge. Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
 
-Detailed routing is one pass of the router, its iteration 0, in two calls
-that each save their database. The rip-up iterations after it have not been
-run to their end on this block within the machine's memory, so the markers
-that the pass leaves stand as misses.
+Detailed routing runs in two calls that each save their database. The
+first runs the router's iteration 0 and its full rip-up iterations 1 and 2,
+the second repairs the markers left up to iteration 64.
 AO221x1 and AO33x2 are not used, and AO222x2 and AO32x1 get one site of
 padding on each side, because their five or six input pins share three M2
 tracks and held most of the M2 end-of-line markers of run R6.

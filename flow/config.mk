@@ -196,19 +196,17 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Detailed routing (flow/droute_steps.tcl) is one pass of the router, its
-# iteration 0. The pass alone took 2 h 10 min and 47.8 GB in run R8, and
-# the rip-up iterations after it have not been run to their end on this
-# block, so the flow stops after the pass and the markers that it leaves
-# stand as misses. With
-# DROUTE_FIRST_END_ITERATION = 2 and DETAILED_ROUTE_END_ITERATION = 64 the
-# first call runs the full rip-up iterations 1 and 2, meant to clear the
-# work-unit seams that held 19,000 of run R6's 49,407 first-pass markers,
-# and the second repairs to the stock end. Antennas are repaired with
-# diodes after global routing only, because each repair after detailed
-# routing runs the router again.
-export DROUTE_FIRST_END_ITERATION = 0
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing (flow/droute_steps.tcl) runs in two calls. The first
+# runs the router's iteration 0 and its full rip-up iterations 1 and 2,
+# which shift the work units to reach the markers on their seams (19,000
+# of run R6's 49,407 first-pass markers), and the second repairs
+# markers up to the router's stock end. The single pass alone peaked at
+# 47.8 GB on 8 threads in run R8, so the calls may run on fewer threads
+# than the stages before them.
+# Antennas are repaired with diodes after global routing only, because
+# each repair after detailed routing runs the router again.
+export DROUTE_FIRST_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
