@@ -76,6 +76,9 @@ C9     fb91ff8  cts    -98.2     --          +14.0   --        --      165,719 s
 C10    fb91ff8  grt    -133.7    --          +11.0   0         --      not taken            cts_c10
 R16    fb91ff8  cts    -77.1     -32.3       +14.0   --        --      165,719 synthesized  route_r16
 R16    fb91ff8  grt    -69.0     -11.7       +14.0   0         --      193,518              route_r16
+R17    fb91ff8  dpl    -30.5     --          --      --        --      --                   route_r17
+R17    fb91ff8  cts    -77.1     --          +14.0   --        --      165,719 synthesized  route_r17
+R17    fb91ff8  grt    -69.0     -11.7       +14.0   0         --      193,518              route_r17
 =====  =======  =====  ========  ==========  ======  ========  ======  ===================  =================
 
 At 943 ps run T3 gives -755.7 ps and run T4 -250.5 ps. In run T6 the worst
@@ -165,4 +168,7 @@ C10 takes C8's tree through the global-route stage with chain trims. Run
 R16 takes T11c's placement with the chain trims of C8 in its tree stage,
 its tree and global-route TNS from ``make path-groups`` as C8's, and its
 global-route cell count is the legalizer's total in that stage's log; its
-detailed routing was stopped.
+detailed routing was stopped. Run R17 rebuilds R16 from synthesis with the
+committed scripts and repeats its figures up to global routing; its TNS
+at global routing is from ``make path-groups``, and its detailed routing
+runs the rip-up iterations.

@@ -45,20 +45,23 @@ its figure and cause:
 - the die area, and `core_clk` skew of 86.8 ps at slow against 49 ps
   (`make own-clock-tree`).
 
-The flow of this commit differs from R15's in two places. The core reset
-synchronizer is placed at the centre of its loads rather than beside the
-reset pin (`flow/reset_place.tcl`, run T11c), and the tree stage trims
-its delay chains between its setup and hold repair (run C8). Run R16
-builds it from synthesis (`runs/route_r16.rst`). On the tree database the
-root balance ends at 31.8 ps at slow on its own model, where R15's ended
-at 69.7 ps with a branch at its chain limit, and setup is -77.1 ps with
-32.3 ns of negative slack over the path groups, against R15's -104.9 ps
-and 144.8 ns. After the global-route stage's repair setup is -69.0 ps at
-slow, where R15's stood at -68.4 ps, with hold +14.0 ps and no overflow,
-and the worst path is R15's pair of input units again. Its detailed
-routing pass was stopped at 70% of the block after 50 min, holding the
-machine's 47 GB and 21 GB of swap, so R16 has no routed database, GDS or
-sign-off.
+The flow of this commit differs from R15's in three places. The core
+reset synchronizer is placed at the centre of its loads rather than
+beside the reset pin (`flow/reset_place.tcl`, run T11c), the tree stage
+trims its delay chains between its setup and hold repair (run C8), and
+detailed routing runs the router's rip-up iterations rather than its
+first pass alone. Run R17 builds it from synthesis on a new machine
+(`runs/route_r17.rst`) and repeats run R16 figure for figure up to
+global routing. On the tree database the root balance ends at 31.8 ps at
+slow on its own model, where R15's ended at 69.7 ps with a branch at its
+chain limit, and setup is -77.1 ps with 32.3 ns of negative slack over
+the path groups, against R15's -104.9 ps and 144.8 ns. After the
+global-route stage's repair setup is -69.0 ps at slow, where R15's stood
+at -68.4 ps, with hold +14.0 ps and no overflow, and the worst path is
+R15's pair of input units again. R16's detailed routing pass was stopped
+at 70% of the block after 50 min, holding the machine's 47 GB and 21 GB
+of swap, and R17's first routing call was still running when these
+figures were written, so neither has a routed database, GDS or sign-off.
 
 A base ECO round of clock-chain trims on R15's routed database (`make
 base-round`, `runs/eco_r15_round1.rst`) took setup on the timer from
@@ -118,7 +121,7 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
 | No unknown control output after reset (four-state) | none | 52 of 52 outputs (113 bits) known over 96 cycles with every partner ready from release, all 656 initial credits returned, passed on the synthesized netlist of `fb91ff8` and on R15's routed netlist | `make own-reset-x` (S1, R15) |
 | Sign-off at 980 ps, every mode and corner | SIGNOFF PASS | R15, in groups: lock, design, bench, coverage, mutants, size, structure, placement, grid, macros, parasitics, corners, equiv, rtl, crossings, gatesim, power and ir pass; slack, electrical, routing, drc, lvs and goals fail only on listed rows; the timing audits (sdc, constrained, exceptions, clocks) had not reported | R15 (`runs/route_r15.rst`) |
 | Timing ECO to 943 ps | SIGNOFF PASS | rounds exist (`make eco-round`); one sizing round on R6 touched 399 instances, passed equiv, frozen and the ECO limits check, and was not routed within 12 GB (`runs/eco_trial_r6.rst`) | E2 |
-| Setup at 980 ps on the global-route estimate, RTL of `fb91ff8` | >= 0 ps | -68.4 ps at slow, hold +14.0 ps at fast, no overflow (R14 on `d4b72da`: -120.4 ps); with the flow of this commit -69.0 ps, hold +14.0 ps, no overflow | R15, R16 |
+| Setup at 980 ps on the global-route estimate, RTL of `fb91ff8` | >= 0 ps | -68.4 ps at slow, hold +14.0 ps at fast, no overflow (R14 on `d4b72da`: -120.4 ps); with the flow of this commit -69.0 ps, hold +14.0 ps, no overflow, in both runs | R15, R16, R17 |
 | Setup on the tree database, RTL of `fb91ff8` | >= 0 ps | -104.9 ps (R15); -77.1 ps with the flow of this commit, 1,813 failing endpoints | R15, R16 |
 | Setup at 980 ps on the global-route estimate, RTL of `34acecf` | >= 0 ps | +5.0 ps at slow, hold -76.5 ps unrepaired, no overflow | R10 |
 | Setup at placement, 980 and 943 ps, repaired | >= 0 ps | +0.1 and +0.2 ps on `da26f97`; +0.2 ps at 980 on the RTL round | T10, R7a |
@@ -127,40 +130,47 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
 ## Open items
 
 - Setup of the RTL frozen at `fb91ff8` (run R15): -104.9 ps after the
-  tree stage, -68.4 ps after the global-route stage's repair on the flow's
-  estimates, -94.1 ps on the routed database's extraction and -77.7 ps
-  after the timing ECO, by sign-off and by the ECO stage alike. The worst
-  path is the VA loop, from one queue's request registers through the VC
-  allocator's winners into the next request of the queue it wins for, and
-  130 ps of it is clock skew, which the tree stage already leaves on its
-  own placement estimate (125 ps on the tree database). The stage's
-  top-level branch balance (`flow/cts.tcl`) ends at 69.7 ps of spread on
-  its model, with its earliest branch at the limit of 16 delay buffers,
-  and it put 16 delay buffers (266 ps) ahead of the unit gate of
-  `u_input_yn`, whose registers are the latest of the block once
-  extracted (588.6 ps against a mean of 526.0 ps at slow), while the
-  capture register below `u_input_xp` arrives at 481 ps. With chains of
-  up to 24 buffers at the root (run C7, tree stage only) the balance
-  reaches 39.7 ps on its model, but the stage gains only 7.4 ps
-  (-97.5 ps after hold repair), since the VA loop stays the worst class. On the tree
-  database the core reset into the unit and slot gate enables follows
-  the VA loop (-102.6 ps with pessimism removal off). With the core
-  reset synchronizer at the centre of its loads (run R16) no reset path
-  fails at placement, the root balance ends at 31.8 ps within its chain
-  limit, the unit gate of `u_input_yn` has one delay buffer, and setup on
-  the tree database is -77.1 ps. R16's worst path there runs from the VC
-  allocator's waiting state into a queue's request copy, with about
-  55 ps of nominal clock skew between the allocator's registers and the
-  queue's. On R16's global-route estimate setup is -69.0 ps, as on R15's,
-and the worst path is R15's pair again: there the launch unit's clock is
-110 ps behind the capture unit's with the derates, where on the tree
-database its registers were on average the earlier. The two estimates
-time the clock wires below the unit gates differently (record R16,
-section 3). A balance judged on extracted or calibrated
-  clock wires, a registered enable, gates placed deeper in the tree and a
-  reset tree built for the enables' cones have not been tried. Chain
-  trims on the global route's estimate (run C10) gained setup, but the
-  hold repair after them took the stage to -133.7 ps.
+  tree stage, -68.4 ps after the global-route stage's repair on the
+  flow's estimates, -94.1 ps on the routed database's extraction and
+  -77.7 ps after the timing ECO, by sign-off and by the ECO stage alike.
+  The worst path is the VA loop, from one queue's request registers
+  through the VC allocator's winners into the next request of the queue
+  it wins for, and 130 ps of it is clock skew, which the tree stage
+  already leaves on its own placement estimate (125 ps on the tree
+  database). The stage's top-level branch balance (`flow/cts.tcl`) ends
+  at 69.7 ps of spread on its model, with its earliest branch at the
+  limit of 16 delay buffers, and it put 16 delay buffers (266 ps) ahead
+  of the unit gate of `u_input_yn`, whose registers are the latest of
+  the block once extracted (588.6 ps against a mean of 526.0 ps at
+  slow), while the capture register below `u_input_xp` arrives at 481
+  ps. With chains of up to 24 buffers at the root (run C7, tree stage
+  only) the balance reaches 39.7 ps on its model, but the stage gains
+  only 7.4 ps (-97.5 ps after hold repair), since the VA loop stays the
+  worst class. On the tree database the core reset into the unit and
+  slot gate enables follows the VA loop (-102.6 ps with pessimism
+  removal off). With the core reset synchronizer at the centre of its
+  loads (run R16) no reset path fails at placement, the root balance
+  ends at 31.8 ps within its chain limit, the unit gate of `u_input_yn`
+  has one delay buffer, and setup on the tree database is -77.1 ps.
+  R16's worst path there runs from the VC allocator's waiting state into
+  a queue's request copy, with about 55 ps of nominal clock skew between
+  the allocator's registers and the queue's. On the global-route
+  estimate of runs R16 and R17 setup is -69.0 ps, as on R15's, and the
+  worst path is R15's pair again, from `u_input_yn` on the south edge
+  into `u_input_xp` on the north edge. Its data path takes 903.1 of the
+  927.5 ps left after uncertainty and setup time, and its registers'
+  clocks lie 93.4 ps apart, about 38 ps of it from the derates and 55 ps
+  nominal skew, so without that skew the path would still miss by about
+  14 ps. `make clock-estimates` times the clock network on the
+  placement and the global-route estimate: the registers' means move by
+  12 to 27 ps by unit, the change below the unit gates is 3 to 11 ps,
+  and 12 of the 13 ps that the worst path's units drift apart already
+  stand at their unit gates (record R17, section 2). A balance judged on
+  extracted or calibrated clock wires, a registered enable, gates placed
+  deeper in the tree and a reset tree built for the enables' cones have
+  not been tried. Chain trims on the global route's estimate (run C10)
+  gained setup, but the hold repair after them took the stage to -133.7
+  ps.
 - Hold: the tree stage delays every scan input and every register input
   fed from a port in one batch before `repair_timing -hold`: 8,925 scan
   inputs and 861 port-fed inputs in run R15, 5% of the cells, because the
@@ -215,19 +225,23 @@ section 3). A balance judged on extracted or calibrated
   estimate. On R15 the VA loop fails on both sides of most input units'
   branches (by 20 to 78 ps), so moving their clocks alone cannot close
   it.
-- Detailed routing: the flow runs one pass of the router (iteration 0).
-  Run R16's pass was stopped at 70% of the block after 50 min, with the
-  machine's memory full and 21 GB in swap.
+- Detailed routing: the flow runs the router's iteration 0 and its
+  full rip-up iterations 1 and 2 in a first call
+  (`DROUTE_FIRST_END_ITERATION=2`) and repairs to iteration 64 in a
+  second (`DETAILED_ROUTE_END_ITERATION=64`). No call has ended on this
+  freeze. Run R16's single pass was stopped at 70% of the block after
+  50 min, with the machine's memory full and 21 GB in swap. Run R17's
+  first call ran on 6 threads and held 35.9 GB at 20% of iteration 0,
+  more than R8's 30.3 GB at 20% on 8 threads, so fewer threads did not
+  lower the router's memory.
   On run R15 the pass left 83,362 markers (R14: 86,050, R6: 49,407) in
   84 min with a peak of 46.6 GB on 8 threads, the machine's memory, and
   they lie all over the core rather than where the wiring is densest.
   M2 end-of-line keep-out markers (28,392) are still the largest class, and
   their cause has not been mapped. Sign-off reads them as 6,598 shorts and
   37 rule and layer items, 20 DRC rules and 3,376 LVS shorts, all listed.
-  The rip-up iterations
-  (`DROUTE_FIRST_END_ITERATION=2 DETAILED_ROUTE_END_ITERATION=64`, and
-  `make droute-first-resume SNAPSHOT=N` after a stopped first call) have not
-  been run to their end on this block.
+  A stopped first call resumes from the snapshot of its last finished
+  iteration (`make droute-first-resume SNAPSHOT=N`).
 - IR drop: the flow's supply grid and bump feed points pass sign-off's
   drop check on run R15 (VDD 2.66%, VSS 2.22% against 3%, both worst at
   the buffer macro of `u_input_a` in the north-east corner). The margin is
