@@ -134,9 +134,29 @@ the allocator as well as closer clocks.
 
 The flow now runs the router's iterations. The first call
 (``make droute-first``) runs iteration 0 and the full rip-up iterations
-1 and 2, with a snapshot after each; the second resumes to iteration 64.
-The first call ran on 6 threads, alone but for short reports, to keep
-the router out of swap.
+1 and 2, with a snapshot after each, and the second resumes to iteration
+64. The first call ran from 13:57 on 6 threads, in place of R16's 8,
+to keep the router out of swap. Pin access took 9 min 46 s and left the
+router at 5.5 GB. The following table compares iteration 0 with R16's.
+
+=============  ==========================  ==========================
+Iteration 0    R16, 8 threads              R17, 6 threads
+=============  ==========================  ==========================
+10%            --                          4 min 45 s, 19.2 GB
+20%            6 min 30 s, 36.3 GB         9 min 58 s, 35.9 GB
+30%            11 min 50 s, 43.6 GB        17 min 6 s, 43.1 GB
+50%            27 min 13 s, 46.5 GB        34 min 45 s, 46.9 GB
+60%            38 min 30 s, 47.2 GB        47 min 29 s, 47.1 GB
+markers, 60%   34,453                      34,453
+=============  ==========================  ==========================
+
+The markers at each step are the same on both thread counts, and so is
+the memory: the router grows by some 40 GB in the first half of
+iteration 0 whether it runs 6 or 8 threads, and from 50% it pages to
+swap on both. Fewer threads only made the call slower. The growth
+follows the work done, not the threads, which points at the work units
+that the router keeps between its batches rather than at each thread's
+own work unit. That was not confirmed in the installed router.
 
 4. Not done
 ===========

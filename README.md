@@ -231,9 +231,10 @@ from `signoff run` (design, bench, coverage, mutants) on the RTL frozen at
   second (`DETAILED_ROUTE_END_ITERATION=64`). No call has ended on this
   freeze. Run R16's single pass was stopped at 70% of the block after
   50 min, with the machine's memory full and 21 GB in swap. Run R17's
-  first call ran on 6 threads and held 35.9 GB at 20% of iteration 0,
-  more than R8's 30.3 GB at 20% on 8 threads, so fewer threads did not
-  lower the router's memory.
+  first call on the same global-route database ran on 6 threads and
+  reached R16's markers and memory at each step of iteration 0 (34,453
+  markers and 47.1 GB at 60%), only more slowly, so the router's memory
+  does not follow its thread count (record R17, section 3).
   On run R15 the pass left 83,362 markers (R14: 86,050, R6: 49,407) in
   84 min with a peak of 46.6 GB on 8 threads, the machine's memory, and
   they lie all over the core rather than where the wiring is densest.
