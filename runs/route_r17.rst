@@ -147,13 +147,17 @@ Iteration 0    R16, 8 threads              R17, 6 threads
 30%            11 min 50 s, 43.6 GB        17 min 6 s, 43.1 GB
 50%            27 min 13 s, 46.5 GB        34 min 45 s, 46.9 GB
 60%            38 min 30 s, 47.2 GB        47 min 29 s, 47.1 GB
+70%            50 min 19 s, 47.3 GB        1 h 0 min, 47.4 GB
+80%            stopped                     1 h 15 min, 47.0 GB
 markers, 60%   34,453                      34,453
+markers, 80%   --                          51,163
 =============  ==========================  ==========================
 
 The markers at each step are the same on both thread counts, and so is
 the memory: the router grows by some 40 GB in the first half of
 iteration 0 whether it runs 6 or 8 threads, and from 50% it pages to
-swap on both. Fewer threads only made the call slower. The growth
+swap on both, R17 with some 21 GB in swap from 70% on. Fewer threads
+only made the call slower. The growth
 follows the work done, not the threads, which points at the work units
 that the router keeps between its batches rather than at each thread's
 own work unit. That was not confirmed in the installed router.
