@@ -149,6 +149,7 @@ Iteration 0    R16, 8 threads              R17, 6 threads
 60%            38 min 30 s, 47.2 GB        47 min 29 s, 47.1 GB
 70%            50 min 19 s, 47.3 GB        1 h 0 min, 47.4 GB
 80%            stopped                     1 h 15 min, 47.0 GB
+90%            --                          1 h 31 min, 46.9 GB
 markers, 60%   34,453                      34,453
 markers, 80%   --                          51,163
 =============  ==========================  ==========================
@@ -165,6 +166,8 @@ own work unit. That was not confirmed in the installed router.
 4. Not done
 ===========
 
-R17 has no detailed routing to the end, timing ECO, fill, GDS,
+The first call was still in iteration 0, past 90% of the block, when
+this record was written, and it stops with the machine's session, so no
+rip-up iteration has run on this freeze. R17 has no detailed routing to the end, timing ECO, fill, GDS,
 extraction or sign-off, so none of its figures is a sign-off figure, and
 the README's table keeps R15's.
