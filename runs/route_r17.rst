@@ -167,7 +167,7 @@ own work unit. That was not confirmed in the installed router.
 ===========
 
 The first call was still in iteration 0, past 90% of the block, when
-this record was written, and it stops with the machine's session, so no
+this record was written, and the call was stopped there, so no
 rip-up iteration has run on this freeze. R17 has no detailed routing to
 the end, timing ECO, fill, GDS, extraction or sign-off, so none of its
 figures is a sign-off figure, and the README's table keeps R15's.
