@@ -150,24 +150,40 @@ Iteration 0    R16, 8 threads              R17, 6 threads
 70%            50 min 19 s, 47.3 GB        1 h 0 min, 47.4 GB
 80%            stopped                     1 h 15 min, 47.0 GB
 90%            --                          1 h 31 min, 46.9 GB
+end            --                          1 h 50 min, peak 47.8 GB
 markers, 60%   34,453                      34,453
 markers, 80%   --                          51,163
+markers, end   R15: 83,362                 82,832
 =============  ==========================  ==========================
 
 The markers at each step are the same on both thread counts, and so is
 the memory: the router grows by some 40 GB in the first half of
 iteration 0 whether it runs 6 or 8 threads, and from 50% it pages to
 swap on both, R17 with some 21 GB in swap from 70% on. Fewer threads
-only made the call slower. The growth
-follows the work done, not the threads, which points at the work units
-that the router keeps between its batches rather than at each thread's
-own work unit. That was not confirmed in the installed router.
+only made the call slower. The growth follows the work done, not the
+threads, which points at the work units that the router keeps between
+its batches rather than at each thread's own work unit. That was not
+confirmed in the installed router.
+
+Iteration 0 ended after 1 h 50 min with the following markers by layer
+and type:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 82832.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    905      0    519      0     21      0     22      0
+   EOL                  0      0   4332      0    676      0    423      0     33      0     18      0      2
+   Metal Spacing      518      0   7975      0   6241      0   1398      0    143      0    180      0      7
+   Recheck             21      0   8197      0   5789      0   2010      0    390      0     23      0      6
+   Short                0      2   5313    193   2394     50   1150     59    449      0     54      2      5
+   eolKeepOut           0      0  28188      0   2667      0   2227      0    186      0     26      0     16
 
 4. Not done
 ===========
 
-The first call was still in iteration 0, past 90% of the block, when
-this record was written, and the call was stopped there, so no
-rip-up iteration has run on this freeze. R17 has no detailed routing to
-the end, timing ECO, fill, GDS, extraction or sign-off, so none of its
-figures is a sign-off figure, and the README's table keeps R15's.
+Iteration 0 ended with 82,832 markers and 1,626,104 um of wire, close
+to R15's single pass, and the call was stopped as iteration 1 began, so
+no rip-up iteration has run on this freeze. R17 has no detailed routing
+to the end, timing ECO, fill, GDS, extraction or sign-off, so none of
+its figures is a sign-off figure, and the README's table keeps R15's.
