@@ -60,8 +60,9 @@ global-route stage's repair setup is -69.0 ps at slow, where R15's stood
 at -68.4 ps, with hold +14.0 ps and no overflow, and the worst path is
 R15's pair of input units again. R16's detailed routing pass was stopped
 at 70% of the block after 50 min, holding the machine's 47 GB and 21 GB
-of swap, and R17's first routing call was still running when these
-figures were written, so neither has a routed database, GDS or sign-off.
+of swap, and R17's first routing call was stopped as its iteration 1
+began, after iteration 0 had left 82,832 markers, so neither has a
+routed database, GDS or sign-off.
 
 A base ECO round of clock-chain trims on R15's routed database (`make
 base-round`, `runs/eco_r15_round1.rst`) took setup on the timer from
